@@ -143,10 +143,13 @@ The lane monitor in the core domain decides whether the lane contributes.
      - error (stalled lane)
    * - d outside 2 to 61 at cycle 2 of a slot
      - error
-   * - no error, then the write position becomes 0, then later becomes 63, all without error
-     - locked from the next slot
+   * - no error since the started flag rose or the write position last became 0, and the write position has since reached 63
+     - lane contributes from cycle 2 of the next slot
 
-``stat_align_error`` is high in every cycle with an error. Any error clears
+The started flag rising counts as the write position becoming 0, since the
+position is already 0 after reset. ``stat_align_error`` and
+``stat_lane_locked`` are registered copies of the monitor's state, one cycle
+late. The window error lasts one cycle. Any error clears
 ``stat_lane_locked`` at once and restarts the sequence in the last row, so the
 lane is accepted again only once a full fresh block of 64 samples has been
 written. A lane contributes to slot k only if it is locked in cycle 2 of slot k.
