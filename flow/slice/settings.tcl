@@ -1,0 +1,68 @@
+# Slice flow settings
+
+# Kit and macro views
+set kit_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set sram_master RM_IHPSG13_2P_256x32_c2_bm_bist
+set lef_files [list \
+  $kit_dir/lef/sg13g2_tech.lef \
+  $kit_dir/lef/sg13g2_stdcell.lef \
+  $sram_dir/lef/$sram_master.lef]
+set corner_libs [dict create \
+  slow [list $kit_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib $sram_dir/lib/${sram_master}_slow_1p08V_125C.lib] \
+  fast [list $kit_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $sram_dir/lib/${sram_master}_fast_1p32V_m55C.lib]]
+
+# Cells barred from repair, as in the kit's flow settings
+# The clock gates stay only where the RTL instantiates them.
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# Constraints
+set func_sdc $::env(PROJECT_ROOT)/constraints/slice_func.sdc
+
+# Outline
+# The core holds the first scan netlist (174,054 um2 of cells) and the
+# alignment buffer (96,267 um2) at 56%. It is as wide as the macro, 1465
+# sites, and 182 rows high.
+set die_width 712.80
+set die_height 695.52
+set core_margin_x 4.80
+set core_margin_y 3.78
+set row_height 3.78
+set target_utilization 0.56
+
+# Routing tracks, on the site width and a ninth of the row height
+set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# Alignment buffer
+# It sits in the south-west corner of the core, mirrored so that its pins on
+# the bottom edge of the macro face the logic to the north.
+set sram_orientation MX
+set sram_halo 20.0
+
+# Pins
+set pin_layer_east_west Metal3
+set pin_depth 0.80
+set pin_width 0.20
+set lane_pin_center_y 230.0
+set lane_pin_pitch 4.20
+set capture_x 9.60
+set spine_pin_top_y 675.0
+set spine_pin_pitch 2.10
+set scan_out_pin_y 180.0
+
+# Power grid
+set rail_width 0.44
+set strap_layer TopMetal1
+set strap_width 2.20
+set strap_pitch 75.60
+set strap_offset 13.60
+set sram_strap_layer Metal5
+set sram_strap_width 2.00
+set sram_strap_pitch 16.80
+set sram_strap_offset 4.20
+
+# Placement
+set place_density 0.55
+set signal_layers {Metal2 Metal5}

@@ -1,0 +1,92 @@
+include = "signoff/slice.limits.toml"
+design = "designs/slice.json"
+
+[files]
+synth = "build/slice/1_2_yosys.v"
+odb = "build/slice/6_final.odb"
+gds = "build/slice/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/slice_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# lanes: the chip's 2.0 ns window at the pads, widened by the input pad's edge difference and the chip route
+[[timing.port]]
+name = ["rx_data*", "rx_frame"]
+modes = ["func"]
+input_ns = [1.20, 9.6507]
+both_edges = true
+against = "pin"
+
+# spine inputs: registered at both ends, 4.5 ns for the spine's flop and the chip route
+[[timing.port]]
+name = ["frame_*", "bcast_*", "ctrl_*", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 4.5]
+
+# spine outputs: from flops, 4.5 ns for the chip route and the spine's flop
+[[timing.port]]
+name = ["psum_*", "stat_*", "scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 4.5]
+
+# scan shift: the chip's 8 to 20 ns input window and 10 ns strobe, with pads and scan muxes
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [8.0, 22.0]
+output_ns = [0.0, 15.0]
+
+# chip-level drivers and loads
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Gray-coded write position and started flag into the core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_deserializer.write_position_gray*", "u_deserializer.started*"]
+reason = "Gray position and a flag that is set once, each through a two-flop synchronizer"
+
+# chip reset into each domain's reset synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "outside pin, one reset synchronizer per domain"
+
+# lane soft reset into the lane reset synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["lane_reset_q*"]
+modes = ["func"]
+reason = "joins rst_n at the lane reset synchronizer, so it asserts with rx_clk stopped"
+
+# reset held off while shifting
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "lane_reset_q*"]
+modes = ["shift"]
+reason = "rst_n is held high in shift mode, where the reset synchronizers pass it straight through"
+
+# scan inputs in functional mode
+[[crossing]]
+scheme = "other"
+from = ["scan_in*"]
+modes = ["func"]
+reason = "lane pads at the chip; they reach only scan data pins, which scan_en deselects in functional mode"
+
+# scan chains stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow replaces every flop by a scan flop and stitches the two chains after placement"
