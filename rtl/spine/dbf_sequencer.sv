@@ -52,11 +52,13 @@ module dbf_sequencer #(
   // Form the block sample read in this slot
   assign block_sample = frame_sample - slice_read_offset;
 
-  // Sample the lane locks in cycle 2
+  // Sample the lane locks in cycle 3
+  // The slices decide in cycle 2 and show the result one cycle later, so the
+  // header takes the decision that gated the slot's samples.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       lanes_unlocked <= 1'b0;
-    end else if (slot_cycle == 5'd2) begin
+    end else if (slot_cycle == 5'd3) begin
       lanes_unlocked <= !(&lane_locked);
     end
   end

@@ -1,0 +1,50 @@
+# Rajang-DBF build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+PYTHON ?= python3
+SIGNOFF ?= signoff
+BUILD ?= build
+
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+
+.PHONY: help vectors vectors-check bench bench-slice bench-chip mutants early early-slice early-chip test signoff clean
+
+help:
+	@echo "make test        checks run at every landing (see README)"
+	@echo "make vectors     regenerate tests/cases from the reference model"
+	@echo "make bench       testbench on the RTL at both levels"
+	@echo "make slice-place slice flow through placement"
+	@echo "make slice-views slice abstract and timing models for the chip"
+	@echo "make chip-place  chip flow through placement"
+	@echo "make signoff     every level to GDS and the sign-off runs"
+
+# reference model vectors
+vectors:
+	$(PYTHON) model/dbf_cases.py
+
+vectors-check:
+	rm -rf $(BUILD)/cases
+	$(PYTHON) model/dbf_cases.py --out $(BUILD)/cases
+	diff -r --exclude=README.rst tests/cases $(BUILD)/cases
+	@echo "vectors: committed cases match the model"
+
+# testbench on the RTL
+bench: bench-chip bench-slice
+
+bench-chip:
+	$(SIGNOFF) run signoff/chip.toml --only lock,design,bench --out $(BUILD)/signoff/chip-bench
+
+bench-slice:
+	$(SIGNOFF) run signoff/slice.toml --only lock,design,bench --out $(BUILD)/signoff/slice-bench
+
+mutants:
+	$(SIGNOFF) run signoff/chip.toml --only mutants --out $(BUILD)/signoff/chip-mutants
+
+include flow/slice/slice.mk
+include flow/chip/chip.mk
+
+clean:
+	rm -rf $(BUILD)/*

@@ -1,0 +1,506 @@
+# Rajang-DBF testbench cases
+
+import os
+import sys
+
+import dbf_model as model
+from dbf_model import value_address, rate_address, store_address
+from dbf_vectors import Run
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases")
+
+
+def delay_value(samples):
+    return int(round(samples * (1 << 24)))
+
+
+def bring_up(run, lag, first_read=True):
+    """Access SPI in the first allowed frame, then release the lanes."""
+    if first_read:
+        run.read(model.ADDR_ID)
+    else:
+        run.write(model.ADDR_MEASURE_VALID, 0x00C0_FFEE ^ lag, align=None)
+
+    # Keep the lane reset release clear of a block marker
+    landing = run.last_edge(48, "control", None)[1] + 1
+    marker = (lag - 33) % model.BLOCK
+    if (landing - marker) % model.BLOCK in (0, 1, 2):
+        landing += 3
+    landing = run.write(model.ADDR_LANE_CONTROL, lag << 8, earliest_slot=landing)
+    if not first_read:
+        run.read(model.ADDR_MEASURE_VALID)
+    return landing
+
+
+def mid_block_write(run, address, data):
+    """Write a register that is sampled at a block start, away from that start.
+
+    Returns the first block start after the write."""
+    landing = run.last_edge(48, "control", None)[1] + 1
+    while not 4 <= landing % model.BLOCK <= 56:
+        landing += 1
+    landing = run.write(address, data, earliest_slot=landing)
+    assert 4 <= landing % model.BLOCK <= 56
+    return landing + (-landing) % model.BLOCK
+
+
+def start_run(run, slot_log2=0):
+    return mid_block_write(run, model.ADDR_TRACKER_CONTROL, 0x10 | slot_log2)
+
+
+def workload():
+    run = Run("workload", seed=0x5EED_0001)
+    run.note("workload bring-up")
+    run.reset(length=140.0, lag=17, at=40.0)
+    bring_up(run, 17)
+
+    # Load distinct phases, delays and rates
+    run.note("load beams")
+    for beam in range(8):
+        run.write(value_address(beam, 2), 0x1357_0000 * beam + 0x0400_0000, align="value")
+        run.write(rate_address(beam, 1), (0x0123 + 0x0611 * beam) * (1 if beam % 2 else -1), align="value")
+    for beam, samples in ((1, 2.25), (2, 5.5), (3, 1.0 + 1 / 1024), (5, 37.75), (6, 3.0), (7, 200.0)):
+        run.write(value_address(beam, 0), delay_value(samples), align="value")
+    run.write(value_address(2, 3), 0x4000_0000, align="value")
+    run.write(value_address(5, 3), 0xA000_0000, align="value")
+    run.write(rate_address(4, 2), 0x7F_F001, align="value")
+    run.write(rate_address(3, 0), 0x00_4000, align="value")
+    run.write(rate_address(6, 0), -0x00_2000, align="value")
+    run.write(rate_address(7, 3), -0x00_0877, align="value")
+
+    run.note("run")
+    running = start_run(run, slot_log2=2)
+    run.wait_slot(running + 2)
+    run.figure_start()
+
+    # Read values while they step
+    run.note("reads while stepping")
+    run.read(value_address(4, 2))
+    run.read(model.ADDR_SEQUENCE_POSITION)
+    run.read(value_address(3, 0))
+
+    # Write a phase with spi_cs_n rising 2 ns to 30 ns after the last SCK
+    run.note("cs_n release sweep")
+    for number, delay in enumerate((2.0, 5.0, 10.0, 15.0, 20.0, 25.0, 30.0)):
+        run.write(value_address(6, 1), 0x1111_0000 * (number + 1), align="value", cs_delay=delay)
+        run.read(value_address(6, 1))
+
+    run.wait_slot(run.current_slot() + 200)
+    run.figure_stop()
+    run.end()
+    return run
+
+
+
+def distinct_beams(run, base=0x0B00):
+    """Give every beam its own y steering phase, so lanes and beams differ."""
+    for beam in range(8):
+        run.write(value_address(beam, 3), ((base + 0x2D31 * beam) & 0xFFFF) << 16, align="value")
+
+
+def delays():
+    run = Run("delays", seed=0x5EED_0002)
+    run.note("delays bring-up")
+    run.reset(length=120.0, lag=5, release_offset=4.1, at=40.0)
+    bring_up(run, 5, first_read=False)
+    distinct_beams(run)
+
+    # Set the review delays and two beams that run into each end
+    run.note("review delays")
+    run.write(value_address(1, 0), delay_value(1.5), align="value")
+    run.write(value_address(2, 0), delay_value(128.25), align="value")
+    run.write(value_address(3, 0), delay_value(254.9), align="value")
+    run.write(value_address(4, 0), delay_value(1.25), align="value")
+    run.write(rate_address(4, 0), -0x4_0000, align="value")
+    run.write(value_address(5, 0), delay_value(254.5), align="value")
+    run.write(rate_address(5, 0), 0x4_0000, align="value")
+    run.write(value_address(6, 0), delay_value(1.5), align="value")
+    run.write(rate_address(6, 0), -0x2_0000, align="value")
+    run.write(value_address(7, 0), delay_value(253.0), align="value")
+    run.write(rate_address(7, 0), 0x8_0000, align="value")
+    run.write(value_address(0, 2), 0x2222_0000, align="value")
+    running = start_run(run)
+
+    # Read and clear the delay-limit flags while beams stay clamped
+    run.wait_slot(running + 100)
+    run.note("delay limit flags")
+    run.read(model.ADDR_DELAY_LIMIT)
+    run.write(model.ADDR_DELAY_LIMIT, 0xFF)
+    run.read(model.ADDR_DELAY_LIMIT)
+    run.write(rate_address(4, 0), 0x1_0000, align="value")
+    run.write(rate_address(5, 0), -0x1_0000, align="value")
+    run.write(model.ADDR_DELAY_LIMIT, 0x30)
+    run.read(model.ADDR_DELAY_LIMIT)
+    run.read(value_address(4, 0))
+    run.read(value_address(3, 0))
+
+    # Keep the 254.9 beam running on locked data for a full line
+    run.wait_slot(running + 330)
+    run.end()
+    return run
+
+
+def spi():
+    run = Run("spi", seed=0x5EED_0003)
+    run.note("spi reset values")
+    run.reset(length=100.0, release_offset=0.6, at=40.0)
+    run.read(model.ADDR_ID)
+    run.read(model.ADDR_LANE_CONTROL)
+    run.read(model.ADDR_BEAM_ENABLE)
+    run.read(model.ADDR_LANE_STATUS)
+    run.read(model.ADDR_WRITE_POSITION)
+    run.read(model.ADDR_SEQUENCE_POSITION)
+    run.read(model.ADDR_TRACKER_CONTROL, mask=~0x100 & 0xFFFF_FFFF)
+    run.read(model.ADDR_MEASURE_VALID)
+    run.read(model.ADDR_DELAY_LIMIT)
+    run.read(value_address(0, 0))
+    run.read(value_address(7, 3))
+    run.read(rate_address(3, 2))
+    for address in (0x0009, 0x00FF, 0x0140, 0x0F00, 0x1200, 0x7FFF):
+        run.read(address)
+
+    # Write every register and read back the implemented bits
+    run.note("register bits")
+    run.write(model.ADDR_LANE_CONTROL, 0xFFFF_FFFF)
+    run.read(model.ADDR_LANE_CONTROL)
+    run.write(model.ADDR_BEAM_ENABLE, 0xFFFF_FF5A)
+    run.read(model.ADDR_BEAM_ENABLE)
+    run.write(model.ADDR_TRACKER_CONTROL, 0xFFFC_FEEF)
+    run.read(model.ADDR_TRACKER_CONTROL, mask=~0x100 & 0xFFFF_FFFF)
+    run.write(model.ADDR_MEASURE_VALID, 0xDEAD_BEEF)
+    run.read(model.ADDR_MEASURE_VALID)
+    run.write(rate_address(2, 1), 0xFF80_0001, align="value")
+    run.read(rate_address(2, 1))
+    run.write(rate_address(6, 3), 0xAB7F_FFFF, align="value")
+    run.read(rate_address(6, 3))
+    run.write(value_address(5, 2), 0x89AB_CDEF, align="value")
+    run.read(value_address(5, 2))
+    run.write(store_address(200, 0), 0x1234_5678)
+    run.write(store_address(200, 1), 0x9ABC_DEF0)
+    run.read(store_address(200, 0))
+    run.read(store_address(200, 1))
+
+    # Writes to read-only and unused addresses
+    run.note("read-only and unused")
+    for address in (model.ADDR_ID, model.ADDR_LANE_STATUS, model.ADDR_WRITE_POSITION,
+                    model.ADDR_SEQUENCE_POSITION, 0x0009, 0x0140, 0x1200):
+        run.write(address, 0xFFFF_FFFF)
+    for address in (model.ADDR_ID, model.ADDR_LANE_STATUS, model.ADDR_WRITE_POSITION, 0x0009,
+                    0x0140, 0x1200):
+        run.read(address)
+    run.read(model.ADDR_SEQUENCE_POSITION)
+
+    # Frames that end early or run long
+    run.note("short and long frames")
+    for bits in (47, 40, 17, 1):
+        run.write(model.ADDR_BEAM_ENABLE, 0x0000_0000, bits=bits)
+    run.read(model.ADDR_BEAM_ENABLE)
+    run.write(model.ADDR_BEAM_ENABLE, 0x0000_00C3, bits=56, extra=0x0002_0000)
+    run.read(model.ADDR_BEAM_ENABLE)
+    run.write(model.ADDR_MEASURE_VALID, 0x0000_0001, bits=64, extra=0x8000_0000)
+    run.read(model.ADDR_MEASURE_VALID)
+    run.read(model.ADDR_BEAM_ENABLE)
+
+    # Send a write while rst_n is low, and release rst_n in the middle of a
+    # read whose remaining bits form a write frame
+    run.note("spi across rst_n")
+    run.wait(500.0)
+    assert_time = run.now
+    run.raw(model.ADDR_LANE_CONTROL << 32, 48, at=assert_time + 50.0)
+    hidden_write = (model.ADDR_BEAM_ENABLE << 32) << 6
+    _, end = run.raw(1 << 63 | hidden_write, 64, at=assert_time + 2600.0)
+    run.reset(length=3100.0, at=assert_time, release_offset=3.3)
+    run.spi_free = max(run.spi_free, end + 100.0)
+    run.now = end
+    run.read(model.ADDR_BEAM_ENABLE)
+    run.read(model.ADDR_LANE_CONTROL)
+    run.read(model.ADDR_TRACKER_CONTROL, mask=~0x100 & 0xFFFF_FFFF)
+    run.read(store_address(200, 1))
+    run.wait(2000.0)
+    run.end()
+    return run
+
+
+
+def store_filter(run, flt, p00, p01, p11, q00, q11, innovation):
+    words = [(p00, p01), (p11, q00), (q11, innovation)]
+    for offset, (high, low) in enumerate(words):
+        run.write(store_address(4 * flt + offset, 0), high & 0xFFFF_FFFF)
+        run.write(store_address(4 * flt + offset, 1), low & 0xFFFF_FFFF)
+
+
+def start_update(run):
+    return mid_block_write(run, model.ADDR_TRACKER_CONTROL, 0x113)
+
+
+def tracker():
+    run = Run("tracker", seed=0x5EED_0004)
+    run.note("tracker bring-up")
+    run.reset(length=160.0, lag=40, release_offset=1.2, at=40.0)
+    bring_up(run, 40)
+    distinct_beams(run, base=0x1700)
+    run.write(value_address(1, 0), delay_value(20.0), align="value")
+    run.write(rate_address(2, 1), 0x00_1234, align="value")
+    running = start_run(run, slot_log2=3)
+
+    # Load four filters, three with a measurement
+    run.note("tracker store")
+    store_filter(run, 4, 0x0001_0000, 0x0000_8000, 0x0000_4000, 0x0000_1000, 0x0000_0100, 0x0040_0000)
+    store_filter(run, 9, 0x0002_8000, -0x0001_2000, 0x0000_9000, 0x0000_0800, 0x0000_0040, -0x0100_0000)
+    store_filter(run, 30, 0x0000_0000, -0x1000_0000, 0x2800_0000, 0x0000_2000, 0x0000_0010, 0x0002_0000)
+    store_filter(run, 15, 0xFFFF_0000, 0x7FFF_FFFF, 0xFFFF_FFFF, 0x0001_0000, 0x0000_0001, 0x7FFF_FFFF)
+    run.write(store_address(130, 0), 0x0BAD_F00D)
+    run.write(model.ADDR_MEASURE_VALID, 1 << 4 | 1 << 9 | 1 << 30)
+    first = start_update(run)
+    run.note("update running")
+
+    # Write the Doppler phase of beam 2 in the slot of its correction, then
+    # access the store and the registers while BUSY
+    run.wait_slot(first + 4)
+    correction = first + 4 * 9 + 3
+    run.write(value_address(2, 1), 0x7000_0000, align="value", earliest_slot=correction)
+    assert run.epoch.model.writes[-1][0] == correction
+    run.write(model.ADDR_TRACKER_CONTROL, 0x113)
+    run.write(store_address(130, 0), 0x1111_2222)
+    run.write(model.ADDR_MEASURE_VALID, 1 << 9 | 1 << 12)
+    run.read(model.ADDR_TRACKER_CONTROL, mask=~0x100 & 0xFFFF_FFFF)
+    assert run.current_slot() < first + 124
+
+    # Read back the results after BUSY clears
+    run.wait_slot(first + 130)
+    run.note("tracker results")
+    run.read(model.ADDR_TRACKER_CONTROL, mask=~0x100 & 0xFFFF_FFFF)
+    run.read(model.ADDR_MEASURE_VALID)
+    for flt in (9, 15):
+        for word in (0, 1, 3):
+            run.read(store_address(4 * flt + word, 0))
+            run.read(store_address(4 * flt + word, 1))
+    for flt in (4, 30):
+        run.read(store_address(4 * flt + 3, 0))
+        run.read(store_address(4 * flt + 3, 1))
+    run.read(store_address(4 * 30 + 1, 0))
+    run.read(store_address(130, 0))
+    run.read(rate_address(1, 0))
+    run.read(rate_address(2, 1))
+    run.read(rate_address(7, 2))
+    run.read(value_address(2, 1))
+    run.write(model.ADDR_TRACKER_CONTROL, 0x2_0013)
+    run.read(model.ADDR_TRACKER_CONTROL, mask=~0x100 & 0xFFFF_FFFF)
+
+    # Run a second update with the bit left in MEASURE_VALID
+    run.note("second update")
+    store_filter(run, 12, 0x0000_2000, 0x0000_0400, 0x0000_0200, 0x0000_0100, 0x0000_0010, 0x0010_0000)
+    second = start_update(run)
+    run.wait_slot(second + 4)
+    run.read(store_address(130, 0))
+    run.read(model.ADDR_MEASURE_VALID)
+    run.wait_slot(second + 4 * 12 + 8)
+    run.read(value_address(3, 0))
+    run.read(store_address(4 * 12 + 3, 0))
+    run.wait_slot(second + 130)
+    run.read(model.ADDR_MEASURE_VALID)
+    run.end()
+    return run
+
+
+def lanes():
+    run = Run("lanes", seed=0x5EED_0005)
+    run.note("lanes bring-up")
+    run.reset(length=130.0, lag=20, release_offset=5.0, at=40.0)
+    bring_up(run, 20, first_read=False)
+    distinct_beams(run, base=0x3300)
+    run.write(value_address(3, 0), delay_value(3.5), align="value")
+    run.write(value_address(6, 0), delay_value(2.0), align="value")
+    running = start_run(run)
+    run.wait_slot(max(running, 200))
+    run.read(model.ADDR_LANE_STATUS)
+    run.write(model.ADDR_LANE_STATUS, 0xF0)
+    run.read(model.ADDR_LANE_STATUS)
+
+    # Lane 1 loses its clock, lane 0 takes a soft reset
+    run.note("lane 1 stops, lane 0 reset")
+    stop_slot = run.current_slot()
+    run.lane_stop(1)
+    run.write(model.ADDR_LANE_CONTROL, 20 << 8 | 0x1)
+    run.read(model.ADDR_WRITE_POSITION, mask=0x3F)
+    run.write(model.ADDR_LANE_CONTROL, 20 << 8)
+    restart = run.next_marker(1, run.current_slot() + 30) + 20
+    run.lane_start(1, restart)
+
+    # Lane 2 stops, takes a soft reset without a clock, then restarts on a marker
+    run.note("lane 2 reset while stopped")
+    run.lane_stop(2)
+    run.wait(600.0)
+    run.write(model.ADDR_LANE_CONTROL, 20 << 8 | 0x4)
+    run.write(model.ADDR_LANE_CONTROL, 20 << 8)
+    run.read(model.ADDR_WRITE_POSITION, mask=0x3F << 16)
+    marker = run.next_marker(2, run.current_slot() + 3)
+    run.lane_start(2, marker, pre_cycles=2)
+    run.wait_slot(run.sample_start_slot(2, marker) + 12)
+    run.read(model.ADDR_WRITE_POSITION, mask=0x3F << 16)
+
+    # Lane 3 restarts with the read distance at 0, then 63
+    run.note("lane 3 read distance")
+    run.lane_stop(3)
+    run.wait(300.0)
+    run.lane_start(3, run.current_slot() + 40 - 20 - 31, delta=31)
+    run.write(model.ADDR_BEAM_ENABLE, 0x5A)
+    run.wait_slot(run.current_slot() + 150)
+    run.read(model.ADDR_LANE_STATUS)
+    run.write(model.ADDR_BEAM_ENABLE, 0xFF)
+    run.lane_stop(3)
+    run.wait(300.0)
+    run.lane_start(3, run.current_slot() + 40 - 20 + 32, delta=-32)
+    run.wait_slot(run.current_slot() + 150)
+    run.write(model.ADDR_LANE_STATUS, 0xF0)
+    run.read(model.ADDR_LANE_STATUS)
+
+    # Lanes 3 and 0 lock at read distances 3 and 60
+    run.note("read distance 3 and 60")
+    run.lane_stop(3)
+    run.lane_stop(0)
+    run.wait(300.0)
+    run.lane_start(3, run.current_slot() + 40 - 20 - 28, delta=28)
+    run.lane_start(0, run.current_slot() + 40 - 20 + 29, delta=-29)
+    run.wait_slot(run.current_slot() + 230)
+    run.read(model.ADDR_LANE_STATUS, mask=0xF)
+    run.wait_slot(run.current_slot() + 40)
+    run.end()
+    return run
+
+
+def tx_phases():
+    run = Run("tx_phases", seed=0x5EED_0006)
+    run.note("traffic before resets")
+    run.reset(length=100.0, lag=9, release_offset=2.5, at=40.0)
+    bring_up(run, 9)
+    distinct_beams(run, base=0x0500)
+    start_run(run)
+    run.wait_slot(230)
+
+    # Assert rst_n at each core phase of a tx_clk period
+    offsets = [0.4, 1.9, 3.3, 4.8, 6.2]
+    for number in range(10):
+        cycle = number % 2
+        offset = offsets[number // 2]
+        slot = run.current_slot() + 1
+        run.note(f"rst_n cycle {cycle} +{offset}ns")
+        at = run.time_at(slot, cycle + 7 * (number % 3)) + offset
+        run.reset(length=100.0 + 7.2338 * (number % 3), at=at, lag=0,
+                  release_offset=0.3 + 0.55 * number)
+        if number % 2:
+            run.read(model.ADDR_ID)
+        else:
+            run.write(model.ADDR_MEASURE_VALID, 0x1234_0000 | number, align=None)
+        run.read(model.ADDR_MEASURE_VALID)
+        run.wait_slot(24)
+    run.end()
+    return run
+
+
+def resets():
+    run = Run("resets", seed=0x5EED_0007)
+    run.note("resets bring-up")
+    run.reset(length=100.0, lag=33, release_offset=6.0, at=40.0)
+    bring_up(run, 33)
+    distinct_beams(run, base=0x7100)
+    run.write(store_address(130, 1), 0x0000_0000)
+    start_run(run)
+    run.wait_slot(200)
+
+    # Assert rst_n in each cycle of an SPI write crossing into the core
+    for cycle in range(8):
+        old = 0x5A5A_0000 | cycle
+        new = 0xA5A5_0000 | cycle << 8 | cycle
+        run.note(f"rst_n {cycle} after spi write")
+        run.write(store_address(130, 1), old)
+        run.write(store_address(130, 1), new, effect=False)
+        last = run.now - 30.0
+        run.reset(length=100.0, at=last + cycle * 7.2338 + 1.1 * (cycle % 3), lag=0,
+                  release_offset=1.0 + 0.6 * cycle)
+        run.read(store_address(130, 1), expect=[old, new])
+        run.wait_slot(20)
+
+    # Assert rst_n during the dummy byte of a read
+    run.write(store_address(130, 1), 0x0F0F_7777)
+    for cycle in (0, 5, 11):
+        run.note(f"rst_n in read +{cycle}")
+        read = run.read(store_address(130, 1))
+        read.command[2][1:3] = [0, 1]
+        first_fall = read.command[0]
+        run.epoch.model.reads.remove(read)
+        run.reset(length=100.0, at=first_fall + 25.0 + 50.0 * 16 + cycle * 7.2338, lag=0)
+        run.spi_free = max(run.spi_free, first_fall + 2900.0)
+        run.read(store_address(130, 1))
+        run.wait_slot(20)
+
+    # Lane 1 loses its clock, then rst_n and the lane reset act together
+    run.note("rst_n with lane 1 stopped")
+    run.reset(length=100.0, lag=12, release_offset=2.2)
+    bring_up(run, 12)
+    distinct_beams(run, base=0x1900)
+    run.wait_slot(230)
+    run.lane_stop(1)
+    run.wait_slot(run.current_slot() + 8)
+    run.reset(length=100.0, at=run.now + 3.7, lag=12, release_offset=4.4)
+    run.write(model.ADDR_LANE_CONTROL, 12 << 8)
+    run.read(model.ADDR_WRITE_POSITION, mask=0x3F << 8)
+    distinct_beams(run, base=0x1900)
+    marker = run.next_marker(1, run.current_slot() + 3)
+    run.lane_start(1, marker, pre_cycles=2)
+    run.wait_slot(run.sample_start_slot(1, marker) + 160)
+
+    # Assert rst_n at random phases of the lane crossings and relock
+    for number, lag in enumerate((50, 3)):
+        run.note(f"rst_n relock {number}")
+        at = run.time_at(run.current_slot() + 1, 3 + 7 * number) + 2.9 * number
+        run.reset(length=100.0, at=at, lag=lag, release_offset=1.5 + 2 * number)
+        bring_up(run, lag, first_read=bool(number))
+        distinct_beams(run, base=0x2200 + 0x100 * number)
+        run.wait_slot(240)
+    run.end()
+    return run
+
+
+
+def lane_resets():
+    run = Run("lane_resets", seed=0x5EED_0008)
+    run.note("lane crossing resets")
+    run.reset(length=100.0, lag=15, release_offset=3.0, at=40.0)
+    bring_up(run, 15)
+    run.wait_slot(190)
+
+    # Assert rst_n in each core cycle of a lane sample transfer and relock
+    for cycle in range(18):
+        run.note(f"rst_n in lane cycle {cycle}")
+        at = run.time_at(run.current_slot() + 1, cycle) + 0.37 * (cycle % 19)
+        run.reset(length=100.0 + 3.1 * (cycle % 5), at=at, lag=15 - cycle % 3,
+                  release_offset=0.4 + 0.33 * cycle)
+        bring_up(run, 15 - cycle % 3, first_read=bool(cycle % 2))
+        run.wait_slot(190)
+    run.end()
+    return run
+
+
+RUNS = [workload, delays, spi, tracker, lanes, tx_phases, resets, lane_resets]
+
+
+
+def main(arguments):
+    output = CASES
+    if arguments[:1] == ["--out"]:
+        output = arguments[1]
+        arguments = arguments[2:]
+    names = arguments
+    for build in RUNS:
+        if names and build.__name__ not in names:
+            continue
+        run = build()
+        commands, entries = run.write_files(os.path.join(output, run.name))
+        print(f"{run.name}: {commands} commands, {entries} frame entries, "
+              f"{run.end_time / 1000:.1f} us")
+
+
+if __name__ == "__main__":
+    main(sys.argv[1:])

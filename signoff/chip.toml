@@ -1,0 +1,82 @@
+include = "signoff/chip.limits.toml"
+design = "designs/chip.json"
+patience = 4
+
+[vars]
+slice_views = "build/slice"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# Pad cells' timing views
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+[[macro]]
+name = "dbf_slice"
+lef = "$slice_views/dbf_slice.lef"
+gds = "$slice_views/dbf_slice.gds"
+lib = { slow = "$slice_views/dbf_slice_slow.lib", typical = "$slice_views/dbf_slice_typ.lib", fast = "$slice_views/dbf_slice_fast.lib" }
+
+[files]
+synth = "build/chip/1_2_yosys.v"
+odb = "build/chip/6_final.odb"
+gds = "build/chip/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/chip_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/chip_shift.sdc"]
+
+# Output pads into the board
+[[timing.macro_pin]]
+name = ["pad_tx_clk_*/pad", "pad_tx_frame_*/pad", "pad_tx_data*/pad", "pad_spi_miso/pad"]
+reason = "the 16 mA pad's Liberty limits stop at 2.6 pF, below the 10 pF board load that its tables reach"
+
+# Chip reset
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "outside pin, released through a reset synchronizer per domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "held high through the shift, and passed straight through in test_mode"
+
+# SPI into the core
+[[crossing]]
+scheme = "synchroniser"
+from = ["spi_cs_n", "u_spine.u_control.u_spi.write_toggle", "u_spine.u_control.u_spi.read_toggle"]
+reason = "outside pin and request toggles, each through the SPI synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_spine.u_control.u_spi.write_hold", "u_spine.u_control.u_spi.shift_data"]
+reason = "write data and read address, held for the rest of the frame and taken on a synchronized toggle"
+
+# Core into the SPI side
+[[crossing]]
+scheme = "other"
+from = ["u_spine.u_control.u_spi.read_hold", "u_spine.u_control.u_spi.chip_select_seen"]
+reason = "the read answer is loaded a dummy byte before the SPI side shifts it out, and the bus-idle flag changes only between frames"
