@@ -3,6 +3,7 @@
 SLICE_BUILD ?= $(BUILD)/slice
 SLICE_FLOW = flow/slice
 SLICE_STAGES = $(abspath $(SLICE_FLOW))
+SLICE_STAMPS = $(SLICE_BUILD)/stamps
 
 # Six threads at every stage
 NUM_CORES := 6
@@ -16,45 +17,70 @@ SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   LOG_DIR=$(abspath $(SLICE_BUILD))/logs REPORTS_DIR=$(abspath $(SLICE_BUILD))/reports \
   OBJECTS_DIR=$(abspath $(SLICE_BUILD))/objects
 
-# Run one OpenROAD stage with its log and elapsed time
+# Run one OpenROAD stage, at one corner if given, with its log and elapsed time
 define slice_stage
 	@mkdir -p $(SLICE_BUILD)/logs $(SLICE_BUILD)/reports
-	@echo "slice: stage $(1)"
+	@echo "slice: stage $(1)$(2:%= %)"
 	@start=$$(date +%s); \
-	SLICE_BUILD=$(abspath $(SLICE_BUILD)) PROJECT_ROOT=$(CURDIR) \
-	  openroad -no_init -exit -threads $(NUM_CORES) -log $(SLICE_BUILD)/logs/$(1).log \
+	SLICE_BUILD=$(abspath $(SLICE_BUILD)) PROJECT_ROOT=$(CURDIR) SLICE_CORNER=$(2) \
+	  openroad -no_init -exit -threads $(NUM_CORES) -log $(SLICE_BUILD)/logs/$(1)$(2:%=_%).log \
 	  $(SLICE_STAGES)/$(1).tcl || exit 1; \
 	elapsed=$$(( $$(date +%s) - start )); \
-	echo "slice: stage $(1) took $$elapsed s" | tee -a $(SLICE_BUILD)/reports/times.txt
+	echo "slice: stage $(1)$(2:%= %) took $$elapsed s" | tee -a $(SLICE_BUILD)/reports/times.txt
 endef
+
+# Stamp the content of a stage's inputs
+# A stage depends on its stamp alone, which holds the md5 of the stage's inputs
+# and is rewritten only when that sum changes. A new date on an unchanged file
+# then reruns nothing, and a changed file reruns its stage and every later one,
+# since each stamp also sums the stamp of the stage before.
+$(SLICE_STAMPS)/%.md5: FORCE
+	@mkdir -p $(@D)
+	@md5sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else echo "slice: inputs of $* changed"; mv $@.new $@; fi
+
+FORCE:
 
 SLICE_COMMON = $(SLICE_FLOW)/settings.tcl $(SLICE_FLOW)/open.tcl constraints/slice_func.sdc
 
-.PHONY: slice-synth slice-floorplan slice-pdn slice-place slice-check early-slice slice-image slice-clean
+.PHONY: slice-synth slice-floorplan slice-pdn slice-place slice-check slice-views early-slice slice-image slice-clean
 
-$(SLICE_BUILD)/1_synth.odb: $(SLICE_FLOW)/config.mk constraints/slice_func.sdc $(wildcard rtl/common/*.sv rtl/slice/*.sv)
+# Synthesis
+# The flow's own targets go by date, so its outputs are removed to make it run.
+$(SLICE_STAMPS)/1_synth.md5: $(SLICE_FLOW)/config.mk constraints/slice_func.sdc $(wildcard rtl/common/*.sv rtl/slice/*.sv)
+
+$(SLICE_BUILD)/1_synth.odb: $(SLICE_STAMPS)/1_synth.md5
 	@mkdir -p $(SLICE_BUILD)/reports
 	@echo "slice: stage synth"
+	@rm -f $(SLICE_BUILD)/1_1_yosys_canonicalize.rtlil $(SLICE_BUILD)/1_2_yosys.v
 	@start=$$(date +%s); \
 	$(SLICE_ORFS) synth || exit 1; \
 	echo "slice: stage synth took $$(( $$(date +%s) - start )) s" | tee -a $(SLICE_BUILD)/reports/times.txt
 
-$(SLICE_BUILD)/2_1_floorplan.odb: $(SLICE_BUILD)/1_synth.odb $(SLICE_FLOW)/floorplan.tcl $(SLICE_COMMON)
+# Floorplan and power grid
+$(SLICE_STAMPS)/2_1_floorplan.md5: $(SLICE_FLOW)/floorplan.tcl $(SLICE_COMMON) $(SLICE_STAMPS)/1_synth.md5
+$(SLICE_BUILD)/2_1_floorplan.odb: $(SLICE_STAMPS)/2_1_floorplan.md5 | $(SLICE_BUILD)/1_synth.odb
 	$(call slice_stage,floorplan)
 
-$(SLICE_BUILD)/2_2_pdn.odb: $(SLICE_BUILD)/2_1_floorplan.odb $(SLICE_FLOW)/pdn.tcl $(SLICE_COMMON)
+$(SLICE_STAMPS)/2_2_pdn.md5: $(SLICE_FLOW)/pdn.tcl $(SLICE_COMMON) $(SLICE_STAMPS)/2_1_floorplan.md5
+$(SLICE_BUILD)/2_2_pdn.odb: $(SLICE_STAMPS)/2_2_pdn.md5 | $(SLICE_BUILD)/2_1_floorplan.odb
 	$(call slice_stage,pdn)
 
-$(SLICE_BUILD)/3_1_global_place.odb: $(SLICE_BUILD)/2_2_pdn.odb $(SLICE_FLOW)/global_place.tcl $(SLICE_COMMON)
+# Placement, scan chains and repair
+$(SLICE_STAMPS)/3_1_global_place.md5: $(SLICE_FLOW)/global_place.tcl $(SLICE_COMMON) $(SLICE_STAMPS)/2_2_pdn.md5
+$(SLICE_BUILD)/3_1_global_place.odb: $(SLICE_STAMPS)/3_1_global_place.md5 | $(SLICE_BUILD)/2_2_pdn.odb
 	$(call slice_stage,global_place)
 
-$(SLICE_BUILD)/3_2_scan.odb: $(SLICE_BUILD)/3_1_global_place.odb $(SLICE_FLOW)/scan_chains.tcl $(SLICE_COMMON)
+$(SLICE_STAMPS)/3_2_scan.md5: $(SLICE_FLOW)/scan_chains.tcl $(SLICE_COMMON) $(SLICE_STAMPS)/3_1_global_place.md5
+$(SLICE_BUILD)/3_2_scan.odb: $(SLICE_STAMPS)/3_2_scan.md5 | $(SLICE_BUILD)/3_1_global_place.odb
 	$(call slice_stage,scan_chains)
 
-$(SLICE_BUILD)/3_3_resize.odb: $(SLICE_BUILD)/3_2_scan.odb $(SLICE_FLOW)/resize.tcl $(SLICE_COMMON)
+$(SLICE_STAMPS)/3_3_resize.md5: $(SLICE_FLOW)/resize.tcl $(SLICE_COMMON) $(SLICE_STAMPS)/3_2_scan.md5
+$(SLICE_BUILD)/3_3_resize.odb: $(SLICE_STAMPS)/3_3_resize.md5 | $(SLICE_BUILD)/3_2_scan.odb
 	$(call slice_stage,resize)
 
-$(SLICE_BUILD)/3_place.odb: $(SLICE_BUILD)/3_3_resize.odb $(SLICE_FLOW)/detail_place.tcl $(SLICE_COMMON)
+$(SLICE_STAMPS)/3_place.md5: $(SLICE_FLOW)/detail_place.tcl $(SLICE_COMMON) $(SLICE_STAMPS)/3_3_resize.md5
+$(SLICE_BUILD)/3_place.odb: $(SLICE_STAMPS)/3_place.md5 | $(SLICE_BUILD)/3_3_resize.odb
 	$(call slice_stage,detail_place)
 
 slice-synth: $(SLICE_BUILD)/1_synth.odb
@@ -63,16 +89,52 @@ slice-pdn: $(SLICE_BUILD)/2_2_pdn.odb
 slice-place: $(SLICE_BUILD)/3_place.odb slice-check
 
 # Hold the placed slice to the floorplan and scan targets
-slice-check: $(SLICE_BUILD)/3_place.odb
-	SLICE_BUILD=$(abspath $(SLICE_BUILD)) PROJECT_ROOT=$(CURDIR) \
-	  openroad -no_init -exit -threads $(NUM_CORES) scripts/check_slice_floorplan.tcl
+$(SLICE_STAMPS)/place_check.md5: scripts/check_slice_floorplan.tcl $(SLICE_COMMON) $(SLICE_STAMPS)/3_place.md5
+$(SLICE_BUILD)/reports/place_check.txt: $(SLICE_STAMPS)/place_check.md5 | $(SLICE_BUILD)/3_place.odb
+	set -o pipefail; SLICE_BUILD=$(abspath $(SLICE_BUILD)) PROJECT_ROOT=$(CURDIR) \
+	  openroad -no_init -exit -threads $(NUM_CORES) scripts/check_slice_floorplan.tcl | tee $@.new
+	@mv $@.new $@
+
+slice-check: $(SLICE_BUILD)/reports/place_check.txt
+
+# Slice views for the chip
+# The chip flow takes its slice views from SLICE_VIEWS.
+SLICE_VIEW_SOURCE ?= 3_place
+SLICE_VIEWS = $(abspath $(SLICE_BUILD))/views
+SLICE_CORNERS = slow typ fast
+SLICE_LIBS = $(SLICE_CORNERS:%=$(SLICE_VIEWS)/dbf_slice_%.lib)
+export SLICE_VIEW_SOURCE SLICE_VIEWS
+
+$(SLICE_STAMPS)/abstract.md5: $(SLICE_FLOW)/abstract.tcl $(SLICE_COMMON) $(SLICE_STAMPS)/$(SLICE_VIEW_SOURCE).md5
+$(SLICE_VIEWS)/dbf_slice.lef: $(SLICE_STAMPS)/abstract.md5 | $(SLICE_BUILD)/$(SLICE_VIEW_SOURCE).odb
+	$(call slice_stage,abstract)
+
+# Write each corner's timing model in a session of its own
+$(SLICE_CORNERS:%=$(SLICE_STAMPS)/timing_model_%.md5): $(SLICE_FLOW)/timing_model.tcl $(SLICE_COMMON) \
+  $(SLICE_STAMPS)/$(SLICE_VIEW_SOURCE).md5
+$(SLICE_VIEWS)/dbf_slice_%.lib: $(SLICE_STAMPS)/timing_model_%.md5 | $(SLICE_BUILD)/$(SLICE_VIEW_SOURCE).odb
+	$(call slice_stage,timing_model,$*)
+
+# Check the views against the slice's outline and ports
+$(SLICE_STAMPS)/view_check.md5: $(SLICE_FLOW)/check_views.tcl $(SLICE_STAMPS)/abstract.md5 \
+  $(SLICE_CORNERS:%=$(SLICE_STAMPS)/timing_model_%.md5)
+$(SLICE_BUILD)/reports/view_check.txt: $(SLICE_STAMPS)/view_check.md5 | $(SLICE_VIEWS)/dbf_slice.lef $(SLICE_LIBS)
+	set -o pipefail; SLICE_BUILD=$(abspath $(SLICE_BUILD)) PROJECT_ROOT=$(CURDIR) \
+	  openroad -no_init -exit -threads $(NUM_CORES) $(SLICE_STAGES)/check_views.tcl | tee $@.new
+	@mv $@.new $@
+
+slice-views: $(SLICE_BUILD)/reports/view_check.txt
 
 # Constraints and taps of the placed slice
 early-slice: $(SLICE_BUILD)/3_place.odb
 	$(SIGNOFF) run signoff/slice.toml --early $(SLICE_BUILD)/3_place.odb
 
-slice-image: $(SLICE_BUILD)/3_place.odb $(SLICE_FLOW)/image.tcl $(SLICE_FLOW)/image.py
+# Layout picture
+$(SLICE_STAMPS)/image.md5: $(SLICE_FLOW)/image.tcl $(SLICE_FLOW)/image.py $(SLICE_COMMON) $(SLICE_STAMPS)/3_place.md5
+$(SLICE_BUILD)/3_place.png: $(SLICE_STAMPS)/image.md5 | $(SLICE_BUILD)/3_place.odb
 	$(call slice_stage,image)
+
+slice-image: $(SLICE_BUILD)/3_place.png
 
 slice-clean:
 	rm -rf $(SLICE_BUILD)
