@@ -10,10 +10,22 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 7.2338, "target_ns": 7.2338},
-    {"port": "rx_clk", "period_ns": 21.7014, "target_ns": 21.7014}
+    {
+      "port": "core_clk",
+      "period_ns": 7.2338,
+      "target_ns": 7.2338
+    },
+    {
+      "port": "rx_clk",
+      "period_ns": 21.7014,
+      "target_ns": 21.7014
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "dbf_chip_tb",
     "files": [
@@ -25,16 +37,37 @@
       "tb/*.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "instance": "dut.u_slice0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=delays",
+      "+test=spi",
+      "+test=tracker",
+      "+test=lanes",
+      "+test=tx_phases",
+      "+test=resets",
+      "+test=lane_resets"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/dbf_model.py",
-  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/slice/config.mk", "sdc": ["constraints/slice_func.sdc"]},
+  "flow": {
+    "config": "flow/slice/config.mk",
+    "sdc": [
+      "constraints/slice_func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
