@@ -10,7 +10,7 @@ BUILD ?= build
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: help vectors vectors-check bench bench-slice bench-chip mutants early early-slice early-chip test signoff clean
+.PHONY: help vectors vectors-check bench bench-slice bench-chip mutants mutants-chip mutants-slice coverage early test signoff clean
 
 help:
 	@echo "make test        checks run at every landing (see README)"
@@ -40,8 +40,25 @@ bench-chip:
 bench-slice:
 	$(SIGNOFF) run signoff/slice.toml --only lock,design,bench --out $(BUILD)/signoff/slice-bench
 
-mutants:
-	$(SIGNOFF) run signoff/chip.toml --only mutants --out $(BUILD)/signoff/chip-mutants
+# mutants and coverage of the testbench
+SIGNOFF_JOBS ?= 12
+
+mutants: mutants-chip mutants-slice
+
+mutants-chip:
+	$(SIGNOFF) run signoff/chip.toml --only mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/chip-mutants
+
+mutants-slice:
+	$(SIGNOFF) run signoff/slice.toml --only mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/slice-mutants
+
+coverage:
+	$(SIGNOFF) run signoff/chip.toml --only coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/chip-coverage
+
+# checks at every landing
+early: early-slice early-chip
+
+test: vectors-check bench mutants coverage slice-place early
+	@echo "test: all landing checks passed"
 
 include flow/slice/slice.mk
 include flow/chip/chip.mk

@@ -236,7 +236,7 @@ only, RW read and write, W1C cleared by writing 1, W1S started by writing 1.
      - 31:0
      - RW
      - 0x0100_0000 for p = 0, else 0
-     - value of parameter p of beam b
+     - value of parameter p of beam b, read after the beam's step, so a delay written out of range reads back clamped
    * - 0x0101 + 8b + 2p
      - RATE
      - 23:0
@@ -269,6 +269,8 @@ Requests that meet
      - the write takes effect in cycle 10 of a slot, after the step of that slot, and the next slot steps from the written value
    * - SPI write to a VALUE or RATE and a slot-update correction
      - the write takes effect in cycle 10, the correction adds in cycle 12, so a correction adds to a value written in the same slot
+   * - MEASURE_VALID write in the cycle that an update clears its bits
+     - the write wins
    * - SPI access to the tracker store during a slot update
      - not performed, ACCESS_ERROR set, a read returns 0
    * - SPI write to MEASURE_VALID during a slot update

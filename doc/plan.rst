@@ -347,7 +347,9 @@ innovation e (measured error of the current track, signed, in value units) and
 sets the filter's bit in MEASURE_VALID. Writing START begins an update at the
 first slot k0 whose ``frame_sample`` is 0. Filter f is processed in slots
 k0 + 4f to k0 + 4f + 3, and its corrections take effect in cycle 12 of slot
-k0 + 4f + 3. BUSY clears after slot k0 + 127.
+k0 + 4f + 3. BUSY is set when START is written and clears after slot
+k0 + 127. L must not change while BUSY is set. A correction that clamps the
+delay sets its bit in DELAY_LIMIT but not the header flag of any slot.
 
 .. list-table:: Tracker store, words 4f to 4f+3 of the 256x64 SRAM
    :header-rows: 1
@@ -587,3 +589,53 @@ between them and the north band with the tracker SRAM (784.48 x 118.78 um), whic
 stays under the width, so the square core is set by its width. The pad ring
 (180 um pads, bond pads and the seal ring) adds its depth on every side. The
 measured outline is in the runs table.
+
+Beam count and cell counts
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``NUM_BEAMS`` is 8, the largest accepted value. At the first synthesis of the
+slice (slow-corner mapping) it gave 12,039 cells with 762 ABC buffers, 11,277
+without them, against the 16,000 planned. The slice's MAC rate is fixed by the
+two-cycle beam slot, so the beam count moves the slice very little, and 8 is
+the value nearest the plan. The spine with the control block comes to about
+19,000 to 23,000 cells before placement, above the 14,000 planned and below
+the limit of 28,000, mostly because of the Farrow filter's four full-precision
+multiplies and the tracker's 1,800 state flops. The slice at 56% starting
+utilization is set by the width of its SRAM, so its outline is 712.80 x 695.52
+um rather than the 811 um square of the estimate.
+
+Slice port budgets
+~~~~~~~~~~~~~~~~~~
+
+The slice's ports are timed from the mean clock arrival at its registers,
+except the lane inputs, which are timed against the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Budget (ns)
+     - Derivation
+   * - ``rx_data``, ``rx_frame``
+     - func
+     - input 1.20 min, 9.6507 max, both edges
+     - The chip pins allow 2.0 and 8.8507 ns. The window is widened by the
+       input pad's fall and rise difference (0.70 ns), which data and clock
+       pads share, and by the 0.10 ns route mismatch of the capture-skew
+       budget.
+   * - ``frame_*``, ``bcast_*``, ``ctrl_*``, ``scan_in``
+     - func
+     - input 0.0 min, 4.5 max
+     - 4.5 ns covers the spine's clock-to-output and the chip route with its
+       fanout of four, and leaves the slice about 2.5 ns to its port register.
+   * - ``psum_*``, ``stat_*``, ``scan_out``
+     - func
+     - output 0.0 min, 4.5 max
+     - the same split in the other direction
+   * - every port
+     - shift
+     - input 8.0 to 22.0, output 15.0
+     - The chip's inputs change 8 to 20 ns after the edge and its outputs are
+       strobed 10 ns before the next. The slice allows 2 ns of pad and route on
+       inputs and 5 ns of scan mux and output pad on outputs.
