@@ -423,7 +423,11 @@ Test
 ----
 
 In ``test_mode`` every domain takes ``core_clk``, the dividers are bypassed and
-the reset synchronizers pass ``rst_n`` directly. Scan uses mux flops. Each slice
+the reset synchronizers pass ``rst_n`` directly. The output lane registers are
+then clocked by ``core_clk``, while ``tx_clk`` still shows the divider. The lane
+domains ignore the lane soft resets, and the SPI side takes ``core_clk`` as its
+clock and is cleared by ``rst_n`` alone, so that scan capture sees every flop
+under one clock and one reset. Scan uses mux flops. Each slice
 has two chains, its ``core_clk`` flops and its ``rx_clk`` flops with the
 falling-edge flops first. The spine has four chains. The twelve chip-level
 chains take their inputs from rx data pads and drive tx data pads in

@@ -104,6 +104,9 @@ def delays():
     run.note("delays bring-up")
     run.reset(length=120.0, lag=5, release_offset=4.1, at=40.0)
     bring_up(run, 5, first_read=False)
+
+    # Read the write positions before the first block marker
+    run.read(model.ADDR_WRITE_POSITION)
     distinct_beams(run)
 
     # Set the review delays and two beams that run into each end
@@ -137,6 +140,21 @@ def delays():
 
     # Keep the 254.9 beam running on locked data for a full line
     run.wait_slot(running + 330)
+
+    # Clamp every beam at both ends, one step past each limit
+    run.note("clamp every beam")
+    rates = [0, 0, 0, 0, 0x1_0000, -0x1_0000, -0x2_0000, 0x8_0000]
+    for end in (0, 1):
+        for beam in range(8):
+            if (beam + end) % 2:
+                value = model.DELAY_MAX + 1 - rates[beam]
+            else:
+                value = model.DELAY_MIN - 1 - rates[beam]
+            run.write(value_address(beam, 0), value, align="value")
+    run.read(model.ADDR_DELAY_LIMIT)
+    run.write(model.ADDR_DELAY_LIMIT, 0xFF)
+    run.read(model.ADDR_DELAY_LIMIT)
+    run.wait_slot(run.current_slot() + 20)
     run.end()
     return run
 
@@ -459,6 +477,20 @@ def resets():
         bring_up(run, lag, first_read=bool(number))
         distinct_beams(run, base=0x2200 + 0x100 * number)
         run.wait_slot(240)
+
+    # Run with test_mode high and scan_en low. Only tx_frame and
+    # tx_data[11:6] are compared, since tx_data[5:0] carry the scan chain
+    # outputs, and the SPI side is left idle because it takes core_clk.
+    run.note("test_mode")
+    run.reset(length=160.0, at=run.now + 3.1, release_offset=2.9, test_mode=True)
+    run.wait_slot(70)
+
+    # Return to functional mode through rst_n
+    run.note("functional after test")
+    run.reset(length=160.0, at=run.now + 1.3, release_offset=4.6, test_mode=False)
+    run.read(model.ADDR_ID)
+    run.read(model.ADDR_LANE_CONTROL)
+    run.wait_slot(40)
     run.end()
     return run
 

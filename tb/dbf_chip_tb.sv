@@ -17,6 +17,7 @@ module dbf_chip_tb;
   localparam logic [7:0] OP_LANE_START    = 8'h09;
   localparam logic [7:0] OP_FIGURE_START  = 8'h0A;
   localparam logic [7:0] OP_FIGURE_STOP   = 8'h0B;
+  localparam logic [7:0] OP_TEST_MODE     = 8'h0C;
   localparam logic [7:0] OP_END           = 8'hFE;
 
   localparam real SCK_HALF = 25.0;
@@ -112,13 +113,14 @@ module dbf_chip_tb;
   );
 
   dbf_tb_frame_checker u_checker (
-    .period   (period),
-    .core_clk (core_clk),
-    .rst_n    (rst_n),
-    .tx_clk   (tx_clk),
-    .tx_frame (tx_frame),
-    .tx_data0 (tx_data0),
-    .tx_data1 (tx_data1)
+    .period    (period),
+    .core_clk  (core_clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .tx_clk    (tx_clk),
+    .tx_frame  (tx_frame),
+    .tx_data0  (tx_data0),
+    .tx_data1  (tx_data1)
   );
 
   function automatic void fail(input string message);
@@ -450,6 +452,13 @@ module dbf_chip_tb;
         end
         OP_FIGURE_STOP: begin
           u_checker.figure_stop();
+        end
+        OP_TEST_MODE: begin
+          if (rst_n) begin
+            fail("test_mode changes while rst_n is high");
+          end
+          test_mode = command[160];
+          $display("test_mode %b at %0.3f ns", test_mode, $realtime);
         end
         OP_END: begin
           finish_run();

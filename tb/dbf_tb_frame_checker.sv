@@ -8,6 +8,7 @@ module dbf_tb_frame_checker #(
   input  real         period,
   input  logic        core_clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic [1:0]  tx_clk,
   input  logic [1:0]  tx_frame,
   input  logic [11:0] tx_data0,
@@ -34,6 +35,8 @@ module dbf_tb_frame_checker #(
   bit           asserted;
   int           latency;
   bit           latency_seen;
+  bit           epoch_test;
+  logic [11:0]  data_mask;
 
   // Frame assembly per lane
   int          frame_index [2];
@@ -41,6 +44,7 @@ module dbf_tb_frame_checker #(
   longint      word_edge [2];
   logic [11:0] words [2][9];
   int          done_frame [2];
+  int          word_parity [2];
 
   // Pin timing
   realtime last_rise [2];
@@ -87,11 +91,11 @@ module dbf_tb_frame_checker #(
     entry = expected[index];
     mask = entry[255:216];
     for (int lane = 0; lane < 2; lane++) begin
-      if ((words[lane][0] ^ entry[108 * lane +: 12]) & mask[12 * lane +: 12]) begin
+      if ((words[lane][0] ^ entry[108 * lane +: 12]) & mask[12 * lane +: 12] & data_mask) begin
         return 1'b0;
       end
       for (int word = 1; word < 9; word++) begin
-        if (mask[24 + 8 * lane + word - 1] && words[lane][word] != entry[108 * lane + 12 * word +: 12]) begin
+        if (mask[24 + 8 * lane + word - 1] && ((words[lane][word] ^ entry[108 * lane + 12 * word +: 12]) & data_mask)) begin
           return 1'b0;
         end
       end
@@ -115,7 +119,7 @@ module dbf_tb_frame_checker #(
       line = $sformatf("  lane %0d expected", lane);
       for (int word = 0; word < 9; word++) begin
         if (word == 0 || mask[24 + 8 * lane + word - 1]) begin
-          line = {line, $sformatf(" %03h", entry[108 * lane + 12 * word +: 12])};
+          line = {line, $sformatf(" %03h", entry[108 * lane + 12 * word +: 12] & data_mask)};
         end else begin
           line = {line, " ---"};
         end
@@ -223,11 +227,15 @@ module dbf_tb_frame_checker #(
     end
   end
 
+  // Compare only tx_frame and tx_data[11:6] in test_mode, where tx_data[5:0]
+  // carry the scan chain outputs and tx_clk is not specified
   function automatic void start_epoch();
-    if (tx_clk !== 2'b11) begin
+    epoch_test = test_mode;
+    data_mask = epoch_test ? 12'hFC0 : 12'hFFF;
+    if (!epoch_test && tx_clk !== 2'b11) begin
       fail($sformatf("tx_clk is %b, not high, when rst_n rises", tx_clk));
     end
-    if ((tx_frame !== 2'b00 || tx_data0 !== 12'd0 || tx_data1 !== 12'd0)) begin
+    if ((tx_frame !== 2'b00 || (tx_data0 & data_mask) !== 12'd0 || (tx_data1 & data_mask) !== 12'd0)) begin
       fail("output lanes are not idle when rst_n rises");
     end
     epoch = epoch + 1;
@@ -238,6 +246,7 @@ module dbf_tb_frame_checker #(
       frame_index[lane] = -1;
       word_index[lane] = 8;
       done_frame[lane] = -1;
+      word_parity[lane] = -1;
     end
   endfunction
 
@@ -253,7 +262,7 @@ module dbf_tb_frame_checker #(
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     always @(negedge tx_clk[lane]) begin
       word_edge[lane] = edge_count;
-      if (epoch >= 0 && $realtime - last_rise[lane] < period - 0.01) begin
+      if (epoch >= 0 && !test_mode && $realtime - last_rise[lane] < period - 0.01) begin
         fail($sformatf("tx_clk[%0d] high for only %0.3f ns", lane, $realtime - last_rise[lane]));
       end
       last_fall[lane] = $realtime;
@@ -262,14 +271,33 @@ module dbf_tb_frame_checker #(
     always @(posedge tx_clk[lane]) begin
       logic [11:0] data;
       logic        frame;
-      if (epoch >= 0 && $realtime - last_fall[lane] < period - 0.01) begin
+      if (epoch >= 0 && !test_mode && $realtime - last_fall[lane] < period - 0.01) begin
         fail($sformatf("tx_clk[%0d] low for only %0.3f ns", lane, $realtime - last_fall[lane]));
       end
       last_rise[lane] = $realtime;
       data = lane == 0 ? tx_data0 : tx_data1;
       frame = tx_frame[lane];
-      if (in_epoch && released) begin
+      if (in_epoch && released && !epoch_test) begin
         take_word(lane, frame, data);
+      end
+    end
+  end
+
+  // Take the words on core_clk in test_mode, every second cycle from the first header
+  always @(negedge core_clk) begin
+    logic [11:0] data;
+    logic        frame;
+    if (in_epoch && released && epoch_test) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        data = (lane == 0 ? tx_data0 : tx_data1) & data_mask;
+        frame = tx_frame[lane];
+        if (word_parity[lane] < 0 && frame === 1'b1) begin
+          word_parity[lane] = int'(edge_count % 2);
+        end
+        if (word_parity[lane] < 0 || edge_count % 2 == longint'(word_parity[lane])) begin
+          word_edge[lane] = edge_count;
+          take_word(lane, frame, data);
+        end
       end
     end
   end
@@ -329,7 +357,9 @@ module dbf_tb_frame_checker #(
     int cycles;
     int slot;
     slot = frame_index[lane];
-    cycles = int'(word_edge[lane] - (first_edge + 4 + 18 * slot));
+    // The first read of slot k is at E(5+18k), or at E(3+18k) when the reset
+    // synchronizers pass rst_n straight through in test_mode
+    cycles = int'(word_edge[lane] - (first_edge + (epoch_test ? 2 : 4) + 18 * slot));
     if (!latency_seen) begin
       latency = cycles;
       latency_seen = 1'b1;
@@ -345,11 +375,11 @@ module dbf_tb_frame_checker #(
 
   // Check pin timing in the middle of each core cycle
   always @(negedge core_clk) begin
-    if (epoch >= 0 && tx_clk[0] !== tx_clk[1]) begin
+    if (epoch >= 0 && !test_mode && tx_clk[0] !== tx_clk[1]) begin
       fail($sformatf("tx_clk[0] and tx_clk[1] differ (%b)", tx_clk));
     end
     for (int lane = 0; lane < 2; lane++) begin
-      if (epoch < 0) begin
+      if (epoch < 0 || test_mode) begin
         checked_time[lane] = change_time[lane];
       end
       if (change_time[lane] != checked_time[lane]) begin
@@ -376,11 +406,14 @@ module dbf_tb_frame_checker #(
     in_epoch = 1'b0;
     asserted = 1'b0;
     latency_seen = 1'b0;
+    epoch_test = 1'b0;
+    data_mask = 12'hFFF;
     measuring = 1'b0;
     for (int lane = 0; lane < 2; lane++) begin
       frame_index[lane] = -1;
       word_index[lane] = 8;
       done_frame[lane] = -1;
+      word_parity[lane] = -1;
       last_rise[lane] = -100.0;
       last_fall[lane] = -100.0;
       change_time[lane] = 0.0;
