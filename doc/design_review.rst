@@ -123,3 +123,11 @@ the architecture is reviewed the same way and adds rows here.
        well as release, and the registers that feed them use that signal too.
      - testbench case asserting ``rst_n`` at every core phase of a ``tx_clk``
        period during traffic
+   * - 11
+     - The chip scan table sent the chains of slice 1 (north-west) to the
+       south output lane and those of slice 2 (south-east) to the north lane,
+       so two chain ends would cross the die next to the spine's column.
+     - low
+     - Lane 0 takes the chains of the south slices and lane 1 those of the
+       north slices.
+     - chip floorplan and scan routing at the first routed chip (open)

@@ -442,7 +442,7 @@ test enable on ``scan_en``.
      - Scan output pad
    * - slice s, chain c (s = 0 to 3, c = 0, 1)
      - ``rx_data<s>[c]``
-     - lane 0 for s = 0, 1 and lane 1 for s = 2, 3: ``tx_data<l>[2*(s mod 2) + c]``
+     - lane 0 for the south slices (s = 0, 2) and lane 1 for the north slices (s = 1, 3): ``tx_data<s mod 2>[2*(s / 2) + c]``
    * - spine chain j (j = 0 to 3)
      - ``rx_data<j>[2]``
      - ``tx_data0[4 + j]`` for j = 0, 1 and ``tx_data1[4 + j - 2]`` for j = 2, 3

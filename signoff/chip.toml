@@ -3,7 +3,7 @@ design = "designs/chip.json"
 patience = 4
 
 [vars]
-slice_views = "build/slice"
+slice_views = "build/slice/views"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

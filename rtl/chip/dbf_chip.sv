@@ -152,8 +152,8 @@ module dbf_chip (
   // Send the scan chain outputs on the low lane bits in test_mode
   assign tx_data0_pin[11:6] = tx_data0_core[11:6];
   assign tx_data1_pin[11:6] = tx_data1_core[11:6];
-  assign tx_data0_pin[5:0] = test_mode_core ? {spine_scan_out[1:0], slice1_scan_out, slice0_scan_out} : tx_data0_core[5:0];
-  assign tx_data1_pin[5:0] = test_mode_core ? {spine_scan_out[3:2], slice3_scan_out, slice2_scan_out} : tx_data1_core[5:0];
+  assign tx_data0_pin[5:0] = test_mode_core ? {spine_scan_out[1:0], slice2_scan_out, slice0_scan_out} : tx_data0_core[5:0];
+  assign tx_data1_pin[5:0] = test_mode_core ? {spine_scan_out[3:2], slice3_scan_out, slice1_scan_out} : tx_data1_core[5:0];
 
   // Slice 0
   dbf_slice u_slice0 (

@@ -1,0 +1,113 @@
+# Chip placement
+
+source $::env(PROJECT_ROOT)/flow/chip/open.tcl
+open_chip 3_1_global_place
+read_chip_constraints
+set block [ord::get_db_block]
+set report_dir $build_dir/reports
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad*}
+set_routing_layers -signal [join $signal_layers -]
+
+# Time the lane clocks through their pads
+# The chip builds no tree for them. A forwarded clock reaches its port through
+# the divider flop and an output pad like the data that it strobes, and a
+# receive clock reaches its slice through an input pad like its data.
+set_propagated_clock [get_clocks {tx_clk0 tx_clk1 rx_clk0 rx_clk1 rx_clk2 rx_clk3}]
+
+# Leave the lane nets from the pads to the slices unbuffered
+# Each pad drives its slice pin directly, so that the nine bits and the clock
+# of a lane see the same kind of path for the capture skew.
+set lane_nets {}
+foreach net [$block getNets] {
+  if {![string match rx_* [$net getName]]} {
+    continue
+  }
+  set masters [lsort -unique [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]]
+  if {$masters eq [list $slice_master sg13g2_IOPadIn]} {
+    lappend lane_nets [$net getName]
+  }
+}
+set_dont_touch [get_nets $lane_nets]
+puts "chip: [llength $lane_nets] lane nets left unbuffered"
+
+# Repair slew, capacitance and fanout, and split the tie cells
+repair_tie_fanout sg13g2_tielo/L_LO
+repair_tie_fanout sg13g2_tiehi/L_HI
+estimate_parasitics -placement
+repair_design
+
+# Legalize, letting buffers that repair left over a slice move out to the spine
+detailed_placement -max_displacement {800 800}
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+
+# Remove the chains of buffers that repair strings along side paths
+# Repair can string dozens of rebuffer cells one after another on a path that
+# then fails, so the cells of every such chain go again after each round.
+proc remove_rebuffer_chains {} {
+  set chained {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match rebuffer* [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isInputSignal]} {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL" && [string match rebuffer* [[$driver getInst] getName]]} {
+        lappend chained [$inst getName] [[$driver getInst] getName]
+      }
+    }
+  }
+  set chained [lsort -unique $chained]
+  puts "chip: [llength $chained] chained rebuffer cells removed"
+  if {[llength $chained]} {
+    remove_buffers {*}$chained
+  }
+  estimate_parasitics -placement
+}
+
+# Repair setup at the slow corner, with no buffer smaller than buf_2
+set_dont_use {sg13g2_buf_1}
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+remove_rebuffer_chains
+
+# Repair again with buf_4 and larger, then by sizing alone
+set_dont_use {sg13g2_buf_2}
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 200
+remove_rebuffer_chains
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffering
+detailed_placement -max_displacement {800 800}
+optimize_mirroring
+check_placement -verbose
+
+# Connect the supply pins of new cells and fail on any left open
+global_connect
+set open_pins {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend open_pins "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+if {[llength $open_pins]} {
+  utl::error FLW 31 "supply pins left open: [lrange $open_pins 0 19]"
+}
+
+# Report timing and size
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 10 -format end > $report_dir/place_endpoints.rpt
+report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 3 > $report_dir/place_paths.rpt
+report_design_area
+puts [format "chip: setup wns %.3f ns, tns %.3f ns at the slow corner" [sta::worst_slack -max] [sta::total_negative_slack -max]]
+foreach path [find_timing_paths -path_delay max -group_path_count 1] {
+  puts [format "chip: worst %-9.3f ns at %s" [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+}
+
+save_chip 3_place
