@@ -40,7 +40,7 @@ CHIP_COMMON = $(CHIP_FLOW)/settings.tcl $(CHIP_FLOW)/open.tcl
 .PHONY: chip-synth chip-floorplan chip-pad-ring chip-macro-place chip-pdn chip-global-place chip-place chip-check \
   early-chip chip-image chip-clean
 
-$(CHIP_BUILD)/1_synth.odb: $(CHIP_FLOW)/config.mk constraints/chip_func.sdc $(SLICE_LEF) \
+$(CHIP_BUILD)/1_synth.odb: $(CHIP_FLOW)/config.mk constraints/chip_func.sdc $(SLICE_LEF) $(SLICE_LIB_SLOW) $(SLICE_LIB_TYP) $(SLICE_LIB_FAST) \
   $(wildcard rtl/common/*.sv rtl/slice/*.sv rtl/control/*.sv rtl/spine/*.sv rtl/chip/*.sv)
 	@mkdir -p $(CHIP_BUILD)/reports
 	@echo "chip: stage synth"
