@@ -119,7 +119,9 @@ when ``spi_cs_n`` falls and ends when it rises.
      - ``data[7:0]`` on MISO
 
 A write takes effect only when all 48 bits have been received, and exactly once,
-whenever ``spi_cs_n`` then rises within the pin timing. A frame that ends early
+whenever ``spi_cs_n`` then rises within the pin timing. The register changes
+within 4 ``core_clk`` cycles of the 48th rising ``spi_sck``, except VALUE and
+RATE, which change in cycle 10 of the slot after that. A frame that ends early
 has no effect. Bits after the last byte are ignored. A read samples the register
 in one ``core_clk`` cycle during the dummy byte, so the 32 bits are always from
 one instant, either before or after any update that happens meanwhile. A read of
@@ -305,8 +307,8 @@ Resets
 
 The core sequencer and slot 0 start at E\ :sub:`2` as the design plan defines.
 The first SPI frame may start 200 ns after ``rst_n`` rises, with ``spi_cs_n``
-high until then. A frame that starts earlier, or that was under way when
-``rst_n`` rose, is ignored.
+high until then. A frame that was under way when ``rst_n`` rose is ignored,
+and so may be a frame that starts earlier than 200 ns after ``rst_n`` rises.
 
 No port accepts a transfer while the logic behind it is in reset. A lane in
 reset writes nothing into its buffer. An SPI frame during ``rst_n`` low is
