@@ -116,9 +116,9 @@ set_max_delay 7.2338 -ignore_clock_latency -from [get_clocks core_clk] -to [get_
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks spi_sck]
 
 # Slice scan inputs
-# In functional mode scan_en is low and the slices ignore scan_in, which two
-# lane data pads drive on their lane clock. The path is bounded like a crossing
-# and has no hold check.
-set slice_scan_inputs [get_pins u_slice*/scan_in*]
-set_max_delay 7.2338 -ignore_clock_latency -to $slice_scan_inputs
-set_false_path -hold -to $slice_scan_inputs
+# In functional mode scan_en is low, so the scan flops behind the slices'
+# scan_in pins take their functional data and scan_in reaches no flop. The
+# slice's timing view serves both modes and keeps the scan-in checks for shift,
+# so they are disabled here on the view's cell.
+set_disable_timing -from core_clk -to {scan_in[0]} [get_lib_cells */dbf_slice]
+set_disable_timing -from rx_clk -to {scan_in[1]} [get_lib_cells */dbf_slice]

@@ -20,179 +20,239 @@ no lane needs the edge.
 
 ``core_clk`` and ``rst_n`` sit at the centre of the south edge, at the foot of
 the spine column that carries the clock tree, between a core ground and a core
-supply pad. Output lane 0 spreads to both sides of them, ``test_mode`` and
-``scan_en`` lie at the outer ends. On the north edge the SPI pads lie to the
-west beside the tracker and SPI logic, and output lane 1 takes the middle with
-its clock and frame bit between its data bits.
+supply pad. Output lane 0 spreads to both sides of them, and ``test_mode`` and
+``scan_en`` lie at the outer ends. ``test_mode`` stands outside the west group
+of supply pads rather than between them, which saves one filler on the south
+edge. On the north edge the SPI pads lie to the west beside the tracker and SPI
+logic, and output lane 1 takes the middle with its clock and frame bit between
+its data bits.
 
 Slots and positions
 -------------------
 
 Slots are numbered from the south on the west and east edges and from the west
 on the south and north edges. The position is the pad's centre along its edge,
-measured from the die's lower left corner. The slots keep their order for any
-slice outline. The pitch follows the die, which follows the slice outline, and
-the positions below are those of a slice of 727.68 x 725.76 um, which gives a
-die of 2681 x 2681 um, a pitch of 81 um and a filler of 1 um between pads.
+measured from the die's lower left corner. Signal pads abut, and a 1 um filler
+stands on each side of every supply pad. Each edge's row of pads is centred
+between the corner cells, so the positions follow the die, which follows the
+slice outline. The slots keep their order for any outline.
+
+The positions below are those of the slice of 712.80 x 695.52 um, which gives a
+core of 1921.92 x 1924.02 um and a die of 2650 x 2650 um. The pad row between
+the corner cells is then 2010 um long. An edge needs 2000 um for its 25 pads
+and 1 um for each gap beside a supply pad: 2005 um on the west and east edges
+(5 gaps) and 2009 um on the south and north edges (9 gaps each).
 
 .. list-table:: Pad order
    :header-rows: 1
 
    * - Slot
-     - Centre (um)
+     - West and east centre (um)
      - West
      - East
+     - South centre (um)
      - South
+     - North centre (um)
      - North
    * - 0
-     - 368
+     - 362
      - ``rx_data0[0]``
      - ``rx_data2[0]``
+     - 360
      - vdd (core)
+     - 360
      - vss (core)
    * - 1
-     - 449
+     - 442
      - ``rx_data0[1]``
      - ``rx_data2[1]``
+     - 441
      - iovdd (I/O)
+     - 441
      - iovss (I/O)
    * - 2
-     - 530
+     - 522
      - ``rx_data0[2]``
      - ``rx_data2[2]``
-     - ``test_mode``
+     - 522
+     - iovss (I/O)
+     - 522
      - ``spi_sck``
    * - 3
-     - 611
+     - 602
      - ``rx_data0[3]``
      - ``rx_data2[3]``
-     - iovss (I/O)
+     - 603
+     - ``test_mode``
+     - 602
      - ``spi_cs_n``
    * - 4
-     - 692
+     - 682
      - ``rx_frame[0]``
      - ``rx_frame[2]``
+     - 683
      - ``tx_data0[0]``
+     - 682
      - ``spi_mosi``
    * - 5
-     - 773
+     - 762
      - ``rx_clk[0]``
      - ``rx_clk[2]``
+     - 763
      - ``tx_data0[1]``
+     - 762
      - ``spi_miso``
    * - 6
-     - 854
+     - 842
      - ``rx_data0[4]``
      - ``rx_data2[4]``
+     - 843
      - ``tx_data0[2]``
+     - 843
      - iovdd (I/O)
    * - 7
-     - 935
+     - 922
      - ``rx_data0[5]``
      - ``rx_data2[5]``
+     - 923
      - ``tx_data0[3]``
+     - 924
      - ``tx_data1[0]``
    * - 8
-     - 1016
+     - 1002
      - ``rx_data0[6]``
      - ``rx_data2[6]``
+     - 1003
      - ``tx_data0[4]``
+     - 1004
      - ``tx_data1[1]``
    * - 9
-     - 1097
+     - 1082
      - ``rx_data0[7]``
      - ``rx_data2[7]``
+     - 1083
      - ``tx_data0[5]``
+     - 1084
      - ``tx_data1[2]``
    * - 10
-     - 1178
+     - 1162
      - ``rx_data1[7]``
      - ``rx_data3[7]``
+     - 1163
      - ``tx_frame[0]``
+     - 1164
      - ``tx_data1[3]``
    * - 11
-     - 1259
+     - 1242
      - ``rx_data1[6]``
      - ``rx_data3[6]``
+     - 1244
      - vss (core)
+     - 1244
      - ``tx_data1[4]``
    * - 12
-     - 1340
+     - 1322
      - ``rx_data1[5]``
      - ``rx_data3[5]``
+     - 1325
      - ``core_clk``
+     - 1324
      - ``tx_data1[5]``
    * - 13
-     - 1421
+     - 1402
      - ``rx_data1[4]``
      - ``rx_data3[4]``
+     - 1405
      - ``rst_n``
+     - 1404
      - ``tx_frame[1]``
    * - 14
-     - 1502
+     - 1482
      - ``rx_clk[1]``
      - ``rx_clk[3]``
+     - 1486
      - vdd (core)
+     - 1485
      - vdd (core)
    * - 15
-     - 1583
+     - 1562
      - ``rx_frame[1]``
      - ``rx_frame[3]``
+     - 1567
      - ``tx_clk[0]``
+     - 1566
      - vss (core)
    * - 16
-     - 1664
+     - 1642
      - ``rx_data1[3]``
      - ``rx_data3[3]``
+     - 1647
      - ``tx_data0[6]``
+     - 1647
      - ``tx_clk[1]``
    * - 17
-     - 1745
+     - 1722
      - ``rx_data1[2]``
      - ``rx_data3[2]``
+     - 1727
      - ``tx_data0[7]``
+     - 1727
      - ``tx_data1[6]``
    * - 18
-     - 1826
+     - 1802
      - ``rx_data1[1]``
      - ``rx_data3[1]``
+     - 1807
      - ``tx_data0[8]``
+     - 1807
      - ``tx_data1[7]``
    * - 19
-     - 1907
+     - 1882
      - ``rx_data1[0]``
      - ``rx_data3[0]``
+     - 1887
      - ``tx_data0[9]``
+     - 1887
      - ``tx_data1[8]``
    * - 20
-     - 1988
+     - 1963
      - vdd (core)
      - vdd (core)
+     - 1967
      - ``tx_data0[10]``
+     - 1967
      - ``tx_data1[9]``
    * - 21
-     - 2069
+     - 2044
      - vss (core)
      - vss (core)
+     - 2047
      - ``tx_data0[11]``
+     - 2047
      - ``tx_data1[10]``
    * - 22
-     - 2150
+     - 2125
      - iovdd (I/O)
      - iovss (I/O)
+     - 2127
      - ``scan_en``
+     - 2127
      - ``tx_data1[11]``
    * - 23
-     - 2231
+     - 2206
      - vdd (core)
      - vdd (core)
+     - 2208
      - iovdd (I/O)
+     - 2208
      - iovss (I/O)
    * - 24
-     - 2312
+     - 2287
      - vss (core)
      - vss (core)
+     - 2289
      - vss (core)
+     - 2289
      - vdd (core)
 
 Supply pads
@@ -203,8 +263,11 @@ supply and eight core ground pads feed a ring of TopMetal1 and TopMetal2 around
 the core, two of each on every edge. The south and north edges hold one core
 pad near each corner and a pair at the centre, which feeds the spine column
 from both ends. The west and east edges hold two pairs each beside the north
-band. Four I/O supply and four I/O ground pads serve the pad ring,
-most of them on the south and north edges beside the 29 outputs.
+band. Four I/O supply and four I/O ground pads serve the pad ring, most of
+them on the south and north edges beside the 29 outputs.
 
-A 1 um filler stands between every two pads, so that no supply pad abuts
-another pad, and corner cells close the ring.
+Some of the kit's supply pads break its layout rules where they abut another
+pad, so a 1 um filler stands on each side of every supply pad, and corner cells
+close the ring. Signal pads abut each other without a filler. Fillers between
+every two pads would need 2026 um an edge, more than the 2010 um that the core
+leaves.

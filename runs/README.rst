@@ -26,3 +26,12 @@ Figures are at the slow corner unless a column says otherwise.
      - not routed
      - not run
      - 277,444
+   * - `chip-place-1 <chip-place-1.rst>`_
+     - chip
+     - placed
+     - +0.111 core_clk; -34.056 on the spi_cs_n crossing; -4.489 tx outputs with ideal clocks
+     - -115.361
+     - not run
+     - not routed
+     - not run
+     - spine 382,922 of cells in a 1,921.92 x 1,924.02 um core

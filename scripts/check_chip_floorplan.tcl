@@ -193,6 +193,29 @@ judge [expr {[llength $misplaced] == 0}] "every signal pad on its edge[expr {[ll
 puts "check: supply pads [join [lmap {kind count} $supplies {format "%s %d" $kind $count}] {, }]"
 judge [expr {[dict size $supplies] == 4}] "core and I/O supply pads of both rails"
 
+# Pads: a filler beside every supply pad
+set pad_insts [lmap inst [$block getInsts] {
+  expr {[string match sg13g2_IOPad* [[$inst getMaster] getName]] ? $inst : [continue]}
+}]
+set abutting {}
+foreach first $pad_insts {
+  lassign [box_of $first] x0 y0 x1 y1
+  foreach second $pad_insts {
+    if {[string compare [$first getName] [$second getName]] >= 0} {
+      continue
+    }
+    set masters "[[$first getMaster] getName] [[$second getMaster] getName]"
+    if {![regexp {sg13g2_IOPad(IO)?V(dd|ss)\M} $masters]} {
+      continue
+    }
+    lassign [box_of $second] u0 v0 u1 v1
+    if {$x0 <= $u1 + 0.01 && $u0 <= $x1 + 0.01 && $y0 <= $v1 + 0.01 && $v0 <= $y1 + 0.01} {
+      lappend abutting "[$first getName]/[$second getName]"
+    }
+  }
+}
+judge [expr {[llength $abutting] == 0}] "no supply pad abuts another pad[expr {[llength $abutting] ? ": [join [lrange $abutting 0 9] {, }]" : ""}]"
+
 # Layers: the chip grid over the slices and memories
 # The slices own TopMetal1 inside their outline, the chip's straps cross them on
 # TopMetal2, and Metal5 straps cross every memory.

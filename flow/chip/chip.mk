@@ -9,8 +9,8 @@ CHIP_CORES := 4
 CHIP_CPUS ?= 4-7
 CHIP_PIN = taskset -c $(CHIP_CPUS)
 
-# Slice views from the slice flow; a dry run may name others
-SLICE_VIEWS ?= $(abspath $(BUILD)/slice)
+# Slice views from the slice flow
+SLICE_VIEWS ?= $(abspath $(BUILD)/slice/views)
 export SLICE_LEF ?= $(SLICE_VIEWS)/dbf_slice.lef
 export SLICE_LIB_SLOW ?= $(SLICE_VIEWS)/dbf_slice_slow.lib
 export SLICE_LIB_FAST ?= $(SLICE_VIEWS)/dbf_slice_fast.lib
@@ -35,13 +35,33 @@ define chip_stage
 	echo "chip: stage $(1) took $$elapsed s" | tee -a $(CHIP_BUILD)/reports/times.txt
 endef
 
-CHIP_COMMON = $(CHIP_FLOW)/settings.tcl $(CHIP_FLOW)/open.tcl
+# Stamp the content of a stage's inputs
+# A stage depends on its stamp alone, which holds the md5 of the stage's inputs
+# and is rewritten only when that sum changes. Each stamp also sums the stamp of
+# the stage before, so a changed file reruns its stage and every later one, and
+# a new date on an unchanged file reruns nothing.
+CHIP_STAMPS = $(CHIP_BUILD)/stamps
+
+$(CHIP_STAMPS)/%.md5: FORCE
+	@mkdir -p $(@D)
+	@md5sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else echo "chip: inputs of $* changed"; mv $@.new $@; fi
+
+FORCE:
+
+CHIP_COMMON = $(CHIP_FLOW)/settings.tcl $(CHIP_FLOW)/open.tcl constraints/chip_func.sdc
 
 .PHONY: chip-synth chip-floorplan chip-pad-ring chip-macro-place chip-pdn chip-global-place chip-place chip-check \
   early-chip chip-image chip-clean
 
-$(CHIP_BUILD)/1_synth.odb: $(CHIP_FLOW)/config.mk constraints/chip_func.sdc $(SLICE_LEF) $(SLICE_LIB_SLOW) $(SLICE_LIB_TYP) $(SLICE_LIB_FAST) \
+# Synthesis
+# The flow's own targets go by date, so its outputs are removed to make it run.
+# Every later stage reads the slice views, which this stamp covers.
+$(CHIP_STAMPS)/1_synth.md5: $(CHIP_FLOW)/config.mk $(CHIP_FLOW)/synth_canonicalize.tcl constraints/chip_func.sdc \
+  $(SLICE_LEF) $(SLICE_LIB_SLOW) $(SLICE_LIB_TYP) $(SLICE_LIB_FAST) \
   $(wildcard rtl/common/*.sv rtl/slice/*.sv rtl/control/*.sv rtl/spine/*.sv rtl/chip/*.sv)
+
+$(CHIP_BUILD)/1_synth.odb: $(CHIP_STAMPS)/1_synth.md5
 	@mkdir -p $(CHIP_BUILD)/reports
 	@echo "chip: stage synth"
 	@rm -f $(CHIP_BUILD)/1_1_yosys_canonicalize.rtlil $(CHIP_BUILD)/1_2_yosys.v
@@ -49,23 +69,30 @@ $(CHIP_BUILD)/1_synth.odb: $(CHIP_FLOW)/config.mk constraints/chip_func.sdc $(SL
 	$(CHIP_ORFS) synth || exit 1; \
 	echo "chip: stage synth took $$(( $$(date +%s) - start )) s" | tee -a $(CHIP_BUILD)/reports/times.txt
 
-$(CHIP_BUILD)/2_1_floorplan.odb: $(CHIP_BUILD)/1_synth.odb $(CHIP_FLOW)/floorplan.tcl $(CHIP_COMMON)
+# Floorplan, pad ring, macros and power grid
+$(CHIP_STAMPS)/2_1_floorplan.md5: $(CHIP_FLOW)/floorplan.tcl $(CHIP_COMMON) $(CHIP_STAMPS)/1_synth.md5
+$(CHIP_BUILD)/2_1_floorplan.odb: $(CHIP_STAMPS)/2_1_floorplan.md5 | $(CHIP_BUILD)/1_synth.odb
 	$(call chip_stage,floorplan)
 
-$(CHIP_BUILD)/2_2_pad_ring.odb: $(CHIP_BUILD)/2_1_floorplan.odb $(CHIP_FLOW)/pad_ring.tcl $(CHIP_COMMON)
+$(CHIP_STAMPS)/2_2_pad_ring.md5: $(CHIP_FLOW)/pad_ring.tcl $(CHIP_COMMON) $(CHIP_STAMPS)/2_1_floorplan.md5
+$(CHIP_BUILD)/2_2_pad_ring.odb: $(CHIP_STAMPS)/2_2_pad_ring.md5 | $(CHIP_BUILD)/2_1_floorplan.odb
 	$(call chip_stage,pad_ring)
 
-$(CHIP_BUILD)/2_3_macro_place.odb: $(CHIP_BUILD)/2_2_pad_ring.odb $(CHIP_FLOW)/macro_place.tcl $(CHIP_COMMON)
+$(CHIP_STAMPS)/2_3_macro_place.md5: $(CHIP_FLOW)/macro_place.tcl $(CHIP_COMMON) $(CHIP_STAMPS)/2_2_pad_ring.md5
+$(CHIP_BUILD)/2_3_macro_place.odb: $(CHIP_STAMPS)/2_3_macro_place.md5 | $(CHIP_BUILD)/2_2_pad_ring.odb
 	$(call chip_stage,macro_place)
 
-$(CHIP_BUILD)/2_4_pdn.odb: $(CHIP_BUILD)/2_3_macro_place.odb $(CHIP_FLOW)/pdn.tcl $(CHIP_COMMON)
+$(CHIP_STAMPS)/2_4_pdn.md5: $(CHIP_FLOW)/pdn.tcl $(CHIP_COMMON) $(CHIP_STAMPS)/2_3_macro_place.md5
+$(CHIP_BUILD)/2_4_pdn.odb: $(CHIP_STAMPS)/2_4_pdn.md5 | $(CHIP_BUILD)/2_3_macro_place.odb
 	$(call chip_stage,pdn)
 
-$(CHIP_BUILD)/3_1_global_place.odb: $(CHIP_BUILD)/2_4_pdn.odb $(CHIP_FLOW)/global_place.tcl $(CHIP_COMMON) \
-  constraints/chip_func.sdc
+# Placement
+$(CHIP_STAMPS)/3_1_global_place.md5: $(CHIP_FLOW)/global_place.tcl $(CHIP_COMMON) $(CHIP_STAMPS)/2_4_pdn.md5
+$(CHIP_BUILD)/3_1_global_place.odb: $(CHIP_STAMPS)/3_1_global_place.md5 | $(CHIP_BUILD)/2_4_pdn.odb
 	$(call chip_stage,global_place)
 
-$(CHIP_BUILD)/3_place.odb: $(CHIP_BUILD)/3_1_global_place.odb $(CHIP_FLOW)/place.tcl $(CHIP_COMMON) constraints/chip_func.sdc
+$(CHIP_STAMPS)/3_place.md5: $(CHIP_FLOW)/place.tcl $(CHIP_COMMON) $(CHIP_STAMPS)/3_1_global_place.md5
+$(CHIP_BUILD)/3_place.odb: $(CHIP_STAMPS)/3_place.md5 | $(CHIP_BUILD)/3_1_global_place.odb
 	$(call chip_stage,place)
 
 chip-synth: $(CHIP_BUILD)/1_synth.odb
@@ -74,21 +101,28 @@ chip-pad-ring: $(CHIP_BUILD)/2_2_pad_ring.odb
 chip-macro-place: $(CHIP_BUILD)/2_3_macro_place.odb
 chip-pdn: $(CHIP_BUILD)/2_4_pdn.odb
 chip-global-place: $(CHIP_BUILD)/3_1_global_place.odb
-chip-place: $(CHIP_BUILD)/3_place.odb chip-check
+chip-place: chip-check
 
 # Hold the placed chip to the floorplan targets
-chip-check: $(CHIP_BUILD)/3_place.odb
-	CHIP_BUILD=$(abspath $(CHIP_BUILD)) PROJECT_ROOT=$(CURDIR) \
-	  $(CHIP_PIN) openroad -no_init -exit -threads $(CHIP_CORES) scripts/check_chip_floorplan.tcl
+$(CHIP_STAMPS)/place_check.md5: scripts/check_chip_floorplan.tcl $(CHIP_STAMPS)/3_place.md5
+$(CHIP_BUILD)/reports/place_check.txt: $(CHIP_STAMPS)/place_check.md5 | $(CHIP_BUILD)/3_place.odb
+	set -o pipefail; CHIP_BUILD=$(abspath $(CHIP_BUILD)) PROJECT_ROOT=$(CURDIR) \
+	  $(CHIP_PIN) openroad -no_init -exit -threads $(CHIP_CORES) scripts/check_chip_floorplan.tcl | tee $@.new
+	@mv $@.new $@
+
+chip-check: $(CHIP_BUILD)/reports/place_check.txt
 
 # Constraints of the placed chip
 early-chip: $(CHIP_BUILD)/3_place.odb
 	$(SIGNOFF) run signoff/chip.toml --early $(CHIP_BUILD)/3_place.odb
 
 # Draw the placed chip without a display
-chip-image: export QT_QPA_PLATFORM := offscreen
-chip-image: $(CHIP_BUILD)/3_place.odb
+$(CHIP_STAMPS)/image.md5: $(CHIP_FLOW)/image.tcl $(CHIP_COMMON) $(CHIP_STAMPS)/3_place.md5
+$(CHIP_BUILD)/3_place.png: export QT_QPA_PLATFORM := offscreen
+$(CHIP_BUILD)/3_place.png: $(CHIP_STAMPS)/image.md5 | $(CHIP_BUILD)/3_place.odb
 	$(call chip_stage,image)
+
+chip-image: $(CHIP_BUILD)/3_place.png
 
 chip-clean:
 	rm -rf $(CHIP_BUILD)

@@ -62,11 +62,14 @@ puts [format "chip: die %.2f x %.2f um, core %.2f x %.2f um at %.2f %.2f, slices
 
 # Check that the pad ring fits the die
 set pad_row [expr {$die_size - 2 * ($bondpad_size + $sealring_offset + $pad_length)}]
-set pad_room [expr {$pad_slots * ($pad_width + $pad_min_gap) + $pad_min_gap}]
+set pad_room 0.0
+dict for {row names} $pad_order {
+  set pad_room [expr {max($pad_room, [pad_row_length $names])}]
+}
 if {$pad_row < $pad_room} {
   utl::error FLW 4 [format "the pad ring needs %.0f um a side and the core gives %.0f um" $pad_room $pad_row]
 }
-puts [format "chip: pad row %.0f um a side, %.0f um needed for %d pads" $pad_row $pad_room $pad_slots]
+puts [format "chip: pad row %.0f um a side, %.0f um needed on the longest edge" $pad_row $pad_room]
 
 # Lay tracks on the cells' grid
 foreach layer $track_layers {

@@ -82,11 +82,15 @@ puts [format "chip: north band %.2f um high, delay lines end %.2f um below it" \
   [expr {$core_top - $band_y}] [expr {$band_y - $bottom + $pair_gap}]]
 
 # Keep rows clear of the macros and their halos
-cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
+# Rows narrower than a side channel are dropped as well. The strips between a
+# delay line and a slice are routing channels, and no TopMetal1 strap of each
+# net fits in them to feed their rails.
+cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo -row_min_width $side_channel
 
 # Keep cells out of the channels between the slices
 # Nothing of the spine belongs there, and cells placed there would stand far
-# from their logic.
+# from their logic. The channels' rows are removed too, since no TopMetal1
+# strap crosses them to feed their rails.
 set dbu [$block getDbUnitsPerMicron]
 foreach x [list $core_x $east_x] {
   set x0 [expr {round($x * $dbu)}]
@@ -94,6 +98,12 @@ foreach x [list $core_x $east_x] {
   set y0 [expr {round(($core_y + $slice_height) * $dbu)}]
   set y1 [expr {round($north_y * $dbu)}]
   odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+      odb::dbRow_destroy $row
+    }
+  }
 }
 
 save_chip 2_3_macro_place

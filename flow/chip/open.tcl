@@ -65,3 +65,28 @@ proc instances_of {master_name} {
   }
   return [lsort -dictionary $names]
 }
+
+# Supply of a supply pad, or nothing for a signal pad
+proc pad_supply {name} {
+  if {[regexp {^pad_(vdd|vss|iovdd|iovss)_} $name -> supply]} {
+    return $supply
+  }
+  return ""
+}
+
+# Gap after each pad of an edge but the last, a filler beside every supply pad
+proc pad_gaps {names} {
+  global supply_gap
+  set gaps {}
+  foreach name [lrange $names 0 end-1] next [lrange $names 1 end] {
+    set beside_supply [expr {[pad_supply $name] ne "" || [pad_supply $next] ne ""}]
+    lappend gaps [expr {$beside_supply ? $supply_gap : 0.0}]
+  }
+  return $gaps
+}
+
+# Length of an edge's pads and the fillers between them
+proc pad_row_length {names} {
+  global pad_width
+  return [expr {[llength $names] * $pad_width + [tcl::mathop::+ 0.0 {*}[pad_gaps $names]]}]
+}

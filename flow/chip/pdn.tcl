@@ -49,6 +49,75 @@ add_pdn_connect -grid memories -layers {Metal5 TopMetal1}
 
 pdngen
 
+# Take the core's TopMetal1 straps off the slices
+# The slice abstract declares obstructions on Metal1 to Metal5 only, so pdngen
+# runs the core straps across the slices, whose own grid holds TopMetal1. Each
+# strap loses the part beside a side's two slices, with a spacing margin, and
+# the via stacks and their fill patches on that part.
+set dbu [$block getDbUnitsPerMicron]
+set strap_margin [expr {round(3.0 * $dbu)}]
+set slice_spans {}
+foreach slice $slices {
+  set box [[$block findInst $slice] getBBox]
+  lappend slice_spans [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+}
+set removed 0
+foreach net {VDD VSS} {
+  set cuts {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape isVia] || [[$shape getTechLayer] getName] ne "TopMetal1" || [$shape getDY] <= [$shape getDX]} {
+        continue
+      }
+      set x0 [$shape xMin]
+      set x1 [$shape xMax]
+      set bottom ""
+      set top ""
+      foreach span $slice_spans {
+        lassign $span u0 u1 v0 v1
+        if {$x0 < $u1 + $strap_margin && $u0 - $strap_margin < $x1 && [$shape yMin] < $v1 && $v0 < [$shape yMax]} {
+          set bottom [expr {$bottom eq "" ? $v0 : min($bottom, $v0)}]
+          set top [expr {$top eq "" ? $v1 : max($top, $v1)}]
+        }
+      }
+      if {$bottom eq ""} {
+        continue
+      }
+      set cut_bottom [expr {$bottom - $strap_margin}]
+      set cut_top [expr {$top + $strap_margin}]
+      lappend cuts [list $x0 $x1 $cut_bottom $cut_top]
+      set layer [$shape getTechLayer]
+      set type [$shape getWireShapeType]
+      lassign [list [$shape yMin] [$shape yMax]] y0 y1
+      odb::dbSBox_destroy $shape
+      if {$y0 < $cut_bottom} {
+        odb::dbSBox_create $swire $layer $x0 $y0 $x1 $cut_bottom $type
+      }
+      if {$cut_top < $y1} {
+        odb::dbSBox_create $swire $layer $x0 $cut_top $x1 $y1 $type
+      }
+      incr removed
+    }
+  }
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach shape [$swire getWires] {
+      if {![$shape isVia] && [$shape getWireShapeType] ne "DRCFILL"} {
+        continue
+      }
+      set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+      set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+      foreach cut $cuts {
+        lassign $cut x0 x1 y0 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+          odb::dbSBox_destroy $shape
+          break
+        }
+      }
+    }
+  }
+}
+puts "chip: $removed TopMetal1 straps taken off the slices"
+
 # Fail on a supply pin that no grid reaches
 foreach net {VDD VSS} {
   check_power_grid -net $net -error_file $build_dir/reports/grid_$net.rpt

@@ -35,14 +35,47 @@ set site_width 0.48
 set row_height 3.78
 
 # Pad ring
-# Each edge has 25 pad slots at a whole-micron pitch, so that fillers close
-# every gap.
+# Signal pads abut. A supply pad breaks the kit's rules where it abuts another
+# pad, so a filler stands on each side of it.
 set pad_length 180.0
 set pad_width 80.0
 set bondpad_size 70.0
 set sealring_offset 70.0
-set pad_slots 25
-set pad_min_gap 1.0
+set supply_gap 1.0
+
+# Pad order
+# Each edge lists its pads from south to north on the west and east edges and
+# from west to east on the south and north edges. A lane's pads follow its
+# slice's pins, so the mirrored slices take their lanes in reverse.
+set pad_order [dict create \
+  IO_WEST {
+    pad_rx_data0_0 pad_rx_data0_1 pad_rx_data0_2 pad_rx_data0_3 pad_rx_frame_0
+    pad_rx_clk_0 pad_rx_data0_4 pad_rx_data0_5 pad_rx_data0_6 pad_rx_data0_7
+    pad_rx_data1_7 pad_rx_data1_6 pad_rx_data1_5 pad_rx_data1_4 pad_rx_clk_1
+    pad_rx_frame_1 pad_rx_data1_3 pad_rx_data1_2 pad_rx_data1_1 pad_rx_data1_0
+    pad_vdd_west_20 pad_vss_west_21 pad_iovdd_west_22 pad_vdd_west_23 pad_vss_west_24
+  } \
+  IO_EAST {
+    pad_rx_data2_0 pad_rx_data2_1 pad_rx_data2_2 pad_rx_data2_3 pad_rx_frame_2
+    pad_rx_clk_2 pad_rx_data2_4 pad_rx_data2_5 pad_rx_data2_6 pad_rx_data2_7
+    pad_rx_data3_7 pad_rx_data3_6 pad_rx_data3_5 pad_rx_data3_4 pad_rx_clk_3
+    pad_rx_frame_3 pad_rx_data3_3 pad_rx_data3_2 pad_rx_data3_1 pad_rx_data3_0
+    pad_vdd_east_20 pad_vss_east_21 pad_iovss_east_22 pad_vdd_east_23 pad_vss_east_24
+  } \
+  IO_SOUTH {
+    pad_vdd_south_0 pad_iovdd_south_1 pad_iovss_south_2 pad_test_mode pad_tx_data0_0
+    pad_tx_data0_1 pad_tx_data0_2 pad_tx_data0_3 pad_tx_data0_4 pad_tx_data0_5
+    pad_tx_frame_0 pad_vss_south_11 pad_core_clk pad_rst_n pad_vdd_south_14
+    pad_tx_clk_0 pad_tx_data0_6 pad_tx_data0_7 pad_tx_data0_8 pad_tx_data0_9
+    pad_tx_data0_10 pad_tx_data0_11 pad_scan_en pad_iovdd_south_23 pad_vss_south_24
+  } \
+  IO_NORTH {
+    pad_vss_north_0 pad_iovss_north_1 pad_spi_sck pad_spi_cs_n pad_spi_mosi
+    pad_spi_miso pad_iovdd_north_6 pad_tx_data1_0 pad_tx_data1_1 pad_tx_data1_2
+    pad_tx_data1_3 pad_tx_data1_4 pad_tx_data1_5 pad_tx_frame_1 pad_vdd_north_14
+    pad_vss_north_15 pad_tx_clk_1 pad_tx_data1_6 pad_tx_data1_7 pad_tx_data1_8
+    pad_tx_data1_9 pad_tx_data1_10 pad_tx_data1_11 pad_iovss_north_23 pad_vdd_north_24
+  }]
 
 # Slices
 # Each slice stands against its lane's pad edge. The two slices of one side
@@ -79,7 +112,11 @@ set ring_offset 2.0
 set rail_width 0.44
 set core_strap_width 10.0
 set core_strap_pitch 60.48
-set core_strap_offset 20.0
+
+# Keep the column's straps clear of the slice edges
+# At this offset the column's first strap stands 5.7 um east of the west
+# slices, and the rails of every pair strip reach a strap of each net.
+set core_strap_offset 28.0
 set sram_strap_width 2.0
 set sram_strap_pitch 16.80
 set sram_strap_offset 4.20
