@@ -57,7 +57,7 @@ coverage:
 # checks at every landing
 early: early-slice early-chip
 
-test: vectors-check bench mutants coverage slice-place early
+test: vectors-check bench mutants coverage slice-place chip-place early
 	@echo "test: all landing checks passed"
 
 include flow/slice/slice.mk

@@ -1,0 +1,62 @@
+Integration notes
+=================
+
+The slice is hardened once and placed four times at the chip level. This page
+tells you what the chip needs from it and what it must give back.
+
+Slice views
+-----------
+
+``make slice-views`` writes the slice's abstract and timing views to
+``build/slice/views/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``dbf_slice.lef``
+     - outline 712.80 x 695.52 um, pins, obstructions on Metal1 to Metal5, supply pins ``VDD`` and ``VSS`` on TopMetal1, antenna areas of every input
+   * - ``dbf_slice_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - one Liberty model per corner, each written in its own session from the functional constraints without a driving cell
+
+The views come from the placed slice until the routed slice exists, so they
+carry no clock latency yet. The chip tree must be balanced again to the latency
+of the routed views.
+
+Placement
+---------
+
+Instantiate ``dbf_slice`` with no parameter override, since the hardened block
+is built at its default ``NUM_BEAMS``. Place slice 0 in R0 at the south-west,
+slice 1 in MX at the north-west, slice 2 in MY at the south-east and slice 3 in
+R180 at the north-east. The lane pins are on the slice's west edge and the
+spine pins run down its east edge from the north-east corner, so mirroring puts
+all four spine groups around the die centre. The channel between the two slices
+of one side is at most 40 um. Tie ``ctrl_slice_row`` of slice s to s.
+
+Power
+-----
+
+The slice's grid ends on TopMetal1 straps, which are its supply pins. Join them
+from the chip's TopMetal2 grid by a macro grid with vias only, and keep the
+chip's own TopMetal1 off the slices. The static IR drop is shared as 2.0% at the
+chip level and 1.0% inside the slice.
+
+Timing at the boundary
+----------------------
+
+Every ``core_clk`` input of the slice is registered at its port, and every
+output comes from a flop, so a path between the levels is flop to flop. The
+slice's port budgets are in the design plan, section Slice port budgets. The
+lane inputs are timed against the pin on both ``rx_clk`` edges. ``scan_in``
+reaches only scan data pins, so the chip disables its arcs in functional mode.
+
+Test
+----
+
+The slice has two scan chains, its ``core_clk`` flops (``scan_in[0]`` to
+``scan_out[0]``) and its ``rx_clk`` flops with the falling-edge flops first
+(``scan_in[1]`` to ``scan_out[1]``). The chip drives the chain inputs from the
+lane's own ``rx_data[1:0]`` pads and takes the outputs to the output lane of
+the slice's half of the die, as the design plan's chip scan table gives.
