@@ -131,3 +131,14 @@ the architecture is reviewed the same way and adds rows here.
      - Lane 0 takes the chains of the south slices and lane 1 those of the
        north slices.
      - chip floorplan and scan routing at the first routed chip (open)
+   * - 12
+     - After a lane's started flag rises, its write position first changes
+       about 39 core cycles later, and the stall rule fires after 41
+       unchanged cycles. A lane start therefore has only one or two core
+       cycles of margin against a false stall error.
+     - medium
+     - None yet. A longer stall limit, or a stall timer that starts only at
+       the first change of the write position, would remove the hazard. The
+       change needs the plan, the model and the lane monitor together.
+     - open. The testbench passes at random lane phases with the nominal
+       clocks, but no run probes this margin.

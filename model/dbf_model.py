@@ -150,25 +150,6 @@ def kalman_update(words, measured, slot_log2, rate_shift):
     return new0, new1, gains, dv, dr
 
 
-class Variant:
-    """Behaviour that the specification leaves open, chosen per model run.
-
-    With lenient_lock a lane that leaves its reset is accepted after the first
-    full block: the stall timer starts when the started flag arrives and a
-    write position that already is 0 counts as the start of the block. Without
-    it the write position must change to 0, which takes a second block.
-    """
-
-    def __init__(self, lenient_lock=False):
-        self.lenient_lock = lenient_lock
-
-    def __repr__(self):
-        return f"Variant(lenient_lock={self.lenient_lock})"
-
-
-VARIANTS = [Variant(False), Variant(True)]
-
-
 class LaneMonitor:
     """Lane capture and core-side monitor of one lane at slot resolution.
 
@@ -180,10 +161,9 @@ class LaneMonitor:
 
     WAIT_ZERO, WAIT_LAST, LOCKED = 0, 1, 2
 
-    def __init__(self, lane, lag, delta, running, variant):
+    def __init__(self, lane, lag, delta, running):
         self.lane = lane
         self.lag = lag
-        self.variant = variant
         self.segments = []
         if running:
             self.segments.append({"first": -(1 << 30), "last": None, "delta": delta, "pre": 0})
@@ -191,7 +171,6 @@ class LaneMonitor:
         self.counter = 0
         self.position = 0
         self.started = False
-        self.started_slot = None
         self.last_change = -(1 << 30)
         self.state = self.WAIT_ZERO
         self.buffer = [None] * BLOCK
@@ -252,7 +231,6 @@ class LaneMonitor:
             self.counter = 0
             self.position = 0
             self.started = False
-            self.started_slot = None
             self.capture_from = None
             self.reset_pending = True
             self.soft_clear_slot = None
@@ -266,21 +244,22 @@ class LaneMonitor:
                 self.ambiguous_markers += self.marker_start_slots(slot - 1, slot)
 
         # Check at cycle 2
-        since = self.last_change
-        if self.variant.lenient_lock and self.started_slot is not None:
-            since = max(since, self.started_slot)
-        stall = slot - since >= 3
+        stall = slot - self.last_change >= 3
         distance = (self.position - read_sample) % BLOCK
         self.error = soft or not self.started or stall or not 2 <= distance <= 61
         if self.error:
             self.state = self.WAIT_ZERO
-        elif self.variant.lenient_lock and self.state == self.WAIT_ZERO and self.position == 0:
-            self.state = self.WAIT_LAST
         self.locked = not self.error and self.state == self.LOCKED
         sample = self.buffer[read_sample] if self.locked else None
         if self.locked and sample is None:
             raise ValueError(f"lane {self.lane} locked on an unwritten address in slot {slot}")
         return sample
+
+    def start_block(self, slot):
+        # Count the started flag as the position becoming 0, which it already is
+        self.last_change = slot
+        if self.state == self.WAIT_ZERO:
+            self.state = self.WAIT_LAST
 
     def end_slot(self, slot, soft):
         for sample, segment in self.completions(slot):
@@ -293,7 +272,7 @@ class LaneMonitor:
                 if sample == segment["first"] and segment["pre"] >= 2 and self.started:
                     self.buffer[(self.counter + 1) % BLOCK] = None
                 if not self.started:
-                    self.started_slot = slot + 1
+                    self.start_block(slot)
                 self.started = True
                 self.counter = 0
             elif not self.started:
@@ -419,11 +398,11 @@ class Epoch:
         self.lane_events = []
 
 
-def run_epoch(epoch, seed, store, variant):
+def run_epoch(epoch, seed, store):
     """Simulate one epoch and return frames, masks and lane states per slot."""
     count = epoch.slots
     registers = Registers(store)
-    lanes = [LaneMonitor(n, epoch.lag, epoch.deltas[n], epoch.running[n], variant)
+    lanes = [LaneMonitor(n, epoch.lag, epoch.deltas[n], epoch.running[n])
              for n in range(NUM_LANES)]
     writes = {}
     for slot, phase, address, data in epoch.writes:

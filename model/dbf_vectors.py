@@ -4,8 +4,6 @@ import copy
 import math
 import os
 
-import numpy as np
-
 import dbf_model as model
 
 PERIOD = 7.2338
@@ -241,35 +239,28 @@ class Run:
             cycles = plan.end_time / PERIOD - plan.e2
             plan.model.slots = max(1, math.floor(cycles / 18))
             last_frame = math.floor((cycles - 3 - LATENCY_LIMIT - 4) / 18)
-            results = []
-            for variant in model.VARIANTS:
-                epoch = copy.deepcopy(plan.model)
-                variant_store = copy.deepcopy(store)
-                results.append((model.run_epoch(epoch, self.seed, variant_store, variant),
-                                epoch, variant_store))
-            for result, _, _ in results:
-                if result["ambiguous_markers"]:
-                    raise ValueError(f"{self.name} epoch {number}: a lane reset releases next to "
-                                     f"a block marker {result['ambiguous_markers']}")
-            self._fill_reads(plan, [epoch for _, epoch, _ in results])
-            entries += self._frame_entries(number, [result for result, _, _ in results], last_frame)
-            store = results[0][2]
+            epoch = copy.deepcopy(plan.model)
+            result = model.run_epoch(epoch, self.seed, store)
+            if result["ambiguous_markers"]:
+                raise ValueError(f"{self.name} epoch {number}: a lane reset releases next to "
+                                 f"a block marker {result['ambiguous_markers']}")
+            self._fill_reads(plan, epoch)
+            entries += self._frame_entries(number, result, last_frame)
         return entries
 
-    def _fill_reads(self, plan, epochs):
+    def _fill_reads(self, plan, epoch):
         for index, read in enumerate(plan.model.reads):
-            sequences = [collapse(epoch.reads[index].candidates, read.mask) for epoch in epochs]
+            sequence = collapse(epoch.reads[index].candidates, read.mask)
             if read.expect is not None:
-                sequences = [[value & read.mask for value in read.expect]]
-            distinct = sorted(set(v for sequence in sequences for v in sequence))
+                sequence = [value & read.mask for value in read.expect]
+            distinct = sorted(set(sequence))
             arguments = read.command[2]
             if len(distinct) == 1:
                 arguments[2], arguments[3], arguments[4] = 1, distinct[0], 0
                 continue
-            first = sequences[0]
-            steps = {(b - a) & read.mask for a, b in zip(first, first[1:])}
-            if all(s == first for s in sequences) and len(steps) == 1:
-                arguments[2], arguments[3], arguments[4] = len(first), first[0], steps.pop()
+            steps = {(b - a) & read.mask for a, b in zip(sequence, sequence[1:])}
+            if len(steps) == 1:
+                arguments[2], arguments[3], arguments[4] = len(sequence), sequence[0], steps.pop()
                 continue
             if len(distinct) <= 3:
                 arguments[2] = 1 << 28 | len(distinct)
@@ -282,24 +273,12 @@ class Run:
             arguments[1] = read.mask & ~varying
             arguments[2], arguments[3], arguments[4] = 1, distinct[0] & ~varying, 0
 
-    def _frame_entries(self, number, results, last_frame):
+    def _frame_entries(self, number, result, last_frame):
         entries = []
-        known = results[0]["known"]
+        known = result["known"]
         for slot in range(min(last_frame + 1, len(known))):
             mask = frame_mask(known[slot])
-            frames, variants = [], []
-            for index, result in enumerate(results):
-                candidate = result["frames"][slot]
-                for n, frame in enumerate(frames):
-                    if not differs(candidate, frame, known[slot]):
-                        variants[n] |= 1 << index
-                        break
-                else:
-                    frames.append(candidate)
-                    variants.append(1 << index)
-            for n, (frame, members) in enumerate(zip(frames, variants)):
-                count = len(frames) - 1 if n == 0 else 0
-                entries.append(pack_entry(number, slot, min(n, 1), count, members, mask, frame))
+            entries.append(pack_entry(number, slot, 0, 0, 1, mask, result["frames"][slot]))
         return entries
 
     def write_files(self, directory):
@@ -326,10 +305,6 @@ def collapse(values, mask):
         if not sequence or sequence[-1] != value:
             sequence.append(value)
     return sequence
-
-
-def differs(a, b, known):
-    return bool(np.any((a != b) & known))
 
 
 def frame_mask(known):
