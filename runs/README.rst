@@ -35,3 +35,12 @@ Figures are at the slow corner unless a column says otherwise.
      - not routed
      - not run
      - spine 382,922 of cells in a 1,921.92 x 1,924.02 um core
+   * - `chip-place-2 <chip-place-2.rst>`_
+     - chip
+     - placed
+     - -0.051 core_clk; -34.054 on the spi_cs_n crossing; -4.547 tx outputs with ideal clocks
+     - -116.259
+     - not run
+     - not routed
+     - not run
+     - spine as in chip-place-1

@@ -116,10 +116,11 @@ proc bus_ports {pattern} {
 }
 
 # Place the lane pins on the west edge, the lane clock in the middle of its data
+# The scan inputs follow below rx_data[0]
 set lane_data [bus_ports {rx_data[*]}]
-set lane_ports [concat [lrange $lane_data 0 3] rx_clk rx_frame [lrange $lane_data 4 end] [bus_ports {scan_in[*]}]]
-set lane_top [expr {$lane_pin_center_y + $lane_pin_pitch * ([llength $lane_ports] - 1) / 2.0}]
-place_edge_pins $lane_ports west $lane_top $lane_pin_pitch
+set lane_pins [concat [lrange $lane_data 0 3] rx_clk rx_frame [lrange $lane_data 4 end]]
+set lane_top [expr {$lane_pin_center_y + $lane_pin_pitch * ([llength $lane_pins] - 1) / 2.0}]
+place_edge_pins [concat $lane_pins [bus_ports {scan_in[*]}]] west $lane_top $lane_pin_pitch
 
 # Place the spine pins on the east edge near the die centre
 set spine_ports [concat core_clk rst_n test_mode scan_en \

@@ -45,7 +45,10 @@ set sram_halo 20.0
 set pin_layer_east_west Metal3
 set pin_depth 0.80
 set pin_width 0.20
-set lane_pin_center_y 230.0
+# The lane's ten pads are centred 359.12 um above the bottom edge of slice 0
+# and 250.82 um above it in the frame of the mirrored slice 1. A centre midway
+# gives both orientations the same worst distance from pad to pin.
+set lane_pin_center_y 304.97
 set lane_pin_pitch 4.20
 set capture_x 9.60
 set spine_pin_top_y 675.0
