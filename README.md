@@ -28,7 +28,7 @@ The open items are listed in `signoff/pending`.
 
 ## Targets and results
 
-Figures come from the runs named, on commit `32d027b` (RTL unchanged since
+Figures come from the runs named, on commit `cb79270` (RTL unchanged since
 `d351767`). Placed timing is at the slow corner (1.08 V, 125 C) with 5% OCV, 3%
 setup uncertainty and ideal clocks, so it is an estimate until the clock trees
 and routing exist. Sign-off limits are in `signoff/*.limits.toml`.
@@ -43,9 +43,9 @@ and routing exist. Sign-off limits are in `signoff/*.limits.toml`.
 | Mutants caught, slice (all, control) | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | `make mutants` |
 | Coverage, lines and branches | 90% | 99.0%, 98.7% | `make coverage` |
 | Slice setup slack, placed | about -0.36 ns (trial), 0 at sign-off | +0.07 ns | runs/slice-place-1 |
-| Chip `core_clk` setup slack, placed | about -0.36 ns (trial), 0 at sign-off | +0.111 ns | runs/chip-place-1 |
-| Chip `spi_cs_n` crossing, placed | 0 | -34.056 ns (open) | runs/chip-place-1 |
-| Chip `tx_data` outputs, placed | 0 | -4.489 ns (open, forwarded clock ideal) | runs/chip-place-1 |
+| Chip `core_clk` setup slack, placed | about -0.36 ns (trial), 0 at sign-off | -0.051 ns | runs/chip-place-2 |
+| Chip `spi_cs_n` crossing, placed | 0 | -34.054 ns (open) | runs/chip-place-2 |
+| Chip `tx_data` outputs, placed | 0 | -4.547 ns (open, forwarded clock ideal) | runs/chip-place-2 |
 | Hold, slow and fast | 0 | not run (no clock tree) | |
 | Slice starting utilization | 56% | 55.9% | runs/slice-place-1 |
 | Slice cells | plan 16,000, at most 32,000 | 12,283 with scan | runs/slice-place-1 |
