@@ -63,7 +63,8 @@
       "+test=lanes",
       "+test=tx_phases",
       "+test=resets",
-      "+test=lane_resets"
+      "+test=lane_resets",
+      "+test=lane_start"
     ]
   },
   "spec": "doc/plan.rst",

@@ -97,9 +97,10 @@ the architecture is reviewed the same way and adds rows here.
        then feed the same stale block into every beam. A soft-reset lane reads
        old data until its next block marker.
      - high
-     - The lane monitor flags a write position that does not move for 40 core
-       cycles, and any error drops the lock until a block marker and then a
-       full fresh block of 64 samples. An unlocked lane contributes zero.
+     - The lane monitor flags a write position that does not move for 54 core
+       cycles (three sample periods), and any error drops the lock until a
+       block marker and then a full fresh block of 64 samples. An unlocked
+       lane contributes zero.
      - testbench cases of a stopped lane and a soft-reset lane, checked
        against the model with the lane's samples zero
    * - 9
@@ -133,12 +134,18 @@ the architecture is reviewed the same way and adds rows here.
      - chip floorplan and scan routing at the first routed chip (open)
    * - 12
      - After a lane's started flag rises, its write position first changes
-       about 39 core cycles later, and the stall rule fires after 41
-       unchanged cycles. A lane start therefore has only one or two core
-       cycles of margin against a false stall error.
+       36 core cycles later, when sample 1 has been written, and the stall
+       rule fires after 41 unchanged cycles. A lane start has only four or
+       five cycles of margin against a false stall error. A stopped lane also
+       drops out three slots after its last position change if the monitor
+       sees that change in cycles 0 to 15 of a slot, but four slots after it
+       in cycles 16 and 17, so the slot depends on the lane phase.
      - medium
-     - None yet. A longer stall limit, or a stall timer that starts only at
-       the first change of the write position, would remove the hazard. The
-       change needs the plan, the model and the lane monitor together.
-     - open. The testbench passes at random lane phases with the nominal
-       clocks, but no run probes this margin.
+     - The stall limit is three sample periods, 54 core cycles. A lane start
+       has at least 17 cycles of margin and traffic 35. A stopped lane is
+       flagged 0.40 us after its last position change and drops out four
+       slots after it for a change in cycles 2 to 17. The window check still
+       catches a stopped lane whose read position reaches its write position
+       first.
+     - testbench run ``lane_start``, and the stopped lanes of the ``lanes``
+       run, whose drop-out slots differ between the two limits

@@ -139,7 +139,7 @@ The lane monitor in the core domain decides whether the lane contributes.
      - Effect
    * - lane soft reset set, or started flag low
      - error
-   * - write position unchanged for more than 40 core cycles
+   * - write position unchanged for more than 54 core cycles
      - error (stalled lane)
    * - d outside 2 to 61 at cycle 2 of a slot
      - error
@@ -154,6 +154,22 @@ late. The window error lasts one cycle. Any error clears
 lane is accepted again only once a full fresh block of 64 samples has been
 written. A lane contributes to slot k only if it is locked in cycle 2 of slot k.
 Otherwise its four samples are taken as zero for that slot.
+
+The stall limit is three sample periods. In traffic the write position changes
+every 18 core cycles, or 17 and 19 when the synchronizer takes a change one
+cycle early or late. At a lane start the position stays 0 through sample 0, so
+it first changes when sample 1 has been written, 36 core cycles after the
+started flag, which crosses in the same synchronizer. The limit therefore
+leaves at least 35 cycles of margin in traffic and 17 at a lane start.
+
+A stopped lane is flagged 55 core cycles (0.40 us) after the last change of its
+write position. The monitor sees that change in the same cycle of every slot,
+within one cycle, set by the lane's phase. If it falls in cycle 2 to 17 of slot
+k, the lane contributes zero from slot k + 4, and if it falls in cycle 0 or 1,
+from slot k + 3. A stopped lane whose distance d drops below 2 earlier is
+caught by the window check instead. Until one of the two errors, the lane's
+reads return samples that were written before the clock stopped, so a stopped
+lane never contributes a sample from an earlier pass through the buffer.
 
 Weight generator
 ----------------

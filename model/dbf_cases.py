@@ -515,7 +515,89 @@ def lane_resets():
     return run
 
 
-RUNS = [workload, delays, spi, tracker, lanes, tx_phases, resets, lane_resets]
+def release_clear_of_markers(run, lanes, value):
+    """Write LANE_CONTROL in a slot at least three slots clear of the block
+    markers of the lanes that it releases with their clocks running."""
+    landing = run.last_edge(48, "control", None)[1] + 1
+    markers = [(run.epoch.lag - 33 + run.lane_delta[lane]) % model.BLOCK for lane in lanes]
+    while any((landing - marker) % model.BLOCK in (0, 1, 2) for marker in markers):
+        landing += 1
+    return run.write(model.ADDR_LANE_CONTROL, value, earliest_slot=landing)
+
+
+def marker_after(run, lane, delta, after_slot):
+    """First block-marker sample of a lane at lead offset delta that starts after after_slot."""
+    sample = after_slot + 1 + 33 - run.epoch.lag - delta
+    return sample + (-sample) % model.BLOCK
+
+
+def lane_start():
+    run = Run("lane_start", seed=0x5EED_0009)
+    lag = 24
+    run.note("lane start bring-up")
+    run.reset(length=110.0, lag=lag, release_offset=3.6, at=40.0)
+    run.read(model.ADDR_ID)
+    run.write(model.ADDR_LANE_CONTROL, lag << 8 | 0xF)
+    distinct_beams(run, base=0x4D00)
+
+    # Place lane clock edges 3.6 ps either side of core_clk edges, then on a coarse grid.
+    # An edge just after a core_clk edge reaches the core a cycle later, so
+    # these phases give the latest first write position that a start can show.
+    near = [edge + side for edge in (0.25, 0.75, 1.25, 1.75, 2.25, 2.75) for side in (-0.0005, 0.0005)]
+    grid = [0.1, 0.5, 0.9, 1.4, 1.6, 2.0, 2.4, 2.9]
+    released = near + grid[0::2]
+    late = near[::-1] + grid[1::2]
+    deltas = (0, 5, -3, 9)
+    early_cycles = (2, 3, 5, 12)
+
+    for number in range(8):
+        running = (0, 1) if number % 2 == 0 else (2, 3)
+        stopped = tuple(lane for lane in range(4) if lane not in running)
+        delta = {lane: deltas[(lane + number) % 4] for lane in range(4)}
+        run.note(f"lane starts {number}")
+
+        # Hold every lane in soft reset, then stop its clock. The lanes stop
+        # inside the reset so that only the starts meet the stall rule.
+        run.write(model.ADDR_LANE_CONTROL, lag << 8 | 0xF)
+        for lane in range(4):
+            run.lane_stop(lane)
+        run.now = max([run.now] + run.lane_stopped_at)
+
+        # Restart two lane clocks mid-block while they stay in soft reset
+        for index, lane in enumerate(running):
+            run.lane_phase(lane, released[2 * number + index])
+            sample = run.current_slot() + 4 + 33 - lag - delta[lane]
+            if sample % model.BLOCK == 0:
+                sample += 1
+            run.lane_start(lane, sample, delta=delta[lane])
+
+        # Release the other two lanes without a clock, then start their
+        # clocks a few cycles before a block marker
+        held = sum(1 << lane for lane in running)
+        run.write(model.ADDR_LANE_CONTROL, lag << 8 | held)
+        markers = []
+        for index, lane in enumerate(stopped):
+            run.lane_phase(lane, late[2 * number + index])
+            marker = marker_after(run, lane, delta[lane], run.current_slot() + 3)
+            run.lane_start(lane, marker, pre_cycles=early_cycles[(number + index) % 4], delta=delta[lane])
+            markers.append(run.sample_start_slot(lane, marker))
+
+        # Release the running lanes clear of their block markers
+        landing = release_clear_of_markers(run, running, lag << 8)
+        for lane in running:
+            marker = marker_after(run, lane, delta[lane], landing)
+            markers.append(run.sample_start_slot(lane, marker))
+
+        # Check the lock a few slots after the last lane has written a full block
+        run.wait_slot(max(markers) + model.BLOCK + 6)
+        run.read(model.ADDR_LANE_STATUS)
+        run.write(model.ADDR_LANE_STATUS, 0xF0)
+        run.read(model.ADDR_LANE_STATUS)
+    run.end()
+    return run
+
+
+RUNS = [workload, delays, spi, tracker, lanes, tx_phases, resets, lane_resets, lane_start]
 
 
 

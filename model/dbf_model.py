@@ -9,6 +9,10 @@ NUM_LANES = 4
 ELEMENTS = 4
 BLOCK = 64
 
+# With the stall limit of 54 core cycles, a write position that last changed in
+# cycle 2 to 17 of a slot is first found stalled at cycle 2 of the fourth slot after.
+STALL_SLOTS = 4
+
 MASK32 = 0xFFFF_FFFF
 DELAY_MIN = 0x0100_0000
 DELAY_MAX = 0xFEFF_FFFF
@@ -244,7 +248,7 @@ class LaneMonitor:
                 self.ambiguous_markers += self.marker_start_slots(slot - 1, slot)
 
         # Check at cycle 2
-        stall = slot - self.last_change >= 3
+        stall = slot - self.last_change >= STALL_SLOTS
         distance = (self.position - read_sample) % BLOCK
         self.error = soft or not self.started or stall or not 2 <= distance <= 61
         if self.error:

@@ -18,6 +18,7 @@ module dbf_chip_tb;
   localparam logic [7:0] OP_FIGURE_START  = 8'h0A;
   localparam logic [7:0] OP_FIGURE_STOP   = 8'h0B;
   localparam logic [7:0] OP_TEST_MODE     = 8'h0C;
+  localparam logic [7:0] OP_LANE_PHASE    = 8'h0D;
   localparam logic [7:0] OP_END           = 8'hFE;
 
   localparam real SCK_HALF = 25.0;
@@ -305,6 +306,22 @@ module dbf_chip_tb;
     endcase
   endtask
 
+  // Move a stopped lane clock to a phase given in millionths of a core period
+  task automatic lane_set_phase(input int lane, input int unsigned millionths);
+    real new_phase;
+    bit  accepted;
+    new_phase = 0.75 * period + real'(millionths) / 1.0e6 * period;
+    case (lane)
+      0: u_lane0.set_phase(new_phase, accepted);
+      1: u_lane1.set_phase(new_phase, accepted);
+      2: u_lane2.set_phase(new_phase, accepted);
+      default: u_lane3.set_phase(new_phase, accepted);
+    endcase
+    if (!accepted) begin
+      fail($sformatf("lane %0d phase set while its clock runs", lane));
+    end
+  endtask
+
   task automatic release_reset(input logic [255:0] command);
     epoch_e2_time = real'(command[191:160]) * period;
     epoch_lag = int'($signed(command[159:128]));
@@ -446,6 +463,9 @@ module dbf_chip_tb;
         OP_LANE_START: begin
           lane_start(int'(command[191:160]), longint'($signed(command[159:128])), int'(command[127:96]),
                      int'($signed(command[95:64])));
+        end
+        OP_LANE_PHASE: begin
+          lane_set_phase(int'(command[191:160]), command[159:128]);
         end
         OP_FIGURE_START: begin
           u_checker.figure_start();

@@ -19,6 +19,8 @@ module dbf_tb_lane_source #(
   longint start_edge;
   longint pending_base;
   bit     stopped;
+  real    phase_shift;
+  bit     rephase;
 
   function automatic logic [31:0] mix32(input logic [31:0] value);
     logic [31:0] x;
@@ -46,7 +48,7 @@ module dbf_tb_lane_source #(
   endfunction
 
   function automatic real edge_time(input longint index);
-    return phase + real'(index) * 1.5 * period;
+    return phase + phase_shift + real'(index) * 1.5 * period;
   endfunction
 
   // Find the rising edge that starts sample 0
@@ -54,7 +56,7 @@ module dbf_tb_lane_source #(
     real    start;
     longint index;
     start = e2_time + real'(18 * (lag - 33 + delta) + 2) * period;
-    index = longint'($ceil((start - phase) / (1.5 * period)));
+    index = longint'($ceil((start - phase - phase_shift) / (1.5 * period)));
     if (index % 2 != 0) begin
       index = index + 1;
     end
@@ -83,6 +85,16 @@ module dbf_tb_lane_source #(
              edge_time(start_edge), sample, pre_cycles);
   endtask
 
+  // Move the clock to a new phase, only while it is stopped
+  task automatic set_phase(input real new_phase, output bit accepted);
+    accepted = stopped;
+    if (stopped) begin
+      phase_shift = new_phase - phase;
+      rephase = 1'b1;
+      $display("lane %0d: clock phase %0.3f ns", LANE, new_phase);
+    end
+  endtask
+
   function automatic void beat(input longint index, output logic frame, output logic [7:0] data);
     longint relative;
     longint sample;
@@ -109,11 +121,23 @@ module dbf_tb_lane_source #(
     stop_edge = -1;
     start_edge = -1;
     stopped = 1'b0;
+    phase_shift = 0.0;
+    rephase = 1'b0;
     edge_index = 0;
     #0;
     forever begin
+      // Find the next edge of a new phase. The clock is stopped, so the
+      // skipped edges toggle nothing.
+      if (rephase) begin
+        rephase = 1'b0;
+        edge_index = longint'($ceil(($realtime + 0.75 * period + 0.001 - phase - phase_shift) / (1.5 * period)));
+      end
+
       // Drive the beat a quarter period ahead of its edge
       #(edge_time(edge_index) - 0.75 * period - $realtime);
+      if (rephase) begin
+        continue;
+      end
       if (edge_index == start_edge) begin
         base_edge = pending_base;
         stopped = 1'b0;

@@ -15,7 +15,7 @@ module dbf_lane_monitor (
   output logic [5:0] write_position
 );
 
-  localparam logic [5:0] STALL_LIMIT = 6'd40;
+  localparam logic [5:0] STALL_LIMIT = 6'd54;
   localparam logic [5:0] LAST_SAMPLE = 6'd63;
 
   typedef enum logic [1:0] {
