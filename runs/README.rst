@@ -44,3 +44,30 @@ Figures are at the slow corner unless a column says otherwise.
      - not routed
      - not run
      - spine as in chip-place-1
+   * - `slice-route-1 <slice-route-1.rst>`_
+     - slice
+     - routed, sign-off run
+     - +0.058
+     - 0
+     - +0.018 (fast)
+     - 0
+     - 0
+     - 195,923 of cells, 60.4%
+   * - `slice-route-2 <slice-route-2.rst>`_
+     - slice
+     - routed, sign-off run
+     - +0.070; shift +15.517
+     - 0
+     - +0.018 (fast)
+     - 0
+     - 0
+     - 195,928 of cells, 60.4%
+   * - `slice-route-3 <slice-route-3.rst>`_
+     - slice
+     - routed, sign-off run
+     - +0.049; shift +15.504
+     - 0
+     - +0.016 (fast)
+     - 0
+     - 0
+     - 195,970 of cells, 60.4%

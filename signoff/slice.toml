@@ -44,6 +44,11 @@ modes = ["shift"]
 input_ns = [8.0, 22.0]
 output_ns = [0.0, 15.0]
 
+# lane capture flops on their own clock branch
+[[timing.offset]]
+name = ["u_capture.*"]
+reason = "the 18 capture flops hang on a short branch of the lane clock mux, apart from the deserializer and SRAM tree, with the rising-edge half delayed by the clock pad's edge difference; their ports are timed against the pin"
+
 # chip-level drivers and loads
 [[timing.port]]
 name = ["*"]
@@ -70,19 +75,13 @@ from = ["lane_reset_q*"]
 modes = ["func"]
 reason = "joins rst_n at the lane reset synchronizer, so it asserts with rx_clk stopped"
 
-# reset held off while shifting
+# end of the lane chain at its scan output
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "lane_reset_q*"]
-modes = ["shift"]
-reason = "rst_n is held high in shift mode, where the reset synchronizers pass it straight through"
-
-# scan inputs in functional mode
-[[crossing]]
-scheme = "other"
-from = ["scan_in*"]
+from = ["u_deserializer.*"]
+to = ["scan_out[1]"]
 modes = ["func"]
-reason = "lane pads at the chip; they reach only scan data pins, which scan_en deselects in functional mode"
+reason = "the last flop of the lane chain drives scan_out[1], which the chip passes to a pad only in test_mode"
 
 # scan chains stitched after placement
 [[inserted]]

@@ -146,17 +146,62 @@ proc linked_units {insts} {
   return $units
 }
 
+# Tell whether a flop's output reaches only flops of its group, through logic alone
+proc stays_in_group {flop member} {
+  set nets [list [[$flop findITerm Q] getNet]]
+  set seen {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    if {[llength [$net getBTerms]]} {
+      return 0
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[$inst findITerm CLK] ne "NULL" || [[$inst getMaster] isBlock]} {
+        if {![dict exists $member [$inst getName]]} {
+          return 0
+        }
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return 1
+}
+
 # Order a group by location, keeping linked flops together
 proc order_group {insts} {
   set heads {}
   foreach unit [linked_units $insts] {
     dict set heads [lindex $unit 0] $unit
   }
-  set ordered {}
-  foreach head [serpentine [dict keys $heads]] {
-    lappend ordered {*}[dict get $heads $head]
+  set units [lmap head [serpentine [dict keys $heads]] {dict get $heads $head}]
+
+  # End on the last unit whose flop reaches no endpoint outside the group
+  # The scan output is a port of the functional mode too, so a flop whose
+  # output crosses to another clock would add a crossing to a port.
+  set member {}
+  foreach inst $insts {
+    dict set member [$inst getName] 1
   }
-  return $ordered
+  for {set index [expr {[llength $units] - 1}]} {$index >= 0} {incr index -1} {
+    if {[stays_in_group [lindex $units $index end] $member]} {
+      set units [concat [lreplace $units $index $index] [list [lindex $units $index]]]
+      break
+    }
+  }
+  return [concat {*}$units]
 }
 
 # Stitch one chain from its scan input to its scan output

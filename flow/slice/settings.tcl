@@ -17,7 +17,9 @@ set corner_libs [dict create \
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # Constraints
+# The flow's own file leaves the test controls free from the clock tree on.
 set func_sdc $::env(PROJECT_ROOT)/constraints/slice_func.sdc
+set flow_sdc $::env(PROJECT_ROOT)/flow/slice/flow.sdc
 
 # Outline
 # The core holds the first scan netlist (174,054 um2 of cells) and the
@@ -69,3 +71,24 @@ set sram_strap_offset 4.20
 # Placement
 set place_density 0.55
 set signal_layers {Metal2 Metal5}
+
+# Clock trees
+# The capture branch of the rising-edge flops is later than that of the
+# falling-edge flops by the clock pad's edge difference, 0.69 ns at the slow
+# corner and 0.43 ns at the fast one (0.5 ns input transition). A delay cell
+# and a buffer against an inverter give 0.73 and 0.31 ns. Cells scale more
+# between corners than the pad, so the difference is split between the two.
+set rise_delay_cell sg13g2_dlygate4sd3_1
+set rise_buffer_cell sg13g2_buf_8
+set fall_inverter_cell sg13g2_inv_1
+set lane_input_cell sg13g2_dlygate4sd3_1
+set lane_tree_delay_cell sg13g2_buf_2
+set test_clock_buffer_cell sg13g2_buf_4
+
+# Global route
+# The share of each layer that global routing leaves to detailed routing
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+
+# Fill
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

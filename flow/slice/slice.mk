@@ -5,12 +5,14 @@ SLICE_FLOW = flow/slice
 SLICE_STAGES = $(abspath $(SLICE_FLOW))
 SLICE_STAMPS = $(SLICE_BUILD)/stamps
 
-# Six threads at every stage
-NUM_CORES := 6
+# Four threads at every stage, pinned to four cores
+NUM_CORES := 4
+SLICE_CPUS ?= 0-3
+SLICE_PIN = taskset -c $(SLICE_CPUS)
 PYTHON_EXE ?= python3
 export PYTHON_EXE
 
-SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+SLICE_ORFS = $(SLICE_PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(SLICE_FLOW)/config.mk) PROJECT_ROOT=$(CURDIR) \
   FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
   WORK_HOME=$(abspath $(SLICE_BUILD)) RESULTS_DIR=$(abspath $(SLICE_BUILD)) \
@@ -23,7 +25,7 @@ define slice_stage
 	@echo "slice: stage $(1)$(2:%= %)"
 	@start=$$(date +%s); \
 	SLICE_BUILD=$(abspath $(SLICE_BUILD)) PROJECT_ROOT=$(CURDIR) SLICE_CORNER=$(2) \
-	  openroad -no_init -exit -threads $(NUM_CORES) -log $(SLICE_BUILD)/logs/$(1)$(2:%=_%).log \
+	  $(SLICE_PIN) openroad -no_init -exit -threads $(NUM_CORES) -log $(SLICE_BUILD)/logs/$(1)$(2:%=_%).log \
 	  $(SLICE_STAGES)/$(1).tcl || exit 1; \
 	elapsed=$$(( $$(date +%s) - start )); \
 	echo "slice: stage $(1)$(2:%= %) took $$elapsed s" | tee -a $(SLICE_BUILD)/reports/times.txt
@@ -43,7 +45,8 @@ FORCE:
 
 SLICE_COMMON = $(SLICE_FLOW)/settings.tcl $(SLICE_FLOW)/open.tcl constraints/slice_func.sdc
 
-.PHONY: slice-synth slice-floorplan slice-pdn slice-place slice-check slice-views early-slice slice-image slice-clean
+.PHONY: slice-synth slice-floorplan slice-pdn slice-place slice-check slice-cts slice-route slice-final slice-signoff \
+  slice-views slice-final-image early-slice slice-image slice-clean
 
 # Synthesis
 # The flow's own targets go by date, so its outputs are removed to make it run.
@@ -92,10 +95,52 @@ slice-place: $(SLICE_BUILD)/3_place.odb slice-check
 $(SLICE_STAMPS)/place_check.md5: scripts/check_slice_floorplan.tcl $(SLICE_COMMON) $(SLICE_STAMPS)/3_place.md5
 $(SLICE_BUILD)/reports/place_check.txt: $(SLICE_STAMPS)/place_check.md5 | $(SLICE_BUILD)/3_place.odb
 	set -o pipefail; SLICE_BUILD=$(abspath $(SLICE_BUILD)) PROJECT_ROOT=$(CURDIR) \
-	  openroad -no_init -exit -threads $(NUM_CORES) scripts/check_slice_floorplan.tcl | tee $@.new
+	  $(SLICE_PIN) openroad -no_init -exit -threads $(NUM_CORES) scripts/check_slice_floorplan.tcl | tee $@.new
 	@mv $@.new $@
 
 slice-check: $(SLICE_BUILD)/reports/place_check.txt
+
+# Stages from the clock tree on also read the flow's own constraints
+SLICE_BUILT = $(SLICE_COMMON) $(SLICE_FLOW)/flow.sdc
+
+# Clock trees and repair
+$(SLICE_STAMPS)/4_cts.md5: $(SLICE_FLOW)/cts.tcl $(SLICE_BUILT) $(SLICE_STAMPS)/3_place.md5
+$(SLICE_BUILD)/4_cts.odb: $(SLICE_STAMPS)/4_cts.md5 | $(SLICE_BUILD)/3_place.odb
+	$(call slice_stage,cts)
+
+# Global and detailed route
+$(SLICE_STAMPS)/5_1_grt.md5: $(SLICE_FLOW)/global_route.tcl $(SLICE_BUILT) $(SLICE_STAMPS)/4_cts.md5
+$(SLICE_BUILD)/5_1_grt.odb: $(SLICE_STAMPS)/5_1_grt.md5 | $(SLICE_BUILD)/4_cts.odb
+	$(call slice_stage,global_route)
+
+$(SLICE_STAMPS)/5_2_route.md5: $(SLICE_FLOW)/detail_route.tcl $(SLICE_BUILT) $(SLICE_STAMPS)/5_1_grt.md5
+$(SLICE_BUILD)/5_2_route.odb: $(SLICE_STAMPS)/5_2_route.md5 | $(SLICE_BUILD)/5_1_grt.odb
+	$(call slice_stage,detail_route)
+
+# Fill, final database and GDS
+$(SLICE_STAMPS)/6_1_fill.md5: $(SLICE_FLOW)/fill.tcl $(SLICE_BUILT) $(SLICE_STAMPS)/5_2_route.md5
+$(SLICE_BUILD)/6_1_fill.odb: $(SLICE_STAMPS)/6_1_fill.md5 | $(SLICE_BUILD)/5_2_route.odb
+	$(call slice_stage,fill)
+
+$(SLICE_STAMPS)/6_final.md5: $(SLICE_FLOW)/final.tcl $(SLICE_BUILT) $(SLICE_STAMPS)/6_1_fill.md5
+$(SLICE_BUILD)/6_final.odb: $(SLICE_STAMPS)/6_final.md5 | $(SLICE_BUILD)/6_1_fill.odb
+	$(call slice_stage,final)
+
+$(SLICE_STAMPS)/gds.md5: $(SLICE_FLOW)/gds.py $(SLICE_STAMPS)/6_final.md5
+$(SLICE_BUILD)/6_final.gds: $(SLICE_STAMPS)/gds.md5 | $(SLICE_BUILD)/6_final.odb
+	@echo "slice: stage gds"
+	@start=$$(date +%s); \
+	$(SLICE_PIN) $(PYTHON_EXE) $(SLICE_FLOW)/gds.py $(SLICE_BUILD)/6_final.def $@ | tee $(SLICE_BUILD)/logs/gds.log; \
+	test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	echo "slice: stage gds took $$(( $$(date +%s) - start )) s" | tee -a $(SLICE_BUILD)/reports/times.txt
+
+slice-cts: $(SLICE_BUILD)/4_cts.odb
+slice-route: $(SLICE_BUILD)/5_2_route.odb
+slice-final: $(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.gds
+
+# Sign-off of the routed slice, pinned like the flow
+slice-signoff: slice-final
+	$(SLICE_PIN) $(SIGNOFF) run signoff/slice.toml --out $(BUILD)/signoff/slice
 
 # Slice views for the chip
 # The chip flow takes its slice views from SLICE_VIEWS.
@@ -120,21 +165,31 @@ $(SLICE_STAMPS)/view_check.md5: $(SLICE_FLOW)/check_views.tcl $(SLICE_STAMPS)/ab
   $(SLICE_CORNERS:%=$(SLICE_STAMPS)/timing_model_%.md5)
 $(SLICE_BUILD)/reports/view_check.txt: $(SLICE_STAMPS)/view_check.md5 | $(SLICE_VIEWS)/dbf_slice.lef $(SLICE_LIBS)
 	set -o pipefail; SLICE_BUILD=$(abspath $(SLICE_BUILD)) PROJECT_ROOT=$(CURDIR) \
-	  openroad -no_init -exit -threads $(NUM_CORES) $(SLICE_STAGES)/check_views.tcl | tee $@.new
+	  $(SLICE_PIN) openroad -no_init -exit -threads $(NUM_CORES) $(SLICE_STAGES)/check_views.tcl | tee $@.new
 	@mv $@.new $@
 
-slice-views: $(SLICE_BUILD)/reports/view_check.txt
+# Copy the layout of the final slice
+$(SLICE_VIEWS)/dbf_slice.gds: $(SLICE_BUILD)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+slice-views: $(SLICE_BUILD)/reports/view_check.txt $(if $(filter 6_final,$(SLICE_VIEW_SOURCE)),$(SLICE_VIEWS)/dbf_slice.gds)
 
 # Constraints and taps of the placed slice
 early-slice: $(SLICE_BUILD)/3_place.odb
-	$(SIGNOFF) run signoff/slice.toml --early $(SLICE_BUILD)/3_place.odb
+	$(SLICE_PIN) $(SIGNOFF) run signoff/slice.toml --early $(SLICE_BUILD)/3_place.odb
 
 # Layout picture
 $(SLICE_STAMPS)/image.md5: $(SLICE_FLOW)/image.tcl $(SLICE_FLOW)/image.py $(SLICE_COMMON) $(SLICE_STAMPS)/3_place.md5
 $(SLICE_BUILD)/3_place.png: $(SLICE_STAMPS)/image.md5 | $(SLICE_BUILD)/3_place.odb
 	$(call slice_stage,image)
 
+# Draw the final slice from the DEF of its last stage
+$(SLICE_BUILD)/6_final.png: $(SLICE_STAMPS)/6_final.md5 $(SLICE_FLOW)/image.py | $(SLICE_BUILD)/6_final.odb
+	$(SLICE_PIN) $(PYTHON_EXE) $(SLICE_FLOW)/image.py $(SLICE_BUILD)/6_final.def $@
+
 slice-image: $(SLICE_BUILD)/3_place.png
+slice-final-image: $(SLICE_BUILD)/6_final.png
 
 slice-clean:
 	rm -rf $(SLICE_BUILD)

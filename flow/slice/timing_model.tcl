@@ -31,15 +31,23 @@ set stream [open $func_sdc w]
 puts -nonewline $stream $constraints
 close $stream
 puts "slice: $func_sdc has the functional constraints without $dropped set_driving_cell command(s)"
-read_slice_constraints
 
 # Propagate the clocks once the tree is built
-if {[scan $source_stage %d] >= 4} {
+set built [expr {[scan $source_stage %d] >= 4}]
+if {$built} {
+  set ::clock_tree_built 1
+}
+read_slice_constraints
+if {$built} {
   set_propagated_clock [all_clocks]
 }
 
-# Estimate wires from the placement
-estimate_parasitics -placement
+# Read the extracted wires of the final slice, or estimate them from the placement
+if {[scan $source_stage %d] >= 6} {
+  read_spef $build_dir/$source_stage.spef
+} else {
+  estimate_parasitics -placement
+}
 
 # Write the model
 set lib_file $views_dir/${design}_$corner.lib
