@@ -22,6 +22,8 @@ module dbf_chip_tb;
   localparam logic [7:0] OP_END           = 8'hFE;
 
   localparam real SCK_HALF = 25.0;
+  localparam real SCK_PERIOD = 2.0 * SCK_HALF;
+  localparam real CS_SETUP = 10.0;
 
   real         period;
   real         lane_phase [4];
@@ -180,9 +182,12 @@ module dbf_chip_tb;
   // Check that MISO is 0 while spi_cs_n is high
   realtime cs_rise_time;
   bit      miso_checked;
+  bit      idle_checked;
+  int      idle_frames_checked;
 
   always @(posedge spi_cs_n) begin
     cs_rise_time = $realtime;
+    idle_checked = 1'b0;
   end
 
   always @(negedge rst_n) begin
@@ -193,18 +198,63 @@ module dbf_chip_tb;
     if (miso_checked && spi_cs_n && $realtime - cs_rise_time > 10.0 && spi_miso !== 1'b0) begin
       fail($sformatf("spi_miso is %b while spi_cs_n is high", spi_miso));
     end
+    if (miso_checked && spi_cs_n && $realtime - cs_rise_time > 10.0 && !idle_checked) begin
+      idle_checked = 1'b1;
+      idle_frames_checked = idle_frames_checked + 1;
+    end
+  end
+
+  // Check the spi_cs_n setup that the MISO flop's recovery exception needs
+  // The recovery check of spi_cs_n moves to the first falling SCK, so that edge
+  // must come at least half a period plus the 10 ns setup after spi_cs_n falls.
+  realtime cs_fall_time;
+  bit      first_rise_pending;
+  bit      first_fall_pending;
+  int      miso_frames_checked;
+  int      setup_frames_checked;
+
+  always @(negedge spi_cs_n) begin
+    cs_fall_time = $realtime;
+    first_rise_pending = 1'b1;
+    first_fall_pending = 1'b1;
+  end
+
+  always @(posedge spi_sck) begin
+    if (first_rise_pending && $realtime - cs_fall_time < CS_SETUP) begin
+      fail($sformatf("first rising spi_sck %0.3f ns after spi_cs_n falls, below %0.1f ns", $realtime - cs_fall_time,
+                     CS_SETUP));
+    end
+    first_rise_pending = 1'b0;
+  end
+
+  always @(negedge spi_sck) begin
+    if (first_fall_pending) begin
+      if ($realtime - cs_fall_time < SCK_HALF + CS_SETUP) begin
+        fail($sformatf("first falling spi_sck %0.3f ns after spi_cs_n falls, below %0.1f ns",
+                       $realtime - cs_fall_time, SCK_HALF + CS_SETUP));
+      end
+      setup_frames_checked = setup_frames_checked + 1;
+    end
+    first_fall_pending = 1'b0;
   end
 
   // Shift one SPI frame, MSB first, in mode 0
+  // Sample MISO from bit first_sample on, at least two SCK periods into the frame
   task automatic spi_frame(input logic [127:0] mosi_bits, input int count, input real cs_delay,
-                           output logic [127:0] miso_bits);
+                           input int first_sample, output logic [127:0] miso_bits);
     miso_bits = '0;
     spi_cs_n = 1'b0;
     spi_mosi = mosi_bits[127];
     for (int i = 0; i < count; i++) begin
       #(SCK_HALF);
       spi_sck = 1'b1;
-      miso_bits[127 - i] = spi_miso;
+      if (i >= first_sample) begin
+        if (spi_cs_n !== 1'b0 || $realtime - cs_fall_time < 2.0 * SCK_PERIOD) begin
+          fail($sformatf("MISO sampled %0.3f ns after spi_cs_n falls, below %0.1f ns", $realtime - cs_fall_time,
+                         2.0 * SCK_PERIOD));
+        end
+        miso_bits[127 - i] = spi_miso;
+      end
       if (i == count - 1) begin
         if (cs_delay < SCK_HALF) begin
           #(cs_delay);
@@ -236,7 +286,7 @@ module dbf_chip_tb;
     mosi_bits = {1'b0, command[174:160], command[159:128], command[95:64], 48'd0};
     $display("spi write %04h = %08h (%0d bits, spi_cs_n %0.1f ns after SCK)", command[174:160],
              command[159:128], count, cs_delay);
-    spi_frame(mosi_bits, count, cs_delay, miso_bits);
+    spi_frame(mosi_bits, count, cs_delay, count, miso_bits);
   endtask
 
   // Check read data against one value, a progression or a short list
@@ -257,7 +307,8 @@ module dbf_chip_tb;
     count = int'(command[123:96]);
     cs_delay = real'(command[31:0]) / 1000.0;
     mosi_bits = {1'b1, address[14:0], 112'd0};
-    spi_frame(mosi_bits, 56, cs_delay, miso_bits);
+    spi_frame(mosi_bits, 56, cs_delay, 16, miso_bits);
+    miso_frames_checked = miso_frames_checked + 1;
     data = miso_bits[103:72];
     if (miso_bits[111:104] !== 8'd0) begin
       fail($sformatf("spi read %04h: MISO %02h in the dummy byte", address[14:0], miso_bits[111:104]));
@@ -285,7 +336,7 @@ module dbf_chip_tb;
   task automatic spi_raw(input logic [255:0] command);
     logic [127:0] miso_bits;
     $display("spi frame of %0d bits %032h", int'(command[191:160]), command[159:32]);
-    spi_frame(command[159:32], int'(command[191:160]), 30.0, miso_bits);
+    spi_frame(command[159:32], int'(command[191:160]), 30.0, int'(command[191:160]), miso_bits);
   endtask
 
   task automatic lane_stop(input int lane, input longint sample);
@@ -351,6 +402,9 @@ module dbf_chip_tb;
     wait (!spi_busy);
     u_checker.close_epoch();
     $display("frames checked %0d, reads checked %0d", u_checker.frames_checked, reads_checked);
+    $display("spi timing checked: %0d reads with MISO sampled 2 SCK periods into the frame, %0d idle spans",
+             miso_frames_checked, idle_frames_checked);
+    $display("spi timing checked: %0d frames with spi_cs_n setup to the first SCK edges", setup_frames_checked);
     $display("FIGURE cycles %0d", u_checker.edge_count);
     if (u_checker.frames_checked == 0) begin
       fail("no frame was compared");
@@ -383,6 +437,13 @@ module dbf_chip_tb;
     finished = 1'b0;
     miso_checked = 1'b0;
     cs_rise_time = 0.0;
+    cs_fall_time = 0.0;
+    first_rise_pending = 1'b0;
+    first_fall_pending = 1'b0;
+    idle_checked = 1'b0;
+    idle_frames_checked = 0;
+    miso_frames_checked = 0;
+    setup_frames_checked = 0;
     reads_checked = 0;
     spi_busy = 1'b0;
     watchdog_edges = 0;
