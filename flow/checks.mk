@@ -1,0 +1,92 @@
+# Own timing and measurement checks
+
+CHECKS_BUILD ?= $(BUILD)/checks
+CHECKS_CPUS ?= 12
+CHECKS_PIN = taskset -c $(CHECKS_CPUS)
+CHECKS_STA = $(CHECKS_PIN) sta -no_init -no_splash -threads 1 -exit
+CHECKS_OPENROAD = $(CHECKS_PIN) openroad -no_init -no_splash -threads 1 -exit
+
+# Levels to measure
+# The checks read the final netlists and extracted parasitics of both levels'
+# sign-off runs. With CHECKS_DATA = placed they read netlists written from the
+# placed databases instead, without parasitics, which serves only while
+# nothing is routed.
+CHECKS_DATA ?= routed
+CHECKS_SLICE_RUN ?= $(BUILD)/signoff/slice
+CHECKS_CHIP_RUN ?= $(BUILD)/signoff/chip
+ifeq ($(CHECKS_DATA),placed)
+CHECKS_SLICE_NETLIST = $(CHECKS_BUILD)/placed/slice.v
+CHECKS_CHIP_NETLIST = $(CHECKS_BUILD)/placed/chip.v
+CHECKS_PARASITICS = none
+CHECKS_NETLISTS = checks-placed-netlists
+else
+CHECKS_SLICE_NETLIST = $(CHECKS_SLICE_RUN)/layout/final.v
+CHECKS_CHIP_NETLIST = $(CHECKS_CHIP_RUN)/layout/final.v
+CHECKS_PARASITICS = extracted
+CHECKS_NETLISTS =
+endif
+CHECKS_ENV = SLICE_NETLIST=$(CHECKS_SLICE_NETLIST) CHIP_NETLIST=$(CHECKS_CHIP_NETLIST) \
+  SLICE_PARASITICS=$(CHECKS_SLICE_RUN)/parasitics CHIP_PARASITICS=$(CHECKS_CHIP_RUN)/parasitics \
+  CHECK_PARASITICS=$(CHECKS_PARASITICS)
+CHECKS_CORNER_NAMES = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+
+.PHONY: checks checks-placed-netlists flat-timing clock-trees capture-skew output-lane-skew slice-utilization latency
+
+checks: flat-timing clock-trees capture-skew output-lane-skew slice-utilization latency
+
+# Write both levels' netlists from their placed databases
+checks-placed-netlists:
+	@mkdir -p $(CHECKS_BUILD)/placed
+	PLACED_DB=$(BUILD)/slice/3_place.odb PLACED_NETLIST=$(CHECKS_BUILD)/placed/slice.v \
+	  $(CHECKS_OPENROAD) scripts/placed_netlist.tcl
+	PLACED_DB=$(BUILD)/chip/3_place.odb PLACED_NETLIST=$(CHECKS_BUILD)/placed/chip.v \
+	  $(CHECKS_OPENROAD) scripts/placed_netlist.tcl
+
+# Run an STA script in one session for each corner
+# Every corner runs even after a miss, and tables of an earlier run are removed
+# first so that a failed session leaves none behind.
+define checks_sta
+	@mkdir -p $(CHECKS_BUILD)/$(1)
+	@rm -f $(CHECKS_BUILD)/$(1)/*.txt
+	@status=0; \
+	for corner in $(2); do \
+	  echo "$(1): $$corner corner, $(CHECKS_DATA) data"; \
+	  env $(CHECKS_ENV) CHECK_CORNER=$$corner CHECK_OUT=$(abspath $(CHECKS_BUILD)/$(1)) \
+	    $(CHECKS_STA) scripts/$(1).tcl 2>&1 | tee $(CHECKS_BUILD)/$(1)/$$corner.log; \
+	  result=$${PIPESTATUS[0]}; \
+	  if [ $$result -ne 0 ]; then echo "$(1): FAIL at the $$corner corner (exit $$result)"; status=1; fi; \
+	done; \
+	exit $$status
+endef
+
+# Flat setup at the slow corner and hold at the slow and fast corners
+flat-timing: $(CHECKS_NETLISTS)
+	$(call checks_sta,flat_timing,slow fast)
+
+# Insertion and skew of core_clk and each rx_clk at every corner
+clock-trees: $(CHECKS_NETLISTS)
+	$(call checks_sta,clock_trees,slow typ fast)
+
+# Capture skew of each lane across bits, edges and corners, at most 1.2 ns
+capture-skew: $(CHECKS_NETLISTS)
+	$(call checks_sta,capture_skew,slow typ fast)
+	set -o pipefail; tclsh scripts/spread.tcl capture_skew 1.2 \
+	  $(CHECKS_CORNER_NAMES:%=$(CHECKS_BUILD)/capture_skew/%.txt) | tee $(CHECKS_BUILD)/capture_skew/spread.log
+
+# Output lane skew across each lane's pins and corners against its tx_clk, at most 1.0 ns
+output-lane-skew: $(CHECKS_NETLISTS)
+	$(call checks_sta,output_lane_skew,slow typ fast)
+	set -o pipefail; tclsh scripts/spread.tcl output_lane_skew 1.0 \
+	  $(CHECKS_CORNER_NAMES:%=$(CHECKS_BUILD)/output_lane_skew/%.txt) | tee $(CHECKS_BUILD)/output_lane_skew/spread.log
+
+# Starting and final utilization of the slice
+slice-utilization:
+	@mkdir -p $(CHECKS_BUILD)
+	set -o pipefail; SLICE_BUILD=$(BUILD)/slice $(CHECKS_OPENROAD) scripts/slice_utilization.tcl \
+	  | tee $(CHECKS_BUILD)/slice_utilization.log
+
+# Latency from the chip testbench's workload run
+CHECKS_LATENCY_RUN ?= $(CHECKS_CHIP_RUN)
+latency:
+	@mkdir -p $(CHECKS_BUILD)
+	set -o pipefail; tclsh scripts/latency.tcl $(CHECKS_LATENCY_RUN) | tee $(CHECKS_BUILD)/latency.log
