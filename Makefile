@@ -18,8 +18,12 @@ help:
 	@echo "make bench       testbench on the RTL at both levels"
 	@echo "make slice-place slice flow through placement"
 	@echo "make slice-views slice abstract and timing models for the chip"
+	@echo "make slice-final slice to its routed database and GDS"
 	@echo "make chip-place  chip flow through placement"
-	@echo "make signoff     every level to GDS and the sign-off runs"
+	@echo "make chip-final  chip to its routed database and GDS"
+	@echo "make checks      flat timing, clock trees, capture and lane skew, latency, utilization"
+	@echo "make sim         scan shift and four-state reset simulations"
+	@echo "make signoff     every level to GDS, the sign-off runs and the own checks"
 
 # reference model vectors
 vectors:
@@ -62,6 +66,19 @@ test: vectors-check bench mutants coverage slice-place chip-place early
 
 include flow/slice/slice.mk
 include flow/chip/chip.mk
+include flow/checks.mk
+include flow/sim.mk
+
+# every level to GDS, the sign-off runs and the own checks
+# The chip reads the views of the routed slice, and the simulations the routed
+# netlists. The own checks all run, and the target fails after them if any failed.
+signoff: export SLICE_VIEW_SOURCE = 6_final
+signoff:
+	$(MAKE) slice-signoff
+	$(MAKE) slice-views
+	$(MAKE) chip-signoff
+	$(MAKE) -k checks sim SIM_SLICE_NETLIST=$(BUILD)/signoff/slice/layout/final.v \
+	  SIM_CHIP_NETLIST=$(BUILD)/signoff/chip/layout/final.v
 
 clean:
 	rm -rf $(BUILD)/*

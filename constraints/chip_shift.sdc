@@ -17,6 +17,11 @@ set_case_analysis 1 [get_ports scan_en]
 # lane clock pads still.
 set_case_analysis 0 [get_ports {rx_clk[*]}]
 
+# SPI held idle
+# The tester keeps spi_cs_n high through the shift, which holds MISO low. In
+# test_mode the SPI side's flops shift on core_clk and ignore spi_cs_n.
+set_case_analysis 1 [get_ports spi_cs_n]
+
 # Chip reset held off
 # The tester keeps rst_n high through the shift, and in test_mode the reset
 # synchronizers pass it straight to the flops.
@@ -31,7 +36,7 @@ set_driving_cell -lib_cell sg13g2_buf_4 [all_inputs]
 set_load 10.0 [all_outputs]
 
 # Tester inputs and outputs, at the pins
-set tester_inputs [get_ports {rx_frame[*] rx_data0[*] rx_data1[*] rx_data2[*] rx_data3[*] spi_sck spi_cs_n spi_mosi}]
+set tester_inputs [get_ports {rx_frame[*] rx_data0[*] rx_data1[*] rx_data2[*] rx_data3[*] spi_sck spi_mosi}]
 set_input_delay -clock scan_clk -max 20.0 $tester_inputs
 set_input_delay -clock scan_clk -min 8.0 $tester_inputs
 set_output_delay -clock scan_clk -max 10.0 [all_outputs]

@@ -20,9 +20,14 @@ Slice views
    * - ``dbf_slice_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - one Liberty model per corner, each written in its own session from the functional constraints without a driving cell
 
-The views come from the placed slice until the routed slice exists, so they
-carry no clock latency yet. The chip tree must be balanced again to the latency
-of the routed views.
+``make signoff`` writes the views from the routed and extracted slice
+(``SLICE_VIEW_SOURCE=6_final``), and they then carry the slice's own clock
+trees: ``core_clk`` reaches the slice's flops 1.42 to 1.64 ns after its pin at
+the slow corner (run slice-route-3), and the chip tree must be balanced to that
+latency. CI writes them from the placed slice (``SLICE_VIEW_SOURCE=3_place``),
+without clock latency, because routing the slice takes ten minutes. Pass
+``SLICE_VIEW_SOURCE=6_final`` to every chip target that should read the routed
+views, since with the default, make rewrites them from the placed slice.
 
 Placement
 ---------

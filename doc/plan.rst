@@ -608,7 +608,16 @@ column, about 2,080 um. The height is two slices, the channel of at most 40 um
 between them and the north band with the tracker SRAM (784.48 x 118.78 um), which
 stays under the width, so the square core is set by its width. The pad ring
 (180 um pads, bond pads and the seal ring) adds its depth on every side. The
-measured outline is in the runs table.
+column is built 616.32 um wide, a delay line with a 99.84 um routing channel
+on each side, because with 39.84 um channels the column's vertical wiring
+overflowed global routing (run chip-route-1). The core is then 2041.92 x
+2044.98 um and the die 2771 x 2771 um (run chip-route-2).
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen with the die outline of 2771 x 2771 um. After the freeze an
+RTL change needs a reason from a report, a review finding or a failing test.
 
 Beam count and cell counts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

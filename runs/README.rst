@@ -71,3 +71,39 @@ Figures are at the slow corner unless a column says otherwise.
      - 0
      - 0
      - 195,970 of cells, 60.4%
+   * - `chip-route-1 <chip-route-1.rst>`_
+     - chip
+     - clock trees, global route overflowed
+     - -0.592 core_clk; -34.161 spi_cs_n crossing
+     - not recorded
+     - -0.082 (slow), +0.037 (fast)
+     - 29,240 edges
+     - not run
+     - core 1921.92 x 1924.02 um
+   * - `chip-route-2 <chip-route-2.rst>`_
+     - chip
+     - routed, filled, GDS; partial sign-off
+     - -1.699 core_clk; -34.174 spi_cs_n crossing
+     - not recorded
+     - -0.619 (slow), -0.213 (fast)
+     - 52 edges, cleared by detailed routing
+     - 0 router violations, 181 antenna nets
+     - 3,091,624 in a 2041.92 x 2044.98 um core, die 2771 x 2771 um
+   * - `sim-1 <sim-1.rst>`_
+     - chip and slice
+     - gate-level scan shift and four-state reset
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 12 of 12 chains shift; no unknown control output
+   * - `checks-1 <checks-1.rst>`_
+     - chip and slice
+     - own STA checks
+     - 
+     - 
+     - 
+     - 
+     - 
+     - see the record

@@ -174,3 +174,34 @@ No sign-off run of the chip, with its netlist and parasitics at each corner,
 was available. The checks also ran on netlists written from the placed
 databases, without parasitics, where every figure failed, as the unbuffered
 clock nets make them.
+
+On the sign-off data
+--------------------
+
+The same checks were run again with ``make checks`` on the final netlists and
+extracted parasitics of both levels' sign-off runs (slice run slice-route-3,
+chip run chip-route-2), each corner in its own session:
+
+.. code-block:: text
+
+   flat_timing: FAIL setup WNS at slow_1p08V_125C -34.174 ns (limit >= 0.0 ns)
+   flat_timing: FAIL setup WNS across the slice boundary at slow_1p08V_125C -1.559 ns (limit >= 0.0 ns)
+   flat_timing: FAIL hold WNS at slow_1p08V_125C -0.619 ns (limit >= 0.0 ns)
+   flat_timing: FAIL hold WNS at fast_1p32V_m40C -0.213 ns (limit >= 0.0 ns)
+   clock_trees: PASS core_clk insertion at slow_1p08V_125C 4.334 ns (limit <= 6.0 ns)
+   clock_trees: FAIL core_clk skew at slow_1p08V_125C 1.241 ns (limit <= 0.8 ns)
+   clock_trees: FAIL core_clk skew at typ_1p20V_25C 0.964 ns (limit <= 0.8 ns)
+   clock_trees: PASS core_clk skew at fast_1p32V_m40C 0.785 ns (limit <= 0.8 ns)
+   clock_trees: PASS rx_clk2 insertion at slow_1p08V_125C 1.837 ns (limit <= 3.5 ns)
+   clock_trees: PASS rx_clk1 skew at slow_1p08V_125C 0.181 ns (limit <= 0.5 ns)
+   capture_skew: FAIL lane0 spread 1.471 ns over 108 times (limit <= 1.2 ns)
+   capture_skew: FAIL lane1 spread 1.259 ns over 108 times (limit <= 1.2 ns)
+   capture_skew: FAIL lane2 spread 1.417 ns over 108 times (limit <= 1.2 ns)
+   capture_skew: FAIL lane3 spread 1.204 ns over 108 times (limit <= 1.2 ns)
+   output_lane_skew: FAIL lane0 spread 2.499 ns over 81 times (limit <= 1.0 ns)
+   output_lane_skew: FAIL lane1 spread 1.219 ns over 81 times (limit <= 1.0 ns)
+   slice_utilization: PASS starting utilization 55.95% (limit 56% within 0.5 point)
+   latency: PASS alignment-buffer read to output pins 44 core_clk cycles (limit <= 60)
+
+Every ``rx_clk`` lane passes at every corner (worst insertion 1.837 ns, worst
+skew 0.181 ns). The misses stand in ``signoff/pending`` with these figures.

@@ -1,8 +1,11 @@
 # Chip floorplan check
 
+source $::env(PROJECT_ROOT)/flow/chip/open.tcl
 set odb_file [expr {[info exists ::env(CHIP_CHECK_ODB)] ? $::env(CHIP_CHECK_ODB) : "$::env(CHIP_BUILD)/3_place.odb"}]
 puts "check: reading $odb_file"
+read_chip_libs slow
 read_db $odb_file
+read_chip_constraints
 set block [ord::get_db_block]
 set failures 0
 
@@ -251,6 +254,123 @@ foreach inst [concat $delay_lines $tracker] {
   }
 }
 judge [expr {$bare == 0}] "Metal5 straps cross every memory ($bare without)"
+
+# Follow a net through buffers and delay cells to its loads
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+      set output [$inst findITerm X]
+      if {[$output getNet] ne "NULL"} {
+        lappend loads {*}[net_loads [$output getNet]]
+      }
+    } else {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# Return a net's driver, through buffers and delay cells
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+        return [net_driver [[$inst findITerm A] getNet]]
+      }
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Spine scan chains: trace each from its rx pad to its tx pad
+# Chain j starts at rx_data<j>[2] and ends at tx_data0[4 + j] for j = 0, 1 and
+# tx_data1[j + 2] for j = 2, 3, through a mux that test_mode selects.
+set falling {}
+foreach cell [all_registers -cells -edge_triggered -fall_clock [all_clocks]] {
+  dict set falling [[sta::sta_to_db_inst $cell] getName] 1
+}
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCD] ne "NULL" && ![[$inst getMaster] isBlock]} {
+    dict set scan_flops [$inst getName] 0
+  }
+}
+set test_select [[$block findInst pad_test_mode] findITerm p2c]
+set lengths {}
+foreach index {0 1 2 3} output_pad {pad_tx_data0_4 pad_tx_data0_5 pad_tx_data1_4 pad_tx_data1_5} {
+  set net [[[$block findInst pad_rx_data${index}_2] findITerm p2c] getNet]
+  set chain {}
+  set broken ""
+  while {1} {
+    set next [lmap load [net_loads $net] {
+      expr {[[$load getMTerm] getName] eq "SCD" ? [$load getInst] : [continue]}
+    }]
+    if {[llength $next] == 0} {
+      break
+    }
+    if {[llength $next] > 1} {
+      set broken ", [llength $next] scan data pins on one net"
+      break
+    }
+    set inst [lindex $next 0]
+    if {[dict exists $scan_flops [$inst getName]] && [dict get $scan_flops [$inst getName]]} {
+      set broken ", a loop at [$inst getName]"
+      break
+    }
+    dict set scan_flops [$inst getName] 1
+    lappend chain $inst
+    set net [[$inst findITerm Q] getNet]
+  }
+  lappend lengths [llength $chain]
+
+  # The chain's end drives the select input of its pad's test mux
+  set pad_driver [net_driver [[[$block findInst $output_pad] findITerm c2p] getNet]]
+  set ends_at_pad 0
+  set mux ""
+  if {$pad_driver ne "" && [llength $chain] && [string match sg13g2_mux2_* [[[$pad_driver getInst] getMaster] getName]]} {
+    set mux [$pad_driver getInst]
+    set chain_end [net_driver [[$mux findITerm A1] getNet]]
+    set select [net_driver [[$mux findITerm S] getNet]]
+    set ends_at_pad [expr {$chain_end eq [[lindex $chain end] findITerm Q] && $select eq $test_select}]
+  }
+  judge [expr {$broken eq "" && $ends_at_pad}] \
+    "spine chain $index runs from pad_rx_data${index}_2 to $output_pad through [llength $chain] flops$broken"
+
+  # A rising-edge flop takes the chain's input from its pad, and no chain ends on a synchronizer's first stage
+  set falling_count [llength [lmap inst $chain {expr {[dict exists $falling [$inst getName]] ? 1 : [continue]}}]]
+  set leads_rising [expr {[llength $chain] && ![dict exists $falling [[lindex $chain 0] getName]]}]
+  judge $leads_rising "spine chain $index starts on a rising-edge flop ($falling_count falling-edge flops inside)"
+  if {[llength $chain]} {
+    set last [lindex $chain end]
+    set loads [lmap load [net_loads [[$last findITerm Q] getNet]] {
+      expr {[[$load getMTerm] getName] eq "SCD" || [$load getInst] eq $mux ? [continue] : $load}
+    }]
+    set first_stage [expr {[llength $loads] == 1 && [[[lindex $loads 0] getMTerm] getName] eq "D"}]
+    judge [expr {!$first_stage}] "spine chain $index does not end on a synchronizer's first stage ([$last getName])"
+  }
+}
+set unchained [llength [lsearch -all -exact [dict values $scan_flops] 0]]
+judge [expr {$unchained == 0}] "every spine scan flop is in a chain ($unchained of [dict size $scan_flops] left out)"
+set shortest [tcl::mathfunc::min {*}$lengths]
+set longest [tcl::mathfunc::max {*}$lengths]
+judge [expr {$shortest > 0 && $longest - $shortest <= 0.05 * $longest}] "spine chains within 5% in length ([join $lengths {, }] flops)"
+
+# Scan enable reaches every scan flop of the spine
+set enable [[[$block findInst pad_scan_en] findITerm p2c] getNet]
+set enabled 0
+foreach load [net_loads $enable] {
+  if {[[$load getMTerm] getName] eq "SCE" && [dict exists $scan_flops [[$load getInst] getName]]} {
+    incr enabled
+  }
+}
+judge [expr {$enabled == [dict size $scan_flops]}] "scan_en reaches all [dict size $scan_flops] spine scan flops ($enabled)"
 
 # Utilization of the spine's area
 set spine_area [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]

@@ -51,6 +51,14 @@ sdc = ["constraints/chip_shift.sdc"]
 name = ["pad_tx_clk_*/pad", "pad_tx_frame_*/pad", "pad_tx_data*/pad", "pad_spi_miso/pad"]
 reason = "the 16 mA pad's Liberty limits stop at 2.6 pF, below the 10 pF board load that its tables reach"
 
+# Chip reset into the slices, synchronized inside each slice
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_slice*.rst_n"]
+modes = ["func"]
+reason = "each slice releases rst_n through its own reset synchronizer per domain, judged at the slice level"
+
 # Chip reset
 [[crossing]]
 scheme = "reset"
@@ -80,3 +88,8 @@ reason = "write data and read address, held for the rest of the frame and taken 
 scheme = "other"
 from = ["u_spine.u_control.u_spi.read_hold", "u_spine.u_control.u_spi.chip_select_seen"]
 reason = "the read answer is loaded a dummy byte before the SPI side shifts it out, and the bus-idle flag changes only between frames"
+
+# Spine scan chains, stitched after placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+reason = "the spine's flops become scan flops and its four chains are stitched by the flow, with their ends muxed onto tx data pads in test_mode"

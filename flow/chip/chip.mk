@@ -4,9 +4,9 @@ CHIP_BUILD ?= $(BUILD)/chip
 CHIP_FLOW = flow/chip
 CHIP_STAGES = $(abspath $(CHIP_FLOW))
 
-# Four threads, pinned to four cores
-CHIP_CORES := 4
-CHIP_CPUS ?= 4-7
+# Eight threads, pinned to eight cores
+CHIP_CORES := 8
+CHIP_CPUS ?= 4-11
 CHIP_PIN = taskset -c $(CHIP_CPUS)
 
 # Slice views from the slice flow
@@ -15,6 +15,7 @@ export SLICE_LEF ?= $(SLICE_VIEWS)/dbf_slice.lef
 export SLICE_LIB_SLOW ?= $(SLICE_VIEWS)/dbf_slice_slow.lib
 export SLICE_LIB_FAST ?= $(SLICE_VIEWS)/dbf_slice_fast.lib
 export SLICE_LIB_TYP ?= $(SLICE_VIEWS)/dbf_slice_typ.lib
+SLICE_GDS ?= $(SLICE_VIEWS)/dbf_slice.gds
 
 CHIP_ORFS = $(CHIP_PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(CHIP_FLOW)/config.mk) PROJECT_ROOT=$(CURDIR) \
@@ -51,8 +52,8 @@ FORCE:
 
 CHIP_COMMON = $(CHIP_FLOW)/settings.tcl $(CHIP_FLOW)/open.tcl constraints/chip_func.sdc
 
-.PHONY: chip-synth chip-floorplan chip-pad-ring chip-macro-place chip-pdn chip-global-place chip-place chip-check \
-  early-chip chip-image chip-clean
+.PHONY: chip-synth chip-floorplan chip-pad-ring chip-macro-place chip-pdn chip-global-place chip-scan chip-place chip-check \
+  early-chip chip-cts chip-global-route chip-route chip-final chip-signoff chip-image chip-clean
 
 # Synthesis
 # The flow's own targets go by date, so its outputs are removed to make it run.
@@ -91,8 +92,12 @@ $(CHIP_STAMPS)/3_1_global_place.md5: $(CHIP_FLOW)/global_place.tcl $(CHIP_COMMON
 $(CHIP_BUILD)/3_1_global_place.odb: $(CHIP_STAMPS)/3_1_global_place.md5 | $(CHIP_BUILD)/2_4_pdn.odb
 	$(call chip_stage,global_place)
 
-$(CHIP_STAMPS)/3_place.md5: $(CHIP_FLOW)/place.tcl $(CHIP_COMMON) $(CHIP_STAMPS)/3_1_global_place.md5
-$(CHIP_BUILD)/3_place.odb: $(CHIP_STAMPS)/3_place.md5 | $(CHIP_BUILD)/3_1_global_place.odb
+$(CHIP_STAMPS)/3_2_scan.md5: $(CHIP_FLOW)/scan_chains.tcl $(CHIP_COMMON) $(CHIP_STAMPS)/3_1_global_place.md5
+$(CHIP_BUILD)/3_2_scan.odb: $(CHIP_STAMPS)/3_2_scan.md5 | $(CHIP_BUILD)/3_1_global_place.odb
+	$(call chip_stage,scan_chains)
+
+$(CHIP_STAMPS)/3_place.md5: $(CHIP_FLOW)/place.tcl $(CHIP_COMMON) $(CHIP_STAMPS)/3_2_scan.md5
+$(CHIP_BUILD)/3_place.odb: $(CHIP_STAMPS)/3_place.md5 | $(CHIP_BUILD)/3_2_scan.odb
 	$(call chip_stage,place)
 
 chip-synth: $(CHIP_BUILD)/1_synth.odb
@@ -101,6 +106,7 @@ chip-pad-ring: $(CHIP_BUILD)/2_2_pad_ring.odb
 chip-macro-place: $(CHIP_BUILD)/2_3_macro_place.odb
 chip-pdn: $(CHIP_BUILD)/2_4_pdn.odb
 chip-global-place: $(CHIP_BUILD)/3_1_global_place.odb
+chip-scan: $(CHIP_BUILD)/3_2_scan.odb
 chip-place: chip-check
 
 # Hold the placed chip to the floorplan targets
@@ -115,6 +121,77 @@ chip-check: $(CHIP_BUILD)/reports/place_check.txt
 # Constraints of the placed chip
 early-chip: $(CHIP_BUILD)/3_place.odb
 	$(SIGNOFF) run signoff/chip.toml --early $(CHIP_BUILD)/3_place.odb
+
+# Clock trees with setup and hold repair, then hold repair of the shift paths
+$(CHIP_STAMPS)/4_1_cts.md5: $(CHIP_FLOW)/cts.tcl $(CHIP_COMMON) $(CHIP_STAMPS)/3_place.md5
+$(CHIP_BUILD)/4_1_cts.odb: $(CHIP_STAMPS)/4_1_cts.md5 | $(CHIP_BUILD)/3_place.odb
+	$(call chip_stage,cts)
+
+$(CHIP_STAMPS)/4_cts.md5: $(CHIP_FLOW)/shift_hold.tcl constraints/chip_shift.sdc $(CHIP_COMMON) $(CHIP_STAMPS)/4_1_cts.md5
+$(CHIP_BUILD)/4_cts.odb: $(CHIP_STAMPS)/4_cts.md5 | $(CHIP_BUILD)/4_1_cts.odb
+	$(call chip_stage,shift_hold)
+
+# Routing
+$(CHIP_STAMPS)/5_1_grt.md5: $(CHIP_FLOW)/global_route.tcl $(CHIP_COMMON) $(CHIP_STAMPS)/4_cts.md5
+$(CHIP_BUILD)/5_1_grt.odb: $(CHIP_STAMPS)/5_1_grt.md5 | $(CHIP_BUILD)/4_cts.odb
+	$(call chip_stage,global_route)
+
+$(CHIP_STAMPS)/5_2_route.md5: $(CHIP_FLOW)/detail_route.tcl $(CHIP_COMMON) $(CHIP_STAMPS)/5_1_grt.md5
+$(CHIP_BUILD)/5_2_route.odb: $(CHIP_STAMPS)/5_2_route.md5 | $(CHIP_BUILD)/5_1_grt.odb
+	$(call chip_stage,detail_route)
+
+# Final database
+$(CHIP_STAMPS)/6_final.md5: $(CHIP_FLOW)/final.tcl $(CHIP_COMMON) $(CHIP_STAMPS)/5_2_route.md5
+$(CHIP_BUILD)/6_final.odb: $(CHIP_STAMPS)/6_final.md5 | $(CHIP_BUILD)/5_2_route.odb
+	$(call chip_stage,final)
+
+# Layout: the routed DEF streamed with the cells', pads', memories' and
+# slice's GDS and the seal ring, then the kit's metal fill and an Activ fill
+# outside the cells, both inside the seal ring
+CHIP_KIT = $(FLOW_HOME)/platforms/ihp-sg13g2
+CHIP_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+CHIP_SRAMS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/%/,RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist)
+CHIP_GDS_CELLS = $(CHIP_KIT)/gds/sg13g2_stdcell.gds $(CHIP_KIT)/gds/sg13g2_io.gds $(CHIP_KIT)/gds/bondpad_70x70.gds \
+  $(subst %,gds,$(CHIP_SRAMS:=.gds)) $(SLICE_GDS)
+CHIP_GDS_LEFS = $(CHIP_KIT)/lef/sg13g2_tech.lef $(CHIP_KIT)/lef/sg13g2_stdcell.lef \
+  $(CHIP_KIT)/lef/sg13g2_io.lef $(CHIP_KIT)/lef/bondpad_70x70.lef $(subst %,lef,$(CHIP_SRAMS:=.lef)) $(SLICE_LEF)
+CHIP_KLAYOUT_ENV = PDK=ihp-sg13g2 KLAYOUT_PATH=$(CHIP_KLAYOUT)
+
+# The memories' LEF names placeholder cells that their GDS leaves empty
+CHIP_EMPTY_CELLS = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+$(CHIP_STAMPS)/gds.md5: $(CHIP_FLOW)/chip.mk $(CHIP_FLOW)/fill_activ.py $(SLICE_GDS) $(CHIP_STAMPS)/6_final.md5
+$(CHIP_BUILD)/6_final.gds: $(CHIP_STAMPS)/gds.md5 | $(CHIP_BUILD)/6_final.odb
+	@echo "chip: stage gds"
+	@mkdir -p $(CHIP_BUILD)/objects
+	@start=$$(date +%s); \
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(CHIP_KIT)/sg13g2.lyt \
+	  --output $(CHIP_BUILD)/objects/klayout.lyt --lef-files $(CHIP_GDS_LEFS) \
+	  --reference-dir $(abspath $(CHIP_BUILD)) --map-files $(CHIP_KIT)/sg13g2.map && \
+	die=$$(cat $(CHIP_BUILD)/reports/die_size.txt) && \
+	$(CHIP_KLAYOUT_ENV) $(CHIP_PIN) klayout -n sg13g2 -zz -r $(CHIP_KLAYOUT)/tech/scripts/sealring.py \
+	  -rd width=$$die -rd height=$$die -rd output=$(CHIP_BUILD)/objects/sealring.gds \
+	  > $(CHIP_BUILD)/logs/sealring.log 2>&1 && \
+	GDS_ALLOW_EMPTY='$(CHIP_EMPTY_CELLS)' $(CHIP_PIN) klayout -zz -rd design_name=dbf_chip -rd in_def=$(CHIP_BUILD)/6_final.def \
+	  -rd in_files="$(CHIP_GDS_CELLS)" -rd seal_file=$(CHIP_BUILD)/objects/sealring.gds \
+	  -rd out_file=$(CHIP_BUILD)/6_1_merged.gds -rd tech_file=$(CHIP_BUILD)/objects/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(CHIP_BUILD)/logs/merge.log 2>&1 && \
+	$(CHIP_KLAYOUT_ENV) $(CHIP_PIN) klayout -n sg13g2 -zz -r $(CHIP_KLAYOUT)/tech/scripts/filler.py \
+	  -rd no_activ -rd output_file=$(CHIP_BUILD)/6_2_metal_fill.gds $(CHIP_BUILD)/6_1_merged.gds \
+	  > $(CHIP_BUILD)/logs/metal_fill.log 2>&1 && \
+	$(CHIP_PIN) klayout -zz -r $(CHIP_FLOW)/fill_activ.py -rd input=$(CHIP_BUILD)/6_2_metal_fill.gds \
+	  -rd output=$(CHIP_BUILD)/6_final.gds > $(CHIP_BUILD)/logs/activ_fill.log 2>&1 || \
+	  { echo "chip: gds failed, see $(CHIP_BUILD)/logs"; exit 1; }; \
+	echo "chip: stage gds took $$(( $$(date +%s) - start )) s" | tee -a $(CHIP_BUILD)/reports/times.txt
+
+chip-cts: $(CHIP_BUILD)/4_cts.odb
+chip-global-route: $(CHIP_BUILD)/5_1_grt.odb
+chip-route: $(CHIP_BUILD)/5_2_route.odb
+chip-final: $(CHIP_BUILD)/6_final.odb $(CHIP_BUILD)/6_final.gds
+
+# Sign-off of the final chip, both modes
+chip-signoff: chip-final
+	$(CHIP_PIN) $(SIGNOFF) run signoff/chip.toml --out $(BUILD)/signoff/chip
 
 # Draw the placed chip without a display
 $(CHIP_STAMPS)/image.md5: $(CHIP_FLOW)/image.tcl $(CHIP_COMMON) $(CHIP_STAMPS)/3_place.md5

@@ -26,6 +26,11 @@ if {[llength $kept]} {
   unset_dont_touch [get_cells $kept]
 }
 
+# Replace every flop by its scan twin
+# The kit's scan replacement crashes once the power grid exists, so it runs
+# here. The chains are stitched after global placement.
+scan_replace
+
 # Count the spine's cells and the macros
 set cells 0
 set cell_area 0.0
@@ -43,7 +48,7 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / 1e6}]
 }
 set flops [llength [all_registers -cells -edge_triggered]]
-puts [format "chip: spine netlist %d cells (%d flops), %.0f um2 of cells" $cells $flops $cell_area]
+puts [format "chip: spine scan netlist %d cells (%d flops), %.0f um2 of cells" $cells $flops $cell_area]
 dict for {name count} $macros {
   puts "chip: $count x $name"
 }

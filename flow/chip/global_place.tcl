@@ -5,15 +5,18 @@ open_chip 2_4_pdn
 read_chip_constraints
 
 # Fail on an unconstrained endpoint
-# The forwarded clock ports end no path and are left out. An endpoint that only
-# a set_max_delay bounds, such as a slice's reset pin, counts as constrained.
-utl::teeStringBegin
+# The forwarded clock ports end no path and are left out, and so are the scan
+# flops' scan pins, which stay open until the chains are stitched. An endpoint
+# that only a set_max_delay bounds, such as a slice's reset pin, counts as
+# constrained.
+utl::redirectStringBegin
 check_setup -verbose -unconstrained_endpoints
-set unconstrained [utl::teeStringEnd]
+set unconstrained [utl::redirectStringEnd]
 set loose {}
 foreach line [split $unconstrained "\n"] {
   set name [string trim $line]
-  if {$name eq "" || [string match "Warning:*" $name] || [string match {tx_clk\[*\]} $name]} {
+  if {$name eq "" || [string match "Warning:*" $name] || [string match {tx_clk\[*\]} $name] ||
+      [regexp {/SC[DE]$} $name]} {
     continue
   }
   set endpoint [expr {[llength [get_ports -quiet $name]] ? [get_ports $name] : [get_pins $name]}]

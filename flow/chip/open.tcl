@@ -14,21 +14,25 @@ proc read_chip_libs {corners} {
   }
 }
 
-# Read the functional constraints and fail on any warning, such as a name that matches nothing
-proc read_chip_constraints {} {
+# Read the constraints of a mode and fail on any warning, such as a name that matches nothing
+proc read_chip_constraints {{sdc ""}} {
   global func_sdc kit_dir
+  if {$sdc eq ""} {
+    set sdc $func_sdc
+  }
   utl::teeStringBegin
-  read_sdc $func_sdc
+  read_sdc $sdc
   set messages [utl::teeStringEnd]
   if {[regexp {\[(WARNING|ERROR) STA-\d+\][^\n]*} $messages line]} {
-    utl::error FLW 1 "$func_sdc: $line"
+    utl::error FLW 1 "$sdc: $line"
   }
   source $kit_dir/setRC.tcl
 }
 
 # Open a stage's database, with the views of the corners named
 proc open_chip {stage {corners slow}} {
-  global build_dir
+  global build_dir chip_corners
+  set chip_corners $corners
   read_chip_libs $corners
   read_db $build_dir/$stage.odb
 }
@@ -89,4 +93,127 @@ proc pad_gaps {names} {
 proc pad_row_length {names} {
   global pad_width
   return [expr {[llength $names] * $pad_width + [tcl::mathop::+ 0.0 {*}[pad_gaps $names]]}]
+}
+
+# Remove the chains of buffers that repair strings along side paths
+# Repair can string dozens of rebuffer cells one after another on a path that
+# then fails, so the cells of every such chain go again after each round.
+proc remove_rebuffer_chains {} {
+  set chained {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match rebuffer* [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isInputSignal]} {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL" && [string match rebuffer* [[$driver getInst] getName]]} {
+        lappend chained [$inst getName] [[$driver getInst] getName]
+      }
+    }
+  }
+  set chained [lsort -unique $chained]
+  puts "chip: [llength $chained] chained rebuffer cells removed"
+  if {[llength $chained]} {
+    remove_buffers {*}$chained
+  }
+  estimate_parasitics -placement
+}
+
+# Internal clock insertion of the slice at a corner, from its timing view
+# The view gives the least and the greatest insertion to the slice's registers
+# as min_ and max_clock_tree_path arcs on core_clk. Their mean is returned.
+proc slice_internal_latency {{corner slow}} {
+  set lib [expr {$corner eq "fast" ? $::env(SLICE_LIB_FAST) : $::env(SLICE_LIB_SLOW)}]
+  set file [open $lib]
+  set text [read $file]
+  close $file
+  set start [string first {pin("core_clk")} $text]
+  set values {}
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    set at [string first "timing_type : $type" $text $start]
+    if {$start < 0 || $at < 0 || ![regexp -start $at {cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> value]} {
+      utl::error FLW 60 "no $type on core_clk in $lib"
+    }
+    lappend values $value
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+}
+
+# Clock pins of the spine's core_clk sinks: registers and memories
+proc spine_clock_pins {} {
+  global delay_line_master tracker_master slice_master
+  set pins {}
+  foreach pin [all_registers -clock_pins -edge_triggered -rise_clock [get_clocks core_clk]] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] ne $slice_master &&
+        [lsearch -exact [lmap clock [get_property $pin clocks] {get_name $clock}] core_clk] >= 0} {
+      lappend pins $pin
+    }
+  }
+  foreach master [list $delay_line_master $tracker_master] {
+    foreach cell [get_cells -hierarchical -filter "ref_name == $master" *] {
+      lappend pins [get_pins -of_objects $cell -filter "name == A_CLK"]
+    }
+  }
+  return $pins
+}
+
+# Latest rising arrival at each pin
+proc pin_arrivals {pins} {
+  return [lmap pin $pins {get_property $pin arrival_max_rise}]
+}
+
+# Report the insertion and skew of core_clk over both levels and of the other trees
+# Arrivals are the latest of the corners loaded. The slices count with their
+# internal insertion at the slow corner, as the timing view gives it. The
+# output lanes' dividers are clocked early on purpose, so that their lanes'
+# registers fall in with the rest, and are reported apart.
+proc report_clock_trees {} {
+  global slice_master
+  set sinks {}
+  set dividers {}
+  foreach pin [spine_clock_pins] {
+    if {[string match u_spine.u_lane*.divided* [get_full_name $pin]]} {
+      lappend dividers $pin
+    } else {
+      lappend sinks $pin
+    }
+  }
+  set spine [pin_arrivals $sinks]
+  set internal [slice_internal_latency slow]
+  set slices [lmap name [instances_of $slice_master] {
+    expr {[get_property [get_pins $name/core_clk] arrival_max_rise] + $internal}
+  }]
+  set all [concat $spine $slices]
+  puts [format "chip: core_clk spine %.3f to %.3f ns, slices %.3f to %.3f ns (%.3f inside), insertion %.3f ns, skew %.3f ns" \
+    [tcl::mathfunc::min {*}$spine] [tcl::mathfunc::max {*}$spine] \
+    [tcl::mathfunc::min {*}$slices] [tcl::mathfunc::max {*}$slices] $internal \
+    [tcl::mathfunc::max {*}$all] [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]
+  puts [format "chip: core_clk output lane dividers at %s ns" [join [lmap arrival [pin_arrivals $dividers] {format %.3f $arrival}] {, }]]
+  foreach clock {spi_sck tx_clk0_lane tx_clk1_lane} {
+    set arrivals [pin_arrivals [all_registers -clock_pins -edge_triggered -rise_clock [get_clocks $clock]]]
+    puts [format "chip: %s %.3f to %.3f ns, skew %.3f ns" $clock [tcl::mathfunc::min {*}$arrivals] \
+      [tcl::mathfunc::max {*}$arrivals] [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
+  }
+}
+
+# Report setup at the slow corner and hold at each corner loaded
+proc report_stage_timing {stage} {
+  global build_dir chip_corners
+  set report_dir $build_dir/reports
+  report_checks -path_delay max -group_path_count 10 -format end > $report_dir/${stage}_endpoints.rpt
+  report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 3 > $report_dir/${stage}_paths.rpt
+  report_checks -path_delay min -group_path_count 3 -fields {fanout cap slew} -digits 3 > $report_dir/${stage}_hold_paths.rpt
+  report_design_area
+  puts [format "chip: %s setup wns %.3f ns, tns %.3f ns" $stage [sta::worst_slack -max] [sta::total_negative_slack -max]]
+  foreach corner $chip_corners {
+    puts [format "chip: %s %s setup %.3f ns, hold %.3f ns" $stage $corner \
+      [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
+  }
+  foreach path [find_timing_paths -path_delay max -group_path_count 1] {
+    puts [format "chip: worst %-9.3f ns at %s" [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+  }
 }

@@ -1,12 +1,46 @@
 # Chip placement
 
 source $::env(PROJECT_ROOT)/flow/chip/open.tcl
-open_chip 3_1_global_place
+open_chip 3_2_scan
 read_chip_constraints
 set block [ord::get_db_block]
 set report_dir $build_dir/reports
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad*}
 set_routing_layers -signal [join $signal_layers -]
+
+# Stand each output lane at the column's edge next to its pads
+# Global placement pulls both lanes towards the output feed in the north band.
+# The lane's registers, divider, clock mux and the gates that drive its pads
+# move to the middle of the column at their pad edge, so that the forwarded
+# clock and the data leave from one place.
+lassign [core_origin] core_x core_y
+set core_top [ord::dbu_to_microns [[$block getCoreArea] yMax]]
+set lane_x [ord::microns_to_dbu [expr {$core_x + [lindex [master_size $slice_master] 0] + $column_width / 2}]]
+set lane_ys [list [ord::microns_to_dbu [expr {$core_y + $lane_margin}]] [ord::microns_to_dbu [expr {$core_top - $lane_margin}]]]
+foreach lane {0 1} lane_y $lane_ys {
+  set members [lmap inst [$block getInsts] {
+    expr {[string match "u_spine.u_lane$lane.*" [$inst getName]] ? $inst : [continue]}
+  }]
+  foreach pad [$block getInsts] {
+    if {![regexp "^pad_tx_(clk_$lane|frame_$lane|data${lane}_\\d+)\$" [$pad getName]]} {
+      continue
+    }
+    set driver [[[$pad findITerm c2p] getNet] getFirstOutput]
+    while {$driver ne "NULL"} {
+      set inst [$driver getInst]
+      lappend members $inst
+      if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+        break
+      }
+      set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    }
+  }
+  foreach inst [lsort -unique $members] {
+    $inst setLocation $lane_x $lane_y
+  }
+  puts "chip: output lane $lane, [llength [lsort -unique $members]] cells moved beside its pads"
+}
+detailed_placement -max_displacement {800 800}
 
 # Time the lane clocks through their pads
 # The chip builds no tree for them. A forwarded clock reaches its port through
@@ -16,14 +50,19 @@ set_propagated_clock [get_clocks {tx_clk0 tx_clk1 rx_clk0 rx_clk1 rx_clk2 rx_clk
 
 # Leave the lane nets from the pads to the slices unbuffered
 # Each pad drives its slice pin directly, so that the nine bits and the clock
-# of a lane see the same kind of path for the capture skew.
+# of a lane see the same kind of path for the capture skew. The spine's chain
+# inputs hang one scan buffer on bit 2 of each lane.
 set lane_nets {}
 foreach net [$block getNets] {
   if {![string match rx_* [$net getName]]} {
     continue
   }
   set masters [lsort -unique [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]]
-  if {$masters eq [list $slice_master sg13g2_IOPadIn]} {
+  set others [lmap iterm [$net getITerms] {
+    expr {[[[$iterm getInst] getMaster] getName] in [list $slice_master sg13g2_IOPadIn] ||
+      [string match scan_input_* [[$iterm getInst] getName]] ? [continue] : [$iterm getInst]}
+  }]
+  if {$slice_master in $masters && "sg13g2_IOPadIn" in $masters && ![llength $others]} {
     lappend lane_nets [$net getName]
   }
 }
@@ -34,41 +73,18 @@ puts "chip: [llength $lane_nets] lane nets left unbuffered"
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
 estimate_parasitics -placement
+# Free the scan enable while repairing
+# The functional constraints hold scan_en low, and repair leaves a constant
+# net alone, so the scan enable would keep its fanout of some 4,900 flops.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 
 # Legalize, letting buffers that repair left over a slice move out to the spine
 detailed_placement -max_displacement {800 800}
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns
-
-# Remove the chains of buffers that repair strings along side paths
-# Repair can string dozens of rebuffer cells one after another on a path that
-# then fails, so the cells of every such chain go again after each round.
-proc remove_rebuffer_chains {} {
-  set chained {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match rebuffer* [$inst getName]]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || ![$iterm isInputSignal]} {
-        continue
-      }
-      set driver [$net getFirstOutput]
-      if {$driver ne "NULL" && [string match rebuffer* [[$driver getInst] getName]]} {
-        lappend chained [$inst getName] [[$driver getInst] getName]
-      }
-    }
-  }
-  set chained [lsort -unique $chained]
-  puts "chip: [llength $chained] chained rebuffer cells removed"
-  if {[llength $chained]} {
-    remove_buffers {*}$chained
-  }
-  estimate_parasitics -placement
-}
 
 # Repair setup at the slow corner, with no buffer smaller than buf_2
 set_dont_use {sg13g2_buf_1}

@@ -22,14 +22,16 @@ set corner_libs [dict create \
 
 # Constraints
 set func_sdc $::env(PROJECT_ROOT)/constraints/chip_func.sdc
+set shift_sdc $::env(PROJECT_ROOT)/constraints/chip_shift.sdc
 
 # Outline
 # The core holds two slices side by side and the spine column between them,
-# and is square. The column is a delay line wide (416.64 um) with 39.84 um of
-# routing channel on each side. The die adds the core rings, 42.88 um, and the
+# and is square. The column is a delay line wide (416.64 um) with 99.84 um of
+# routing channel on each side. With 39.84 um the column's vertical wiring
+# overflowed global routing by some 29,000 edges (run chip-route-1). The die adds the core rings, 42.88 um, and the
 # pad ring, 320 um a side (bond pad 70, seal ring offset 70, pad 180). Both
 # margins keep the core on the site and row grid.
-set column_width 496.32
+set column_width 616.32
 set core_margin 362.88
 set site_width 0.48
 set row_height 3.78
@@ -123,4 +125,32 @@ set sram_strap_offset 4.20
 
 # Placement
 set place_density 0.55
+
+# Output lanes, this far inside the core edge at their pads
+set lane_margin 20.0
 set signal_layers {Metal2 TopMetal1}
+
+# Clock trees
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 100
+
+# Timing repair
+set setup_margin 0.05
+set hold_margin 0.05
+
+# Global routing
+# The lower layers keep some room free for detailed routing. The column's
+# channels need most of the rest.
+set layer_adjustments {Metal2 0.3 Metal3 0.25 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
+
+# Filler cells, without decap
+set filler_cells {sg13g2_fill_2 sg13g2_fill_1}
+set antenna_cell sg13g2_antennanp
+
+# Clock branches added by hand
+set delay_cell sg13g2_buf_2
+set delay_step 0.085
+set slice_root_cell sg13g2_buf_16
+set branch_step 400
+set leaf_band 0.45

@@ -1,0 +1,31 @@
+# Chip detailed routing
+
+source $::env(PROJECT_ROOT)/flow/chip/open.tcl
+open_chip 5_1_grt
+set block [ord::get_db_block]
+set report_dir $build_dir/reports
+set_routing_layers -signal [join $signal_layers -]
+
+# Keep one pin a signal port, the one on its bond pad
+# The pad ring puts each signal port on its pad's edge and on its bond pad, and
+# the router takes no port with two pins. The pad and bond pad cells join them.
+set removed 0
+foreach bterm [$block getBTerms] {
+  set bpins [$bterm getBPins]
+  if {[llength $bpins] < 2 || [$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set areas [lmap bpin $bpins {expr {double([[$bpin getBBox] dx]) * [[$bpin getBBox] dy]}}]
+  set keep [lindex $bpins [lsearch -exact $areas [tcl::mathfunc::max {*}$areas]]]
+  foreach bpin $bpins {
+    if {$bpin ne $keep} {
+      odb::dbBPin_destroy $bpin
+      incr removed
+    }
+  }
+}
+puts "chip: $removed port pins at the pad edges removed"
+
+detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
+check_antennas -report_file $report_dir/antenna_route.rpt
+save_chip 5_2_route

@@ -1,0 +1,64 @@
+# Chip global routing
+
+source $::env(PROJECT_ROOT)/flow/chip/open.tcl
+open_chip 4_cts {slow fast}
+read_chip_constraints
+set block [ord::get_db_block]
+set report_dir $build_dir/reports
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad*}
+set_routing_layers -signal [join $signal_layers -]
+set_propagated_clock [all_clocks]
+
+# Put a diode beside each gate that a slice drives
+# The antenna rule counts a driver's diffusion only once a metal joins it, and
+# the chip cannot see the layers inside the slice that join its drivers. A diode
+# at each load protects the gate whatever the slice's own wiring.
+set diode_master [[ord::get_db] findMaster $antenna_cell]
+set diodes 0
+foreach slice [instances_of $slice_master] {
+  foreach iterm [[$block findInst $slice] getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isOutputSignal] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      set inst [$load getInst]
+      if {![$load isInputSignal] || [[$inst getMaster] isBlock] || [[$inst getMaster] isPad]} {
+        continue
+      }
+      set diode [odb::dbInst_create $block $diode_master "slice_antenna_$diodes"]
+      $diode setLocation {*}[$inst getLocation]
+      $diode setPlacementStatus PLACED
+      [$diode findITerm A] connect $net
+      incr diodes
+    }
+  }
+}
+puts "chip: $diodes diodes beside the gates that the slices drive"
+global_connect
+detailed_placement -max_displacement {800 800}
+check_placement -verbose
+
+# Route globally with room kept on the lower layers
+# A few dozen edges stay over capacity after the router's iterations, along
+# the delay lines' sides, and are left to the detailed router.
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 50 -congestion_report_file $report_dir/congestion.rpt -allow_congestion -verbose
+
+# Check antennas
+# The router's repair inserted 74 diodes in its first round and then spent
+# over 40 minutes rerouting 262 nets, so the check only reports here.
+check_antennas -report_file $report_dir/antenna_grt.rpt
+
+# Judge timing on the global routes
+estimate_parasitics -global_routing
+report_clock_trees
+report_stage_timing grt
+
+# Fill the rows before detailed routing
+filler_placement $filler_cells
+check_placement
+global_connect
+save_chip 5_1_grt

@@ -9,71 +9,109 @@ line, interpolates the tracked fractional delay with a cubic Farrow filter and
 sends the beams out on two lanes. A tracker keeps four two-state Kalman filters
 per beam, stepped every sample and corrected once per slot over SPI.
 
-![Placed chip](runs/chip-place-1/layout.png)
+![Routed chip](runs/chip-route-2/layout.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), with the port and register
 behaviour in [doc/interface.rst](doc/interface.rst), the pad order in
-[doc/pad_order.rst](doc/pad_order.rst) and the review of the plan in
+[doc/pad_order.rst](doc/pad_order.rst), the slice's hand-off to the chip in
+[doc/integration.rst](doc/integration.rst) and the review of the plan in
 [doc/design_review.rst](doc/design_review.rst). Runs that decided something are
 recorded in [runs/](runs/README.rst).
 
 ## Status
 
-The design is **not signed off**. It stands at the trial netlist: full-size RTL
-at `NUM_BEAMS` = 8, the reference model and its vectors, the chip testbench
-with mutants and coverage, constraints for both modes and levels, and the flow
-of both levels through placement at 138.24 MHz. Clock trees, routing, GDS,
-the slice's final views and every sign-off check after placement are open.
-The open items are listed in `signoff/pending`.
+The design is **not signed off**. The RTL is frozen (see below).
+
+Closed:
+
+- The slice is routed, filled and streamed to GDS, with its abstract and its
+  slow, typical and fast Liberty views written from the routed and extracted
+  slice, one corner a session. Its `signoff run` in both modes passes every
+  check but gate simulation (run slice-route-3).
+- The scan chains are stitched at both levels: two in each slice and four in
+  the spine, twelve at the chip from the rx data pads to the tx data pads in
+  `test_mode`. The gate-level scan shift simulation passes through all twelve,
+  and the four-state reset simulation passes (run sim-1).
+- Testbench, mutants and coverage run in CI; coverage is above 90% of lines
+  and branches.
+
+Open:
+
+- The chip is routed with 0 router violations, filled and streamed to GDS with
+  its pad ring and seal ring (run chip-route-2), but it misses timing: setup
+  -1.699 ns inside the spine and hold -0.619 ns at slow, since nothing was
+  repaired after global routing, 268 slew and 96 capacitance misses, 181
+  antenna nets, clock-pin slew on 38 pins, and two crossing entries. The full
+  chip sign-off run, with DRC, LVS, power and IR drop, had not finished when
+  these figures were recorded.
+- Own checks on both levels' sign-off data: `core_clk` skew, capture skew,
+  output lane skew and flat timing miss (run checks-1).
+- Gate simulation at both levels: from one of the three random starts, the
+  SPI frame flops keep their random state because the simulator applies an
+  asynchronous clear only at an edge, and their clear (`spi_cs_n` high) is held
+  from time zero. Silicon holds them cleared. The row in `signoff/pending`
+  starts with `tool:`, and the four-state simulation stands in.
+- The `spi_cs_n` crossing into the core misses by about 34 ns, because the
+  locked 40 ns SPI input delay counts inside the locked one-period crossing
+  bound (see `signoff/pending`, chip:slack).
+
+Every open item stands in `signoff/pending` with its figure.
+
+## RTL freeze
+
+The RTL is frozen as of commit `c736e19`. The last change raised the lane
+stall limit to three sample periods (design review row 12). After freeze an
+RTL change needs a reason from a report, a review finding or a failing test.
+The die outline frozen with it is 2771 x 2771 um, with a 2041.92 x 2044.98 um
+core (run chip-route-2).
 
 ## Targets and results
 
-Figures come from the runs named, on commit `cb79270` (RTL unchanged since
-`d351767`). Placed timing is at the slow corner (1.08 V, 125 C) with 5% OCV, 3%
-setup uncertainty and ideal clocks, so it is an estimate until the clock trees
-and routing exist. Sign-off limits are in `signoff/*.limits.toml`.
+Figures come from the runs named, on commit FIGURE_COMMIT. Timing is at the
+slow corner (1.08 V, 125 C) for setup and at slow and fast for hold, with 5%
+OCV and extracted parasitics unless the row says otherwise. Sign-off limits are
+in `signoff/*.limits.toml`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Throughput per beam | at least 7.68 MSPS | 7.68 MSPS | testbench workload (`make bench`) |
 | Output throughput, all beams | at least 30.72 MSPS | 61.44 MSPS | testbench workload |
 | Latency, alignment read to last output word | at most 60 cycles | 44 cycles | testbench workload |
-| Testbench runs | all pass | 8 of 8 | `make bench`, chip and slice |
+| Testbench runs | all pass | 9 of 9 | `make bench`, chip and slice |
 | Mutants caught, chip (all, control) | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | `make mutants` |
 | Mutants caught, slice (all, control) | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | `make mutants` |
 | Coverage, lines and branches | 90% | 99.0%, 98.7% | `make coverage` |
-| Slice setup slack, placed | about -0.36 ns (trial), 0 at sign-off | +0.07 ns | runs/slice-place-1 |
-| Chip `core_clk` setup slack, placed | about -0.36 ns (trial), 0 at sign-off | -0.051 ns | runs/chip-place-2 |
-| Chip `spi_cs_n` crossing, placed | 0 | -34.054 ns (open) | runs/chip-place-2 |
-| Chip `tx_data` outputs, placed | 0 | -4.547 ns (open, forwarded clock ideal) | runs/chip-place-2 |
-| Hold, slow and fast | 0 | not run (no clock tree) | |
-| Slice starting utilization | 56% | 55.9% | runs/slice-place-1 |
-| Slice cells | plan 16,000, at most 32,000 | 12,283 with scan | runs/slice-place-1 |
-| Spine cells | plan 14,000, at most 28,000 | 20,798 | runs/chip-place-1 |
-| Slice outline, die | | 712.80 x 695.52 um, 2650 x 2650 um | runs/slice-place-1, runs/chip-place-1 |
+| Slice setup, hold (slow, fast) | 0 | +0.049 ns, +0.118 / +0.016 ns | runs/slice-route-3, sign-off |
+| Slice shift setup, hold | 0 | +15.50 ns, +0.062 ns | runs/slice-route-3, sign-off |
+| Slice DRC, LVS, antennas | clean | 0 markers, clean, clean | runs/slice-route-3, sign-off |
+| Slice IR drop | at most 1.0% (slice share) | 0.106% | runs/slice-route-3, sign-off |
+| Slice starting, final utilization | 56% | 55.9%, 60.4% | runs/slice-place-1, runs/slice-route-3 |
+| Slice cells | plan 16,000, at most 32,000 | 14,040 placed (11,344 logic) | runs/slice-route-3 |
+| Chip setup, `core_clk` | 0 | -1.699 ns (583 endpoints) | runs/chip-route-2, sign-off |
+| Chip setup, `spi_cs_n` crossing | 0 | -34.174 ns (locked input delay inside the crossing bound) | runs/chip-route-2, sign-off |
+| Chip output setup | 0 | -0.028 ns at `tx_data0[1]` | runs/chip-route-2, sign-off |
+| Chip hold (slow, fast) | 0 | -0.619 / -0.213 ns | runs/chip-route-2, sign-off |
+| Chip routing | no violation | 0 router violations, 181 antenna nets | runs/chip-route-2 |
+| Chip DRC, LVS, IR drop | clean, clean, at most 2.0% | not finished | |
+| Spine cells | plan 14,000, at most 28,000 | 20,798 at placement | runs/chip-place-1 |
+| Die, core | square, core-limited | 2771 x 2771 um, 2041.92 x 2044.98 um | runs/chip-route-2 |
 | Channel between slices | at most 40 um | 18.9 um | chip floorplan check |
-| Capture skew per lane | at most 1.2 ns | not measured | |
-| Output lane skew | at most 1.0 ns | not measured | |
-| `core_clk` insertion, skew | at most 6.0 ns, 0.8 ns | not measured | |
-| `rx_clk` insertion, skew | at most 3.5 ns, 0.5 ns | not measured | |
-| Static IR drop per rail | at most 3% (2.0% chip, 1.0% slice) | not measured | |
-| Early sign-off, slice and chip | SIGNOFF PARTIAL, no failure | PARTIAL, no failure | `make early` |
-
-Open: clock trees, hold, routing, GDS with pad ring and seal ring, the slice's
-routed views, every full `signoff run`, and the project's own scripts for
-capture skew, lane skew, clock insertion, flat timing, scan shift and the
-four-state reset simulation. The chip mutants sit exactly at the bar of 26 of
-30. Of the four survivors, three change no output, and the fourth (the reset
-synchronizer's `test_mode` bypass in a lane domain) cannot be reached from the
-pins without behaviour that the specification does not fix.
+| Flat setup across the slice boundary | 0 | -1.559 ns | runs/checks-1 |
+| Latency, own check | at most 60 cycles | 44 cycles | runs/checks-1 |
+| Capture skew per lane | at most 1.2 ns | 1.471, 1.259, 1.417, 1.204 ns (lanes 0 to 3) | runs/checks-1 |
+| Output lane skew | at most 1.0 ns | 2.499, 1.219 ns (lanes 0, 1) | runs/checks-1 |
+| `core_clk` insertion, skew | at most 6.0 ns, 0.8 ns | 4.334 ns, 1.241 ns (slow) | runs/checks-1 |
+| `rx_clk` insertion, skew | at most 3.5 ns, 0.5 ns | 1.837 ns, 0.181 ns (worst lane, slow) | runs/checks-1 |
+| Scan shift, 12 chains | all shift | 12 of 12 | runs/sim-1 |
+| Four-state reset | no unknown control output | pass | runs/sim-1 |
 
 ## Required tools
 
 The checks need the tools installed on the project's machines: `signoff` (the
 project's sign-off command; only its SIGNOFF PASS signs a level off),
-OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`,
-Verilator, KLayout, ImageMagick, Python 3 with NumPy, and the IHP SG13G2 kit in
-`$PDK_ROOT`. Every output goes to `build/`.
+OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), OpenSTA, Yosys with
+`read_slang`, Verilator, Icarus Verilog, KLayout, ImageMagick, Python 3 with
+NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`. Every output goes to `build/`.
 
 ## Test command
 
@@ -81,8 +119,16 @@ Verilator, KLayout, ImageMagick, Python 3 with NumPy, and the IHP SG13G2 kit in
 
 This regenerates the vectors and compares them with the committed ones, runs the
 testbench, mutants and coverage through `signoff` at both levels, builds the
-slice and the chip through placement with their floorplan checks, and runs
-`signoff --early` on both placed levels. CI runs it at every landing.
+slice and the chip through placement with their floorplan and scan checks, and
+runs `signoff --early` on both placed levels. CI runs it at every landing.
 
-Other targets: `make slice-place`, `make slice-views`, `make chip-place`,
-`make vectors`, and `make help`.
+    make signoff
+
+This rebuilds both levels from a clean checkout to GDS, runs `signoff run` on
+the slice and then the chip, and then the project's own checks (`make checks`:
+flat timing, clock trees, capture skew, output lane skew, slice utilization,
+latency) and simulations (`make sim`: scan shift, four-state reset). It takes
+well over an hour and runs outside CI.
+
+Other targets: `make slice-final`, `make slice-views`, `make chip-place`,
+`make chip-final`, `make vectors`, and `make help`.
