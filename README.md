@@ -67,7 +67,7 @@ core (run chip-route-2).
 
 ## Targets and results
 
-Figures come from the runs named, on commit FIGURE_COMMIT. Timing is at the
+Figures come from the runs named, on commit `79b5e3d` (RTL unchanged since `c736e19`). Timing is at the
 slow corner (1.08 V, 125 C) for setup and at slow and fast for hold, with 5%
 OCV and extracted parasitics unless the row says otherwise. Sign-off limits are
 in `signoff/*.limits.toml`.
