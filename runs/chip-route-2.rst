@@ -155,3 +155,23 @@ folder. Their findings:
        SPI side's flops directly
      - the slice's scan inputs are disabled only in the SDC; the SPI side has
        no reset synchronizer by design
+
+Sign-off
+--------
+
+``signoff run signoff/chip.toml`` was run on the routed chip in parts, each with
+its own output folder. Every check after placement that finished passes except
+timing, clocks, electrical, antennas and crossings:
+
+.. code-block:: text
+
+   PASS  equiv, structure, placement, grid, routing, corners, parasitics
+   PASS  macros, rtl, power (212.7 mW), ir (VDD and VSS at most 1.72%, limit 2.0%)
+   fail  slack: setup -34.174 ns at spi_cs_n; -1.699 ns inside the spine; hold -0.619 ns at slow
+   fail  electrical: 268 slew and 96 capacitance misses
+   fail  clocks: clock-pin slew 1.30 ns at typical on 38 pins
+   fail  antenna: 181 nets
+   fail  crossings: rx data pads into the slices' scan_in, rst_n into the SPI side's flops
+
+The full run with DRC and LVS was stopped before it ended, so the kit's decks
+have not judged the chip GDS yet.

@@ -41,9 +41,9 @@ Open:
   its pad ring and seal ring (run chip-route-2), but it misses timing: setup
   -1.699 ns inside the spine and hold -0.619 ns at slow, since nothing was
   repaired after global routing, 268 slew and 96 capacitance misses, 181
-  antenna nets, clock-pin slew on 38 pins, and two crossing entries. The full
-  chip sign-off run, with DRC, LVS, power and IR drop, had not finished when
-  these figures were recorded.
+  antenna nets, clock-pin slew on 38 pins, and two crossing entries. Its power
+  (212.7 mW), IR drop (1.72%), macro views and netlist-to-RTL checks pass;
+  DRC and LVS of the chip had not finished when these figures were recorded.
 - Own checks on both levels' sign-off data: `core_clk` skew, capture skew,
   output lane skew and flat timing miss (run checks-1).
 - Gate simulation at both levels: from one of the three random starts, the
@@ -92,7 +92,8 @@ in `signoff/*.limits.toml`.
 | Chip output setup | 0 | -0.028 ns at `tx_data0[1]` | runs/chip-route-2, sign-off |
 | Chip hold (slow, fast) | 0 | -0.619 / -0.213 ns | runs/chip-route-2, sign-off |
 | Chip routing | no violation | 0 router violations, 181 antenna nets | runs/chip-route-2 |
-| Chip DRC, LVS, IR drop | clean, clean, at most 2.0% | not finished | |
+| Chip IR drop, power | at most 2.0% (chip share) | 1.72%, 212.7 mW | runs/chip-route-2, sign-off |
+| Chip DRC, LVS | clean | not finished | |
 | Spine cells | plan 14,000, at most 28,000 | 20,798 at placement | runs/chip-place-1 |
 | Die, core | square, core-limited | 2771 x 2771 um, 2041.92 x 2044.98 um | runs/chip-route-2 |
 | Channel between slices | at most 40 um | 18.9 um | chip floorplan check |
