@@ -82,7 +82,8 @@ set_false_path -hold -to [get_pins u_slice*/rst_n]
 # Chip select into MISO
 # MISO is forced low while spi_cs_n is high. The master samples MISO only after
 # the dummy byte of a read frame, many SCK periods after spi_cs_n falls, so
-# this path gets two SCK periods.
+# this path gets two SCK periods. The chip testbench checks in every run that
+# MISO is sampled two SCK periods or more after spi_cs_n falls.
 set_multicycle_path 2 -setup -from [get_ports spi_cs_n] -to [get_ports spi_miso]
 set_multicycle_path 1 -hold -from [get_ports spi_cs_n] -to [get_ports spi_miso]
 
@@ -90,6 +91,7 @@ set_multicycle_path 1 -hold -from [get_ports spi_cs_n] -to [get_ports spi_miso]
 # The MISO flop changes on the falling spi_sck and clears while spi_cs_n is high.
 # spi_cs_n falls at least 10 ns before a rising edge, so the first falling edge
 # that follows comes a full half period later and the recovery check moves to it.
+# The chip testbench checks both edge distances at the pins in every run.
 set miso_clear [get_pins u_spine.u_control.u_spi.miso_data*/RESET_B]
 set_multicycle_path 2 -setup -from [get_ports spi_cs_n] -to $miso_clear
 set_multicycle_path 1 -hold -from [get_ports spi_cs_n] -to $miso_clear
