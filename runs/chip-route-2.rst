@@ -166,7 +166,7 @@ timing, clocks, electrical, antennas and crossings:
 .. code-block:: text
 
    PASS  equiv, structure, placement, grid, routing, corners, parasitics
-   PASS  macros, rtl, power (212.7 mW), ir (VDD and VSS at most 1.72%, limit 2.0%)
+   PASS  gatesim (18 of 18), macros, rtl, power (212.7 mW), ir (at most 1.72%, limit 2.0%)
    fail  slack: setup -34.174 ns at spi_cs_n; -1.699 ns inside the spine; hold -0.619 ns at slow
    fail  electrical: 268 slew and 96 capacitance misses
    fail  clocks: clock-pin slew 1.30 ns at typical on 38 pins

@@ -41,12 +41,13 @@ Open:
   its pad ring and seal ring (run chip-route-2), but it misses timing: setup
   -1.699 ns inside the spine and hold -0.619 ns at slow, since nothing was
   repaired after global routing, 268 slew and 96 capacitance misses, 181
-  antenna nets, clock-pin slew on 38 pins, and two crossing entries. Its power
-  (212.7 mW), IR drop (1.72%), macro views and netlist-to-RTL checks pass;
+  antenna nets, clock-pin slew on 38 pins, and two crossing entries. Its gate
+  simulation, power (212.7 mW), IR drop (1.72%), macro views and
+  netlist-to-RTL checks pass;
   DRC and LVS of the chip had not finished when these figures were recorded.
 - Own checks on both levels' sign-off data: `core_clk` skew, capture skew,
   output lane skew and flat timing miss (run checks-1).
-- Gate simulation at both levels: from one of the three random starts, the
+- Gate simulation of the slice: from one of the three random starts, the
   SPI frame flops keep their random state because the simulator applies an
   asynchronous clear only at an edge, and their clear (`spi_cs_n` high) is held
   from time zero. Silicon holds them cleared. The row in `signoff/pending`
