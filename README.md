@@ -43,8 +43,8 @@ Open:
   repaired after global routing, 268 slew and 96 capacitance misses, 181
   antenna nets, clock-pin slew on 38 pins, and two crossing entries. Its gate
   simulation, power (212.7 mW), IR drop (1.72%), macro views and
-  netlist-to-RTL checks pass;
-  DRC and LVS of the chip had not finished when these figures were recorded.
+  netlist-to-RTL checks pass. DRC and LVS of the chip GDS have not been judged
+  yet, because the full run was stopped before they ended.
 - Own checks on both levels' sign-off data: `core_clk` skew, capture skew,
   output lane skew and flat timing miss (run checks-1).
 - Gate simulation of the slice: from one of the three random starts, the
