@@ -59,6 +59,14 @@ to = ["u_slice*.rst_n"]
 modes = ["func"]
 reason = "each slice releases rst_n through its own reset synchronizer per domain, judged at the slice level"
 
+# Chip reset into the SPI side
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_spine.u_control.u_spi.*"]
+modes = ["func"]
+reason = "the SPI side has no reset synchronizer, since spi_sck runs only inside a frame and the first frame starts 200 ns or more after rst_n rises"
+
 # Chip reset
 [[crossing]]
 scheme = "reset"
@@ -66,11 +74,13 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "outside pin, released through a reset synchronizer per domain"
 
+# Lane pads into the slices' scan inputs
 [[crossing]]
 scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "held high through the shift, and passed straight through in test_mode"
+from = ["rx_data0[0]", "rx_data1[0]", "rx_data2[0]", "rx_data3[0]"]
+to = ["u_slice*.scan_in"]
+modes = ["func"]
+reason = "scan_in reaches only the scan data pins of the slice's flops, which scan_en, held low in functional mode, keeps unselected"
 
 # SPI into the core
 [[crossing]]
