@@ -23,18 +23,12 @@ set_load 0.010 [all_outputs]
 
 # Scan and data ports
 set outside [at_mean_arrival scan_clk]
-set shift_inputs [get_ports {rx_data[*] rx_frame frame_* bcast_* ctrl_* scan_in[0]}]
+set shift_inputs [get_ports {rx_data[*] rx_frame frame_* bcast_* ctrl_* scan_in[*]}]
 set_input_delay {*}$outside -max 22.0 $shift_inputs
 set_input_delay {*}$outside -min 8.0 $shift_inputs
 set shift_outputs [get_ports {psum_* stat_* scan_out[*]}]
 set_output_delay {*}$outside -max 15.0 $shift_outputs
 set_output_delay {*}$outside -min 0.0 $shift_outputs
-
-# Lane chain input, after the falling edge
-# The lane chain begins with its falling-edge flops, which capture at the
-# falling edge, so its input is presented in the same window after that edge.
-set_input_delay {*}$outside -clock_fall -max 22.0 [get_ports {scan_in[1]}]
-set_input_delay {*}$outside -clock_fall -min 8.0 [get_ports {scan_in[1]}]
 
 # Lane inputs at the falling-edge capture flops
 # scan_en deselects the data pin of every flop while shifting, so these

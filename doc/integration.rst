@@ -61,7 +61,10 @@ Test
 ----
 
 The slice has two scan chains, its ``core_clk`` flops (``scan_in[0]`` to
-``scan_out[0]``) and its ``rx_clk`` flops with the falling-edge flops first
-(``scan_in[1]`` to ``scan_out[1]``). The chip drives the chain inputs from the
-lane's own ``rx_data[1:0]`` pads and takes the outputs to the output lane of
-the slice's half of the die, as the design plan's chip scan table gives.
+``scan_out[0]``) and its ``rx_clk`` flops (``scan_in[1]`` to ``scan_out[1]``).
+Both take their scan input on the rising edge. The lane chain's first flop is
+followed by the falling-edge flops, and the first of them holds the same bit
+half a cycle later, so the lane chain shifts in one cycle fewer than it has
+flops. The chip drives the chain inputs from the lane's own ``rx_data[1:0]``
+pads and takes the outputs to the output lane of the slice's half of the die, as
+the design plan's chip scan table gives.

@@ -443,10 +443,12 @@ the reset synchronizers pass ``rst_n`` directly. The output lane registers are
 then clocked by ``core_clk``, while ``tx_clk`` still shows the divider. The lane
 domains ignore the lane soft resets, and the SPI side takes ``core_clk`` as its
 clock and is cleared by ``rst_n`` alone, so that scan capture sees every flop
-under one clock and one reset. Scan uses mux flops. Each slice
-has two chains, its ``core_clk`` flops and its ``rx_clk`` flops with the
-falling-edge flops first. The spine has four chains. The twelve chip-level
-chains take their inputs from rx data pads and drive tx data pads in
+under one clock and one reset. Scan uses mux flops. Each slice has two chains,
+its ``core_clk`` flops and its ``rx_clk`` flops. The lane chain starts with one
+rising-edge flop, then the falling-edge flops and then the other rising-edge
+flops, because the chip's shift inputs change until 20 ns after the rising edge,
+when a falling-edge flop samples. The spine has four chains. The twelve
+chip-level chains take their inputs from rx data pads and drive tx data pads in
 ``test_mode``. Clock gates are ``sg13g2_slgcp_1`` behind a wrapper, with their
 test enable on ``scan_en``.
 

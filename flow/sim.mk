@@ -3,14 +3,14 @@
 SIM_BUILD ?= $(BUILD)/sim
 SIM_CPU ?= 13
 SIM_PIN = taskset -c $(SIM_CPU)
-SIM_TIMEOUT ?= 300
+SIM_TIMEOUT ?= 900
 
 # Netlists, from the placed databases unless given
 SIM_STAGE ?= 3_place
 SIM_SLICE_NETLIST ?= $(SIM_BUILD)/slice_$(SIM_STAGE).v
 SIM_CHIP_NETLIST ?= $(SIM_BUILD)/chip_$(SIM_STAGE).v
-SIM_SLICE_SCAN_REPORT ?= $(BUILD)/slice/reports/scan_chains.txt
-SIM_CHIP_SCAN_REPORT ?= $(BUILD)/chip/reports/scan_chains.txt
+SIM_SLICE_SCAN_REPORT ?= $(SLICE_BUILD)/reports/scan_chains.txt
+SIM_CHIP_SCAN_REPORT ?= $(CHIP_BUILD)/reports/scan_chains.txt
 
 # Kit models
 SIM_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -48,10 +48,10 @@ define sim_netlist
 endef
 
 $(SIM_BUILD)/slice_%.v: SIM_FORCE
-	$(call sim_netlist,$(BUILD)/slice/$*.odb)
+	$(call sim_netlist,$(SLICE_BUILD)/$*.odb)
 
 $(SIM_BUILD)/chip_%.v: SIM_FORCE
-	$(call sim_netlist,$(BUILD)/chip/$*.odb)
+	$(call sim_netlist,$(CHIP_BUILD)/$*.odb)
 
 SIM_FORCE:
 
@@ -83,8 +83,8 @@ scan-shift: $(SIM_SLICE_NETLIST) $(SIM_CHIP_NETLIST) $(SIM_MODELS)
 	set -o pipefail; $(SIM_PIN) $(PYTHON) -B sim/scan_chains.py --library $(SIM_LIBRARY) \
 	  --slice $(SIM_SLICE_NETLIST) --chip $(SIM_CHIP_NETLIST) \
 	  --slice-report $(SIM_SLICE_SCAN_REPORT) --chip-report $(SIM_CHIP_SCAN_REPORT) \
-	  --out $(SIM_BUILD)/scan_chains.txt | tee $(SIM_BUILD)/scan_chains.log
-	$(SIM_PIN) $(SIM_ICARUS) -s scan_shift_tb -o $(SIM_BUILD)/scan_shift.vvp sim/scan_shift_tb.sv \
+	  --out $(SIM_BUILD)/scan_chains.txt --probes $(SIM_BUILD)/scan_probes.svh | tee $(SIM_BUILD)/scan_chains.log
+	$(SIM_PIN) $(SIM_ICARUS) -I $(SIM_BUILD) -s scan_shift_tb -o $(SIM_BUILD)/scan_shift.vvp sim/scan_shift_tb.sv \
 	  $(SIM_CHIP_NETLIST) $(SIM_SLICE_NETLIST) $(SIM_MODELS) > $(SIM_BUILD)/scan_shift_compile.log 2>&1; \
 	  status=$$?; grep -v 'sorry: ifnone' $(SIM_BUILD)/scan_shift_compile.log; exit $$status
 	set -o pipefail; $(SIM_PIN) timeout $(SIM_TIMEOUT) vvp -n $(SIM_BUILD)/scan_shift.vvp \

@@ -218,25 +218,29 @@ foreach index {0 1} {
     [net_driver $output_net] eq [[lindex $chain end] findITerm Q]}]
   judge [expr {$broken eq "" && $ends_at_output}] "chain $index runs from scan_in\[$index\] to scan_out\[$index\] through [llength $chain] flops $broken"
 
-  # Hold each chain to its clock, falling-edge lane flops first
+  # Hold each chain to its clock, and the lane chain to one rising-edge flop before its falling-edge flops
   set foreign 0
   set order_errors 0
   set seen_rise 0
-  foreach inst $chain {
+  foreach inst [lrange $chain 1 end] {
     set name [$inst getName]
-    set lane [expr {[dict exists $lane_fall $name] || [dict exists $lane_rise $name]}]
-    if {$lane != $index} {
-      incr foreign
-    }
     if {[dict exists $lane_rise $name]} {
       set seen_rise 1
     } elseif {$seen_rise && [dict exists $lane_fall $name]} {
       incr order_errors
     }
   }
+  foreach inst $chain {
+    set name [$inst getName]
+    set lane [expr {[dict exists $lane_fall $name] || [dict exists $lane_rise $name]}]
+    if {$lane != $index} {
+      incr foreign
+    }
+  }
   judge [expr {$foreign == 0}] "chain $index holds only [expr {$index ? {rx_clk} : {core_clk}}] flops ($foreign others)"
   if {$index == 1} {
-    judge [expr {$order_errors == 0}] "chain 1 has its falling-edge flops first"
+    set first [expr {[llength $chain] ? [[lindex $chain 0] getName] : ""}]
+    judge [expr {[dict exists $lane_rise $first] && $order_errors == 0}] "chain 1 has one rising-edge flop ($first) and then its falling-edge flops first"
   }
 
   # A chain must not end on a flop whose output feeds only another flop's data pin

@@ -6,6 +6,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import netlist as nl
+from state_probes import escape
 
 # Chip chains: name, scan input pad, scan output pad, as (lane, bit)
 CHIP_CHAINS = []
@@ -24,23 +25,32 @@ class Chain:
     def __init__(self):
         self.flops = []
         self.falling = []
+        self.parities = []
         self.invert = None
         self.faults = []
         self.notes = []
 
     @property
-    def delay(self):
-        """Shift cycles from a scan input bit to the strobe of the same bit at the output.
+    def stages(self):
+        """Shift cycles from a scan input bit to the strobe at which each flop holds it.
 
-        Inputs change after the rising edge and outputs are strobed before the next, so
-        a falling-edge flop samples half a cycle after its input changed.
+        Inputs change after the rising edge and are strobed before the next, so a
+        falling-edge flop takes its input half a cycle after it changed. Behind a
+        rising-edge flop it then holds that flop's bit at the strobe.
         """
         edge = 0
+        stages = []
         for falling in self.falling:
             edge += 1
             if (edge % 2 == 1) != bool(falling):
                 edge += 1
-        return edge // 2
+            stages.append(edge // 2)
+        return stages
+
+    @property
+    def delay(self):
+        """Shift cycles from a scan input bit to the strobe of the same bit at the output."""
+        return self.stages[-1] if self.flops else 0
 
 
 def scan_terminals(design, mode, net, parity):
@@ -99,6 +109,7 @@ def trace(design, mode, start, end_port, blocks, clock_port="core_clk"):
                 chain.faults.append(f"{instance} is not clocked from {clock_port} in test mode")
             chain.flops.append(instance)
             chain.falling.append(falling)
+            chain.parities.append(parity)
             net_parities = [(design.net(instance, "Q"), parity), (design.net(instance, "Q_N"), parity ^ 1)]
         else:
             index = int(pin[len("scan_in["):-1])
@@ -112,24 +123,25 @@ def trace(design, mode, start, end_port, blocks, clock_port="core_clk"):
                 return chain
             chain.flops.extend(f"{instance}/{name}" for name in block.flops)
             chain.falling.extend(block.falling)
+            chain.parities.extend(parity ^ flop_parity for flop_parity in block.parities)
             net_parities = [(design.net(instance, f"scan_out[{index}]"), parity ^ block.invert)]
 
 
-def check_order(chain, strict):
-    """Find falling-edge flops behind rising-edge ones, which shift as half stages.
+def check_order(chain):
+    """Hold the first flop to the rising edge and find falling-edge flops behind rising-edge ones.
 
-    The slices' lane chains take their falling-edge flops first. A spine chain
-    may take one from a rising-edge flop, which then holds the same bit after
-    every shift, and the delay counts it as half a stage.
+    The chip's shift inputs change until 20 ns after the rising edge, when a
+    falling-edge flop samples, so a chain that begins on the falling edge is a
+    fault. A falling-edge flop behind a rising-edge one takes the same bit half
+    a cycle later, so the two hold one bit after every shift and the delay
+    counts them as one stage.
     """
+    if chain.falling and chain.falling[0]:
+        chain.faults.append(f"first flop {chain.flops[0]} samples its scan input on the falling edge")
     for position in range(1, len(chain.falling)):
         if chain.falling[position] and not chain.falling[position - 1]:
-            message = (f"falling-edge flop {chain.flops[position]} follows rising-edge flop "
-                       f"{chain.flops[position - 1]}, so both shift in one cycle")
-            if strict:
-                chain.faults.append(message)
-            else:
-                chain.notes.append(message)
+            chain.notes.append(f"falling-edge flop {chain.flops[position]} follows rising-edge flop "
+                               f"{chain.flops[position - 1]}, so both shift in one cycle")
 
 
 def check_report(chains, path, level):
@@ -148,6 +160,51 @@ def check_report(chains, path, level):
             print(f"scan chains: note: {level} chain {index} is ordered unlike the flow's list from flop {position}")
 
 
+def flop_path(name):
+    """Hierarchical path of a flop's output in the chip netlist."""
+    return "chip." + ".".join(escape(level) for level in name.split("/")) + ".Q"
+
+
+def write_probes(path, results):
+    """Write a probe of every flop of the chains that have falling-edge flops.
+
+    At each strobe the bench compares these flops with the bit that the stage
+    count puts there, so a falling-edge flop is seen to hold its neighbour's bit.
+    """
+    probes = []
+    for index, (name, start, end, chain) in enumerate(results):
+        if chain.invert is None or not any(chain.falling):
+            continue
+        for flop, stage, parity in zip(chain.flops, chain.stages, chain.parities):
+            probes.append((index, stage, parity, flop))
+    slots = max(1, len(probes))
+    with open(path, "w") as out:
+        out.write("// Scan chain flop probes of the chip netlist\n\n")
+        out.write(f"localparam int PROBE_COUNT = {len(probes)};\n\n")
+        out.write(f"integer probe_chain [{slots}];\n")
+        out.write(f"integer probe_stage [{slots}];\n")
+        out.write(f"integer probe_invert [{slots}];\n")
+        out.write(f"logic probe_state [{slots}];\n\n")
+        out.write("task automatic sample_probes;\n")
+        for position, (index, stage, parity, flop) in enumerate(probes):
+            out.write(f"  probe_state[{position}] = {flop_path(flop)};\n")
+        out.write("endtask\n")
+        out.write("\ntask automatic load_probes;\n")
+        for position, (index, stage, parity, flop) in enumerate(probes):
+            out.write(f"  probe_chain[{position}] = {index}; probe_stage[{position}] = {stage}; "
+                      f"probe_invert[{position}] = {parity};\n")
+        out.write("endtask\n\n")
+        out.write("function automatic [8*128-1:0] probe_name(input integer position);\n")
+        out.write("  case (position)\n")
+        for position, (index, stage, parity, flop) in enumerate(probes):
+            out.write(f"    {position}: probe_name = \"{flop}\";\n")
+        out.write("    default: probe_name = \"?\";\n")
+        out.write("  endcase\n")
+        out.write("endfunction\n")
+    chains = len({probe[0] for probe in probes})
+    print(f"scan chains: {len(probes)} flops of {chains} chains with falling-edge flops probed")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--library", nargs="+", required=True)
@@ -156,6 +213,7 @@ def main():
     parser.add_argument("--slice-report")
     parser.add_argument("--chip-report")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--probes", required=True)
     arguments = parser.parse_args()
 
     # Read the cell models and both netlists
@@ -195,7 +253,7 @@ def main():
         start = f"rx_data{input_lane}[{input_bit}]"
         end = f"tx_data{output_lane}[{output_bit}]"
         chain = trace(chip_design, chip_mode, start, end, {"dbf_slice": slice_chains})
-        check_order(chain, name.startswith("slice"))
+        check_order(chain)
         if name.startswith("slice"):
             chain.faults[:0] = slice_chains[int(name[-1])].faults
         results.append((name, start, end, chain))
@@ -228,6 +286,9 @@ def main():
                 print(f"scan chains:   {name}: note: {note}")
             for fault in chain.faults:
                 print(f"scan chains:   {name}: {fault}")
+
+    # Write the flop probes of the mixed-edge chains
+    write_probes(arguments.probes, results)
 
 
 if __name__ == "__main__":

@@ -41,6 +41,8 @@ module scan_shift_tb;
   logic [MAX_CYCLES-1:0] unload_pattern [CHAINS];
   logic [MAX_CYCLES-1:0] unloaded [CHAINS];
 
+  integer flop_errors [CHAINS];
+  integer first_flop_error [CHAINS];
   integer shift_cycles;
   integer unload_cycles;
   integer failures;
@@ -69,6 +71,8 @@ module scan_shift_tb;
     .scan_en   (scan_en)
   );
 
+  `include "scan_probes.svh"
+
   // Run the shift clock
   initial begin
     core_clk = 1'b0;
@@ -83,6 +87,28 @@ module scan_shift_tb;
     value = value ^ (value << 5);
     return value;
   endfunction
+
+  // Compare every probed flop with the bit that its stage count puts there
+  task automatic check_probes(input integer cycle, input logic unload);
+    integer probe;
+    integer chain;
+    integer stage;
+    logic expected;
+    sample_probes();
+    for (probe = 0; probe < PROBE_COUNT; probe = probe + 1) begin
+      chain = probe_chain[probe];
+      stage = probe_stage[probe];
+      if (cycle >= stage) begin
+        expected = unload ? unload_pattern[chain][cycle - stage] : pattern[chain][cycle - stage];
+        if (probe_state[probe] !== (expected ^ probe_invert[probe][0])) begin
+          if (flop_errors[chain] == 0) begin
+            first_flop_error[chain] = probe;
+          end
+          flop_errors[chain] = flop_errors[chain] + 1;
+        end
+      end
+    end
+  endtask
 
   // Drive every scan input after the edge and strobe every scan output before the next
   task automatic shift_cycle(input integer cycle, input logic unload);
@@ -100,6 +126,7 @@ module scan_shift_tb;
         observed[chain][cycle] = tx_data[output_lane[chain]][output_bit[chain]];
       end
     end
+    check_probes(cycle, unload);
   endtask
 
   // Count the bits at which a chain's output differs from its input shifted by a delay
@@ -166,6 +193,14 @@ module scan_shift_tb;
       $finish;
     end
 
+    // Read the probes of the chains with falling-edge flops
+    load_probes();
+    for (chain = 0; chain < CHAINS; chain = chain + 1) begin
+      flop_errors[chain] = 0;
+      first_flop_error[chain] = -1;
+    end
+    $display("scan_shift: %0d flops probed on the chains with falling-edge flops", PROBE_COUNT);
+
     // Draw one pattern for the load and one for the unload of each chain
     seed = 32'h1234_5678;
     for (chain = 0; chain < CHAINS; chain = chain + 1) begin
@@ -231,14 +266,18 @@ module scan_shift_tb;
             captured_unknown = captured_unknown + 1;
           end
         end
-        if (errors == 0) begin
+        if (errors == 0 && flop_errors[chain] == 0) begin
           $display("scan_shift: %0s pass, %0d flops, rx_data%0d[%0d] to tx_data%0d[%0d] in %0d cycles",
                    chain_name[chain], length[chain], input_lane[chain], input_bit[chain],
                    output_lane[chain], output_bit[chain], delay[chain]);
+        end else if (errors == 0) begin
+          $display("scan_shift: %0s FAIL, %0d flop states differ from their stage, the first at %0s",
+                   chain_name[chain], flop_errors[chain], probe_name(first_flop_error[chain]));
+          failures = failures + 1;
         end else begin
           found = observed_delay(pattern[chain], observed[chain], shift_cycles);
-          $display("scan_shift: %0s FAIL, %0d bits differ at delay %0d, the outputs shift with delay %0d",
-                   chain_name[chain], errors, delay[chain], found);
+          $display("scan_shift: %0s FAIL, %0d bits differ at delay %0d, the outputs shift with delay %0d, %0d flop states differ",
+                   chain_name[chain], errors, delay[chain], found, flop_errors[chain]);
           failures = failures + 1;
         end
       end

@@ -71,7 +71,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Split them by clock: the lane clock's flops, falling edge first, then the core clock's
+# Split them by clock, and the lane clock's flops by edge
 set falling {}
 set rising {}
 foreach cell [all_registers -cells -edge_triggered -fall_clock rx_clk] {
@@ -240,9 +240,36 @@ proc stitch {index flops} {
   puts "slice: scan chain $index has [llength $flops] flops, [[lindex $flops 0] getName] to [[lindex $flops end] getName]"
 }
 
-# Build both chains
+# Build the core chain
 set core_chain [order_group [dict get $groups core]]
-set lane_chain [concat [order_group [dict get $groups lane_fall]] [order_group [dict get $groups lane_rise]]]
+
+# Find the rising-edge lane flops that are linked to others
+set linked {}
+foreach unit [linked_units [dict get $groups lane_rise]] {
+  if {[llength $unit] > 1} {
+    foreach inst $unit {
+      dict set linked [$inst getName] 1
+    }
+  }
+}
+
+# Build the lane chain behind a rising-edge lockup stage
+# The chip's shift inputs change until 20 ns after the rising edge, when a
+# falling-edge flop samples, so the first unlinked rising-edge flop takes
+# scan_in[1] and the falling-edge flops follow it half a cycle later.
+set lane_rise [order_group [dict get $groups lane_rise]]
+set lockup ""
+foreach inst [lrange $lane_rise 0 end-1] {
+  if {![dict exists $linked [$inst getName]]} {
+    set lockup $inst
+    break
+  }
+}
+if {$lockup eq ""} {
+  utl::error FLW 5 "no rising-edge lane flop can take scan_in\[1\]"
+}
+set lane_rise [lsearch -all -inline -not -exact $lane_rise $lockup]
+set lane_chain [concat [list $lockup] [order_group [dict get $groups lane_fall]] $lane_rise]
 stitch 0 $core_chain
 stitch 1 $lane_chain
 
