@@ -8,11 +8,11 @@ slice,core_area_um2,483773
 slice,die_area_um2,495767
 slice,excepted_endpoints,49
 slice,exceptions,17
-slice,hold_slack_ns,0.016421
+slice,hold_slack_ns,0.01628
 slice,max_delays_ns,7.2338
 slice,period_ns,7.2338
-slice,power_mw,19.81
-slice,setup_slack_ns,0.049104
+slice,power_mw,19.8107
+slice,setup_slack_ns,0.049984
 slice,synth_cells,12142
 slice,timed_endpoints,4636
-slice,wire_length_um,474982
+slice,wire_length_um,475076

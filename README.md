@@ -82,10 +82,10 @@ in `signoff/*.limits.toml`.
 | Mutants caught, chip (all, control) | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | `make mutants` |
 | Mutants caught, slice (all, control) | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | `make mutants` |
 | Coverage, lines and branches | 90% | 99.0%, 98.7% | `make coverage` |
-| Slice setup, hold (slow, fast) | 0 | +0.049 ns, +0.118 / +0.016 ns | runs/slice-route-3, sign-off |
-| Slice shift setup, hold | 0 | +15.50 ns, +0.062 ns | runs/slice-route-3, sign-off |
-| Slice DRC, LVS, antennas | clean | 0 markers, clean, clean | runs/slice-route-3, sign-off |
-| Slice IR drop | at most 1.0% (slice share) | 0.106% | runs/slice-route-3, sign-off |
+| Slice setup, hold (slow, fast) | 0 | +0.050 ns, +0.118 / +0.016 ns | runs/slice-route-4, sign-off |
+| Slice shift setup, hold | 0 | +15.50 ns, +0.062 ns | runs/slice-route-4, sign-off |
+| Slice DRC, LVS, antennas | clean | 0 markers, clean, clean | runs/slice-route-4, sign-off |
+| Slice IR drop | at most 1.0% (slice share) | 0.106% | runs/slice-route-4, sign-off |
 | Slice starting, final utilization | 56% | 55.9%, 60.4% | runs/slice-place-1, runs/slice-route-3 |
 | Slice cells | plan 16,000, at most 32,000 | 14,040 placed (11,344 logic) | runs/slice-route-3 |
 | Chip setup, `core_clk` | 0 | -1.699 ns (583 endpoints) | runs/chip-route-2, sign-off |
