@@ -32,6 +32,7 @@ name = "dbf_slice"
 lef = "$slice_views/dbf_slice.lef"
 gds = "$slice_views/dbf_slice.gds"
 lib = { slow = "$slice_views/dbf_slice_slow.lib", typical = "$slice_views/dbf_slice_typ.lib", fast = "$slice_views/dbf_slice_fast.lib" }
+report = "build/signoff/slice/report.json"
 
 [files]
 synth = "build/chip/1_2_yosys.v"
@@ -103,3 +104,7 @@ reason = "the read answer is loaded a dummy byte before the SPI side shifts it o
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 reason = "the spine's flops become scan flops and its four chains are stitched by the flow, with their ends muxed onto tx data pads in test_mode"
+
+# The kit's extra rules are left out, as at a release of this size
+[decks]
+extra_rules = false

@@ -53,7 +53,7 @@ FORCE:
 CHIP_COMMON = $(CHIP_FLOW)/settings.tcl $(CHIP_FLOW)/open.tcl constraints/chip_func.sdc
 
 .PHONY: chip-synth chip-floorplan chip-pad-ring chip-macro-place chip-pdn chip-global-place chip-scan chip-place chip-check \
-  early-chip chip-cts chip-global-route chip-route chip-final chip-signoff chip-image chip-clean
+  early-chip chip-cts chip-global-route chip-route chip-eco chip-final chip-signoff chip-image chip-clean
 
 # Synthesis
 # The flow's own targets go by date, so its outputs are removed to make it run.
@@ -123,7 +123,7 @@ early-chip: $(CHIP_BUILD)/3_place.odb
 	$(SIGNOFF) run signoff/chip.toml --early $(CHIP_BUILD)/3_place.odb
 
 # Clock trees with setup and hold repair, then hold repair of the shift paths
-$(CHIP_STAMPS)/4_1_cts.md5: $(CHIP_FLOW)/cts.tcl $(CHIP_COMMON) $(CHIP_STAMPS)/3_place.md5
+$(CHIP_STAMPS)/4_1_cts.md5: $(CHIP_FLOW)/cts.tcl $(CHIP_FLOW)/clock_procs.tcl $(CHIP_FLOW)/lanes.tcl $(CHIP_COMMON) $(CHIP_STAMPS)/3_place.md5
 $(CHIP_BUILD)/4_1_cts.odb: $(CHIP_STAMPS)/4_1_cts.md5 | $(CHIP_BUILD)/3_place.odb
 	$(call chip_stage,cts)
 
@@ -140,19 +140,28 @@ $(CHIP_STAMPS)/5_2_route.md5: $(CHIP_FLOW)/detail_route.tcl $(CHIP_COMMON) $(CHI
 $(CHIP_BUILD)/5_2_route.odb: $(CHIP_STAMPS)/5_2_route.md5 | $(CHIP_BUILD)/5_1_grt.odb
 	$(call chip_stage,detail_route)
 
+# Repair on the extracted wires
+# This stage is not yet part of the final database. On the routed chip it
+# repaired 3,113 nets and routed them clean, and then stopped in its antenna
+# repair with DRT-0352, congested route guides.
+$(CHIP_STAMPS)/5_3_eco.md5: $(CHIP_FLOW)/eco.tcl $(CHIP_COMMON) $(CHIP_STAMPS)/5_2_route.md5
+$(CHIP_BUILD)/5_3_eco.odb: $(CHIP_STAMPS)/5_3_eco.md5 | $(CHIP_BUILD)/5_2_route.odb
+	$(call chip_stage,eco)
+
 # Final database
 $(CHIP_STAMPS)/6_final.md5: $(CHIP_FLOW)/final.tcl $(CHIP_COMMON) $(CHIP_STAMPS)/5_2_route.md5
 $(CHIP_BUILD)/6_final.odb: $(CHIP_STAMPS)/6_final.md5 | $(CHIP_BUILD)/5_2_route.odb
 	$(call chip_stage,final)
 
-# Layout: the routed DEF streamed with the cells', pads', memories' and
-# slice's GDS and the seal ring, then the kit's metal fill and an Activ fill
-# outside the cells, both inside the seal ring
+# Layout: the routed DEF streamed with the slice's, cells', pads' and
+# memories' GDS and the seal ring, then the kit's metal fill inside the seal
+# ring, an Activ and GatPoly fill outside the cells, and a denser metal fill
+# inside the pad ring and outside the macros
 CHIP_KIT = $(FLOW_HOME)/platforms/ihp-sg13g2
 CHIP_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 CHIP_SRAMS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/%/,RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist)
-CHIP_GDS_CELLS = $(CHIP_KIT)/gds/sg13g2_stdcell.gds $(CHIP_KIT)/gds/sg13g2_io.gds $(CHIP_KIT)/gds/bondpad_70x70.gds \
-  $(subst %,gds,$(CHIP_SRAMS:=.gds)) $(SLICE_GDS)
+CHIP_GDS_CELLS = $(SLICE_GDS) $(CHIP_KIT)/gds/sg13g2_stdcell.gds $(CHIP_KIT)/gds/sg13g2_io.gds \
+  $(CHIP_KIT)/gds/bondpad_70x70.gds $(subst %,gds,$(CHIP_SRAMS:=.gds))
 CHIP_GDS_LEFS = $(CHIP_KIT)/lef/sg13g2_tech.lef $(CHIP_KIT)/lef/sg13g2_stdcell.lef \
   $(CHIP_KIT)/lef/sg13g2_io.lef $(CHIP_KIT)/lef/bondpad_70x70.lef $(subst %,lef,$(CHIP_SRAMS:=.lef)) $(SLICE_LEF)
 CHIP_KLAYOUT_ENV = PDK=ihp-sg13g2 KLAYOUT_PATH=$(CHIP_KLAYOUT)
@@ -160,7 +169,7 @@ CHIP_KLAYOUT_ENV = PDK=ihp-sg13g2 KLAYOUT_PATH=$(CHIP_KLAYOUT)
 # The memories' LEF names placeholder cells that their GDS leaves empty
 CHIP_EMPTY_CELLS = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
-$(CHIP_STAMPS)/gds.md5: $(CHIP_FLOW)/chip.mk $(CHIP_FLOW)/fill_activ.py $(SLICE_GDS) $(CHIP_STAMPS)/6_final.md5
+$(CHIP_STAMPS)/gds.md5: $(CHIP_FLOW)/chip.mk $(CHIP_FLOW)/merge_gds.py $(CHIP_FLOW)/fill_front_end.py $(CHIP_FLOW)/fill_metal.py $(SLICE_GDS) $(CHIP_STAMPS)/6_final.md5
 $(CHIP_BUILD)/6_final.gds: $(CHIP_STAMPS)/gds.md5 | $(CHIP_BUILD)/6_final.odb
 	@echo "chip: stage gds"
 	@mkdir -p $(CHIP_BUILD)/objects
@@ -172,21 +181,24 @@ $(CHIP_BUILD)/6_final.gds: $(CHIP_STAMPS)/gds.md5 | $(CHIP_BUILD)/6_final.odb
 	$(CHIP_KLAYOUT_ENV) $(CHIP_PIN) klayout -n sg13g2 -zz -r $(CHIP_KLAYOUT)/tech/scripts/sealring.py \
 	  -rd width=$$die -rd height=$$die -rd output=$(CHIP_BUILD)/objects/sealring.gds \
 	  > $(CHIP_BUILD)/logs/sealring.log 2>&1 && \
-	GDS_ALLOW_EMPTY='$(CHIP_EMPTY_CELLS)' $(CHIP_PIN) klayout -zz -rd design_name=dbf_chip -rd in_def=$(CHIP_BUILD)/6_final.def \
+	$(CHIP_PIN) klayout -zz -rd design_name=dbf_chip -rd in_def=$(CHIP_BUILD)/6_final.def \
 	  -rd in_files="$(CHIP_GDS_CELLS)" -rd seal_file=$(CHIP_BUILD)/objects/sealring.gds \
-	  -rd out_file=$(CHIP_BUILD)/6_1_merged.gds -rd tech_file=$(CHIP_BUILD)/objects/klayout.lyt -rd layer_map= \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(CHIP_BUILD)/logs/merge.log 2>&1 && \
+	  -rd out_file=$(CHIP_BUILD)/6_1_merged.gds -rd tech_file=$(CHIP_BUILD)/objects/klayout.lyt \
+	  -rd allow_empty='$(CHIP_EMPTY_CELLS)' -r $(CHIP_FLOW)/merge_gds.py > $(CHIP_BUILD)/logs/merge.log 2>&1 && \
 	$(CHIP_KLAYOUT_ENV) $(CHIP_PIN) klayout -n sg13g2 -zz -r $(CHIP_KLAYOUT)/tech/scripts/filler.py \
 	  -rd no_activ -rd output_file=$(CHIP_BUILD)/6_2_metal_fill.gds $(CHIP_BUILD)/6_1_merged.gds \
 	  > $(CHIP_BUILD)/logs/metal_fill.log 2>&1 && \
-	$(CHIP_PIN) klayout -zz -r $(CHIP_FLOW)/fill_activ.py -rd input=$(CHIP_BUILD)/6_2_metal_fill.gds \
-	  -rd output=$(CHIP_BUILD)/6_final.gds > $(CHIP_BUILD)/logs/activ_fill.log 2>&1 || \
+	$(CHIP_PIN) klayout -zz -r $(CHIP_FLOW)/fill_front_end.py -rd input=$(CHIP_BUILD)/6_2_metal_fill.gds \
+	  -rd output=$(CHIP_BUILD)/6_3_front_end_fill.gds > $(CHIP_BUILD)/logs/front_end_fill.log 2>&1 && \
+	$(CHIP_PIN) klayout -zz -r $(CHIP_FLOW)/fill_metal.py -rd input=$(CHIP_BUILD)/6_3_front_end_fill.gds \
+	  -rd output=$(CHIP_BUILD)/6_final.gds > $(CHIP_BUILD)/logs/dense_fill.log 2>&1 || \
 	  { echo "chip: gds failed, see $(CHIP_BUILD)/logs"; exit 1; }; \
 	echo "chip: stage gds took $$(( $$(date +%s) - start )) s" | tee -a $(CHIP_BUILD)/reports/times.txt
 
 chip-cts: $(CHIP_BUILD)/4_cts.odb
 chip-global-route: $(CHIP_BUILD)/5_1_grt.odb
 chip-route: $(CHIP_BUILD)/5_2_route.odb
+chip-eco: $(CHIP_BUILD)/5_3_eco.odb
 chip-final: $(CHIP_BUILD)/6_final.odb $(CHIP_BUILD)/6_final.gds
 
 # Sign-off of the final chip, both modes

@@ -7,80 +7,7 @@ set block [ord::get_db_block]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad*}
 set_routing_layers -signal [join $signal_layers -]
 set pad_net [[[$block findInst pad_core_clk] findITerm p2c] getNet]
-
-# Mean of a list of numbers
-proc mean {values} {
-  return [expr {[tcl::mathop::+ 0.0 {*}$values] / max(1, [llength $values])}]
-}
-
-# Spine sinks grouped by the net that clocks them, the output lanes' dividers aside
-proc clock_leaves {} {
-  set leaves {}
-  foreach pin [spine_clock_pins] {
-    if {[string match u_spine.u_lane*.divided* [get_full_name $pin]]} {
-      continue
-    }
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    dict lappend leaves [$net getName] $pin
-  }
-  return $leaves
-}
-
-# Clock gate that a sink sits behind, through the buffers of its branch, or nothing
-proc sink_gate {pin} {
-  set net [[sta::sta_to_db_pin $pin] getNet]
-  while {1} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    if {[$inst findITerm GATE] ne "NULL"} {
-      return $inst
-    }
-    set input [$inst findITerm A]
-    if {$input eq "NULL"} {
-      return ""
-    }
-    set net [$input getNet]
-  }
-}
-
-# Put a chain of delay cells ahead of some pins
-proc delay_chain {pins count label} {
-  global delay_cell
-  set first [sta::sta_to_db_pin [lindex $pins 0]]
-  set location [lmap value [[$first getInst] getLocation] {ord::dbu_to_microns $value}]
-  for {set index 0} {$index < $count} {incr index} {
-    insert_buffer -buffer_cell $delay_cell -load_pins $pins -location $location -buffer_name ${label}_$index
-    set pins [get_pins [[[[$first getNet] getFirstOutput] getInst] getName]/A]
-  }
-}
-
-# Mean latest arrival at some pins, given by name
-proc arrival_at {names} {
-  return [mean [lmap name $names {get_property [get_pins $name] arrival_max_rise}]]
-}
-
-# Delay some loads of a net by delay cells ahead of them until a measured mean reaches a target
-proc delay_loads {loads measure target label} {
-  global delay_cell
-  set first [lindex $loads 0]
-  set location [lmap value [[$first getInst] getLocation] {ord::dbu_to_microns $value}]
-  set pins [lmap iterm $loads {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
-  set count 0
-  while {1} {
-    set mean [{*}$measure]
-    if {$mean >= $target - 0.05 || $count >= 60} {
-      break
-    }
-    insert_buffer -buffer_cell $delay_cell -net [[$first getNet] getName] -load_pins $pins -location $location \
-      -buffer_name ${label}_delay_$count -net_name ${label}_delay_net_$count
-    estimate_parasitics -placement
-    incr count
-  }
-  puts [format "chip: %d delay cells ahead of the %s, mean arrival %.3f ns for %.3f ns" $count $label $mean $target]
-}
+source $::env(PROJECT_ROOT)/flow/chip/clock_procs.tcl
 
 # Take the slices' clock pins off the tree
 # The slices carry their own tree, and their pins are joined by a branch of
@@ -128,6 +55,14 @@ foreach iterm [[[[$block findInst pad_core_clk] findITerm p2c] getNet] getITerms
     set pad_net [[[$iterm getInst] findITerm X] getNet]
   }
 }
+estimate_parasitics -placement
+
+# Buffer the tree's far loads
+set far_buffers 0
+foreach net [core_clock_nets $pad_net] {
+  incr far_buffers [buffer_far_loads $net far_clock_$far_buffers]
+}
+puts "chip: $far_buffers buffers ahead of far clock loads"
 estimate_parasitics -placement
 
 # Join a group of clock pins to the tree's root net by a branch of repeaters
@@ -248,18 +183,14 @@ detailed_placement -max_displacement {800 800}
 estimate_parasitics -placement
 report_stage_timing cts_tree
 
+# Trim the leaves on the placed tree
+rebalance_leaves placement leaf_trim
+
+# Balance the output lanes
+source $::env(PROJECT_ROOT)/flow/chip/lanes.tcl
+
 # Repair setup at the slow corner, then hold at both corners
-# The output lanes are left out of repair. With both corners loaded, their
-# divided clocks take the slow corner's latency up to the divider at the fast
-# one too, slow data against a fast strobe at the ports and a late capture at
-# the lane registers. These paths are judged in a session with one corner.
-set_false_path -to [get_ports {tx_data* tx_frame*}]
-set_false_path -hold -to [get_clocks {tx_clk0_lane tx_clk1_lane}]
-repair_design
-set_dont_use {sg13g2_buf_1}
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 200
-remove_rebuffer_chains
-repair_timing -hold -hold_margin $hold_margin
+repair_stage placement
 detailed_placement -max_displacement {800 800}
 optimize_mirroring
 check_placement -verbose

@@ -26,6 +26,11 @@ foreach bterm [$block getBTerms] {
 }
 puts "chip: $removed port pins at the pad edges removed"
 
-detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
-check_antennas -report_file $report_dir/antenna_route.rpt
+route_in_detail route
 save_chip 5_2_route
+
+# Extract the routed wires for the repair that follows
+# The database is written first, since extraction drops the router's patches.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $build_dir/5_2_route.spef

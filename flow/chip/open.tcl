@@ -98,7 +98,7 @@ proc pad_row_length {names} {
 # Remove the chains of buffers that repair strings along side paths
 # Repair can string dozens of rebuffer cells one after another on a path that
 # then fails, so the cells of every such chain go again after each round.
-proc remove_rebuffer_chains {} {
+proc remove_rebuffer_chains {{parasitics placement}} {
   set chained {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match rebuffer* [$inst getName]]} {
@@ -120,7 +120,32 @@ proc remove_rebuffer_chains {} {
   if {[llength $chained]} {
     remove_buffers {*}$chained
   }
-  estimate_parasitics -placement
+  if {$parasitics ne "extracted"} {
+    estimate_parasitics -$parasitics
+  }
+}
+
+# Repair slew, capacitance, setup and hold on the parasitics given
+# Slew and capacitance are repaired again last, since hold buffers can be left
+# driving long wires.
+# The output lanes are left out of repair. With both corners loaded, their
+# divided clocks take the slow corner's latency up to the divider at the fast
+# one too, slow data against a fast strobe at the ports and a late capture at
+# the lane registers. These paths are judged in a session with one corner.
+# spi_cs_n counts its 40 ns input delay against the synchronizer's one-period
+# bound, which no repair can meet, so here the bound starts at the pin.
+proc repair_stage {parasitics} {
+  global setup_margin hold_margin
+  set_false_path -to [get_ports {tx_data* tx_frame*}]
+  set_false_path -hold -to [get_clocks {tx_clk0_lane tx_clk1_lane}]
+  set_max_delay 47.2338 -ignore_clock_latency -from [get_ports spi_cs_n] \
+    -to [get_pins u_spine.u_control.u_spi.u_synchronizer.first_stage*/D]
+  repair_design
+  set_dont_use {sg13g2_buf_1}
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 200
+  remove_rebuffer_chains $parasitics
+  repair_timing -hold -hold_margin $hold_margin
+  repair_design
 }
 
 # Internal clock insertion of the slice at a corner, from its timing view
@@ -216,4 +241,33 @@ proc report_stage_timing {stage} {
   foreach path [find_timing_paths -path_delay max -group_path_count 1] {
     puts [format "chip: worst %-9.3f ns at %s" [get_property $path slack] [get_full_name [get_property $path endpoint]]]
   }
+}
+
+# Route in detail, then repair the antennas that the routes break and route again
+# Each round reroutes only the nets that take a diode, with the router's first
+# passes over the whole chip. The nets that the output lane balancing keeps
+# from repair are released for the diodes alone, since a diode cannot join a
+# dont_touch net, and the fill cells leave the rows while the diodes are placed.
+proc route_in_detail {label} {
+  global build_dir antenna_cell filler_cells
+  set route_args [list -output_drc $build_dir/reports/${label}_drc.rpt -droute_end_iter 64 -verbose 1]
+  detailed_route {*}$route_args
+  set rounds 0
+  while {[check_antennas] && $rounds < 3} {
+    set kept [lmap net [[ord::get_db_block] getNets] {expr {[$net isDoNotTouch] ? $net : [continue]}}]
+    foreach net $kept {
+      $net setDoNotTouch 0
+    }
+    remove_fillers
+    repair_antennas $antenna_cell -ratio_margin 10
+    filler_placement $filler_cells
+    global_connect
+    foreach net $kept {
+      $net setDoNotTouch 1
+    }
+    detailed_route {*}$route_args
+    incr rounds
+  }
+  check_antennas -report_file $build_dir/reports/${label}_antennas.rpt
+  puts "chip: $label with $rounds rounds of antenna repair"
 }

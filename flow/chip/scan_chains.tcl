@@ -204,30 +204,72 @@ set chains [list \
 set chain_inputs {pad_rx_data0_2 pad_rx_data1_2 pad_rx_data2_2 pad_rx_data3_2}
 set chain_outputs {pad_tx_data0_4 pad_tx_data0_5 pad_tx_data1_4 pad_tx_data1_5}
 
+# Move a cell's location out of any block it falls in, to the block's nearer side
+# A side that leaves the core is not taken.
+proc outside_blocks {x y width} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set gap [ord::microns_to_dbu 2.0]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {$x + $width <= [$box xMin] || $x >= [$box xMax] || $y < [$box yMin] || $y >= [$box yMax]} {
+      continue
+    }
+    set sides {}
+    foreach side [list [expr {[$box xMin] - $width - $gap}] [expr {[$box xMax] + $gap}]] {
+      if {$side >= [$core xMin] && $side + $width <= [$core xMax]} {
+        lappend sides [list [expr {abs($side - $x)}] $side]
+      }
+    }
+    set x [lindex [lsort -real -index 0 $sides] 0 1]
+  }
+  return [list $x $y]
+}
+
 # Stitch one chain from its input pad to its output pad
-# The input pad also drives its slice's lane pin. A buffer at the column's
-# edge takes the chain from there, so that the lane net carries one small load
-# more. At the output, the gate that forces the pad low in test_mode becomes a
-# mux that selects the chain's end, as for the slices' chains.
+# The input pad also drives its slice's lane pin. A small buffer just inside
+# the core at the pad takes the chain from there, so that the lane net stays
+# short and carries one small load more. Where the slice stands against the
+# pad, the buffer goes to the slice's inner edge, the nearest place with rows.
+# Repeaters then carry the chain input to its first flop. At the output, the
+# gate that forces the pad low in test_mode becomes a mux that selects the
+# chain's end, as for the slices' chains.
 proc stitch {index flops input_pad output_pad} {
-  global block
+  global block row_height
   set scan_enable [pin_net pad_scan_en p2c]
   set lane_net [pin_net $input_pad p2c]
 
-  # Buffer the chain input at the column's edge nearest the pad
-  set pad_box [[$block findInst $input_pad] getBBox]
+  # Buffer the chain input beside the pad
+  set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
   set core [$block getCoreArea]
-  set pad_x [expr {([$pad_box xMin] + [$pad_box xMax]) / 2}]
-  set pad_y [expr {([$pad_box yMin] + [$pad_box yMax]) / 2}]
-  set slice_width [ord::microns_to_dbu [lindex [master_size $::slice_master] 0]]
-  set x [expr {$pad_x < ([$core xMin] + [$core xMax]) / 2 ? [$core xMin] + $slice_width : [$core xMax] - $slice_width}]
-  set y [expr {max([$core yMin], min([$core yMax], $pad_y))}]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "scan_input_$index"]
+  lassign [[[$block findInst $input_pad] findITerm p2c] getAvgXY] found pad_x pad_y
+  set x [expr {$pad_x < ([$core xMin] + [$core xMax]) / 2 ? [$core xMin] : [$core xMax] - [$buffer_master getWidth]}]
+  set y [expr {max([$core yMin], min([$core yMax] - [ord::microns_to_dbu $row_height], $pad_y))}]
+  lassign [outside_blocks $x $y [$buffer_master getWidth]] x y
+  set buffer [odb::dbInst_create $block $buffer_master "scan_input_$index"]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $lane_net
   set net [odb::dbNet_create $block "scan_in_$index"]
   [$buffer findITerm X] connect $net
+
+  # Repeat the chain input every 500 um on the way to the first flop
+  set repeater_master [[ord::get_db] findMaster sg13g2_buf_8]
+  lassign [[lindex $flops 0] getLocation] flop_x flop_y
+  set stages [expr {int(hypot($flop_x - $x, $flop_y - $y) / [ord::microns_to_dbu 500.0])}]
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set repeater [odb::dbInst_create $block $repeater_master "scan_repeater_${index}_$stage"]
+    lassign [outside_blocks [expr {$x + ($flop_x - $x) * $stage / ($stages + 1)}] \
+      [expr {$y + ($flop_y - $y) * $stage / ($stages + 1)}] [$repeater_master getWidth]] repeater_x repeater_y
+    $repeater setLocation $repeater_x $repeater_y
+    $repeater setPlacementStatus PLACED
+    [$repeater findITerm A] connect $net
+    set net [odb::dbNet_create $block "scan_in_${index}_$stage"]
+    [$repeater findITerm X] connect $net
+  }
 
   # Thread the flops
   foreach inst $flops {

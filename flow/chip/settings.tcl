@@ -154,3 +154,9 @@ set delay_step 0.085
 set slice_root_cell sg13g2_buf_16
 set branch_step 400
 set leaf_band 0.45
+
+# Clock loads farther than the reach from their driver get a buffer of their own
+set clock_reach 150
+set clock_group 100
+set clock_repeater_step 300
+set clock_leaf_cell sg13g2_buf_8

@@ -14,6 +14,7 @@ estimate_parasitics -placement
 # functional mode built.
 report_stage_timing shift_tree
 repair_timing -hold -hold_margin $hold_margin
+repair_design
 detailed_placement -max_displacement {800 800}
 check_placement -verbose
 global_connect

@@ -1,0 +1,247 @@
+# Chip clock tree procedures
+
+# Mean of a list of numbers
+proc mean {values} {
+  return [expr {[tcl::mathop::+ 0.0 {*}$values] / max(1, [llength $values])}]
+}
+
+# Spine sinks grouped by the net that clocks them, the output lanes' dividers aside
+proc clock_leaves {} {
+  set leaves {}
+  foreach pin [spine_clock_pins] {
+    if {[string match u_spine.u_lane*.divided* [get_full_name $pin]]} {
+      continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    dict lappend leaves [$net getName] $pin
+  }
+  return $leaves
+}
+
+# Clock gate that a sink sits behind, through the buffers of its branch, or nothing
+proc sink_gate {pin} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[$inst findITerm GATE] ne "NULL"} {
+      return $inst
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+}
+
+# Place of a pin in database units
+proc pin_place {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return [list $x $y]
+}
+
+# Put a chain of delay cells ahead of some pins
+# A leaf whose driver feeds only its sinks is delayed ahead of that driver, so
+# that the strong clock buffer still drives the leaf's wire.
+proc delay_chain {pins count label} {
+  global delay_cell
+  set first [sta::sta_to_db_pin [lindex $pins 0]]
+  set net [$first getNet]
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [[$driver getInst] findITerm A] ne "NULL" && [llength [$net getITerms]] == [llength $pins] + 1} {
+    set pins [get_pins [[$driver getInst] getName]/A]
+    set first [sta::sta_to_db_pin [lindex $pins 0]]
+  }
+  set location [lmap value [pin_place $first] {ord::dbu_to_microns $value}]
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -buffer_cell $delay_cell -load_pins $pins -location $location -buffer_name ${label}_$index
+    set pins [get_pins [[[[$first getNet] getFirstOutput] getInst] getName]/A]
+  }
+}
+
+# Nets of the core_clk tree, from the pad through buffers, inverters and clock gates
+proc core_clock_nets {root} {
+  set nets [list $root]
+  set queue [list $root]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set output [$inst findITerm GCLK]
+      if {$output eq "NULL" && [$inst findITerm A] ne "NULL" && [[$inst getMaster] getName] ne "sg13g2_antennanp"} {
+        set output [$inst findITerm X]
+        if {$output eq "NULL"} {
+          set output [$inst findITerm Y]
+        }
+      }
+      if {$output eq "NULL" || [$output getNet] eq "NULL" || [lsearch -exact $nets [$output getNet]] >= 0} {
+        continue
+      }
+      lappend nets [$output getNet]
+      lappend queue [$output getNet]
+    }
+  }
+  return $nets
+}
+
+# Drive the far loads of a clock net from a buffer beside them
+# The tree builder places some of its buffers in the north band and leaves
+# their loads in the column, up to 970 um of wire behind one buffer. Each group
+# of such loads gets a buffer at its centre, fed through repeaters.
+proc buffer_far_loads {net label} {
+  global clock_reach clock_group clock_repeater_step clock_leaf_cell
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  lassign [pin_place $driver] driver_x driver_y
+  set reach [ord::microns_to_dbu $clock_reach]
+  set group_size [ord::microns_to_dbu $clock_group]
+  set groups {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [[$inst getMaster] isPad]} {
+      continue
+    }
+    lassign [pin_place $iterm] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= $reach} {
+      continue
+    }
+    set key "[expr {$x / $group_size}],[expr {$y / $group_size}]"
+    dict lappend groups $key $iterm
+  }
+  set added 0
+  dict for {key iterms} $groups {
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+      lassign [pin_place $iterm] load_x load_y
+      incr x $load_x
+      incr y $load_y
+    }
+    set x [expr {$x / [llength $iterms]}]
+    set y [expr {$y / [llength $iterms]}]
+    set pins [lmap iterm $iterms {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+    set stages [expr {max(1, int(ceil((abs($x - $driver_x) + abs($y - $driver_y)) / double([ord::microns_to_dbu $clock_repeater_step]))))}]
+    for {set stage $stages} {$stage >= 1} {incr stage -1} {
+      set stage_x [ord::dbu_to_microns [expr {$driver_x + ($x - $driver_x) * $stage / $stages}]]
+      set stage_y [ord::dbu_to_microns [expr {$driver_y + ($y - $driver_y) * $stage / $stages}]]
+      set name ${label}_${added}
+      set net_option [expr {[llength $pins] > 1 ? [list -net [$net getName]] : {}}]
+      insert_buffer -buffer_cell $clock_leaf_cell {*}$net_option -load_pins $pins -location [list $stage_x $stage_y] \
+        -buffer_name $name -net_name ${name}_net
+      set first [sta::sta_to_db_pin [lindex $pins 0]]
+      set pins [get_pins [[[[$first getNet] getFirstOutput] getInst] getName]/A]
+      incr added
+    }
+  }
+  return $added
+}
+
+# Mean latest arrival at some pins, given by name
+proc arrival_at {names} {
+  return [mean [lmap name $names {get_property [get_pins $name] arrival_max_rise}]]
+}
+
+# Delay some loads of a net by delay cells ahead of them until a measured mean reaches a target
+proc delay_loads {loads measure target label} {
+  global delay_cell
+  set first [lindex $loads 0]
+  set location [lmap value [pin_place $first] {ord::dbu_to_microns $value}]
+  set pins [lmap iterm $loads {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+  set count 0
+  while {1} {
+    set mean [{*}$measure]
+    if {$mean >= $target - 0.05 || $count >= 60} {
+      break
+    }
+    insert_buffer -buffer_cell $delay_cell -net [[$first getNet] getName] -load_pins $pins -location $location \
+      -buffer_name ${label}_delay_$count -net_name ${label}_delay_net_$count
+    estimate_parasitics -placement
+    incr count
+  }
+  puts [format "chip: %d delay cells ahead of the %s, mean arrival %.3f ns for %.3f ns" $count $label $mean $target]
+}
+
+
+# Delay cells that stand ahead of a leaf, from the sinks up
+# A chain stands either just ahead of the sinks or ahead of the leaf's own
+# clock buffer.
+proc leaf_delay_cells {net} {
+  set cells {}
+  set inst [[$net getFirstOutput] getInst]
+  if {![is_delay_cell $inst]} {
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [[$input getNet] getFirstOutput] eq "NULL"} {
+      return {}
+    }
+    set inst [[[$input getNet] getFirstOutput] getInst]
+  }
+  while {[is_delay_cell $inst]} {
+    lappend cells [$inst getName]
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+  }
+  return $cells
+}
+
+# Tell a delay cell of the flow's chains
+proc is_delay_cell {inst} {
+  global delay_cell
+  return [expr {[[$inst getMaster] getName] eq $delay_cell && [string match *_delay_* [$inst getName]]}]
+}
+
+# Bring every leaf into the band below the latest undelayed leaf
+# Delay cells come off the leaves that their chains have made late, and more
+# go ahead of the leaves that are early. Arrivals are the latest of the
+# corners loaded, on the parasitics given.
+proc rebalance_leaves {parasitics label} {
+  global leaf_band delay_step
+  estimate_parasitics -$parasitics
+  set leaves [clock_leaves]
+  set means [dict map {net pins} $leaves {mean [pin_arrivals $pins]}]
+  set chains [dict map {net pins} $leaves {leaf_delay_cells [[sta::sta_to_db_pin [lindex $pins 0]] getNet]}]
+  set free {}
+  dict for {net chain} $chains {
+    if {![llength $chain]} {
+      lappend free [dict get $means $net]
+    }
+  }
+  set ceiling [tcl::mathfunc::max {*}$free]
+  set bottom [expr {$ceiling - $leaf_band}]
+  set removed {}
+  set added 0
+  dict for {net leaf_mean} $means {
+    set chain [dict get $chains $net]
+    if {$leaf_mean > $ceiling && [llength $chain]} {
+      set count [expr {min([llength $chain], int(ceil(($leaf_mean - $ceiling) / $delay_step)))}]
+      lappend removed {*}[lrange $chain 0 [expr {$count - 1}]]
+    } elseif {$leaf_mean < $bottom - 0.02} {
+      set count [expr {max(1, int(round(($bottom + 0.05 - $leaf_mean) / $delay_step)))}]
+      delay_chain [dict get $leaves $net] $count ${label}_$added
+      incr added $count
+    }
+  }
+  if {[llength $removed]} {
+    remove_buffers {*}$removed
+  }
+  estimate_parasitics -$parasitics
+  set means [dict map {net pins} [clock_leaves] {mean [pin_arrivals $pins]}]
+  puts [format "chip: %s, %d delay cells removed and %d added for the band %.3f to %.3f ns, leaves now %.3f to %.3f ns" \
+    $label [llength $removed] $added $bottom $ceiling \
+    [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]]]
+}
