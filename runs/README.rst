@@ -107,3 +107,57 @@ Figures are at the slow corner unless a column says otherwise.
      - 
      - 
      - see the record
+   * - `slice-route-4 <slice-route-4.rst>`_
+     - slice
+     - routed, filled, GDS; sign-off OPEN on gate simulation only
+     - +0.050
+     - 0
+     - +0.118 (slow), +0.016 (fast)
+     - cleared by detailed routing
+     - 0 markers
+     - lane chain behind a rising-edge flop
+   * - `lanes-1 <lanes-1.rst>`_
+     - chip
+     - clock trees, global route (no detailed routing)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - output lane skew 0.537, 0.522 ns on placement parasitics
+   * - `fill-1 <fill-1.rst>`_
+     - chip
+     - GDS fill on the layout of chip-route-2
+     - 
+     - 
+     - 
+     - 
+     - density: 10 markers left, over the slices
+     - 
+   * - `chip-route-3 <chip-route-3.rst>`_
+     - chip
+     - routed, filled, GDS; full sign-off recorded
+     - -1.775 core_clk; -34.174 spi_cs_n crossing
+     - see runs/signoff.csv
+     - -0.543 (slow), -0.279 (fast)
+     - 60 edges, cleared by detailed routing
+     - 10 density markers over the slices; LVS 24 of 25
+     - die 2771 x 2771 um, 2 antenna nets
+   * - `sim-2 <sim-2.rst>`_
+     - chip and slice
+     - gate-level scan shift and four-state reset
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 12 of 12 chains shift; no unknown control output
+   * - `checks-2 <checks-2.rst>`_
+     - chip and slice
+     - own STA checks
+     - 
+     - 
+     - 
+     - 
+     - 
+     - see the record

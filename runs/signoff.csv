@@ -1,4 +1,22 @@
 name,figure,value
+chip,bench_beam_msps,7.68
+chip,bench_cycles,21663
+chip,bench_latency_cycles,44
+chip,bench_output_msps,61.44
+chip,cell_area_um2,661786
+chip,core_area_um2,4.17569e+06
+chip,die_area_um2,7.67844e+06
+chip,excepted_endpoints,1496
+chip,exceptions,24
+chip,hold_slack_ns,-0.543202
+chip,max_delays_ns,7.2338
+chip,multicycles,3
+chip,period_ns,7.2338
+chip,power_mw,143.931
+chip,setup_slack_ns,-34.1738
+chip,synth_cells,22254
+chip,timed_endpoints,19433
+chip,wire_length_um,2.71165e+06
 slice,bench_beam_msps,7.68
 slice,bench_cycles,21663
 slice,bench_latency_cycles,44

@@ -9,7 +9,7 @@ line, interpolates the tracked fractional delay with a cubic Farrow filter and
 sends the beams out on two lanes. A tracker keeps four two-state Kalman filters
 per beam, stepped every sample and corrected once per slot over SPI.
 
-![Routed chip](runs/chip-route-2/layout.png)
+![Routed chip](runs/chip-route-3/layout.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), with the port and register
 behaviour in [doc/interface.rst](doc/interface.rst), the pad order in
@@ -26,32 +26,50 @@ Closed:
 
 - The slice is routed, filled and streamed to GDS, with its abstract and its
   slow, typical and fast Liberty views written from the routed and extracted
-  slice, one corner a session. Its `signoff run` in both modes passes every
-  check but gate simulation (run slice-route-3).
+  slice, one corner a session. Its lane chain now starts on a rising-edge
+  flop, so that it takes the chip's shift inputs after they settle. Its
+  `signoff run` in both modes passes every check but gate simulation (run
+  slice-route-4).
+- The chip is routed with 0 router violations, filled and streamed to GDS with
+  its pad ring and seal ring (run chip-route-3). Its `signoff run` in both
+  modes passes crossings, equivalence, gate simulation (18 of 18), power, IR
+  drop, macro views, the netlist-to-RTL check, placement, grid, routing and
+  the constraint checks, and the slice's cells in the chip GDS equal the
+  slice's own GDS.
+- Output lane skew (0.489 and 0.534 ns) and clock-pin slew now pass, and so do
+  `core_clk` insertion and `rx_clk` insertion and skew (run checks-2).
 - The scan chains are stitched at both levels: two in each slice and four in
   the spine, twelve at the chip from the rx data pads to the tx data pads in
   `test_mode`. The gate-level scan shift simulation passes through all twelve,
-  and the four-state reset simulation passes (run sim-1).
+  and checks every flop of the chains with falling-edge flops; the four-state
+  reset simulation passes (run sim-2).
 - Testbench, mutants and coverage run in CI; coverage is above 90% of lines
   and branches.
 
 Open:
 
-- The chip is routed with 0 router violations, filled and streamed to GDS with
-  its pad ring and seal ring (run chip-route-2), but it misses timing: setup
-  -1.699 ns inside the spine and hold -0.619 ns at slow, since nothing was
-  repaired after global routing, 268 slew and 96 capacitance misses, 181
-  antenna nets, clock-pin slew on 38 pins, and two crossing entries. Its gate
-  simulation, power (212.7 mW), IR drop (1.72%), macro views and
-  netlist-to-RTL checks pass. DRC and LVS of the chip GDS have not been judged
-  yet, because the full run was stopped before they ended.
-- Own checks on both levels' sign-off data: `core_clk` skew, capture skew,
-  output lane skew and flat timing miss (run checks-1).
-- Gate simulation of the slice: from one of the three random starts, the
-  SPI frame flops keep their random state because the simulator applies an
-  asynchronous clear only at an edge, and their clear (`spi_cs_n` high) is held
-  from time zero. Silicon holds them cleared. The row in `signoff/pending`
-  starts with `tool:`, and the four-state simulation stands in.
+- Chip timing: setup misses by 1.775 ns and hold by 0.543 ns at slow (0.279 ns
+  at fast), with 267 slew and 101 capacitance misses. The cause is long nets in
+  the spine column that repair after placement estimated under the limits,
+  such as a delay line's read register driving 0.93 pF over 1,145 um. A repair
+  stage on the extracted wires (`make chip-eco`) repaired 3,113 nets and
+  routed them clean, but stopped in its antenna repair, so it is not yet part
+  of the final database.
+- Chip layout: 2 antenna nets, and the kit's density rules in four windows over
+  the slices, whose own metal fill is too sparse there (see chip:drc in
+  `signoff/pending`). LVS finds no open, short, port or device difference;
+  its check of the slice's inside, and the levels check, wait for a slice
+  sign-off that says PASS.
+- Own checks: `core_clk` skew 1.154 ns at slow against 0.8 ns, capture skew on
+  lanes 0 and 2 (1.470, 1.418 ns against 1.2 ns), and flat setup -1.454 ns
+  across the slice boundary, into the SPI read register (run checks-2).
+- The shift-mode port skew at the output lane 0 divider, clocked early on
+  purpose so that its lane's registers fall in with the rest.
+- Gate simulation of the slice: from the second random start, the SPI frame
+  flops keep their random state because the simulator applies an asynchronous
+  clear only at an edge, and their clear (`spi_cs_n` high) is held from time
+  zero. Silicon holds them cleared. The row in `signoff/pending` starts with
+  `tool:`, and the four-state simulation stands in.
 - The `spi_cs_n` crossing into the core misses by about 34 ns, because the
   locked 40 ns SPI input delay counts inside the locked one-period crossing
   bound (see `signoff/pending`, chip:slack).
@@ -68,7 +86,7 @@ core (run chip-route-2).
 
 ## Targets and results
 
-Figures come from the runs named, on commit `79b5e3d` (RTL unchanged since `c736e19`). Timing is at the
+Figures come from the runs named: the slice's on commit `65dfd21`, the chip's on commit `fb9d7ef` (RTL unchanged since `c736e19`). Timing is at the
 slow corner (1.08 V, 125 C) for setup and at slow and fast for hold, with 5%
 OCV and extracted parasitics unless the row says otherwise. Sign-off limits are
 in `signoff/*.limits.toml`.
@@ -88,24 +106,24 @@ in `signoff/*.limits.toml`.
 | Slice IR drop | at most 1.0% (slice share) | 0.106% | runs/slice-route-4, sign-off |
 | Slice starting, final utilization | 56% | 55.9%, 60.4% | runs/slice-place-1, runs/slice-route-3 |
 | Slice cells | plan 16,000, at most 32,000 | 14,040 placed (11,344 logic) | runs/slice-route-3 |
-| Chip setup, `core_clk` | 0 | -1.699 ns (583 endpoints) | runs/chip-route-2, sign-off |
-| Chip setup, `spi_cs_n` crossing | 0 | -34.174 ns (locked input delay inside the crossing bound) | runs/chip-route-2, sign-off |
-| Chip output setup | 0 | -0.028 ns at `tx_data0[1]` | runs/chip-route-2, sign-off |
-| Chip hold (slow, fast) | 0 | -0.619 / -0.213 ns | runs/chip-route-2, sign-off |
-| Chip routing | no violation | 0 router violations, 181 antenna nets | runs/chip-route-2 |
-| Chip IR drop, power | at most 2.0% (chip share) | 1.72%, 212.7 mW | runs/chip-route-2, sign-off |
-| Chip DRC, LVS | clean | not finished | |
+| Chip setup, `core_clk` | 0 | -1.775 ns (507 endpoints with the crossing) | runs/chip-route-3, sign-off |
+| Chip setup, `spi_cs_n` crossing | 0 | -34.174 ns (locked input delay inside the crossing bound) | runs/chip-route-3, sign-off |
+| Chip output setup | 0 | +1.852 ns | runs/chip-route-3, sign-off |
+| Chip hold (slow, fast) | 0 | -0.543 / -0.279 ns | runs/chip-route-3, sign-off |
+| Chip routing | no violation | 0 router violations, 2 antenna nets | runs/chip-route-3, sign-off |
+| Chip IR drop, power | at most 2.0% (chip share) | 0.62% (VSS), 143.9 mW at typical | runs/chip-route-3, sign-off |
+| Chip DRC, LVS | clean | 10 density markers over the slices, other decks clean; LVS 24 of 25 items pass, no open or short (the slice's inside waits for a PASS of the slice) | runs/chip-route-3, sign-off |
 | Spine cells | plan 14,000, at most 28,000 | 20,798 at placement | runs/chip-place-1 |
-| Die, core | square, core-limited | 2771 x 2771 um, 2041.92 x 2044.98 um | runs/chip-route-2 |
+| Die, core | square, core-limited | 2771 x 2771 um, 2041.92 x 2044.98 um | runs/chip-route-3 |
 | Channel between slices | at most 40 um | 18.9 um | chip floorplan check |
-| Flat setup across the slice boundary | 0 | -1.559 ns | runs/checks-1 |
-| Latency, own check | at most 60 cycles | 44 cycles | runs/checks-1 |
-| Capture skew per lane | at most 1.2 ns | 1.471, 1.259, 1.417, 1.204 ns (lanes 0 to 3) | runs/checks-1 |
-| Output lane skew | at most 1.0 ns | 2.499, 1.219 ns (lanes 0, 1) | runs/checks-1 |
-| `core_clk` insertion, skew | at most 6.0 ns, 0.8 ns | 4.334 ns, 1.241 ns (slow) | runs/checks-1 |
-| `rx_clk` insertion, skew | at most 3.5 ns, 0.5 ns | 1.837 ns, 0.181 ns (worst lane, slow) | runs/checks-1 |
-| Scan shift, 12 chains | all shift | 12 of 12 | runs/sim-1 |
-| Four-state reset | no unknown control output | pass | runs/sim-1 |
+| Flat setup across the slice boundary | 0 | -1.454 ns | runs/checks-2 |
+| Latency, own check | at most 60 cycles | 44 cycles | runs/checks-2 |
+| Capture skew per lane | at most 1.2 ns | 1.470, 1.091, 1.418, 1.080 ns (lanes 0 to 3) | runs/checks-2 |
+| Output lane skew | at most 1.0 ns | 0.489, 0.534 ns (lanes 0, 1) | runs/checks-2 |
+| `core_clk` insertion, skew | at most 6.0 ns, 0.8 ns | 5.886 ns, 1.154 ns (slow) | runs/checks-2 |
+| `rx_clk` insertion, skew | at most 3.5 ns, 0.5 ns | 1.835 ns, 0.181 ns (worst lane, slow) | runs/checks-2 |
+| Scan shift, 12 chains | all shift | 12 of 12 | runs/sim-2 |
+| Four-state reset | no unknown control output | pass | runs/sim-2 |
 
 ## Required tools
 
