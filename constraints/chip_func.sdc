@@ -97,10 +97,11 @@ set_multicycle_path 2 -setup -from [get_ports spi_cs_n] -to $miso_clear
 set_multicycle_path 1 -hold -from [get_ports spi_cs_n] -to $miso_clear
 
 # Chip select into the core
-# spi_cs_n enters the core through the SPI synchronizer, so it gets one core
-# period and no hold check.
+# spi_cs_n enters the core through the SPI synchronizer. Its bound counts the
+# 40 ns SPI input delay and then gives the wire from the pin one core period
+# (40 + 7.2338 ns), with no hold check.
 set select_sync [get_pins u_spine.u_control.u_spi.u_synchronizer.first_stage*/D]
-set_max_delay 7.2338 -ignore_clock_latency -from [get_ports spi_cs_n] -to $select_sync
+set_max_delay 47.2338 -ignore_clock_latency -from [get_ports spi_cs_n] -to $select_sync
 set_false_path -hold -from [get_ports spi_cs_n] -to $select_sync
 
 # SPI to core

@@ -13,9 +13,11 @@ ir_drop_pct = 2.0
 [decks]
 density = true
 
-# crossings and asynchronous inputs: one core_clk period
+# crossings and asynchronous inputs: one core_clk period, counted after the
+# input delay at a port that has one; the longest is spi_cs_n into the core,
+# behind its 40 ns SPI input delay
 [timing]
-max_delay_ns = 7.2338
+max_delay_ns = 47.2338
 
 [[timing.clock]]
 name = ["core_clk"]
@@ -114,3 +116,8 @@ min = 30.719
 [[goal]]
 figure = "bench_latency_cycles"
 max = 60
+
+# outline fixed at RTL freeze: 2771 x 2771 um die
+[[goal]]
+figure = "die_area_um2"
+max = 7678441

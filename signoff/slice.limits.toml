@@ -47,3 +47,8 @@ role = "typical"
 [[corner]]
 name = "fast_1p32V_m40C"
 role = "fast"
+
+# outline fixed at RTL freeze: 712.80 x 695.52 um, sized at 56% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 495767

@@ -132,14 +132,10 @@ proc remove_rebuffer_chains {{parasitics placement}} {
 # divided clocks take the slow corner's latency up to the divider at the fast
 # one too, slow data against a fast strobe at the ports and a late capture at
 # the lane registers. These paths are judged in a session with one corner.
-# spi_cs_n counts its 40 ns input delay against the synchronizer's one-period
-# bound, which no repair can meet, so here the bound starts at the pin.
 proc repair_stage {parasitics} {
   global setup_margin hold_margin
   set_false_path -to [get_ports {tx_data* tx_frame*}]
   set_false_path -hold -to [get_clocks {tx_clk0_lane tx_clk1_lane}]
-  set_max_delay 47.2338 -ignore_clock_latency -from [get_ports spi_cs_n] \
-    -to [get_pins u_spine.u_control.u_spi.u_synchronizer.first_stage*/D]
   repair_design
   set_dont_use {sg13g2_buf_1}
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 200
