@@ -226,9 +226,10 @@ sum of four products stays below 2\ :sup:`25`. ``ctrl_beam_enable`` is sampled
 with ``frame_start``. A disabled beam gives a partial sum of zero for the whole
 slot, and its accumulator clock is gated.
 
-The partial sums leave the slice one beam every two cycles with ``psum_valid``
-and ``psum_beam`` from flops. All four slices have the same latency, so the
-spine adds the four words that arrive together.
+The partial sums leave the slice one beam every two cycles with ``psum_valid``,
+all from flops. All four slices have the same latency, so the spine adds the
+four words that arrive together. The spine knows the beam of each word from its
+sequencer's slot cycle, so the port carries no beam index.
 
 Beam adder and delay lines
 --------------------------
@@ -499,6 +500,53 @@ Hierarchy and internal interfaces
      - both
      - test clock mux from a kit mux cell
 
+Every ``core_clk`` input of the slice is registered at its port and every
+``core_clk`` output comes from a flop.
+
+.. list-table:: Slice ports
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - Clock
+     - Function
+   * - ``core_clk``, ``rx_clk``, ``rst_n``
+     - in
+     -
+     - core clock, lane clock, chip reset
+   * - ``rx_data[7:0]``, ``rx_frame``
+     - in
+     - ``rx_clk``, both edges
+     - lane data and frame bit from the lane's pads
+   * - ``frame_start``, ``frame_sample[5:0]``
+     - in
+     - ``core_clk``
+     - slot start and block sample from the sequencer
+   * - ``bcast_valid``, ``bcast_beam[2:0]``, ``bcast_doppler[15:0]``, ``bcast_steer_x[15:0]``, ``bcast_steer_y[15:0]``
+     - in
+     - ``core_clk``
+     - phases of one beam
+   * - ``ctrl_slice_row[1:0]``, ``ctrl_lane_reset``, ``ctrl_read_offset[5:0]``, ``ctrl_beam_enable[7:0]``
+     - in
+     - ``core_clk``
+     - row tie-off, lane soft reset, read offset, beam enables
+   * - ``psum_valid``, ``psum_i[19:0]``, ``psum_q[19:0]``
+     - out
+     - ``core_clk``
+     - partial sum of one beam
+   * - ``stat_lane_locked``, ``stat_align_error``, ``stat_write_position[5:0]``
+     - out
+     - ``core_clk``
+     - lane monitor state
+   * - ``test_mode``, ``scan_en``, ``scan_in[1:0]``
+     - in
+     - ``scan_clk``
+     - test controls and the slice's chain inputs
+   * - ``scan_out[1:0]``
+     - out
+     - ``scan_clk``
+     - the slice's chain outputs
+
 Sizes and budgets
 -----------------
 
@@ -620,6 +668,17 @@ RTL freeze
 
 The RTL is frozen with the die outline of 2771 x 2771 um. After the freeze an
 RTL change needs a reason from a report, a review finding or a failing test.
+
+.. list-table:: RTL changes after the freeze
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - ``psum_beam[2:0]`` removed from the slice's and the spine's ports, with the
+       beam index that the weight generator and the MAC carried to it
+     - The spine takes the beam of each partial sum from its sequencer's slot
+       cycle and never read the port. Its flops served no function at the chip,
+       and the mutants in them could not be seen at any output.
 
 Beam count and cell counts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -53,7 +53,6 @@ module dbf_chip (
   logic [5:0]  ctrl_read_offset;
   logic [7:0]  ctrl_beam_enable;
   logic [3:0]  psum_valid;
-  logic [11:0] psum_beam;
   logic [79:0] psum_i;
   logic [79:0] psum_q;
   logic [3:0]  stat_lane_locked;
@@ -174,7 +173,6 @@ module dbf_chip (
     .ctrl_read_offset    (ctrl_read_offset),
     .ctrl_beam_enable    (ctrl_beam_enable),
     .psum_valid          (psum_valid[0]),
-    .psum_beam           (psum_beam[2:0]),
     .psum_i              (psum_i[19:0]),
     .psum_q              (psum_q[19:0]),
     .stat_lane_locked    (stat_lane_locked[0]),
@@ -205,7 +203,6 @@ module dbf_chip (
     .ctrl_read_offset    (ctrl_read_offset),
     .ctrl_beam_enable    (ctrl_beam_enable),
     .psum_valid          (psum_valid[1]),
-    .psum_beam           (psum_beam[5:3]),
     .psum_i              (psum_i[39:20]),
     .psum_q              (psum_q[39:20]),
     .stat_lane_locked    (stat_lane_locked[1]),
@@ -236,7 +233,6 @@ module dbf_chip (
     .ctrl_read_offset    (ctrl_read_offset),
     .ctrl_beam_enable    (ctrl_beam_enable),
     .psum_valid          (psum_valid[2]),
-    .psum_beam           (psum_beam[8:6]),
     .psum_i              (psum_i[59:40]),
     .psum_q              (psum_q[59:40]),
     .stat_lane_locked    (stat_lane_locked[2]),
@@ -267,7 +263,6 @@ module dbf_chip (
     .ctrl_read_offset    (ctrl_read_offset),
     .ctrl_beam_enable    (ctrl_beam_enable),
     .psum_valid          (psum_valid[3]),
-    .psum_beam           (psum_beam[11:9]),
     .psum_i              (psum_i[79:60]),
     .psum_q              (psum_q[79:60]),
     .stat_lane_locked    (stat_lane_locked[3]),
@@ -302,7 +297,6 @@ module dbf_chip (
     .ctrl_read_offset    (ctrl_read_offset),
     .ctrl_beam_enable    (ctrl_beam_enable),
     .psum_valid          (psum_valid),
-    .psum_beam           (psum_beam),
     .psum_i              (psum_i),
     .psum_q              (psum_q),
     .stat_lane_locked    (stat_lane_locked),

@@ -7,13 +7,11 @@ module dbf_beam_mac (
   input  logic             weight_active,
   input  logic             weight_enabled,
   input  logic             weight_second,
-  input  logic [2:0]       weight_beam,
   input  logic [1:0][17:0] cos_digits,
   input  logic [1:0][17:0] sin_digits,
   input  logic [1:0][11:0] operand_i,
   input  logic [1:0][11:0] operand_q,
   output logic             psum_valid,
-  output logic [2:0]       psum_beam,
   output logic [19:0]      psum_i,
   output logic [19:0]      psum_q
 );
@@ -23,7 +21,6 @@ module dbf_beam_mac (
   logic               product_active;
   logic               product_enabled;
   logic               product_second;
-  logic [2:0]         product_beam;
   logic               product_clk;
   logic signed [17:0] i_cos_low [2];
   logic signed [17:0] i_cos_high [2];
@@ -47,12 +44,10 @@ module dbf_beam_mac (
       product_active <= 1'b0;
       product_enabled <= 1'b0;
       product_second <= 1'b0;
-      product_beam <= '0;
     end else begin
       product_active <= weight_active;
       product_enabled <= weight_enabled;
       product_second <= weight_second;
-      product_beam <= weight_beam;
     end
   end
 
@@ -140,11 +135,9 @@ module dbf_beam_mac (
     if (!core_rst_n) begin
       psum_i <= '0;
       psum_q <= '0;
-      psum_beam <= '0;
     end else begin
       psum_i <= product_enabled ? sum_i[25:6] : '0;
       psum_q <= product_enabled ? sum_q[25:6] : '0;
-      psum_beam <= product_beam;
     end
   end
 

@@ -20,7 +20,6 @@ module dbf_slice #(
   input  logic [5:0]  ctrl_read_offset,
   input  logic [7:0]  ctrl_beam_enable,
   output logic        psum_valid,
-  output logic [2:0]  psum_beam,
   output logic [19:0] psum_i,
   output logic [19:0] psum_q,
   output logic        stat_lane_locked,
@@ -74,7 +73,6 @@ module dbf_slice #(
   logic             weight_active;
   logic             weight_enabled;
   logic             weight_second;
-  logic [2:0]       weight_beam;
   logic [1:0][17:0] cos_digits;
   logic [1:0][17:0] sin_digits;
 
@@ -226,7 +224,6 @@ module dbf_slice #(
     .slice_row          (slice_row_q),
     .beam_valid         (bcast_valid_q),
     .beam_enabled       (slot_beam_enable[bcast_beam_q]),
-    .beam_index         (bcast_beam_q),
     .doppler            (bcast_doppler_q),
     .steer_x            (bcast_steer_x_q),
     .steer_y            (bcast_steer_y_q),
@@ -235,7 +232,6 @@ module dbf_slice #(
     .weight_active      (weight_active),
     .weight_enabled     (weight_enabled),
     .weight_second      (weight_second),
-    .weight_beam        (weight_beam),
     .cos_digits         (cos_digits),
     .sin_digits         (sin_digits)
   );
@@ -248,13 +244,11 @@ module dbf_slice #(
     .weight_active  (weight_active),
     .weight_enabled (weight_enabled),
     .weight_second  (weight_second),
-    .weight_beam    (weight_beam),
     .cos_digits     (cos_digits),
     .sin_digits     (sin_digits),
     .operand_i      (operand_i),
     .operand_q      (operand_q),
     .psum_valid     (psum_valid),
-    .psum_beam      (psum_beam),
     .psum_i         (psum_i),
     .psum_q         (psum_q)
   );

@@ -7,7 +7,6 @@ module dbf_weight_generator (
   input  logic [1:0]       slice_row,
   input  logic             beam_valid,
   input  logic             beam_enabled,
-  input  logic [2:0]       beam_index,
   input  logic [15:0]      doppler,
   input  logic [15:0]      steer_x,
   input  logic [15:0]      steer_y,
@@ -16,7 +15,6 @@ module dbf_weight_generator (
   output logic             weight_active,
   output logic             weight_enabled,
   output logic             weight_second,
-  output logic [2:0]       weight_beam,
   output logic [1:0][17:0] cos_digits,
   output logic [1:0][17:0] sin_digits
 );
@@ -24,11 +22,9 @@ module dbf_weight_generator (
   logic             phase_active;
   logic             phase_enabled;
   logic             phase_second;
-  logic [2:0]       phase_beam;
   logic             phase_second_next;
   logic             phase_active_next;
   logic             phase_enabled_next;
-  logic [2:0]       phase_beam_next;
   logic             phase_clk;
   logic [15:0]      row_phase;
   logic [15:0]      first_phase;
@@ -38,7 +34,6 @@ module dbf_weight_generator (
   logic             lookup_active;
   logic             lookup_enabled;
   logic             lookup_second;
-  logic [2:0]       lookup_beam;
   logic             lookup_clk;
   logic [1:0][19:0] cos_base;
   logic [1:0][6:0]  cos_slope;
@@ -53,19 +48,16 @@ module dbf_weight_generator (
   assign phase_second_next = phase_active && !phase_second;
   assign phase_active_next = phase_second_next || beam_valid;
   assign phase_enabled_next = phase_second_next ? phase_enabled : beam_enabled;
-  assign phase_beam_next = phase_second_next ? phase_beam : beam_index;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       phase_active <= 1'b0;
       phase_enabled <= 1'b0;
       phase_second <= 1'b0;
-      phase_beam <= '0;
     end else begin
       phase_active <= phase_active_next;
       phase_enabled <= phase_enabled_next;
       phase_second <= phase_second_next;
-      phase_beam <= phase_beam_next;
     end
   end
 
@@ -97,12 +89,10 @@ module dbf_weight_generator (
       lookup_active <= 1'b0;
       lookup_enabled <= 1'b0;
       lookup_second <= 1'b0;
-      lookup_beam <= '0;
     end else begin
       lookup_active <= phase_active;
       lookup_enabled <= phase_enabled;
       lookup_second <= phase_second;
-      lookup_beam <= phase_beam;
     end
   end
 
@@ -185,12 +175,10 @@ module dbf_weight_generator (
       weight_active <= 1'b0;
       weight_enabled <= 1'b0;
       weight_second <= 1'b0;
-      weight_beam <= '0;
     end else begin
       weight_active <= lookup_active;
       weight_enabled <= lookup_enabled;
       weight_second <= lookup_second;
-      weight_beam <= lookup_beam;
     end
   end
 

@@ -22,7 +22,6 @@ module dbf_spine #(
   output logic [5:0]  ctrl_read_offset,
   output logic [7:0]  ctrl_beam_enable,
   input  logic [3:0]  psum_valid,
-  input  logic [11:0] psum_beam,
   input  logic [79:0] psum_i,
   input  logic [79:0] psum_q,
   input  logic [3:0]  stat_lane_locked,
