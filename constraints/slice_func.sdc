@@ -13,7 +13,8 @@ set_clock_uncertainty -setup 0.651 [get_clocks rx_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks rx_clk]
 
 # Test controls held off
-# The lane clock mux then passes rx_clk, and every flop takes its functional data.
+# The lane clock mux then passes rx_clk, every flop takes its functional data,
+# and scan_through, which is rx_data[2] gated by test_mode, stays low.
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
@@ -42,7 +43,7 @@ set outside [at_mean_arrival core_clk]
 set spine_inputs [get_ports {frame_* bcast_* ctrl_* scan_in[*]}]
 set_input_delay {*}$outside -max 4.5 $spine_inputs
 set_input_delay {*}$outside -min 0.0 $spine_inputs
-set spine_outputs [get_ports {psum_* stat_* scan_out[*]}]
+set spine_outputs [get_ports {psum_* stat_* scan_out[*] scan_through}]
 set_output_delay {*}$outside -max 4.5 $spine_outputs
 set_output_delay {*}$outside -min 0.0 $spine_outputs
 

@@ -22,11 +22,13 @@ set_driving_cell -lib_cell sg13g2_buf_4 [all_inputs]
 set_load 0.010 [all_outputs]
 
 # Scan and data ports
+# scan_through passes rx_data[2] to the first flop of a spine chain at the
+# chip, so it is strobed like the chains' own outputs.
 set outside [at_mean_arrival scan_clk]
 set shift_inputs [get_ports {rx_data[*] rx_frame frame_* bcast_* ctrl_* scan_in[*]}]
 set_input_delay {*}$outside -max 22.0 $shift_inputs
 set_input_delay {*}$outside -min 8.0 $shift_inputs
-set shift_outputs [get_ports {psum_* stat_* scan_out[*]}]
+set shift_outputs [get_ports {psum_* stat_* scan_out[*] scan_through}]
 set_output_delay {*}$outside -max 15.0 $shift_outputs
 set_output_delay {*}$outside -min 0.0 $shift_outputs
 

@@ -38,7 +38,9 @@ slice 1 in MX at the north-west, slice 2 in MY at the south-east and slice 3 in
 R180 at the north-east. The lane pins are on the slice's west edge and the
 spine pins run down its east edge from the north-east corner, so mirroring puts
 all four spine groups around the die centre. The channel between the two slices
-of one side is at most 40 um. Tie ``ctrl_slice_row`` of slice s to s.
+of one side is at most 40 um. Tie ``ctrl_slice_row`` of slice s to s. The
+slice's ports are listed in the design plan, section Hierarchy and internal
+interfaces.
 
 Power
 -----
@@ -56,6 +58,10 @@ output comes from a flop, so a path between the levels is flop to flop. The
 slice's port budgets are in the design plan, section Slice port budgets. The
 lane inputs are timed against the pin on both ``rx_clk`` edges. ``scan_in``
 reaches only scan data pins, so the chip disables its arcs in functional mode.
+``scan_through`` is held low by ``test_mode`` in the functional constraints,
+so the functional timing views give it no arc. The path from ``rx_data[2]``
+is timed in the slice's shift mode, with the budget of the other shift
+outputs.
 
 Test
 ----
@@ -68,3 +74,9 @@ half a cycle later, so the lane chain shifts in one cycle fewer than it has
 flops. The chip drives the chain inputs from the lane's own ``rx_data[1:0]``
 pads and takes the outputs to the output lane of the slice's half of the die, as
 the design plan's chip scan table gives.
+
+Slice j also carries the input of spine chain j. Drive the spine chain's first
+flop from the slice's ``scan_through`` pin, which sits on the spine edge below
+``scan_en``, and leave the net of pad ``rx_data<j>[2]`` to the slice's lane pin
+alone. Inside the slice an AND gate with ``test_mode`` beside the lane pin
+passes the bit to ``scan_through``.

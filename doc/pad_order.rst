@@ -27,6 +27,15 @@ edge. On the north edge the SPI pads lie to the west beside the tracker and SPI
 logic, and output lane 1 takes the middle with its clock and frame bit between
 its data bits.
 
+In ``test_mode`` the scan chains use lane pads, so test adds only ``test_mode``
+and ``scan_en``. The chains of slice s start at ``rx_data<s>[0]`` and
+``rx_data<s>[1]``, and spine chain j starts at ``rx_data<j>[2]``. That bit
+passes through slice j, which gates it with ``test_mode`` beside its lane pin
+and hands it to the spine on its inner edge, so the pad drives only its slice
+pin wherever the slice covers the core's edge. The chains end on
+``tx_data0[5:0]`` and ``tx_data1[5:0]``, as the design plan's chip scan table
+gives.
+
 Slots and positions
 -------------------
 

@@ -453,6 +453,13 @@ chip-level chains take their inputs from rx data pads and drive tx data pads in
 ``test_mode``. Clock gates are ``sg13g2_slgcp_1`` behind a wrapper, with their
 test enable on ``scan_en``.
 
+The input pad of spine chain j, ``rx_data<j>[2]``, drives only its lane pin on
+slice j. The slice passes the bit to its ``scan_through`` output through one
+AND gate with ``test_mode``, which stands beside the lane pin, and the spine's
+chain starts at that output on the slice's spine edge. ``scan_through`` is
+therefore low in functional mode, and the lane net carries no more than the
+other data bits of its lane.
+
 .. list-table:: Chip scan chains
    :header-rows: 1
 
@@ -463,7 +470,7 @@ test enable on ``scan_en``.
      - ``rx_data<s>[c]``
      - lane 0 for the south slices (s = 0, 2) and lane 1 for the north slices (s = 1, 3): ``tx_data<s mod 2>[2*(s / 2) + c]``
    * - spine chain j (j = 0 to 3)
-     - ``rx_data<j>[2]``
+     - ``rx_data<j>[2]``, through ``scan_through`` of slice j
      - ``tx_data0[4 + j]`` for j = 0, 1 and ``tx_data1[4 + j - 2]`` for j = 2, 3
 
 Hierarchy and internal interfaces
@@ -546,6 +553,10 @@ Every ``core_clk`` input of the slice is registered at its port and every
      - out
      - ``scan_clk``
      - the slice's chain outputs
+   * - ``scan_through``
+     - out
+     - ``scan_clk``
+     - ``rx_data[2]`` while ``test_mode`` is high, else 0, to the spine's chain input
 
 Sizes and budgets
 -----------------
@@ -679,6 +690,13 @@ RTL change needs a reason from a report, a review finding or a failing test.
      - The spine takes the beam of each partial sum from its sequencer's slot
        cycle and never read the port. Its flops served no function at the chip,
        and the mutants in them could not be seen at any output.
+   * - ``scan_through`` added to the slice, fed to the spine's chain input
+       in place of the lane pad's net
+     - On lanes 0 and 2 the slice covers the core's edge at the pad of
+       ``rx_data<j>[2]``, so the spine's scan input wire ran round the slice
+       and loaded the lane pad. The capture skew of those lanes was 1.470 and
+       1.418 ns against 1.2 ns (run checks-2). The pad now drives only its
+       slice pin.
 
 Beam count and cell counts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -719,13 +737,15 @@ except the lane inputs, which are timed against the pin.
      - input 0.0 min, 4.5 max
      - 4.5 ns covers the spine's clock-to-output and the chip route with its
        fanout of four, and leaves the slice about 2.5 ns to its port register.
-   * - ``psum_*``, ``stat_*``, ``scan_out``
+   * - ``psum_*``, ``stat_*``, ``scan_out``, ``scan_through``
      - func
      - output 0.0 min, 4.5 max
-     - the same split in the other direction
+     - the same split in the other direction (``scan_through`` is held low)
    * - every port
      - shift
      - input 8.0 to 22.0, output 15.0
      - The chip's inputs change 8 to 20 ns after the edge and its outputs are
        strobed 10 ns before the next. The slice allows 2 ns of pad and route on
-       inputs and 5 ns of scan mux and output pad on outputs.
+       inputs and 5 ns of scan mux and output pad on outputs. ``scan_through``
+       has the same 15 ns, which leaves the chip route to the spine's first
+       chain flop more than the 5 ns of an output pad.

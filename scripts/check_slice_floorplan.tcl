@@ -85,7 +85,7 @@ foreach sram $macros {
 
 # Pin sides
 set west_ports {rx_clk rx_frame rx_data* scan_in*}
-set east_ports {core_clk rst_n test_mode scan_en frame_* bcast_* ctrl_* psum_* stat_* scan_out*}
+set east_ports {core_clk rst_n test_mode scan_en scan_through frame_* bcast_* ctrl_* psum_* stat_* scan_out*}
 set wrong {}
 set low {}
 foreach bterm [$block getBTerms] {
@@ -119,6 +119,13 @@ foreach bterm [$block getBTerms] {
   }
 }
 judge [expr {![llength $wrong]}] "lane pins on the west edge, spine pins on the east edge [join $wrong {, }]"
+set missing {}
+foreach pattern [concat $west_ports $east_ports] {
+  if {![llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] $pattern]]} {
+    lappend missing $pattern
+  }
+}
+judge [expr {![llength $missing]}] "every listed pin exists [join $missing {, }]"
 judge [expr {![llength $low]}] "spine pins in the north half, near the die centre [join $low {, }]"
 
 # Routing layers
@@ -262,6 +269,43 @@ foreach load [net_loads [[$block findBTerm scan_en] getNet]] {
   }
 }
 judge [expr {$enabled == [dict size $scan_flops]}] "scan_en reaches all [dict size $scan_flops] scan flops ($enabled)"
+
+# Spine scan feed-through: one gate beside the rx_data[2] pin
+# The lane pin may reach the gate through the lane's input cell.
+proc input_port {net} {
+  while {![llength [$net getBTerms]]} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|dlygate)} [[[$driver getInst] getMaster] getName]]} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return [[lindex [$net getBTerms] 0] getName]
+}
+set through_bterm [$block findBTerm scan_through]
+set through_gate ""
+if {$through_bterm ne "NULL" && [$through_bterm getNet] ne "NULL"} {
+  set through_driver [net_driver [$through_bterm getNet]]
+  if {$through_driver ne ""} {
+    set through_gate [$through_driver getInst]
+  }
+}
+set gate_inputs {}
+if {$through_gate ne ""} {
+  foreach iterm [$through_gate getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend gate_inputs [input_port [$iterm getNet]]
+    }
+  }
+}
+set gated [expr {"rx_data\[2\]" in $gate_inputs && "test_mode" in $gate_inputs}]
+judge $gated "scan_through comes from one gate of rx_data\[2\] and test_mode ([expr {$through_gate eq "" ? "none" : [$through_gate getName]}]: [join $gate_inputs {, }])"
+if {$gated} {
+  set lane_pin [[lindex [[$block findBTerm {rx_data[2]}] getBPins] 0] getBBox]
+  lassign [$through_gate getLocation] gate_x gate_y
+  set distance [um [expr {abs($gate_x - [$lane_pin xMin]) + abs($gate_y - [$lane_pin yMin])}]]
+  judge [expr {$distance <= 60.0}] [format "the scan_through gate lies %.1f um from the rx_data\[2\] pin, at most 60 um" $distance]
+}
 
 if {$failures} {
   puts "check: $failures failures"

@@ -31,9 +31,10 @@ name = ["frame_*", "bcast_*", "ctrl_*", "scan_in*"]
 modes = ["func"]
 input_ns = [0.0, 4.5]
 
-# spine outputs: from flops, 4.5 ns for the chip route and the spine's flop
+# spine outputs: from flops, 4.5 ns for the chip route and the spine's flop;
+# scan_through is held low by test_mode in this mode
 [[timing.port]]
-name = ["psum_*", "stat_*", "scan_out*"]
+name = ["psum_*", "stat_*", "scan_out*", "scan_through"]
 modes = ["func"]
 output_ns = [0.0, 4.5]
 

@@ -19,6 +19,7 @@ DIRECTIONS = ("input", "output", "inout")
 BUFFER_CELL = re.compile(r"sg13g2_(buf_\d+|dlygate4sd\d_1)$")
 INVERTER_CELL = re.compile(r"sg13g2_inv_\d+$")
 MUX_CELL = re.compile(r"sg13g2_mux2_\d+$")
+AND_CELL = re.compile(r"sg13g2_and2_\d+$")
 CLOCK_GATE_CELL = re.compile(r"sg13g2_s?lgcp_\d+$")
 INPUT_PAD_CELL = re.compile(r"sg13g2_IOPadIn$")
 OUTPUT_PAD_CELL = re.compile(r"sg13g2_IOPadOut\d+mA$")
@@ -382,10 +383,16 @@ class Design:
 
 
 class TestMode:
-    """Tracing of a design with test_mode held at 1."""
+    """Tracing of a design with test_mode held at 1.
 
-    def __init__(self, design, test_port="test_mode"):
+    feedthrough gives, for a hardened block's cell name, the output port and
+    parity that each of its input ports reaches in test mode, so that tracing
+    passes through the block where its test_mode pin is held high.
+    """
+
+    def __init__(self, design, test_port="test_mode", feedthrough=None):
         self.design = design
+        self.feedthrough = feedthrough or {}
         self.test_nets = {}
         if test_port in design.module.direction:
             for net, parity in self.forward_buffers(test_port, 0):
@@ -407,7 +414,26 @@ class TestMode:
             return design.net(instance, "pad"), parity
         if MUX_CELL.match(cell) and pin == self.mux_input(instance):
             return design.net(instance, "X"), parity
+        if AND_CELL.match(cell) and self.test_nets.get(design.net(instance, "B" if pin == "A" else "A")) == 0:
+            return design.net(instance, "X"), parity
+        through = self.feedthrough.get(cell, {}).get(pin)
+        if through and self.test_nets.get(design.net(instance, "test_mode")) == 0:
+            port, through_parity = through
+            return design.net(instance, port), parity ^ through_parity
         return None
+
+    def output_ports(self):
+        """Output port and parity that each input port reaches in test mode."""
+        reached = {}
+        module = self.design.module
+        for port in module.ports:
+            if module.direction.get(port) != "input":
+                continue
+            for bit in module.port_bits(port):
+                for instance, pin, parity in self.forward(bit):
+                    if not instance and pin != bit:
+                        reached[bit] = (pin, parity)
+        return reached
 
     def mux_input(self, instance):
         select = self.design.net(instance, "S")

@@ -245,9 +245,14 @@ def main():
     if stitched != slice_flops:
         print(f"scan chains: slice has {slice_flops} scan flops, {stitched} of them on chains")
 
+    # Find the slice's feed-through from a lane pin to the spine's chain input
+    feedthrough = slice_mode.output_ports()
+    for bit, (port, parity) in sorted(feedthrough.items()):
+        print(f"scan chains: slice passes {bit} to {port}{' inverted' if parity else ''} in test mode")
+
     # Trace the chip chains from pad to pad
     chip_design = nl.Design(chip_modules["dbf_chip"], library)
-    chip_mode = nl.TestMode(chip_design)
+    chip_mode = nl.TestMode(chip_design, feedthrough={"dbf_slice": feedthrough})
     results = []
     for name, (input_lane, input_bit), (output_lane, output_bit) in CHIP_CHAINS:
         start = f"rx_data{input_lane}[{input_bit}]"

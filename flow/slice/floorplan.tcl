@@ -123,7 +123,7 @@ set lane_top [expr {$lane_pin_center_y + $lane_pin_pitch * ([llength $lane_pins]
 place_edge_pins [concat $lane_pins [bus_ports {scan_in[*]}]] west $lane_top $lane_pin_pitch
 
 # Place the spine pins on the east edge near the die centre
-set spine_ports [concat core_clk rst_n test_mode scan_en \
+set spine_ports [concat core_clk rst_n test_mode scan_en scan_through \
   [bus_ports psum_*] [bus_ports stat_*] [bus_ports frame_*] [bus_ports bcast_*] [bus_ports ctrl_*]]
 place_edge_pins $spine_ports east $spine_pin_top_y $spine_pin_pitch
 
@@ -160,6 +160,18 @@ proc place_beside_pin {port insts} {
   }
 }
 
+# Find the gate that passes rx_data[2] to scan_through
+# It stands in the row of its lane pin after the two capture flops, so that
+# the lane net stays as short as the others and the long wire to the east
+# edge hangs on the gate's output.
+set through_driver [[[$block findBTerm scan_through] getNet] getFirstOutput]
+set through_gate [expr {$through_driver eq "NULL" ? "" : [$through_driver getInst]}]
+set through_lane [[$block findBTerm {rx_data[2]}] getNet]
+if {$through_gate eq "" || [lsearch -exact [lmap iterm [$through_gate getITerms] {$iterm getNet}] $through_lane] < 0} {
+  utl::error FLW 4 "scan_through is not driven by a gate on rx_data\[2\]"
+}
+puts "slice: scan_through from [$through_gate getName] ([[$through_gate getMaster] getName])"
+
 foreach port [concat $lane_data rx_frame] {
   set flops {}
   foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
@@ -170,7 +182,11 @@ foreach port [concat $lane_data rx_frame] {
   if {[llength $flops] != 2} {
     utl::error FLW 3 "$port reaches [llength $flops] capture flops, not two"
   }
-  place_beside_pin $port [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $flops]
+  set row_cells [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $flops]
+  if {[[$block findBTerm $port] getNet] eq $through_lane} {
+    lappend row_cells $through_gate
+  }
+  place_beside_pin $port $row_cells
 }
 set clock_mux [[lindex [[[$block findBTerm rx_clk] getNet] getITerms] 0] getInst]
 place_beside_pin rx_clk [list $clock_mux]

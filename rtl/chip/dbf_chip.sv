@@ -63,6 +63,7 @@ module dbf_chip (
   logic [1:0]  slice2_scan_out;
   logic [1:0]  slice3_scan_out;
   logic [3:0]  spine_scan_out;
+  logic [3:0]  spine_scan_in;
 
   // Core and test pads
   sg13g2_IOPadIn pad_core_clk (.pad(core_clk), .p2c(core_clk_core));
@@ -181,7 +182,8 @@ module dbf_chip (
     .test_mode           (test_mode_core),
     .scan_en             (scan_en_core),
     .scan_in             ({rx_data0_core[1], rx_data0_core[0]}),
-    .scan_out            (slice0_scan_out)
+    .scan_out            (slice0_scan_out),
+    .scan_through        (spine_scan_in[0])
   );
 
   // Slice 1
@@ -211,7 +213,8 @@ module dbf_chip (
     .test_mode           (test_mode_core),
     .scan_en             (scan_en_core),
     .scan_in             ({rx_data1_core[1], rx_data1_core[0]}),
-    .scan_out            (slice1_scan_out)
+    .scan_out            (slice1_scan_out),
+    .scan_through        (spine_scan_in[1])
   );
 
   // Slice 2
@@ -241,7 +244,8 @@ module dbf_chip (
     .test_mode           (test_mode_core),
     .scan_en             (scan_en_core),
     .scan_in             ({rx_data2_core[1], rx_data2_core[0]}),
-    .scan_out            (slice2_scan_out)
+    .scan_out            (slice2_scan_out),
+    .scan_through        (spine_scan_in[2])
   );
 
   // Slice 3
@@ -271,7 +275,8 @@ module dbf_chip (
     .test_mode           (test_mode_core),
     .scan_en             (scan_en_core),
     .scan_in             ({rx_data3_core[1], rx_data3_core[0]}),
-    .scan_out            (slice3_scan_out)
+    .scan_out            (slice3_scan_out),
+    .scan_through        (spine_scan_in[3])
   );
 
   // Spine
@@ -306,7 +311,7 @@ module dbf_chip (
     .tx_frame            (tx_frame_core),
     .tx_data0            (tx_data0_core),
     .tx_data1            (tx_data1_core),
-    .scan_in             ({rx_data3_core[2], rx_data2_core[2], rx_data1_core[2], rx_data0_core[2]}),
+    .scan_in             (spine_scan_in),
     .scan_out            (spine_scan_out)
   );
 

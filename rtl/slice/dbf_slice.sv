@@ -28,7 +28,8 @@ module dbf_slice #(
   input  logic        test_mode,
   input  logic        scan_en,
   input  logic [1:0]  scan_in,
-  output logic [1:0]  scan_out
+  output logic [1:0]  scan_out,
+  output logic        scan_through
 );
 
   localparam logic [7:0] BEAM_MASK = 8'((17'd1 << NUM_BEAMS) - 17'd1);
@@ -78,6 +79,14 @@ module dbf_slice #(
 
   // Tie off the scan outputs, the flow stitches the chains
   assign scan_out = 2'b00;
+
+  // Feed the spine's chain input through, held low outside test mode
+  // A kit cell keeps the gate one cell, which the floorplan places at the lane pin.
+  sg13g2_and2_1 u_scan_through_gate (
+    .A (rx_data[2]),
+    .B (test_mode),
+    .X (scan_through)
+  );
 
   // Synchronize the core reset
   dbf_reset_synchronizer u_core_reset (
