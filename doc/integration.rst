@@ -42,6 +42,11 @@ of one side is at most 40 um. Tie ``ctrl_slice_row`` of slice s to s. The
 slice's ports are listed in the design plan, section Hierarchy and internal
 interfaces.
 
+The slice's GDS carries its own metal fill on Metal1 to Metal5, drawn up to
+35% in every 40 um tile and at least 1 um inside the outline, so the chip's
+density windows over a slice pass with no chip fill inside the slice outline.
+Keep the chip's fill out of the slices.
+
 Power
 -----
 

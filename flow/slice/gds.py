@@ -6,6 +6,8 @@ import sys
 
 import klayout.db as db
 
+import metal_fill
+
 kit = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
 sram_dir = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram")
 sram_name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
@@ -63,5 +65,8 @@ if vias == 0:
 
 if errors:
     sys.exit(f"slice: {errors} faults in the GDS")
+
+# Fill Metal1 to Metal5 outside the routing
+metal_fill.fill(final, final.top_cell())
 final.write(gds_file)
 print(f"slice: wrote {gds_file}")

@@ -126,7 +126,7 @@ $(SLICE_STAMPS)/6_final.md5: $(SLICE_FLOW)/final.tcl $(SLICE_BUILT) $(SLICE_STAM
 $(SLICE_BUILD)/6_final.odb: $(SLICE_STAMPS)/6_final.md5 | $(SLICE_BUILD)/6_1_fill.odb
 	$(call slice_stage,final)
 
-$(SLICE_STAMPS)/gds.md5: $(SLICE_FLOW)/gds.py $(SLICE_STAMPS)/6_final.md5
+$(SLICE_STAMPS)/gds.md5: $(SLICE_FLOW)/gds.py $(SLICE_FLOW)/metal_fill.py $(SLICE_STAMPS)/6_final.md5
 $(SLICE_BUILD)/6_final.gds: $(SLICE_STAMPS)/gds.md5 | $(SLICE_BUILD)/6_final.odb
 	@echo "slice: stage gds"
 	@start=$$(date +%s); \
