@@ -5,7 +5,7 @@ import sys
 
 import dbf_model as model
 from dbf_model import value_address, rate_address, store_address
-from dbf_vectors import Run
+from dbf_vectors import FIRST_RESET, Run
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -52,7 +52,7 @@ def start_run(run, slot_log2=0):
 def workload():
     run = Run("workload", seed=0x5EED_0001)
     run.note("workload bring-up")
-    run.reset(length=140.0, lag=17, at=40.0)
+    run.reset(length=140.0, lag=17, at=FIRST_RESET)
     bring_up(run, 17)
 
     # Load distinct phases, delays and rates
@@ -102,7 +102,7 @@ def distinct_beams(run, base=0x0B00):
 def delays():
     run = Run("delays", seed=0x5EED_0002)
     run.note("delays bring-up")
-    run.reset(length=120.0, lag=5, release_offset=4.1, at=40.0)
+    run.reset(length=120.0, lag=5, release_offset=4.1, at=FIRST_RESET)
     bring_up(run, 5, first_read=False)
 
     # Read the write positions before the first block marker
@@ -162,7 +162,7 @@ def delays():
 def spi():
     run = Run("spi", seed=0x5EED_0003)
     run.note("spi reset values")
-    run.reset(length=100.0, release_offset=0.6, at=40.0)
+    run.reset(length=100.0, release_offset=0.6, at=FIRST_RESET)
     run.read(model.ADDR_ID)
     run.read(model.ADDR_LANE_CONTROL)
     run.read(model.ADDR_BEAM_ENABLE)
@@ -255,7 +255,7 @@ def start_update(run):
 def tracker():
     run = Run("tracker", seed=0x5EED_0004)
     run.note("tracker bring-up")
-    run.reset(length=160.0, lag=40, release_offset=1.2, at=40.0)
+    run.reset(length=160.0, lag=40, release_offset=1.2, at=FIRST_RESET)
     bring_up(run, 40)
     distinct_beams(run, base=0x1700)
     run.write(value_address(1, 0), delay_value(20.0), align="value")
@@ -325,7 +325,7 @@ def tracker():
 def lanes():
     run = Run("lanes", seed=0x5EED_0005)
     run.note("lanes bring-up")
-    run.reset(length=130.0, lag=20, release_offset=5.0, at=40.0)
+    run.reset(length=130.0, lag=20, release_offset=5.0, at=FIRST_RESET)
     bring_up(run, 20, first_read=False)
     distinct_beams(run, base=0x3300)
     run.write(value_address(3, 0), delay_value(3.5), align="value")
@@ -391,7 +391,7 @@ def lanes():
 def tx_phases():
     run = Run("tx_phases", seed=0x5EED_0006)
     run.note("traffic before resets")
-    run.reset(length=100.0, lag=9, release_offset=2.5, at=40.0)
+    run.reset(length=100.0, lag=9, release_offset=2.5, at=FIRST_RESET)
     bring_up(run, 9)
     distinct_beams(run, base=0x0500)
     start_run(run)
@@ -420,7 +420,7 @@ def tx_phases():
 def resets():
     run = Run("resets", seed=0x5EED_0007)
     run.note("resets bring-up")
-    run.reset(length=100.0, lag=33, release_offset=6.0, at=40.0)
+    run.reset(length=100.0, lag=33, release_offset=6.0, at=FIRST_RESET)
     bring_up(run, 33)
     distinct_beams(run, base=0x7100)
     run.write(store_address(130, 1), 0x0000_0000)
@@ -499,7 +499,7 @@ def resets():
 def lane_resets():
     run = Run("lane_resets", seed=0x5EED_0008)
     run.note("lane crossing resets")
-    run.reset(length=100.0, lag=15, release_offset=3.0, at=40.0)
+    run.reset(length=100.0, lag=15, release_offset=3.0, at=FIRST_RESET)
     bring_up(run, 15)
     run.wait_slot(190)
 
@@ -535,7 +535,7 @@ def lane_start():
     run = Run("lane_start", seed=0x5EED_0009)
     lag = 24
     run.note("lane start bring-up")
-    run.reset(length=110.0, lag=lag, release_offset=3.6, at=40.0)
+    run.reset(length=110.0, lag=lag, release_offset=3.6, at=FIRST_RESET)
     run.read(model.ADDR_ID)
     run.write(model.ADDR_LANE_CONTROL, lag << 8 | 0xF)
     distinct_beams(run, base=0x4D00)

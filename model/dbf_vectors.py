@@ -10,6 +10,9 @@ PERIOD = 7.2338
 SCK_PERIOD = 50.0
 SCK_HALF = 25.0
 FRAME_GAP = 100.0
+
+# The testbench drives spi_cs_n low from 6.5 core periods until rst_n first falls
+FIRST_RESET = 80.0
 LATENCY_LIMIT = 60
 
 OP_CONFIG = 0x01
@@ -105,6 +108,7 @@ class Run:
     def reset(self, length=100.0, lag=0, deltas=(0, 0, 0, 0), release_offset=2.0, at=None,
               test_mode=False):
         assert_time = self.now if at is None else at
+        assert self.epochs or assert_time >= FIRST_RESET
         if self.epochs:
             self.epoch.end_time = assert_time
         self.command(assert_time, OP_RESET_ASSERT)

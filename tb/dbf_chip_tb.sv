@@ -24,6 +24,7 @@ module dbf_chip_tb;
   localparam real SCK_HALF = 25.0;
   localparam real SCK_PERIOD = 2.0 * SCK_HALF;
   localparam real CS_SETUP = 10.0;
+  localparam real POWER_UP_IDLE_CYCLES = 6.5;
 
   real         period;
   real         lane_phase [4];
@@ -161,6 +162,26 @@ module dbf_chip_tb;
       core_clk = 1'b0;
       edge_number = edge_number + 1;
     end
+  end
+
+  // Power up the SPI master's chip select
+  // The SPI frame flops are held clear while rst_n is low, spi_cs_n is high or the core
+  // has not yet seen spi_cs_n high, and a two-state simulator applies that clear only
+  // when it starts. Drive spi_cs_n low once the core has seen it high, and raise it after
+  // rst_n first falls, so that the clear starts before the first frame from any state.
+  realtime power_up_low_time;
+  bit      power_up_done;
+
+  initial begin
+    #1;
+    #(POWER_UP_IDLE_CYCLES * period - $realtime);
+    spi_cs_n = 1'b0;
+    power_up_low_time = $realtime;
+    @(negedge rst_n);
+    #(CS_SETUP);
+    spi_cs_n = 1'b1;
+    power_up_done = 1'b1;
+    $display("power-up: spi_cs_n low from %0.3f ns until %0.3f ns", power_up_low_time, $realtime);
   end
 
   // Stop a run that hangs
@@ -430,6 +451,7 @@ module dbf_chip_tb;
     rst_n = 1'b1;
     spi_sck = 1'b0;
     spi_cs_n = 1'b1;
+    power_up_done = 1'b0;
     spi_mosi = 1'b0;
     test_mode = 1'b0;
     scan_en = 1'b0;
@@ -493,6 +515,9 @@ module dbf_chip_tb;
           $display("CASE %s at %0.1f ns", note_text(command[191:0]), $realtime);
         end
         OP_RESET_ASSERT: begin
+          if (!power_up_done && spi_cs_n) begin
+            fail("first rst_n assertion before the power-up drives spi_cs_n low");
+          end
           rst_n = 1'b0;
           $display("rst_n asserted at %0.3f ns", $realtime);
         end
@@ -502,6 +527,9 @@ module dbf_chip_tb;
         OP_SPI_WRITE, OP_SPI_READ, OP_SPI_RAW: begin
           if (spi_busy) begin
             fail("command list overlaps two SPI frames");
+          end
+          if (!power_up_done) begin
+            fail("SPI frame before the power-up of spi_cs_n ends");
           end
           spi_busy = 1'b1;
           fork
