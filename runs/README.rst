@@ -161,3 +161,12 @@ Figures are at the slow corner unless a column says otherwise.
      - 
      - 
      - see the record
+   * - `rc-1 <rc-1.rst>`_
+     - chip
+     - wire estimate against extraction on chip-route-3; chip-place-3 placed again with the clock's figure
+     - -1.195 placed (chip-place-3)
+     - 
+     - 
+     - 
+     - 
+     - extracted 0.202 fF/um; long nets routed up to 3.3 times their Steiner length

@@ -219,6 +219,35 @@ foreach first $pad_insts {
 }
 judge [expr {[llength $abutting] == 0}] "no supply pad abuts another pad[expr {[llength $abutting] ? ": [join [lrange $abutting 0 9] {, }]" : ""}]"
 
+# Pads: the ring runs unbroken from corner to corner on every edge
+# Each edge's pads, fillers and corner cells must tile the pad row, so that the
+# I/O cells' supply rails close round the die.
+set ring_cells [lmap inst [$block getInsts] {
+  expr {[regexp {^sg13g2_(IOPad|Filler|Corner)} [[$inst getMaster] getName]] ? $inst : [continue]}
+}]
+set ring_gaps {}
+foreach side {south north west east} {
+  set spans {}
+  foreach inst $ring_cells {
+    lassign [box_of $inst] x0 y0 x1 y1
+    set on_side [dict get [dict create \
+      south [expr {$y1 <= $die_height / 4}] north [expr {$y0 >= 3 * $die_height / 4}] \
+      west [expr {$x1 <= $die_width / 4}] east [expr {$x0 >= 3 * $die_width / 4}]] $side]
+    if {$on_side} {
+      lappend spans [expr {$side in {south north} ? [list $x0 $x1] : [list $y0 $y1]}]
+    }
+  }
+  set spans [lsort -real -index 0 $spans]
+  set reach [lindex $spans 0 1]
+  foreach span [lrange $spans 1 end] {
+    if {[lindex $span 0] > $reach + 0.001} {
+      lappend ring_gaps [format "%s %.2f um at %.2f" $side [expr {[lindex $span 0] - $reach}] $reach]
+    }
+    set reach [expr {max($reach, [lindex $span 1])}]
+  }
+}
+judge [expr {[llength $ring_gaps] == 0}] "the pad ring has no gap[expr {[llength $ring_gaps] ? ": [join [lrange $ring_gaps 0 9] {, }]" : ""}]"
+
 # Layers: the chip grid over the slices and memories
 # The slices own TopMetal1 inside their outline, the chip's straps cross them on
 # TopMetal2, and Metal5 straps cross every memory.
@@ -289,9 +318,10 @@ proc net_driver {net} {
   return ""
 }
 
-# Spine scan chains: trace each from its rx pad to its tx pad
-# Chain j starts at rx_data<j>[2] and ends at tx_data0[4 + j] for j = 0, 1 and
-# tx_data1[j + 2] for j = 2, 3, through a mux that test_mode selects.
+# Spine scan chains: trace each from its slice's feed-through to its tx pad
+# Chain j takes rx_data<j>[2] through slice j's scan_through pin and ends at
+# tx_data0[4 + j] for j = 0, 1 and tx_data1[j + 2] for j = 2, 3, through a mux
+# that test_mode selects.
 set falling {}
 foreach cell [all_registers -cells -edge_triggered -fall_clock [all_clocks]] {
   dict set falling [[sta::sta_to_db_inst $cell] getName] 1
@@ -305,7 +335,11 @@ foreach inst [$block getInsts] {
 set test_select [[$block findInst pad_test_mode] findITerm p2c]
 set lengths {}
 foreach index {0 1 2 3} output_pad {pad_tx_data0_4 pad_tx_data0_5 pad_tx_data1_4 pad_tx_data1_5} {
-  set net [[[$block findInst pad_rx_data${index}_2] findITerm p2c] getNet]
+  set lane_loads [net_loads [[[$block findInst pad_rx_data${index}_2] findITerm p2c] getNet]]
+  set outside [lmap load $lane_loads {expr {[[$load getInst] getName] eq "u_slice$index" ? [continue] : [$load getInst]}}]
+  judge [expr {[llength $lane_loads] && ![llength $outside]}] \
+    "pad_rx_data${index}_2 drives only u_slice$index ([llength $outside] other loads)"
+  set net [[[$block findInst u_slice$index] findITerm scan_through] getNet]
   set chain {}
   set broken ""
   while {1} {
@@ -341,7 +375,7 @@ foreach index {0 1 2 3} output_pad {pad_tx_data0_4 pad_tx_data0_5 pad_tx_data1_4
     set ends_at_pad [expr {$chain_end eq [[lindex $chain end] findITerm Q] && $select eq $test_select}]
   }
   judge [expr {$broken eq "" && $ends_at_pad}] \
-    "spine chain $index runs from pad_rx_data${index}_2 to $output_pad through [llength $chain] flops$broken"
+    "spine chain $index runs from u_slice$index/scan_through to $output_pad through [llength $chain] flops$broken"
 
   # A rising-edge flop takes the chain's input from its pad, and no chain ends on a synchronizer's first stage
   set falling_count [llength [lmap inst $chain {expr {[dict exists $falling [$inst getName]] ? 1 : [continue]}}]]

@@ -50,7 +50,7 @@ $(CHIP_STAMPS)/%.md5: FORCE
 
 FORCE:
 
-CHIP_COMMON = $(CHIP_FLOW)/settings.tcl $(CHIP_FLOW)/open.tcl constraints/chip_func.sdc
+CHIP_COMMON = $(CHIP_FLOW)/settings.tcl $(CHIP_FLOW)/open.tcl $(CHIP_FLOW)/wire_rc.tcl constraints/chip_func.sdc
 
 .PHONY: chip-synth chip-floorplan chip-pad-ring chip-macro-place chip-pdn chip-global-place chip-scan chip-place chip-check \
   early-chip chip-cts chip-global-route chip-route chip-eco chip-final chip-signoff chip-image chip-clean
@@ -141,16 +141,13 @@ $(CHIP_BUILD)/5_2_route.odb: $(CHIP_STAMPS)/5_2_route.md5 | $(CHIP_BUILD)/5_1_gr
 	$(call chip_stage,detail_route)
 
 # Repair on the extracted wires
-# This stage is not yet part of the final database. On the routed chip it
-# repaired 3,113 nets and routed them clean, and then stopped in its antenna
-# repair with DRT-0352, congested route guides.
-$(CHIP_STAMPS)/5_3_eco.md5: $(CHIP_FLOW)/eco.tcl $(CHIP_COMMON) $(CHIP_STAMPS)/5_2_route.md5
+$(CHIP_STAMPS)/5_3_eco.md5: $(CHIP_FLOW)/eco.tcl $(CHIP_FLOW)/clock_procs.tcl $(CHIP_COMMON) $(CHIP_STAMPS)/5_2_route.md5
 $(CHIP_BUILD)/5_3_eco.odb: $(CHIP_STAMPS)/5_3_eco.md5 | $(CHIP_BUILD)/5_2_route.odb
 	$(call chip_stage,eco)
 
 # Final database
-$(CHIP_STAMPS)/6_final.md5: $(CHIP_FLOW)/final.tcl $(CHIP_COMMON) $(CHIP_STAMPS)/5_2_route.md5
-$(CHIP_BUILD)/6_final.odb: $(CHIP_STAMPS)/6_final.md5 | $(CHIP_BUILD)/5_2_route.odb
+$(CHIP_STAMPS)/6_final.md5: $(CHIP_FLOW)/final.tcl $(CHIP_COMMON) $(CHIP_STAMPS)/5_3_eco.md5
+$(CHIP_BUILD)/6_final.odb: $(CHIP_STAMPS)/6_final.md5 | $(CHIP_BUILD)/5_3_eco.odb
 	$(call chip_stage,final)
 
 # Layout: the routed DEF streamed with the slice's, cells', pads' and

@@ -211,7 +211,9 @@ proc is_delay_cell {inst} {
 # corners loaded, on the parasitics given.
 proc rebalance_leaves {parasitics label} {
   global leaf_band delay_step
-  estimate_parasitics -$parasitics
+  if {$parasitics ne "extracted"} {
+    estimate_parasitics -$parasitics
+  }
   set leaves [clock_leaves]
   set means [dict map {net pins} $leaves {mean [pin_arrivals $pins]}]
   set chains [dict map {net pins} $leaves {leaf_delay_cells [[sta::sta_to_db_pin [lindex $pins 0]] getNet]}]
@@ -239,7 +241,9 @@ proc rebalance_leaves {parasitics label} {
   if {[llength $removed]} {
     remove_buffers {*}$removed
   }
-  estimate_parasitics -$parasitics
+  if {$parasitics ne "extracted"} {
+    estimate_parasitics -$parasitics
+  }
   set means [dict map {net pins} [clock_leaves] {mean [pin_arrivals $pins]}]
   puts [format "chip: %s, %d delay cells removed and %d added for the band %.3f to %.3f ns, leaves now %.3f to %.3f ns" \
     $label [llength $removed] $added $bottom $ceiling \

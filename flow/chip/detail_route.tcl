@@ -4,7 +4,7 @@ source $::env(PROJECT_ROOT)/flow/chip/open.tcl
 open_chip 5_1_grt
 set block [ord::get_db_block]
 set report_dir $build_dir/reports
-set_routing_layers -signal [join $signal_layers -]
+set_chip_routing
 
 # Keep one pin a signal port, the one on its bond pad
 # The pad ring puts each signal port on its pad's edge and on its bond pad, and
@@ -29,8 +29,21 @@ puts "chip: $removed port pins at the pad edges removed"
 route_in_detail route
 save_chip 5_2_route
 
-# Extract the routed wires for the repair that follows
+# Extract the routed wires for the repair that follows, as sign-off does
 # The database is written first, since extraction drops the router's patches.
+# The cuts take sign-off's resistance, and the slow and fast corners scale the
+# capacitance by 1.12 and 0.88 as its extraction rules do.
+foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 write_spef $build_dir/5_2_route.spef
+set file [open $build_dir/5_2_route.spef]
+set spef [read $file]
+close $file
+foreach {corner scale} {slow 1.12 fast 0.88} {
+  set file [open $build_dir/5_2_route_$corner.spef w]
+  puts -nonewline $file [regsub {\*C_UNIT 1 PF} $spef "*C_UNIT $scale PF"]
+  close $file
+}

@@ -6,7 +6,7 @@ read_chip_constraints
 set block [ord::get_db_block]
 set report_dir $build_dir/reports
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad*}
-set_routing_layers -signal [join $signal_layers -]
+set_chip_routing
 set_propagated_clock [all_clocks]
 
 # Put a diode beside each gate that a slice drives
@@ -42,9 +42,6 @@ check_placement -verbose
 # Route globally with room kept on the lower layers
 # A few dozen edges stay over capacity after the router's iterations, along
 # the delay lines' sides, and are left to the detailed router.
-foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
 global_route -congestion_iterations 50 -congestion_report_file $report_dir/congestion.rpt -allow_congestion -verbose
 
 # Check antennas

@@ -16,7 +16,7 @@ proc read_chip_libs {corners} {
 
 # Read the constraints of a mode and fail on any warning, such as a name that matches nothing
 proc read_chip_constraints {{sdc ""}} {
-  global func_sdc kit_dir
+  global func_sdc
   if {$sdc eq ""} {
     set sdc $func_sdc
   }
@@ -26,7 +26,7 @@ proc read_chip_constraints {{sdc ""}} {
   if {[regexp {\[(WARNING|ERROR) STA-\d+\][^\n]*} $messages line]} {
     utl::error FLW 1 "$sdc: $line"
   }
-  source $kit_dir/setRC.tcl
+  source $::env(PROJECT_ROOT)/flow/chip/wire_rc.tcl
 }
 
 # Open a stage's database, with the views of the corners named
@@ -125,6 +125,54 @@ proc remove_rebuffer_chains {{parasitics placement}} {
   }
 }
 
+# Leave the lane nets from the pads to the slices unbuffered
+# Each pad drives its slice pins directly, so that the nine bits and the clock
+# of a lane see the same kind of path for the capture skew. A repair of any
+# stage would otherwise buffer those longer than the wire length limit.
+proc keep_lane_nets {} {
+  global slice_master
+
+  # Take out any buffer that an earlier step put between a lane pad and its slice
+  set lane_buffers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_IOPadIn" || ![string match pad_rx_* [$inst getName]]} {
+      continue
+    }
+    set nets [list [[$inst findITerm p2c] getNet]]
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$load getMaster] getName]]} {
+          lappend lane_buffers [$load getName]
+          lappend nets [[$load findITerm X] getNet]
+        }
+      }
+    }
+  }
+  if {[llength $lane_buffers]} {
+    remove_buffers {*}$lane_buffers
+  }
+  puts "chip: [llength $lane_buffers] buffers taken off the lane nets"
+
+  set lane_nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![string match rx_* [$net getName]]} {
+      continue
+    }
+    set masters [lsort -unique [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]]
+    set others [lmap iterm [$net getITerms] {
+      expr {[[[$iterm getInst] getMaster] getName] in [list $slice_master sg13g2_IOPadIn] ? [continue] : [$iterm getInst]}
+    }]
+    if {$slice_master in $masters && "sg13g2_IOPadIn" in $masters && ![llength $others]} {
+      lappend lane_nets [$net getName]
+    }
+  }
+  set_dont_touch [get_nets $lane_nets]
+  puts "chip: [llength $lane_nets] lane nets left unbuffered"
+}
+
 # Repair slew, capacitance, setup and hold on the parasitics given
 # Slew and capacitance are repaired again last, since hold buffers can be left
 # driving long wires.
@@ -133,15 +181,16 @@ proc remove_rebuffer_chains {{parasitics placement}} {
 # one too, slow data against a fast strobe at the ports and a late capture at
 # the lane registers. These paths are judged in a session with one corner.
 proc repair_stage {parasitics} {
-  global setup_margin hold_margin
+  global setup_margin hold_margin max_wire_length
   set_false_path -to [get_ports {tx_data* tx_frame*}]
   set_false_path -hold -to [get_clocks {tx_clk0_lane tx_clk1_lane}]
-  repair_design
+  keep_lane_nets
+  repair_design -max_wire_length $max_wire_length
   set_dont_use {sg13g2_buf_1}
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 200
   remove_rebuffer_chains $parasitics
   repair_timing -hold -hold_margin $hold_margin
-  repair_design
+  repair_design -max_wire_length $max_wire_length
 }
 
 # Internal clock insertion of the slice at a corner, from its timing view
@@ -239,28 +288,106 @@ proc report_stage_timing {stage} {
   }
 }
 
-# Route in detail, then repair the antennas that the routes break and route again
-# Each round reroutes only the nets that take a diode, with the router's first
-# passes over the whole chip. The nets that the output lane balancing keeps
-# from repair are released for the diodes alone, since a diode cannot join a
-# dont_touch net, and the fill cells leave the rows while the diodes are placed.
+# Routing layers and the room kept on the lower layers
+# Every session that routes, incrementally too, sets the same adjustments, so
+# that a later global route sees the resources that the first one saw.
+proc set_chip_routing {} {
+  global signal_layers layer_adjustments
+  set_routing_layers -signal [join $signal_layers -]
+  foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+
+# Place of every pin of each net
+proc net_places {} {
+  set places {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]@[[$iterm getInst] getLocation]"
+    }
+    dict set places [$net getName] [lsort $pins]
+  }
+  return $places
+}
+
+# Destroy the wires of the nets whose pins changed or moved since a snapshot
+proc destroy_changed_wires {before} {
+  set block [ord::get_db_block]
+  set changed 0
+  dict for {name pins} [net_places] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+      continue
+    }
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr changed
+  }
+  return $changed
+}
+
+# Gate pins that an antenna report marks as violated
+proc antenna_pins {report} {
+  set pins {}
+  set pin ""
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} {
+      continue
+    }
+    if {$pin ne "" && [string match *VIOLATED* $line]} {
+      lappend pins $pin
+      set pin ""
+    }
+  }
+  close $file
+  return [lsort -unique $pins]
+}
+
+# Route in detail, then give each gate that a route breaks a diode and route again
+# The kit's antenna repair reroutes through the global router, and on a routed
+# database its guides stopped the detailed router with DRT-0352. Here each
+# violated gate pin gets a diode beside it, the nets that change lose their
+# wires, and the global and detailed routers take only those nets again.
 proc route_in_detail {label} {
   global build_dir antenna_cell filler_cells
+  set block [ord::get_db_block]
+  set diode_master [[ord::get_db] findMaster $antenna_cell]
   set route_args [list -output_drc $build_dir/reports/${label}_drc.rpt -droute_end_iter 64 -verbose 1]
   detailed_route {*}$route_args
   set rounds 0
-  while {[check_antennas] && $rounds < 3} {
-    set kept [lmap net [[ord::get_db_block] getNets] {expr {[$net isDoNotTouch] ? $net : [continue]}}]
-    foreach net $kept {
-      $net setDoNotTouch 0
+  while {$rounds < 3} {
+    set report $build_dir/reports/${label}_antennas_$rounds.rpt
+    check_antennas -report_file $report
+    set pins [antenna_pins $report]
+    if {![llength $pins]} {
+      break
     }
+    set before [net_places]
     remove_fillers
-    repair_antennas $antenna_cell -ratio_margin 10
+    global_route -start_incremental
+    foreach pin $pins {
+      set split [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+      set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+      set diode [odb::dbInst_create $block $diode_master "antenna_${label}_${rounds}_[incr ::antenna_diodes]"]
+      lassign [$iterm getAvgXY] found x y
+      $diode setLocation $x $y
+      $diode setPlacementStatus PLACED
+      [$diode findITerm A] connect [$iterm getNet]
+    }
+    detailed_placement -max_displacement {200 50}
+    check_placement -verbose
+    puts "chip: $label round $rounds, [llength $pins] diodes, [destroy_changed_wires $before] nets rerouted"
+    global_route -end_incremental -allow_congestion
     filler_placement $filler_cells
     global_connect
-    foreach net $kept {
-      $net setDoNotTouch 1
-    }
     detailed_route {*}$route_args
     incr rounds
   }

@@ -48,26 +48,7 @@ detailed_placement -max_displacement {800 800}
 # receive clock reaches its slice through an input pad like its data.
 set_propagated_clock [get_clocks {tx_clk0 tx_clk1 rx_clk0 rx_clk1 rx_clk2 rx_clk3}]
 
-# Leave the lane nets from the pads to the slices unbuffered
-# Each pad drives its slice pin directly, so that the nine bits and the clock
-# of a lane see the same kind of path for the capture skew. The spine's chain
-# inputs hang one scan buffer on bit 2 of each lane.
-set lane_nets {}
-foreach net [$block getNets] {
-  if {![string match rx_* [$net getName]]} {
-    continue
-  }
-  set masters [lsort -unique [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]]
-  set others [lmap iterm [$net getITerms] {
-    expr {[[[$iterm getInst] getMaster] getName] in [list $slice_master sg13g2_IOPadIn] ||
-      [string match scan_input_* [[$iterm getInst] getName]] ? [continue] : [$iterm getInst]}
-  }]
-  if {$slice_master in $masters && "sg13g2_IOPadIn" in $masters && ![llength $others]} {
-    lappend lane_nets [$net getName]
-  }
-}
-set_dont_touch [get_nets $lane_nets]
-puts "chip: [llength $lane_nets] lane nets left unbuffered"
+keep_lane_nets
 
 # Repair slew, capacitance and fanout, and split the tie cells
 repair_tie_fanout sg13g2_tielo/L_LO
@@ -77,7 +58,7 @@ estimate_parasitics -placement
 # The functional constraints hold scan_en low, and repair leaves a constant
 # net alone, so the scan enable would keep its fanout of some 4,900 flops.
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -max_wire_length $max_wire_length
 set_case_analysis 0 [get_ports scan_en]
 
 # Legalize, letting buffers that repair left over a slice move out to the spine

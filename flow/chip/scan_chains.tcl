@@ -200,8 +200,11 @@ set chains [list \
   [concat [serpentine [linked_units [dict get $groups spi_rise]] 1] [dict get $groups spi_fall] \
     [serpentine $core3 1] [serpentine [linked_units $lane1] 1]]]
 
-# Chain ends at the pads
-set chain_inputs {pad_rx_data0_2 pad_rx_data1_2 pad_rx_data2_2 pad_rx_data3_2}
+# Chain ends
+# Each chain's input pad is a lane pad, which drives only its slice. The slice
+# passes the pad's value out at its inner edge in test_mode, and the chain
+# starts there.
+set chain_inputs {u_slice0 u_slice1 u_slice2 u_slice3}
 set chain_outputs {pad_tx_data0_4 pad_tx_data0_5 pad_tx_data1_4 pad_tx_data1_5}
 
 # Move a cell's location out of any block it falls in, to the block's nearer side
@@ -229,30 +232,24 @@ proc outside_blocks {x y width} {
   return [list $x $y]
 }
 
-# Stitch one chain from its input pad to its output pad
-# The input pad also drives its slice's lane pin. A small buffer just inside
-# the core at the pad takes the chain from there, so that the lane net stays
-# short and carries one small load more. Where the slice stands against the
-# pad, the buffer goes to the slice's inner edge, the nearest place with rows.
-# Repeaters then carry the chain input to its first flop. At the output, the
-# gate that forces the pad low in test_mode becomes a mux that selects the
-# chain's end, as for the slices' chains.
-proc stitch {index flops input_pad output_pad} {
-  global block row_height
+# Stitch one chain from its slice's feed-through to its output pad
+# A buffer beside the slice pin takes the chain input, and repeaters carry it
+# to the first flop. At the output, the gate that forces the pad low in
+# test_mode becomes a mux that selects the chain's end, as for the slices'
+# chains.
+proc stitch {index flops input_slice output_pad} {
+  global block
   set scan_enable [pin_net pad_scan_en p2c]
-  set lane_net [pin_net $input_pad p2c]
+  set input_net [pin_net $input_slice scan_through]
 
-  # Buffer the chain input beside the pad
+  # Buffer the chain input beside the slice pin
   set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
-  set core [$block getCoreArea]
-  lassign [[[$block findInst $input_pad] findITerm p2c] getAvgXY] found pad_x pad_y
-  set x [expr {$pad_x < ([$core xMin] + [$core xMax]) / 2 ? [$core xMin] : [$core xMax] - [$buffer_master getWidth]}]
-  set y [expr {max([$core yMin], min([$core yMax] - [ord::microns_to_dbu $row_height], $pad_y))}]
-  lassign [outside_blocks $x $y [$buffer_master getWidth]] x y
+  lassign [[[$block findInst $input_slice] findITerm scan_through] getAvgXY] found pin_x pin_y
+  lassign [outside_blocks $pin_x $pin_y [$buffer_master getWidth]] x y
   set buffer [odb::dbInst_create $block $buffer_master "scan_input_$index"]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $lane_net
+  [$buffer findITerm A] connect $input_net
   set net [odb::dbNet_create $block "scan_in_$index"]
   [$buffer findITerm X] connect $net
 
@@ -299,7 +296,7 @@ proc stitch {index flops input_pad output_pad} {
   [$mux findITerm A1] connect $net
   [$mux findITerm S] connect $select
   [$mux findITerm X] connect $pad_net
-  puts "chip: scan chain $index has [llength $flops] flops from $input_pad to $output_pad,\
+  puts "chip: scan chain $index has [llength $flops] flops from $input_slice to $output_pad,\
     [[lindex $flops 0] getName] to [[lindex $flops end] getName]"
 }
 

@@ -136,8 +136,11 @@ set cts_cluster_diameter 60
 set cts_buffer_distance 100
 
 # Timing repair
+# Nets of the spine column were routed up to 3.3 times their Steiner length
+# (run rc-1), so repair buffers any net longer than this whatever its load.
 set setup_margin 0.05
 set hold_margin 0.05
+set max_wire_length 500
 
 # Global routing
 # The lower layers keep some room free for detailed routing. The column's

@@ -13,8 +13,9 @@ estimate_parasitics -placement
 # flop to the next one's scan input are timed only here, on the tree that the
 # functional mode built.
 report_stage_timing shift_tree
+keep_lane_nets
 repair_timing -hold -hold_margin $hold_margin
-repair_design
+repair_design -max_wire_length $max_wire_length
 detailed_placement -max_displacement {800 800}
 check_placement -verbose
 global_connect
