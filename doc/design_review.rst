@@ -149,3 +149,130 @@ the architecture is reviewed the same way and adds rows here.
        first.
      - testbench run ``lane_start``, and the stopped lanes of the ``lanes``
        run, whose drop-out slots differ between the two limits
+   * - 13
+     - Spine chain j shifts from pad ``rx_data<j>[2]`` through slice j to its
+       first flop. The slice's timing views are written from its functional
+       constraints, which hold ``test_mode`` low, so ``scan_through`` has no
+       arc in them. The chip's shift mode, which reads the same views, then
+       finds no path to the four first scan pins, and OpenSTA lists them as
+       unconstrained endpoints. Before the change, the chip sign-off of run
+       chip-route-3 timed these paths from the pads, with at least 20.13 ns
+       setup and 4.24 ns hold slack. The slices' lane chains were already
+       untimed at the chip for the same reason, because the views relate
+       ``scan_in[1]`` and ``scan_out[1]`` to ``rx_clk``, which the shift mode
+       holds low, and give ``scan_in`` no hold arc.
+     - medium
+     - Time the chip's shift mode flat, on the routed slices' netlists and
+       parasitics with the slice's shift exceptions, and judge setup and hold
+       through every ``scan_through``, ``scan_in`` and ``scan_out`` pin of the
+       slices. The integration notes must say which slice pins the views leave
+       untimed in shift. No design change is needed. An estimate on the
+       placement parasitics of the clock-tree database of the chip build
+       chip7, with the feed-through's 1.19 ns (slow) and 0.45 ns (fast) from
+       the shift sign-off of the slice build slice6, gives at least 18.2 ns
+       setup and 6.8 ns hold slack on the four chains.
+     - flat timing script in shift mode at the slow and fast corners on the
+       next routed chip (open)
+   * - 14
+     - The capture skew of lanes 0 and 2, which the change is meant to bring
+       under 1.2 ns, has not been measured since. In the routed slice of the
+       slice build slice6, the setup repair after clock-tree synthesis put a
+       ``sg13g2_buf_1`` between the lane input cell and the rising-edge
+       capture flop of bits 2, 5 and 6, and the new gate hangs on bit 2's
+       buffer. A rising data edge then reaches the rising-edge flops 0.619 to
+       0.769 ns after the pin at the slow corner, with bit 2 last. That
+       spread overruns the 0.10 ns bit-to-bit term of the capture-skew budget,
+       and the plan's statement that the bit-2 net carries no more than the
+       other bits does not hold inside the slice.
+     - medium
+     - Keep the lane data nets between the input cells and the capture flops
+       out of timing repair, as the flow already removes chained rebuffer
+       cells, and tap the gate from the input cell's output beside the flops.
+       Then measure the capture skew again.
+     - capture-skew script at all three corners on the next routed chip, and
+       the slice floorplan check failing on any cell other than the gate
+       between a lane input cell and its two capture flops (open)
+   * - 15
+     - The pad order's positions and its filler argument are those of a
+       2650 um die with a 1921.92 um core. The frozen die is 2771 um since
+       the spine column was widened (run chip-route-2). The pad of
+       ``rx_data0[2]``, for example, is centred at 583 um in the pad ring of
+       the chip build chip7, against 522 um in the table. With a 2131 um pad
+       row, fillers beside every pad (2026 um) would also fit.
+     - low
+     - Derive the positions and the row length from the frozen outline, or
+       give the slots alone and leave the positions to the pad ring's
+       placement.
+     - pad positions of the next chip run compared with the pad order (open)
+
+Spine chain inputs through the slices
+-------------------------------------
+
+Since the change that starts spine chain j at ``scan_through`` of slice j,
+pad ``rx_data<j>[2]`` drives only its slice's lane pin. One ``sg13g2_and2_1``
+with ``test_mode`` beside that pin passes the bit to ``scan_through`` on the
+slice's spine edge. The cases below were worked through the design plan
+(sections Test, Hierarchy and internal interfaces, and Slice port budgets), the
+pad order, the integration notes, the slice and chip RTL, both levels'
+constraints and sign-off configurations, the chip's scan stitching, both
+floorplan checks and the scan chain tracing. The results were read from the
+slice build slice6, which has the gate, from the chip build chip7, stitched
+with it up to clock-tree synthesis, and from OpenSTA sessions on both. Rows
+13 to 15 are the cases that fail. The others hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - Case
+     - Outcome
+     - Read or run
+   * - shift, ``test_mode`` and ``scan_en`` high
+     - Each spine chain starts at its slice's ``scan_through`` pin, through a
+       buffer beside the pin and repeaters every 500 um, on a rising-edge
+       flop (chain 0 to 3 in chip7: the Kalman multiplier, two tracker
+       entries and the SPI shift register). Chains of 1212, 1212, 1208 and
+       1215 flops end on ``tx_data0[5:4]`` and ``tx_data1[5:4]``. The gate-level
+       shift simulation passes all 12 chains with the routed slice and a chip
+       netlist whose spine chains take ``scan_through``. It has not yet run on
+       a chip netlist from the flow.
+     - chip scan stitching log of chip7, shift simulation log of slice6
+   * - shift, timing inside the slice
+     - ``rx_data[2]`` to ``scan_through`` takes 1.19 ns at slow, against the
+       1.8 ns that the 22 ns input and 15 ns output budgets leave (slack
+       +0.61 ns), and hold slack is +8.40 ns at fast. The slice flow sets this
+       path false, so only the sign-off times it.
+     - shift timing of the slice's sign-off of slice6
+   * - capture, ``scan_en`` low in ``test_mode``
+     - Every first flop takes its functional input, and ``scan_through`` is
+       not sampled.
+     - chip scan stitching, scan flop connections
+   * - functional mode
+     - ``test_mode`` low holds ``scan_through`` at 0, so the slice's buffer,
+       the chip's buffer and the repeaters never switch. The chip disables the
+       scan data checks of every spine flop, the views give the pin no arc,
+       and the slice's crossing check passes with ``test_mode`` held low.
+     - functional constraints of both levels, slice sign-off of slice6
+   * - reset
+     - The gate has no state and touches neither ``rst_n`` nor a reset
+       synchronizer, and the four-state run holds ``test_mode`` low.
+     - slice RTL
+   * - lane bits 0, 1 and 2 at the pads
+     - Bits 0 and 1 feed the slice's two chains and their lane pins. Bit 2
+       feeds only its lane pin. The pad slots follow the slice's lane pin
+       order, reversed for the mirrored slices 1 and 3, and the ``scan_in``
+       pins sit just below ``rx_data[0]``.
+     - pad order, slice floorplan script, chip RTL
+   * - the slice's own chains
+     - The gate is not a flop and leaves both chains as they were (934 and
+       85 flops), traced and shifted in the simulation above. Their timing at
+       the chip is row 13.
+     - scan chain tracing log of slice6
+   * - what the checks miss
+     - No check times the chip part of the feed-through (row 13). The slice
+       floorplan check accepts any gate of ``rx_data[2]`` and ``test_mode``,
+       and the chip check accepts a second load of the lane pad on another pin
+       of the same slice. The shift simulation's tracing passes only an AND
+       cell whose other input is ``test_mode``, so it catches a wrong gate or
+       pin.
+     - both floorplan checks, scan chain tracing
