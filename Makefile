@@ -68,6 +68,7 @@ include flow/slice/slice.mk
 include flow/chip/chip.mk
 include flow/checks.mk
 include flow/sim.mk
+include flow/negative.mk
 
 # every level to GDS, the sign-off runs and the own checks
 # The chip reads the views of the routed slice, and the simulations the routed

@@ -161,3 +161,12 @@ Figures are at the slow corner unless a column says otherwise.
      - 
      - 
      - see the record
+   * - `checks-fail-1 <checks-fail-1.rst>`_
+     - chip and slice
+     - own checks on bad inputs
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 10 of 10 checks fail as expected
