@@ -165,8 +165,13 @@ Figures are at the slow corner unless a column says otherwise.
      - chip
      - wire estimate against extraction on chip-route-3; chip-place-3 placed again with the clock's figure
      - -1.195 placed (chip-place-3)
+   * - `checks-fail-1 <checks-fail-1.rst>`_
+     - chip and slice
+     - own checks on bad inputs
      - 
      - 
      - 
      - 
      - extracted 0.202 fF/um; long nets routed up to 3.3 times their Steiner length
+     - 
+     - 10 of 10 checks fail as expected
