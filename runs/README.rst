@@ -165,6 +165,11 @@ Figures are at the slow corner unless a column says otherwise.
      - chip
      - wire estimate against extraction on chip-route-3; chip-place-3 placed again with the clock's figure
      - -1.195 placed (chip-place-3)
+     - 
+     - 
+     - 
+     - 
+     - extracted 0.202 fF/um; long nets routed up to 3.3 times their Steiner length
    * - `checks-fail-1 <checks-fail-1.rst>`_
      - chip and slice
      - own checks on bad inputs
@@ -172,6 +177,14 @@ Figures are at the slow corner unless a column says otherwise.
      - 
      - 
      - 
-     - extracted 0.202 fF/um; long nets routed up to 3.3 times their Steiner length
      - 
      - 10 of 10 checks fail as expected
+   * - `chip-grt-4 <chip-grt-4.rst>`_
+     - chip
+     - global route, stopped before detailed routing
+     - -13.045 at global route (-1.539 after the tree)
+     - -1,374.8
+     - -1.225 (slow), -3.705 (fast) at global route
+     - 7,660 edges
+     - not run
+     - repair limit 500 um; 1,976 buffers placed in 647 nets
