@@ -188,3 +188,12 @@ Figures are at the slow corner unless a column says otherwise.
      - 7,660 edges
      - not run
      - repair limit 500 um; 1,976 buffers placed in 647 nets
+   * - `chip-grt-5 <chip-grt-5.rst>`_
+     - chip
+     - global route
+     - -13.888 at global route (-1.611 after the tree)
+     - -1,761.3
+     - -1.174 (slow), -4.196 (fast) at global route
+     - 383 edges
+     - not run
+     - repair limit 1,000 um; 1,255 buffers in 257 nets

@@ -140,7 +140,7 @@ set cts_buffer_distance 100
 # (run rc-1), so repair buffers any net longer than this whatever its load.
 set setup_margin 0.05
 set hold_margin 0.05
-set max_wire_length 500
+set max_wire_length 1000
 
 # Global routing
 # The lower layers keep some room free for detailed routing. The column's
