@@ -52,6 +52,21 @@ sdc = ["constraints/chip_shift.sdc"]
 name = ["pad_tx_clk_*/pad", "pad_tx_frame_*/pad", "pad_tx_data*/pad", "pad_spi_miso/pad"]
 reason = "the 16 mA pad's Liberty limits stop at 2.6 pF, below the 10 pF board load that its tables reach"
 
+# Registers clocked apart for the timing at their pins
+# A slice's clock pin is reached early by the slice's own insertion delay, which
+# its timing view gives, so that the slice's registers are clocked with the
+# spine's. Each output lane's divider is clocked early by the delay of the
+# divided clock's tree, so that the lane registers that the divided clock
+# drives fall in with the core registers that feed them. In test_mode the lane
+# registers take core_clk on the same early branch.
+[[timing.offset]]
+name = ["u_slice*"]
+reason = "the slice's clock pin leads by the slice's own clock insertion delay (1.25 to 1.34 ns at slow), so that its registers are clocked with the spine's"
+
+[[timing.offset]]
+name = ["u_spine.u_lane*.divided*", "u_spine.u_lane*.tx_data*", "u_spine.u_lane*.tx_frame*"]
+reason = "the output lane's divide-by-2 leads by the divided clock's tree delay, so that the lane registers on the divided clock fall in with the core registers that feed them; in test_mode those registers take core_clk on that early branch"
+
 # Chip reset into the slices, synchronized inside each slice
 [[crossing]]
 scheme = "other"
