@@ -129,6 +129,6 @@ set_disable_timing -from rx_clk -to {scan_in[1]} [get_lib_cells */dbf_slice]
 # Spine scan data pins
 # In functional mode scan_en is low, so every scan flop of the spine takes its
 # D pin and its scan data pin reaches nothing. The scan data checks are
-# disabled on the scan flop cells, which also keeps the lane pads that feed the
-# chains out of core_clk paths.
+# disabled on the scan flop cells, which also keeps the slices' scan
+# feed-throughs out of core_clk paths.
 set_disable_timing -from CLK -to SCD [get_lib_cells */sg13g2_sdfrbpq_*]

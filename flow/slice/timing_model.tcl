@@ -38,6 +38,13 @@ if {$built} {
   set ::clock_tree_built 1
 }
 read_slice_constraints
+
+# Keep the arc of the scan feed-through
+# The chip reads this one view in both of its modes, and in shift mode its
+# spine chains start at scan_through. The functional constraints hold test_mode
+# low, which would leave the port constant and without an arc, so the gate's
+# test_mode input is held high for the model alone.
+set_case_analysis 1 [get_pins u_scan_through_gate/B]
 if {$built} {
   set_propagated_clock [all_clocks]
 }
