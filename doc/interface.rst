@@ -258,33 +258,69 @@ steering phase, for beams b = 0 to 7.
 Requests that meet
 ------------------
 
+The table gives the outcome wherever two requests can meet on one register,
+memory or piece of state. Each row names the testbench run (``+test=``) and the
+check that covers it. A check of frames compares every output word that the
+model predicts, a check of reads compares SPI read data. Cycle numbers are
+those of the design plan's slot schedule.
+
 .. list-table::
    :header-rows: 1
 
    * - Requests
      - Outcome
+     - Checked by
    * - alignment read and lane write at one address
      - cannot happen while the lane is locked, since the distance d is held to 2 to 61 and a lane outside it contributes zero
+     - ``lanes``: read distances 0 and 63 (lane contributes zero), 3 and 60 (lane locks), frames and LANE_STATUS reads
    * - delay-line write and its four reads
      - fixed order: read age I+2, write, read ages I+1, I, I-1. Age 256 returns the old sample and age 0 the new one
-   * - SPI write to a VALUE or RATE and the per-sample step
-     - the write takes effect in cycle 10 of a slot, after the step of that slot, and the next slot steps from the written value
-   * - SPI write to a VALUE or RATE and a slot-update correction
-     - the write takes effect in cycle 10, the correction adds in cycle 12, so a correction adds to a value written in the same slot
-   * - MEASURE_VALID write in the cycle that an update clears its bits
-     - the write wins
-   * - SPI access to the tracker store during a slot update
-     - not performed, ACCESS_ERROR set, a read returns 0
+     - ``delays``: delays 1.0 and 254.9, frames
+   * - SPI write to a VALUE or RATE and the per-sample step of that beam
+     - the write takes effect in cycle 10, after the step of that slot, and the next slot steps from the written value
+     - ``workload``: phase and rate writes, frames and read-back
+   * - SPI write to a VALUE or RATE and a slot-update correction of the same parameter
+     - the write takes effect in cycle 10 and the correction adds to it in cycle 12
+     - ``tracker``: value write in the slot of its correction, read of the value and frames
+   * - slot-update correction and the per-sample step of the same beam
+     - the step comes first (cycle b), so slot k uses the stepped value without the correction of cycle 12, and slot k+1 steps from the corrected value
+     - ``tracker``: corrections of filters 4, 9 and 30, frames and value reads
+   * - MEASURE_VALID write and the clear at the end of a slot update
+     - the clear acts at the edge that ends cycle 17 of slot k0 + 127. A write that changes the register at that edge or later is kept whole, and one that changes it earlier loses the cleared bits
+     - ``tracker``: measure write at clear, a read that accepts either outcome of a write placed around that edge
    * - SPI write to MEASURE_VALID during a slot update
      - taken, but the update uses the bits sampled at its start and clears only those
+     - ``tracker``: MEASURE_VALID written while BUSY, reads after the update
+   * - SPI access to the tracker store during a slot update
+     - not performed, ACCESS_ERROR set, a read returns 0
+     - ``tracker``: store write and read while BUSY, TRACKER_CONTROL and store reads
+   * - START while BUSY, also in the cycle in which BUSY clears
+     - ignored
+     - ``tracker``: START while BUSY, TRACKER_CONTROL read. The clearing cycle itself is not placed by the testbench
+   * - START or RUN and the block start that samples it
+     - both are taken at the edge that ends cycle 17 of the slot whose ``frame_sample`` is 63. A register change at that edge takes effect one block later
+     - ``workload``, ``delays``, ``tracker``: written mid-block, frames. A write at the boundary is not checked, since the SPI bound of 4 cycles does not place it on one edge
    * - register read while its value updates
      - all 32 bits from one cycle, before or after the update
+     - ``workload``: reads of a stepping phase and of SEQUENCE_POSITION, reads against every value held in the read window
    * - beam enabled or disabled mid-slot
      - applies from the next slot start, whole slots only
-   * - START while BUSY
-     - ignored
+     - ``lanes``: BEAM_ENABLE changed mid-slot and as a slot starts (either slot accepted there), frames
+   * - lane soft reset during a block
+     - the lane's capture, deserializer and write position clear, the lane contributes zero from the next cycle 2 check, and it contributes again only after a full fresh block from the first block marker after the release
+     - ``lanes``: soft reset of each lane alone. ``lane_start``: soft reset in each cycle of a sample transfer. Frames and LANE_STATUS reads
    * - W1C write and a new event in the same cycle
      - the event wins and the bit stays set
+     - ``delays``: DELAY_LIMIT cleared while a clamp goes on. ``lanes``: LANE_STATUS cleared while a lane is in error. Reads
+   * - delay written out of range
+     - the next step clamps it, sets the flag for that slot and the sticky bit, and a read returns the clamped value
+     - ``delays``: clamp every beam, frames and reads
+   * - ``rst_n`` and an SPI frame
+     - a frame during ``rst_n`` low and a frame under way when ``rst_n`` rises are ignored. A read whose answer crosses while ``rst_n`` falls returns no defined data
+     - ``spi``: spi across rst_n. ``resets``: rst_n after spi write and rst_n in read. Reads in the next frames
+   * - ``spi_cs_n`` rising while a request crosses
+     - a completed write is performed once. A read ended early has no effect, and the next read returns its own register
+     - ``workload``: cs_n release sweep. ``spi``: reads cut in the crossing. Reads
 
 Resets
 ------
@@ -297,7 +333,7 @@ Resets
      - What it does
    * - ``rst_n`` low
      - 100 ns (14 ``core_clk``, 5 ``rx_clk`` and 2 ``spi_sck`` cycles)
-     - clears every flop of every domain. Registers take their reset values, every lane is in soft reset (LANE_CONTROL = 0xF), the output lanes send idle words with ``tx_clk`` high, the SPI side ignores the rest of any frame under way
+     - clears the control state of every domain. Registers take their reset values, every lane is in soft reset (LANE_CONTROL = 0xF), the output lanes send idle words with ``tx_clk`` high, the SPI side ignores the rest of any frame under way. Data registers and memories keep their contents
    * - lane soft reset (LANE_CONTROL bit n)
      - 100 ns
      - clears lane n's capture, deserializer and write position, also with ``rx_clk`` stopped. The lane is not locked while its bit is set and for at least one block after it clears
@@ -306,6 +342,9 @@ Resets
      - clears the SPI shift register and bit counter, ends the frame. A completed write is kept and performed once
 
 The core sequencer and slot 0 start at E\ :sub:`2` as the design plan defines.
+An output word whose taps reach a delay-line sample from before slot 0 is not
+specified. A lane soft reset is set and cleared by SPI writes, so from the pins
+it lasts at least one write frame and the frame gap.
 The first SPI frame may start 200 ns after ``rst_n`` rises, with ``spi_cs_n``
 high until then. A frame that was under way when ``rst_n`` rose is ignored,
 and so may be a frame that starts earlier than 200 ns after ``rst_n`` rises.

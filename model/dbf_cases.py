@@ -1,5 +1,6 @@
 # Rajang-DBF testbench cases
 
+import math
 import os
 import sys
 
@@ -220,6 +221,14 @@ def spi():
     run.read(model.ADDR_MEASURE_VALID)
     run.read(model.ADDR_BEAM_ENABLE)
 
+    # End reads with spi_cs_n in each core cycle of the read request crossing,
+    # from the 16th rising SCK on, then read another register
+    run.note("reads cut in the crossing")
+    for cycle in range(8):
+        address = value_address(3, 0) if cycle % 2 else model.ADDR_LANE_CONTROL
+        run.raw(1 << 15 | address, 16, cs_delay=1.0 + cycle * 7.2338)
+        run.read(model.ADDR_BEAM_ENABLE)
+
     # Send a write while rst_n is low, and release rst_n in the middle of a
     # read whose remaining bits form a write frame
     run.note("spi across rst_n")
@@ -316,8 +325,15 @@ def tracker():
     run.wait_slot(second + 4 * 12 + 8)
     run.read(value_address(3, 0))
     run.read(store_address(4 * 12 + 3, 0))
-    run.wait_slot(second + 130)
-    run.read(model.ADDR_MEASURE_VALID)
+
+    # Write MEASURE_VALID in the cycles around the edge at which the update
+    # clears its sampled bit 12 (cycle 17 of slot k0 + 127). A write before
+    # that edge loses bit 12, a write at or after it is kept whole.
+    run.note("measure write at clear")
+    written = 0x0000_1001
+    landing = run.write(model.ADDR_MEASURE_VALID, written, align=15, earliest_slot=second + 128)
+    assert landing == second + 128
+    run.read(model.ADDR_MEASURE_VALID, expect=[written, written & ~(1 << 12)])
     run.end()
     return run
 
@@ -364,7 +380,11 @@ def lanes():
     run.wait(300.0)
     run.lane_start(3, run.current_slot() + 40 - 20 - 31, delta=31)
     run.write(model.ADDR_BEAM_ENABLE, 0x5A)
-    run.wait_slot(run.current_slot() + 150)
+    run.wait_slot(run.current_slot() + 30)
+
+    # Change BEAM_ENABLE as a slot starts, so that either slot may take it
+    run.write(model.ADDR_BEAM_ENABLE, 0x3C, align=0)
+    run.wait_slot(run.current_slot() + 120)
     run.read(model.ADDR_LANE_STATUS)
     run.write(model.ADDR_BEAM_ENABLE, 0xFF)
     run.lane_stop(3)
@@ -383,7 +403,14 @@ def lanes():
     run.lane_start(0, run.current_slot() + 40 - 20 + 29, delta=-29)
     run.wait_slot(run.current_slot() + 230)
     run.read(model.ADDR_LANE_STATUS, mask=0xF)
-    run.wait_slot(run.current_slot() + 40)
+
+    # Soft-reset lanes 1, 2 and 3 one at a time in traffic and let each relock
+    for lane in (1, 2, 3):
+        run.note(f"lane {lane} reset alone")
+        run.write(model.ADDR_LANE_CONTROL, 20 << 8 | 1 << lane)
+        release_clear_of_markers(run, [lane], 20 << 8)
+        run.wait_slot(run.current_slot() + 2 * model.BLOCK + 10)
+        run.read(model.ADDR_LANE_STATUS, mask=0xF)
     run.end()
     return run
 
@@ -440,18 +467,33 @@ def resets():
         run.read(store_address(130, 1), expect=[old, new])
         run.wait_slot(20)
 
-    # Assert rst_n during the dummy byte of a read
+    # Assert rst_n in each core cycle of a read crossing, from the 16th rising
+    # SCK on, and later in the dummy byte
     run.write(store_address(130, 1), 0x0F0F_7777)
-    for cycle in (0, 5, 11):
+    for cycle in list(range(8)) + [13, 30]:
         run.note(f"rst_n in read +{cycle}")
         read = run.read(store_address(130, 1))
         read.command[2][1:3] = [0, 1]
         first_fall = read.command[0]
         run.epoch.model.reads.remove(read)
-        run.reset(length=100.0, at=first_fall + 25.0 + 50.0 * 16 + cycle * 7.2338, lag=0)
+        run.reset(length=100.0, at=first_fall + 25.0 + 50.0 * 15 + 0.9 + cycle * 7.2338, lag=0)
         run.spi_free = max(run.spi_free, first_fall + 2900.0)
         run.read(store_address(130, 1))
         run.wait_slot(20)
+
+    # End a write frame with spi_cs_n 5 ns after rst_n falls, hold both for
+    # their minimum 100 ns, and start a frame as rst_n rises. That frame writes
+    # BEAM_ENABLE with its reset value, so it has no effect whether or not it
+    # is taken.
+    run.note("rst_n and cs_n at minimum")
+    run.wait(500.0)
+    _, cut = run.raw(model.ADDR_BEAM_ENABLE << 32 >> 18, 30)
+    release = run.reset(length=100.0, at=cut - 5.0, lag=0, release_offset=0.7)
+    run.raw(model.ADDR_BEAM_ENABLE << 32 | 0xFF, 48, at=cut + 100.0)
+    assert release - 7.3 <= cut + 100.0 <= release + 7.3
+    run.read(model.ADDR_BEAM_ENABLE)
+    run.read(model.ADDR_LANE_CONTROL)
+    run.wait_slot(20)
 
     # Lane 1 loses its clock, then rst_n and the lane reset act together
     run.note("rst_n with lane 1 stopped")
@@ -549,16 +591,27 @@ def lane_start():
     late = near[::-1] + grid[1::2]
     deltas = (0, 5, -3, 9)
     early_cycles = (2, 3, 5, 12)
+    hold_cycles = (2, 3, 13, 16, 17, 10, 8, 5, 0)
+    phases = {}
+    reached = set()
 
-    for number in range(8):
+    for number in range(9):
         running = (0, 1) if number % 2 == 0 else (2, 3)
         stopped = tuple(lane for lane in range(4) if lane not in running)
         delta = {lane: deltas[(lane + number) % 4] for lane in range(4)}
         run.note(f"lane starts {number}")
 
         # Hold every lane in soft reset, then stop its clock. The lanes stop
-        # inside the reset so that only the starts meet the stall rule.
-        run.write(model.ADDR_LANE_CONTROL, lag << 8 | 0xF)
+        # inside the reset so that only the starts meet the stall rule. The
+        # write ends in a different slot cycle each round, so that the reset
+        # meets the running lanes in every cycle of a sample transfer.
+        run.write(model.ADDR_LANE_CONTROL, lag << 8 | 0xF, align=hold_cycles[number])
+        for lane, phase in phases.items():
+            reached.add(transfer_cycle(hold_cycles[number], phase))
+        if number == 8:
+            run.wait_slot(run.current_slot() + 4)
+            run.read(model.ADDR_LANE_STATUS)
+            break
         for lane in range(4):
             run.lane_stop(lane)
         run.now = max([run.now] + run.lane_stopped_at)
@@ -566,6 +619,7 @@ def lane_start():
         # Restart two lane clocks mid-block while they stay in soft reset
         for index, lane in enumerate(running):
             run.lane_phase(lane, released[2 * number + index])
+            phases[lane] = released[2 * number + index]
             sample = run.current_slot() + 4 + 33 - lag - delta[lane]
             if sample % model.BLOCK == 0:
                 sample += 1
@@ -578,6 +632,7 @@ def lane_start():
         markers = []
         for index, lane in enumerate(stopped):
             run.lane_phase(lane, late[2 * number + index])
+            phases[lane] = late[2 * number + index]
             marker = marker_after(run, lane, delta[lane], run.current_slot() + 3)
             run.lane_start(lane, marker, pre_cycles=early_cycles[(number + index) % 4], delta=delta[lane])
             markers.append(run.sample_start_slot(lane, marker))
@@ -593,8 +648,19 @@ def lane_start():
         run.read(model.ADDR_LANE_STATUS)
         run.write(model.ADDR_LANE_STATUS, 0xF0)
         run.read(model.ADDR_LANE_STATUS)
+    print(f"lane_start: soft reset in {len(reached)} of 18 cycles of a lane sample transfer")
+    assert len(reached) == 18
     run.end()
     return run
+
+
+def transfer_cycle(cycle, phase):
+    """Core cycle of a lane sample transfer in which a LANE_CONTROL write that
+    ends in a slot cycle reaches the lane reset. The register changes three
+    core cycles after the last SCK and the slice registers it once more. A
+    sample starts on the first lane clock rising edge from cycle 2 of a slot."""
+    start = 2 + ((0.75 + phase - 2) % 3)
+    return math.floor((cycle + 4 - start) % 18)
 
 
 RUNS = [workload, delays, spi, tracker, lanes, tx_phases, resets, lane_resets, lane_start]

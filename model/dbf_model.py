@@ -400,6 +400,7 @@ class Epoch:
         self.writes = []
         self.reads = []
         self.lane_events = []
+        self.unknown_slots = set()
 
 
 def run_epoch(epoch, seed, store):
@@ -561,12 +562,17 @@ def run_epoch(epoch, seed, store):
     # Delay-line taps and interpolation
     integer = delay >> 24
     mu = (delay >> 14) & 0x3FF
+    # Give unknown beam samples in slots that a lane or beam enable write may or may not reach
+    sample_known = np.ones(count, dtype=bool)
+    sample_known[[slot for slot in epoch.unknown_slots if slot < count]] = False
+
     slots = np.arange(count)[:, None]
     taps_i, taps_q, known = [], [], []
     for age_offset in (-1, 0, 1, 2):
         index = slots - (integer + age_offset)
         valid = index >= 0
         clipped = np.where(valid, index, 0)
+        valid = valid & sample_known[clipped]
         beams = np.arange(NUM_BEAMS)[None, :]
         taps_i.append(np.where(valid, beam_i[clipped, beams], 0))
         taps_q.append(np.where(valid, beam_q[clipped, beams], 0))
@@ -590,5 +596,5 @@ def run_epoch(epoch, seed, store):
             word_known[:, lane, 2 + 2 * i] = out_known[:, b]
 
     markers = [slot for lane in lanes for slot in lane.ambiguous_markers]
-    return {"frames": frames, "known": word_known, "locked": locked, "flags": flags,
+    return {"frames": frames, "known": word_known, "sample_known": sample_known, "locked": locked, "flags": flags,
             "delay": delay, "beam_i": beam_i, "beam_q": beam_q, "ambiguous_markers": markers}

@@ -141,7 +141,7 @@ class Run:
         last = first_fall + SCK_HALF + SCK_PERIOD * (bits - 1)
         if align is None:
             return last, None
-        cycle = 11 if align == "value" else 2
+        cycle = {"value": 11, "control": 2}.get(align, align)
         slot = self.slot_at(last)[0]
         if earliest_slot is not None:
             slot = max(slot, earliest_slot - 1)
@@ -156,7 +156,17 @@ class Run:
         first_fall = last - SCK_HALF - SCK_PERIOD * (bits - 1)
         self.command(first_fall, OP_SPI_WRITE, address | bits << 16, data & 0xFFFF_FFFF,
                      int(round(cs_delay * 1000)), extra)
-        if slot is not None:
+        if isinstance(align, int):
+            # A LANE_CONTROL or BEAM_ENABLE write that ends in cycle 16, 17, 0
+            # or 1 may reach the check at cycle 2 of either of two slots, since
+            # the register changes within 4 core cycles of the last SCK. The
+            # model applies it in the earlier slot and leaves out that slot's
+            # lane lock and beam samples.
+            landing = slot + 1 if align >= 2 else slot
+            phase = 0
+            if align >= 16 or align <= 1:
+                self.epoch.model.unknown_slots.add(landing)
+        elif slot is not None:
             landing = slot + 1
             phase = 10 if align == "value" else 0
         else:
@@ -184,15 +194,15 @@ class Run:
         self.now = last + cs_delay
         return read
 
-    def raw(self, bits, count, at=None):
+    def raw(self, bits, count, at=None, cs_delay=30.0):
         """Drive an arbitrary MOSI bit string, MSB first, in one frame."""
         first_fall = max(self.spi_free, self.now) if at is None else at
         padded = bits << (128 - count)
         words = [(padded >> (96 - 32 * i)) & 0xFFFF_FFFF for i in range(4)]
-        self.command(first_fall, OP_SPI_RAW, count, *words)
+        self.command(first_fall, OP_SPI_RAW, count, *words, int(round(cs_delay * 1000)))
         last = first_fall + SCK_HALF + SCK_PERIOD * (count - 1)
-        self.spi_free = last + 30.0 + FRAME_GAP
-        return first_fall, last + 30.0
+        self.spi_free = last + cs_delay + FRAME_GAP
+        return first_fall, last + cs_delay
 
     # Lane clocks
     def sample_start_slot(self, lane, sample):
@@ -293,7 +303,7 @@ class Run:
         entries = []
         known = result["known"]
         for slot in range(min(last_frame + 1, len(known))):
-            mask = frame_mask(known[slot])
+            mask = frame_mask(known[slot], result["sample_known"][slot])
             entries.append(pack_entry(number, slot, 0, 0, 1, mask, result["frames"][slot]))
         return entries
 
@@ -323,8 +333,10 @@ def collapse(values, mask):
     return sequence
 
 
-def frame_mask(known):
-    mask = 0xFFF | 0xFFF << 12
+def frame_mask(known, sample_known=True):
+    # Leave out the not-locked bit of a slot whose lane lock is uncertain
+    header = 0xFFF if sample_known else 0xFFD
+    mask = header | header << 12
     for lane in range(2):
         for word in range(1, 9):
             if known[lane, word]:

@@ -356,8 +356,11 @@ module dbf_chip_tb;
 
   task automatic spi_raw(input logic [255:0] command);
     logic [127:0] miso_bits;
-    $display("spi frame of %0d bits %032h", int'(command[191:160]), command[159:32]);
-    spi_frame(command[159:32], int'(command[191:160]), 30.0, int'(command[191:160]), miso_bits);
+    real          cs_delay;
+    cs_delay = real'(command[31:0]) / 1000.0;
+    $display("spi frame of %0d bits %032h (spi_cs_n %0.1f ns after SCK)", int'(command[191:160]), command[159:32],
+             cs_delay);
+    spi_frame(command[159:32], int'(command[191:160]), cs_delay, int'(command[191:160]), miso_bits);
   endtask
 
   task automatic lane_stop(input int lane, input longint sample);
