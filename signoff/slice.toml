@@ -90,6 +90,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow replaces every flop by a scan flop and stitches the two chains after placement"
 
+# Slice ports through rst_n in traffic, which the spine hides from the chip testbench
+[[extra_bench]]
+top = "dbf_slice_tb"
+files = ["tb/slice/dbf_slice_tb.sv"]
+plusargs = ["+seed=5"]
+
 # Memories and pads of the chip testbench around the slice
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
