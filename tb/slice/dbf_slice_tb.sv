@@ -22,7 +22,6 @@ module dbf_slice_tb;
   logic [15:0] bcast_steer_x;
   logic [15:0] bcast_steer_y;
   logic        psum_valid;
-  logic [2:0]  psum_beam;
   logic [19:0] psum_i;
   logic [19:0] psum_q;
   logic        stat_lane_locked;
@@ -56,7 +55,6 @@ module dbf_slice_tb;
     .ctrl_read_offset    (6'd0),
     .ctrl_beam_enable    (8'hFF),
     .psum_valid          (psum_valid),
-    .psum_beam           (psum_beam),
     .psum_i              (psum_i),
     .psum_q              (psum_q),
     .stat_lane_locked    (stat_lane_locked),
