@@ -20,7 +20,7 @@ HANDOFF_STA = $(HANDOFF_PIN) sta -no_init -no_splash -threads 1 -exit
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_MODES = func shift
 HANDOFF_SDCS = chip_func chip_shift slice_func slice_shift
-HANDOFF_EXTRACTIONS = slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+HANDOFF_EXTRACTIONS = $(SLICE_EXTRACTIONS)
 handoff_extraction = $(patsubst $(1):%,%,$(filter $(1):%,$(HANDOFF_EXTRACTIONS)))
 
 # Files, each with its source and the sign-off run that judged it

@@ -54,8 +54,9 @@ foreach run_dir $run_dirs {
     }
   }
   set label "[shown $run_dir] ([dict get $data verdict])"
-  set matches [expr {[llength $differ] ? "differs from $commit in [join $differ {, }]" : "matches $commit"}]
-  dict set runs [file normalize $run_dir] [dict create label $label inputs $inputs matches $matches]
+  set matches [expr {[llength $differ] ? "differ from $commit in [join $differ {, }]" : "match $commit"}]
+  set run_commit [expr {[llength $differ] ? "other than $commit ([join $differ {, }] differ)" : $commit}]
+  dict set runs [file normalize $run_dir] [dict create label $label inputs $inputs matches $matches commit $run_commit]
   puts "manifest: run $label, committed inputs $matches"
 }
 
@@ -81,6 +82,8 @@ while {[gets $stream line] >= 0} {
 close $stream
 
 # Write the manifest
+# A file taken from a run has that run's commit. The abstract and the timing
+# models are written here by the checkout's scripts, so they have its commit.
 set manifest [open $handoff/manifest.tsv w]
 puts $manifest "# Rajang-DBF hand-off, made at commit $commit_label"
 dict for {run_dir run} $runs {
@@ -93,7 +96,7 @@ if {[file readable $handoff/checks/summary.txt]} {
   }
   close $summary
 }
-puts $manifest [join {file bytes sha256 source run} "\t"]
+puts $manifest [join {file bytes sha256 source run commit} "\t"]
 foreach entry $sources {
   lassign $entry file source run_dir
   set path $handoff/$file
@@ -103,7 +106,8 @@ foreach entry $sources {
   }
   set run [file normalize $run_dir]
   set run_label [expr {[dict exists $runs $run] ? [dict get $runs $run label] : $run_dir}]
-  puts $manifest [join [list $file [file size $path] [sha256 $path] [shown $source] $run_label] "\t"]
+  set file_commit [expr {[dict exists $runs $run] && ![string match *.lib $file] && ![string match *.lef $file] ? [dict get $runs $run commit] : $commit}]
+  puts $manifest [join [list $file [file size $path] [sha256 $path] [shown $source] $run_label $file_commit] "\t"]
 }
 close $manifest
 puts "manifest: wrote $handoff/manifest.tsv, [llength $sources] files"
