@@ -286,23 +286,24 @@ proc swept_values {number clock_slew data_slew} {
   return [dict get [lindex [dict get $swept $clock_slew $data_slew] $number] values]
 }
 
-# Take a clock arc's values at each clock transition, the largest or smallest over the data transitions
+# Take an arc's values at each transition of its own input, the largest or smallest over the other input's
 # A data input's transition can reach a clock pin through slew merging at a
 # gate of the clock tree. The spread must stay within the 50 ps by which the
 # views may differ from flat timing.
-proc clock_rows {number label pick} {
+proc arc_rows {number label pick input} {
   global clock_slews data_slews
   set rows {}
-  foreach clock_slew $clock_slews {
+  foreach own [expr {$input eq "clock" ? $clock_slews : $data_slews}] {
     set columns {}
-    foreach data_slew $data_slews {
-      lappend columns [swept_values $number $clock_slew $data_slew]
+    foreach other [expr {$input eq "clock" ? $data_slews : $clock_slews}] {
+      set pair [expr {$input eq "clock" ? [list $own $other] : [list $other $own]}]
+      lappend columns [swept_values $number {*}$pair]
     }
     set values {}
     for {set position 0} {$position < [llength [lindex $columns 0]]} {incr position} {
-      set across [lmap other $columns {lindex $other $position}]
+      set across [lmap column $columns {lindex $column $position}]
       if {[tcl::mathfunc::max {*}$across] - [tcl::mathfunc::min {*}$across] > 0.05} {
-        utl::error FLW 26 "$label moves by more than 50 ps with the data inputs' transition"
+        utl::error FLW 26 "$label moves by more than 50 ps with the transition of the other inputs"
       }
       lappend values [tcl::mathfunc::$pick {*}$across]
     }
@@ -326,7 +327,8 @@ proc table_text {indent name template indexes rows} {
 
 # Join each table over the transitions
 # Delay arcs from a clock and the clock tree latencies are tables over the
-# clock's transition, setup and hold checks over both transitions.
+# clock's transition, delay arcs from a data input over the data transition,
+# and setup and hold checks over both.
 set load_index ""
 set joined {}
 set bounded_groups {}
@@ -337,17 +339,22 @@ foreach table $base_tables {
   set name [dict get $table name]
   set indent [dict get $table indent]
   set label "$pin $timing_type $name"
-  if {$timing_type in {rising_edge falling_edge} && [dict get $table template] ne "scalar"} {
+  if {$timing_type in {rising_edge falling_edge "" combinational} && [dict get $table template] ne "scalar"} {
     if {$load_index eq ""} {
       set load_index [dict get $table index]
     } elseif {[dict get $table index] ne $load_index} {
       utl::error FLW 25 "$label has loads [dict get $table index], not $load_index"
     }
-    set rows [clock_rows $number $label max]
-    lappend joined [table_text $indent $name slice_delay [list $clock_slews [split $load_index ,]] $rows]
+    if {$timing_type in {rising_edge falling_edge}} {
+      set rows [arc_rows $number $label max clock]
+      lappend joined [table_text $indent $name slice_delay [list $clock_slews [split $load_index ,]] $rows]
+    } else {
+      set rows [arc_rows $number $label max data]
+      lappend joined [table_text $indent $name slice_path [list $data_slews [split $load_index ,]] $rows]
+    }
   } elseif {$timing_type in {min_clock_tree_path max_clock_tree_path}} {
     set pick [expr {$timing_type eq "min_clock_tree_path" ? "min" : "max"}]
-    set values [concat {*}[clock_rows $number $label $pick]]
+    set values [concat {*}[arc_rows $number $label $pick clock]]
     lappend joined [table_text $indent $name slice_latency [list $clock_slews] [list $values]]
   } elseif {[regexp {^(setup|hold|recovery|removal)_(rising|falling)$} $timing_type -> check]} {
     set side [expr {$check in {setup recovery} ? "max" : "min"}]
@@ -392,6 +399,12 @@ foreach line $frame {
       "    variable_1 : input_net_transition;" \
       "    variable_2 : total_output_net_capacitance;" \
       "    index_1(\"[number_list $clock_slews]\");" \
+      "    index_2(\"[number_list [split $load_index ,]]\");" \
+      "  \}" \
+      "  lu_table_template(slice_path) \{" \
+      "    variable_1 : input_net_transition;" \
+      "    variable_2 : total_output_net_capacitance;" \
+      "    index_1(\"[number_list $data_slews]\");" \
       "    index_2(\"[number_list [split $load_index ,]]\");" \
       "  \}" \
       "  lu_table_template(slice_latency) \{" \
