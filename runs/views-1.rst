@@ -261,6 +261,12 @@ ran its checks:
    boundary-timing-shift pass
    manifest FAIL
 
+These runs were made with the slice's constraints of commit 53b54f9, on which
+the routed data were built, and 61dd278ec441 below is that state of the
+hand-off scripts. The slice has since gained the ``scan_through`` output, which
+its constraints name, so its views can be written again only from a slice
+routed with it.
+
 The manifest fails on the data of these runs, correctly:
 
 .. code-block:: text
