@@ -16,70 +16,75 @@ behaviour in [doc/interface.rst](doc/interface.rst), the pad order in
 [doc/pad_order.rst](doc/pad_order.rst), the slice's hand-off to the chip in
 [doc/integration.rst](doc/integration.rst) and the review of the plan in
 [doc/design_review.rst](doc/design_review.rst). Runs that decided something are
-recorded in [runs/](runs/README.rst).
+recorded in [runs/](runs/README.rst), and the measured figures are in
+[doc/measurements.rst](doc/measurements.rst).
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen (see below).
+The design is **not signed off**. The chip on the current RTL and flow has been
+judged only up to global routing this session; every sign-off figure of the
+chip below comes from run chip-route-3 (commit `fb9d7ef`), which was built on
+the RTL and slice before the changes listed here.
 
 Closed:
 
-- The slice is routed, filled and streamed to GDS, with its abstract and its
-  slow, typical and fast Liberty views written from the routed and extracted
-  slice, one corner a session. Its lane chain now starts on a rising-edge
-  flop, so that it takes the chip's shift inputs after they settle. Its
-  `signoff run` in both modes passes every check but gate simulation (run
-  slice-route-4).
-- The chip is routed with 0 router violations, filled and streamed to GDS with
-  its pad ring and seal ring (run chip-route-3). Its `signoff run` in both
-  modes passes crossings, equivalence, gate simulation (18 of 18), power, IR
-  drop, macro views, the netlist-to-RTL check, placement, grid, routing and
-  the constraint checks, and the slice's cells in the chip GDS equal the
-  slice's own GDS.
-- Output lane skew (0.489 and 0.534 ns) and clock-pin slew now pass, and so do
-  `core_clk` insertion and `rx_clk` insertion and skew (run checks-2).
-- The scan chains are stitched at both levels: two in each slice and four in
-  the spine, twelve at the chip from the rx data pads to the tx data pads in
-  `test_mode`. The gate-level scan shift simulation passes through all twelve,
-  and checks every flop of the chains with falling-edge flops; the four-state
-  reset simulation passes (run sim-2).
-- Testbench, mutants and coverage run in CI; coverage is above 90% of lines
-  and branches.
+- The bound of `spi_cs_n` into the core's chip-select synchronizer counts its
+  40 ns SPI input delay and then one core period (47.2338 ns), as the limits now
+  give it, so the crossing no longer misses.
+- The slice's `psum_beam` output is removed. The spine knows each beam's slot
+  from its own sequencer and never read it, so its flops served no function at
+  the chip and its mutants could not be seen.
+- The spine's scan chains now take their inputs through the slices (a
+  `scan_through` port at each slice's spine-facing edge), so each lane pad
+  drives only its slice. The plan and the pad order say so, and an independent
+  review of the changed plan is in the design review (findings 13 to 15).
+- The slice's metal fill now reaches 35% in every tile on Metal1 to Metal5, for
+  the chip's density windows over the slices (run slice-route-5).
+- The testbench's power-up applies the SPI side's clear from any start state,
+  so the slice's gate simulation passes (16 of 16) and its `tool:` row is gone.
+- The reset test matrix is complete (tests/cases/README.rst), every request
+  collision has its outcome and check in doc/interface.rst, and the mutants no
+  test can see are written up with their arguments.
+- Every own check is seen to fail on a bad input (`make negative`, run
+  checks-fail-1), and doc/measurements.rst is generated from the sign-off data
+  (`make measurements`).
+- The slice's timing views agree with flat timing within 20 ps at every slice
+  pin and corner, in both modes, and `make handoff` builds and reads back every
+  hand-off view (run views-1).
+- The chip's wire estimate is set from the extraction of the routed chip (run
+  rc-1), repair limits wire length to 1,000 um, and the repair stage on the
+  routed and extracted wires, with its clock leaf balancing and diode-based
+  antenna repair, is part of `make chip-final`. The chip's clock tree after the
+  tree stage has 0.606 ns of skew and 5.581 ns of insertion (run chip-grt-5).
+- The chip floorplan check holds the pad ring unbroken from corner to corner; it
+  finds no gap on the current ring.
 
 Open:
 
-- Chip timing: setup misses by 1.775 ns and hold by 0.543 ns at slow (0.279 ns
-  at fast), with 267 slew and 101 capacitance misses. The cause is long nets in
-  the spine column that repair after placement estimated under the limits,
-  such as a delay line's read register driving 0.93 pF over 1,145 um. A repair
-  stage on the extracted wires (`make chip-eco`) repaired 3,113 nets and
-  routed them clean, but stopped in its antenna repair, so it is not yet part
-  of the final database.
-- Chip layout: 2 antenna nets, and the kit's density rules in four windows over
-  the slices, whose own metal fill is too sparse there (see chip:drc in
-  `signoff/pending`). LVS finds no open, short, port or device difference;
-  its check of the slice's inside, and the levels check, wait for a slice
-  sign-off that says PASS.
-- Own checks: `core_clk` skew 1.154 ns at slow against 0.8 ns, capture skew on
-  lanes 0 and 2 (1.470, 1.418 ns against 1.2 ns), and flat setup -1.454 ns
-  across the slice boundary, into the SPI read register (run checks-2).
-- The shift-mode port skew at the output lane 0 divider, clocked early on
-  purpose so that its lane's registers fall in with the rest.
-- Gate simulation of the slice: from the second random start, the SPI frame
-  flops keep their random state because the simulator applies an asynchronous
-  clear only at an edge, and their clear (`spi_cs_n` high) is held from time
-  zero. Silicon holds them cleared. The row in `signoff/pending` starts with
-  `tool:`, and the four-state simulation stands in.
-- The `spi_cs_n` crossing into the core misses by about 34 ns, because the
-  locked 40 ns SPI input delay counts inside the locked one-period crossing
-  bound (see `signoff/pending`, chip:slack).
+- No routed chip on the current RTL. At global route the 500 um repair limit
+  overflowed 7,660 edges (run chip-grt-4) and the 1,000 um limit 383 (run
+  chip-grt-5), in the column's centre. The global-route timing estimate there
+  (-13.9 ns, a 7.8 ns clock) has not been compared with an extraction yet.
+- Chip timing (run chip-route-3): setup -1.775 ns, hold -0.543 ns at slow, 267
+  slew and 101 capacitance misses, on long column nets; 2 antenna nets.
+- Chip density and LVS of the slice's inside wait for a chip built on the
+  slice with the new fill; the levels check waits for a chip sign-off on the
+  signed-off slice.
+- Own checks on run chip-route-3: `core_clk` skew 1.154 ns, capture skew on
+  lanes 0 and 2, flat setup -1.454 ns from a slice status output whose
+  `sg13g2_buf_1` drives 0.6 pF of chip wire (run views-1).
+- Shift-mode port skew 1.216 ns against 1.2 ns at slow, set by the SPI side's
+  registers, after the registers clocked early on purpose were listed as
+  offsets.
 
-Every open item stands in `signoff/pending` with its figure.
+Every open item stands in `signoff/pending` with its figure, cause and the
+attempts made on it.
 
 ## RTL freeze
 
-The RTL is frozen as of commit `c736e19`. The last change raised the lane
-stall limit to three sample periods (design review row 12). After freeze an
+The RTL was frozen at commit `c736e19`. Since then two changes were made for
+reasons that reports gave: `psum_beam` was removed from the slice, and the
+slice passes its lane's bit 2 to the spine's scan chain (commit `3e9a162`). After freeze an
 RTL change needs a reason from a report, a review finding or a failing test.
 The die outline frozen with it is 2771 x 2771 um, with a 2041.92 x 2044.98 um
 core (run chip-route-2).
@@ -98,7 +103,7 @@ in `signoff/*.limits.toml`.
 | Latency, alignment read to last output word | at most 60 cycles | 44 cycles | testbench workload |
 | Testbench runs | all pass | 9 of 9 | `make bench`, chip and slice |
 | Mutants caught, chip (all, control) | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | `make mutants` |
-| Mutants caught, slice (all, control) | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | `make mutants` |
+| Mutants caught, slice (all, control) | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 (26, 17 with the chip testbench alone) | `make mutants` |
 | Coverage, lines and branches | 90% | 99.0%, 98.7% | `make coverage` |
 | Slice setup, hold (slow, fast) | 0 | +0.050 ns, +0.118 / +0.016 ns | runs/slice-route-4, sign-off |
 | Slice shift setup, hold | 0 | +15.50 ns, +0.062 ns | runs/slice-route-4, sign-off |
@@ -106,8 +111,9 @@ in `signoff/*.limits.toml`.
 | Slice IR drop | at most 1.0% (slice share) | 0.106% | runs/slice-route-4, sign-off |
 | Slice starting, final utilization | 56% | 55.9%, 60.4% | runs/slice-place-1, runs/slice-route-3 |
 | Slice cells | plan 16,000, at most 32,000 | 14,040 placed (11,344 logic) | runs/slice-route-3 |
-| Chip setup, `core_clk` | 0 | -1.775 ns (507 endpoints with the crossing) | runs/chip-route-3, sign-off |
-| Chip setup, `spi_cs_n` crossing | 0 | -34.174 ns (locked input delay inside the crossing bound) | runs/chip-route-3, sign-off |
+| Chip setup, `core_clk` | 0 | -1.775 ns (507 endpoints) | runs/chip-route-3, sign-off |
+| Chip shift-mode port skew | at most 1.2 ns | 1.216 ns at slow, with the listed offsets | runs/chip-route-3, clocks judged at commit `201bc11` |
+| Chip global-route overflow, current flow | 0 | 383 edges | runs/chip-grt-5 |
 | Chip output setup | 0 | +1.852 ns | runs/chip-route-3, sign-off |
 | Chip hold (slow, fast) | 0 | -0.543 / -0.279 ns | runs/chip-route-3, sign-off |
 | Chip routing | no violation | 0 router violations, 2 antenna nets | runs/chip-route-3, sign-off |
@@ -117,6 +123,7 @@ in `signoff/*.limits.toml`.
 | Die, core | square, core-limited | 2771 x 2771 um, 2041.92 x 2044.98 um | runs/chip-route-3 |
 | Channel between slices | at most 40 um | 18.9 um | chip floorplan check |
 | Flat setup across the slice boundary | 0 | -1.454 ns | runs/checks-2 |
+| Slice views against flat timing | within 50 ps | within 20 ps (func), 17 ps (shift) | runs/views-1 |
 | Latency, own check | at most 60 cycles | 44 cycles | runs/checks-2 |
 | Capture skew per lane | at most 1.2 ns | 1.470, 1.091, 1.418, 1.080 ns (lanes 0 to 3) | runs/checks-2 |
 | Output lane skew | at most 1.0 ns | 0.489, 0.534 ns (lanes 0, 1) | runs/checks-2 |
