@@ -48,9 +48,6 @@ Closed:
 - Every own check is seen to fail on a bad input (`make negative`, run
   checks-fail-1), and doc/measurements.rst is generated from the sign-off data
   (`make measurements`).
-- The slice's timing views agree with flat timing within 20 ps at every slice
-  pin and corner, in both modes, and `make handoff` builds and reads back every
-  hand-off view (run views-1).
 - The chip's wire estimate is set from the extraction of the routed chip (run
   rc-1), repair limits wire length to 1,000 um, and the repair stage on the
   routed and extracted wires, with its clock leaf balancing and diode-based
@@ -72,7 +69,11 @@ Open:
   signed-off slice.
 - Own checks on run chip-route-3: `core_clk` skew 1.154 ns, capture skew on
   lanes 0 and 2, flat setup -1.454 ns from a slice status output whose
-  `sg13g2_buf_1` drives 0.6 pF of chip wire (run views-1).
+  `sg13g2_buf_1` drives 0.6 pF of chip wire, where the chip through the slice's
+  view sees -1.234 ns: the view is 0.22 ns optimistic, from the ideal clock
+  transition and the nominal extraction it was written with.
+- The hand-off views (`make handoff`) and shift-mode views of the slice are not
+  yet part of the repository.
 - Shift-mode port skew 1.216 ns against 1.2 ns at slow, set by the SPI side's
   registers, after the registers clocked early on purpose were listed as
   offsets.
@@ -123,7 +124,6 @@ in `signoff/*.limits.toml`.
 | Die, core | square, core-limited | 2771 x 2771 um, 2041.92 x 2044.98 um | runs/chip-route-3 |
 | Channel between slices | at most 40 um | 18.9 um | chip floorplan check |
 | Flat setup across the slice boundary | 0 | -1.454 ns | runs/checks-2 |
-| Slice views against flat timing | within 50 ps | within 20 ps (func), 17 ps (shift) | runs/views-1 |
 | Latency, own check | at most 60 cycles | 44 cycles | runs/checks-2 |
 | Capture skew per lane | at most 1.2 ns | 1.470, 1.091, 1.418, 1.080 ns (lanes 0 to 3) | runs/checks-2 |
 | Output lane skew | at most 1.0 ns | 0.489, 0.534 ns (lanes 0, 1) | runs/checks-2 |
