@@ -39,7 +39,10 @@ Closed:
   drives only its slice. The plan and the pad order say so, and an independent
   review of the changed plan is in the design review (findings 13 to 15).
 - The slice's metal fill now reaches 35% in every tile on Metal1 to Metal5, for
-  the chip's density windows over the slices (run slice-route-5).
+  the chip's density windows over the slices (commit `6f5286d`). A slice
+  routed with it and with the port changes passed 29 of 30 sign-off checks,
+  setup +0.031 ns and hold +0.016 ns; its only miss was the record of its new
+  power figure, and its run record has not landed yet.
 - The testbench's power-up applies the SPI side's clear from any start state,
   so the slice's gate simulation passes (16 of 16) and its `tool:` row is gone.
 - The reset test matrix is complete (tests/cases/README.rst), every request
