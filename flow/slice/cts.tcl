@@ -225,7 +225,7 @@ if {[llength $chained]} {
   estimate_parasitics -placement
 }
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin 0.08
 
 # Legalize
 detailed_placement
