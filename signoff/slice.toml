@@ -1,10 +1,14 @@
 include = "signoff/slice.limits.toml"
 design = "designs/slice.json"
 
+# the slice's build folder; signoff run ... -D slice_build=build/other
+[vars]
+slice_build = "build/slice"
+
 [files]
-synth = "build/slice/1_2_yosys.v"
-odb = "build/slice/6_final.odb"
-gds = "build/slice/6_final.gds"
+synth = "$slice_build/1_2_yosys.v"
+odb = "$slice_build/6_final.odb"
+gds = "$slice_build/6_final.gds"
 
 [[mode]]
 name = "func"

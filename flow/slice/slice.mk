@@ -139,8 +139,10 @@ slice-route: $(SLICE_BUILD)/5_2_route.odb
 slice-final: $(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.gds
 
 # Sign-off of the routed slice, pinned like the flow
+SLICE_SIGNOFF ?= $(BUILD)/signoff/slice
+
 slice-signoff: slice-final
-	$(SLICE_PIN) $(SIGNOFF) run signoff/slice.toml --out $(BUILD)/signoff/slice
+	$(SLICE_PIN) $(SIGNOFF) run signoff/slice.toml -D slice_build=$(SLICE_BUILD) --out $(SLICE_SIGNOFF)
 
 # Slice views for the chip
 # The chip flow takes its slice views from SLICE_VIEWS.
@@ -177,7 +179,7 @@ slice-views: $(SLICE_BUILD)/reports/view_check.txt $(if $(filter 6_final,$(SLICE
 
 # Constraints and taps of the placed slice
 early-slice: $(SLICE_BUILD)/3_place.odb
-	$(SLICE_PIN) $(SIGNOFF) run signoff/slice.toml --early $(SLICE_BUILD)/3_place.odb
+	$(SLICE_PIN) $(SIGNOFF) run signoff/slice.toml -D slice_build=$(SLICE_BUILD) --early $(SLICE_BUILD)/3_place.odb
 
 # Layout picture
 $(SLICE_STAMPS)/image.md5: $(SLICE_FLOW)/image.tcl $(SLICE_FLOW)/image.py $(SLICE_COMMON) $(SLICE_STAMPS)/3_place.md5
