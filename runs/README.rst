@@ -116,6 +116,15 @@ Figures are at the slow corner unless a column says otherwise.
      - cleared by detailed routing
      - 0 markers
      - lane chain behind a rising-edge flop
+   * - `slice-route-5 <slice-route-5.rst>`_
+     - slice
+     - routed, filled, GDS; sign-off PASS
+     - +0.031; shift +0.611
+     - 0
+     - +0.134 (slow), +0.016 (fast)
+     - 0
+     - 0 markers
+     - 197,906 of cells, 60.8%; scan feed-through, metal fill to 35%
    * - `lanes-1 <lanes-1.rst>`_
      - chip
      - clock trees, global route (no detailed routing)

@@ -18,19 +18,19 @@ chip,synth_cells,22254
 chip,timed_endpoints,19433
 chip,wire_length_um,2.71165e+06
 slice,bench_beam_msps,7.68
-slice,bench_cycles,21663
+slice,bench_cycles,21669
 slice,bench_latency_cycles,44
 slice,bench_output_msps,61.44
-slice,cell_area_um2,195970
+slice,cell_area_um2,197906
 slice,core_area_um2,483773
 slice,die_area_um2,495767
 slice,excepted_endpoints,49
 slice,exceptions,17
-slice,hold_slack_ns,0.01628
+slice,hold_slack_ns,0.016476
 slice,max_delays_ns,7.2338
 slice,period_ns,7.2338
-slice,power_mw,19.8107
-slice,setup_slack_ns,0.049984
-slice,synth_cells,12142
-slice,timed_endpoints,4636
-slice,wire_length_um,475076
+slice,power_mw,20.303
+slice,setup_slack_ns,0.030523
+slice,synth_cells,12113
+slice,timed_endpoints,4556
+slice,wire_length_um,472718
