@@ -39,10 +39,10 @@ Closed:
   drives only its slice. The plan and the pad order say so, and an independent
   review of the changed plan is in the design review (findings 13 to 15).
 - The slice's metal fill now reaches 35% in every tile on Metal1 to Metal5, for
-  the chip's density windows over the slices (commit `6f5286d`). A slice
-  routed with it and with the port changes passed 29 of 30 sign-off checks,
-  setup +0.031 ns and hold +0.016 ns; its only miss was the record of its new
-  power figure, and its run record has not landed yet.
+  the chip's density windows over the slices (commit `6f5286d`).
+- The slice says **SIGNOFF PASS** in both modes (run slice-route-5): setup
+  +0.031 ns at slow, hold +0.016 ns at fast, DRC and LVS clean, gate
+  simulation 16 of 16.
 - The testbench's power-up applies the SPI side's clear from any start state,
   so the slice's gate simulation passes (16 of 16) and its `tool:` row is gone.
 - The reset test matrix is complete (tests/cases/README.rst), every request
@@ -95,7 +95,7 @@ core (run chip-route-2).
 
 ## Targets and results
 
-Figures come from the runs named: the slice's on commit `65dfd21`, the chip's on commit `fb9d7ef` (RTL unchanged since `c736e19`). Timing is at the
+Figures come from the runs named: the slice's of run slice-route-5 on commit `9de602f`, the chip's on commit `fb9d7ef` (RTL of `c736e19`, slice of run slice-route-4). Timing is at the
 slow corner (1.08 V, 125 C) for setup and at slow and fast for hold, with 5%
 OCV and extracted parasitics unless the row says otherwise. Sign-off limits are
 in `signoff/*.limits.toml`.
@@ -109,10 +109,12 @@ in `signoff/*.limits.toml`.
 | Mutants caught, chip (all, control) | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | `make mutants` |
 | Mutants caught, slice (all, control) | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 (26, 17 with the chip testbench alone) | `make mutants` |
 | Coverage, lines and branches | 90% | 99.0%, 98.7% | `make coverage` |
-| Slice setup, hold (slow, fast) | 0 | +0.050 ns, +0.118 / +0.016 ns | runs/slice-route-4, sign-off |
-| Slice shift setup, hold | 0 | +15.50 ns, +0.062 ns | runs/slice-route-4, sign-off |
-| Slice DRC, LVS, antennas | clean | 0 markers, clean, clean | runs/slice-route-4, sign-off |
-| Slice IR drop | at most 1.0% (slice share) | 0.106% | runs/slice-route-4, sign-off |
+| Slice sign-off | SIGNOFF PASS | PASS, both modes | runs/slice-route-5 |
+| Slice setup, hold (slow, fast) | 0 | +0.031 ns, +0.134 / +0.016 ns | runs/slice-route-5, sign-off |
+| Slice shift setup, hold | 0 | +0.611 ns (at scan_through), +0.047 ns | runs/slice-route-5, sign-off |
+| Slice DRC, LVS, antennas | clean | 0 markers, clean, clean | runs/slice-route-5, sign-off |
+| Slice metal density, Metal1 to Metal5 | chip windows over the slice pass | 35.6, 36.1, 36.6, 37.3, 35.6% | runs/slice-route-5 |
+| Slice IR drop | at most 1.0% (slice share) | 0.096% | runs/slice-route-5, sign-off |
 | Slice starting, final utilization | 56% | 55.9%, 60.4% | runs/slice-place-1, runs/slice-route-3 |
 | Slice cells | plan 16,000, at most 32,000 | 14,040 placed (11,344 logic) | runs/slice-route-3 |
 | Chip setup, `core_clk` | 0 | -1.775 ns (507 endpoints) | runs/chip-route-3, sign-off |
