@@ -2,8 +2,11 @@ include = "signoff/chip.limits.toml"
 design = "designs/chip.json"
 patience = 4
 
+# the build folders read; signoff run ... -D chip_build=build/other
 [vars]
 slice_views = "build/slice/views"
+slice_signoff = "build/signoff/slice"
+chip_build = "build/chip"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
@@ -32,12 +35,12 @@ name = "dbf_slice"
 lef = "$slice_views/dbf_slice.lef"
 gds = "$slice_views/dbf_slice.gds"
 lib = { slow = "$slice_views/dbf_slice_slow.lib", typical = "$slice_views/dbf_slice_typ.lib", fast = "$slice_views/dbf_slice_fast.lib" }
-report = "build/signoff/slice/report.json"
+report = "$slice_signoff/report.json"
 
 [files]
-synth = "build/chip/1_2_yosys.v"
-odb = "build/chip/6_final.odb"
-gds = "build/chip/6_final.gds"
+synth = "$chip_build/1_2_yosys.v"
+odb = "$chip_build/6_final.odb"
+gds = "$chip_build/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -120,7 +120,7 @@ chip-check: $(CHIP_BUILD)/reports/place_check.txt
 
 # Constraints of the placed chip
 early-chip: $(CHIP_BUILD)/3_place.odb
-	$(SIGNOFF) run signoff/chip.toml --early $(CHIP_BUILD)/3_place.odb
+	$(SIGNOFF) run signoff/chip.toml -D slice_views=$(patsubst %/,%,$(dir $(SLICE_LEF))) --early $(CHIP_BUILD)/3_place.odb
 
 # Clock trees with setup and hold repair, then hold repair of the shift paths
 $(CHIP_STAMPS)/4_1_cts.md5: $(CHIP_FLOW)/cts.tcl $(CHIP_FLOW)/clock_procs.tcl $(CHIP_FLOW)/lanes.tcl $(CHIP_COMMON) $(CHIP_STAMPS)/3_place.md5
@@ -198,9 +198,12 @@ chip-route: $(CHIP_BUILD)/5_2_route.odb
 chip-eco: $(CHIP_BUILD)/5_3_eco.odb
 chip-final: $(CHIP_BUILD)/6_final.odb $(CHIP_BUILD)/6_final.gds
 
-# Sign-off of the final chip, both modes
+# Sign-off of the final chip, both modes, on the slice views it was built with
+CHIP_SIGNOFF ?= $(BUILD)/signoff/chip
+
 chip-signoff: chip-final
-	$(CHIP_PIN) $(SIGNOFF) run signoff/chip.toml --out $(BUILD)/signoff/chip
+	$(CHIP_PIN) $(SIGNOFF) run signoff/chip.toml -D chip_build=$(CHIP_BUILD) \
+	  -D slice_views=$(patsubst %/,%,$(dir $(SLICE_LEF))) -D slice_signoff=$(SLICE_SIGNOFF) --out $(CHIP_SIGNOFF)
 
 # Draw the placed chip without a display
 $(CHIP_STAMPS)/image.md5: $(CHIP_FLOW)/image.tcl $(CHIP_COMMON) $(CHIP_STAMPS)/3_place.md5
