@@ -32,25 +32,31 @@ and ``scan_en``. The chains of slice s start at ``rx_data<s>[0]`` and
 ``rx_data<s>[1]``, and spine chain j starts at ``rx_data<j>[2]``. That bit
 passes through slice j, which gates it with ``test_mode`` beside its lane pin
 and hands it to the spine on its inner edge, so the pad drives only its slice
-pin wherever the slice covers the core's edge. The chains end on
-``tx_data0[5:0]`` and ``tx_data1[5:0]``, as the design plan's chip scan table
-gives.
+pin. The chains end on ``tx_data0[5:0]`` and ``tx_data1[5:0]``, as the design
+plan's chip scan table gives.
 
 Slots and positions
 -------------------
 
 Slots are numbered from the south on the west and east edges and from the west
 on the south and north edges. The position is the pad's centre along its edge,
-measured from the die's lower left corner. Signal pads abut, and a 1 um filler
-stands on each side of every supply pad. Each edge's row of pads is centred
-between the corner cells, so the positions follow the die, which follows the
-slice outline. The slots keep their order for any outline.
+measured from the die's lower left corner. The slots keep their order for any
+outline, and the positions follow the die.
 
-The positions below are those of the slice of 712.80 x 695.52 um, which gives a
-core of 1921.92 x 1924.02 um and a die of 2650 x 2650 um. The pad row between
-the corner cells is then 2010 um long. An edge needs 2000 um for its 25 pads
-and 1 um for each gap beside a supply pad: 2005 um on the west and east edges
-(5 gaps) and 2009 um on the south and north edges (9 gaps each).
+The die is 2771 x 2771 um. At each end of an edge the seal ring offset (70 um),
+the bond pad (70 um) and the 180 um corner cell take 320 um, so 2131 um of pad
+row lie between the corner cells. An edge needs 2000 um for its 25 pads and
+1 um for each gap beside a supply pad: 2005 um on the west and east edges (5
+gaps) and 2009 um on the south and north edges (9 gaps each). The pads of an
+edge are centred in the row, so the first pad starts 383 um from the die's
+corner on the west and east edges and 381 um on the south and north edges, and
+fillers take the 63 and 61 um left at each end.
+
+The positions below were derived from the pad ring settings of the chip flow
+and checked against the pad ring that the flow placed in run chip-grt-5 (the
+database ``2_2_pad_ring.odb`` of the chip build ``chip8``). All 100 pads stand
+at these centres, 47 ``sg13g2_IOPadIn``, 29 ``sg13g2_IOPadOut16mA`` and the 24
+supply pads.
 
 .. list-table:: Pad order
    :header-rows: 1
@@ -64,204 +70,204 @@ and 1 um for each gap beside a supply pad: 2005 um on the west and east edges
      - North centre (um)
      - North
    * - 0
-     - 362
+     - 423
      - ``rx_data0[0]``
      - ``rx_data2[0]``
-     - 360
+     - 421
      - vdd (core)
-     - 360
+     - 421
      - vss (core)
    * - 1
-     - 442
+     - 503
      - ``rx_data0[1]``
      - ``rx_data2[1]``
-     - 441
+     - 502
      - iovdd (I/O)
-     - 441
+     - 502
      - iovss (I/O)
    * - 2
-     - 522
+     - 583
      - ``rx_data0[2]``
      - ``rx_data2[2]``
-     - 522
+     - 583
      - iovss (I/O)
-     - 522
+     - 583
      - ``spi_sck``
    * - 3
-     - 602
+     - 663
      - ``rx_data0[3]``
      - ``rx_data2[3]``
-     - 603
+     - 664
      - ``test_mode``
-     - 602
+     - 663
      - ``spi_cs_n``
    * - 4
-     - 682
+     - 743
      - ``rx_frame[0]``
      - ``rx_frame[2]``
-     - 683
+     - 744
      - ``tx_data0[0]``
-     - 682
+     - 743
      - ``spi_mosi``
    * - 5
-     - 762
+     - 823
      - ``rx_clk[0]``
      - ``rx_clk[2]``
-     - 763
+     - 824
      - ``tx_data0[1]``
-     - 762
+     - 823
      - ``spi_miso``
    * - 6
-     - 842
+     - 903
      - ``rx_data0[4]``
      - ``rx_data2[4]``
-     - 843
+     - 904
      - ``tx_data0[2]``
-     - 843
+     - 904
      - iovdd (I/O)
    * - 7
-     - 922
+     - 983
      - ``rx_data0[5]``
      - ``rx_data2[5]``
-     - 923
+     - 984
      - ``tx_data0[3]``
-     - 924
+     - 985
      - ``tx_data1[0]``
    * - 8
-     - 1002
+     - 1063
      - ``rx_data0[6]``
      - ``rx_data2[6]``
-     - 1003
+     - 1064
      - ``tx_data0[4]``
-     - 1004
+     - 1065
      - ``tx_data1[1]``
    * - 9
-     - 1082
+     - 1143
      - ``rx_data0[7]``
      - ``rx_data2[7]``
-     - 1083
+     - 1144
      - ``tx_data0[5]``
-     - 1084
+     - 1145
      - ``tx_data1[2]``
    * - 10
-     - 1162
+     - 1223
      - ``rx_data1[7]``
      - ``rx_data3[7]``
-     - 1163
+     - 1224
      - ``tx_frame[0]``
-     - 1164
+     - 1225
      - ``tx_data1[3]``
    * - 11
-     - 1242
+     - 1303
      - ``rx_data1[6]``
      - ``rx_data3[6]``
-     - 1244
+     - 1305
      - vss (core)
-     - 1244
+     - 1305
      - ``tx_data1[4]``
    * - 12
-     - 1322
+     - 1383
      - ``rx_data1[5]``
      - ``rx_data3[5]``
-     - 1325
+     - 1386
      - ``core_clk``
-     - 1324
+     - 1385
      - ``tx_data1[5]``
    * - 13
-     - 1402
+     - 1463
      - ``rx_data1[4]``
      - ``rx_data3[4]``
-     - 1405
+     - 1466
      - ``rst_n``
-     - 1404
+     - 1465
      - ``tx_frame[1]``
    * - 14
-     - 1482
+     - 1543
      - ``rx_clk[1]``
      - ``rx_clk[3]``
-     - 1486
+     - 1547
      - vdd (core)
-     - 1485
+     - 1546
      - vdd (core)
    * - 15
-     - 1562
+     - 1623
      - ``rx_frame[1]``
      - ``rx_frame[3]``
-     - 1567
+     - 1628
      - ``tx_clk[0]``
-     - 1566
+     - 1627
      - vss (core)
    * - 16
-     - 1642
+     - 1703
      - ``rx_data1[3]``
      - ``rx_data3[3]``
-     - 1647
+     - 1708
      - ``tx_data0[6]``
-     - 1647
+     - 1708
      - ``tx_clk[1]``
    * - 17
-     - 1722
+     - 1783
      - ``rx_data1[2]``
      - ``rx_data3[2]``
-     - 1727
+     - 1788
      - ``tx_data0[7]``
-     - 1727
+     - 1788
      - ``tx_data1[6]``
    * - 18
-     - 1802
+     - 1863
      - ``rx_data1[1]``
      - ``rx_data3[1]``
-     - 1807
+     - 1868
      - ``tx_data0[8]``
-     - 1807
+     - 1868
      - ``tx_data1[7]``
    * - 19
-     - 1882
+     - 1943
      - ``rx_data1[0]``
      - ``rx_data3[0]``
-     - 1887
+     - 1948
      - ``tx_data0[9]``
-     - 1887
+     - 1948
      - ``tx_data1[8]``
    * - 20
-     - 1963
+     - 2024
      - vdd (core)
      - vdd (core)
-     - 1967
+     - 2028
      - ``tx_data0[10]``
-     - 1967
+     - 2028
      - ``tx_data1[9]``
    * - 21
-     - 2044
+     - 2105
      - vss (core)
      - vss (core)
-     - 2047
+     - 2108
      - ``tx_data0[11]``
-     - 2047
+     - 2108
      - ``tx_data1[10]``
    * - 22
-     - 2125
+     - 2186
      - iovdd (I/O)
      - iovss (I/O)
-     - 2127
+     - 2188
      - ``scan_en``
-     - 2127
+     - 2188
      - ``tx_data1[11]``
    * - 23
-     - 2206
+     - 2267
      - vdd (core)
      - vdd (core)
-     - 2208
+     - 2269
      - iovdd (I/O)
-     - 2208
+     - 2269
      - iovss (I/O)
    * - 24
-     - 2287
+     - 2348
      - vss (core)
      - vss (core)
-     - 2289
+     - 2350
      - vss (core)
-     - 2289
+     - 2350
      - vdd (core)
 
 Supply pads
@@ -277,6 +283,4 @@ them on the south and north edges beside the 29 outputs.
 
 Some of the kit's supply pads break its layout rules where they abut another
 pad, so a 1 um filler stands on each side of every supply pad, and corner cells
-close the ring. Signal pads abut each other without a filler. Fillers between
-every two pads would need 2026 um an edge, more than the 2010 um that the core
-leaves.
+close the ring. Signal pads abut each other without a filler.
