@@ -119,14 +119,19 @@ when ``spi_cs_n`` falls and ends when it rises.
      - ``data[7:0]`` on MISO
 
 A write takes effect only when all 48 bits have been received, and exactly once,
-whenever ``spi_cs_n`` then rises within the pin timing. The register changes
-within 4 ``core_clk`` cycles of the 48th rising ``spi_sck``, except VALUE and
-RATE, which change in cycle 10 of the slot after that. A frame that ends early
-has no effect. Bits after the last byte are ignored. A read samples the register
-in one ``core_clk`` cycle during the dummy byte, so the 32 bits are always from
-one instant, either before or after any update that happens meanwhile. A read of
-an unused address returns 0 and a write to it has no effect. Frames must be at
-least 100 ns apart (``spi_cs_n`` high).
+whenever ``spi_cs_n`` then rises within the pin timing. The register takes its
+new value at the third rising ``core_clk`` edge after the 48th rising
+``spi_sck``, or at the fourth when the write request reaches the core's
+synchronizer too late for the first edge. Two edges pass the request through the
+synchronizer and the third writes the register. A write has therefore taken
+effect at most 4 ``core_clk`` periods (28.9 ns) after its 48th rising
+``spi_sck``. VALUE and RATE change instead in the first cycle 10 that starts at
+or after the edge at which any other register would have changed. A frame that
+ends early has no effect. Bits after the last byte are ignored. A read samples
+the register in one ``core_clk`` cycle during the dummy byte, so the 32 bits are
+always from one instant, either before or after any update that happens
+meanwhile. A read of an unused address returns 0 and a write to it has no
+effect. Frames must be at least 100 ns apart (``spi_cs_n`` high).
 
 Registers
 ---------
@@ -299,7 +304,7 @@ those of the design plan's slot schedule.
      - ``tracker``: START while BUSY, TRACKER_CONTROL read. The clearing cycle itself is not placed by the testbench
    * - START or RUN and the block start that samples it
      - both are taken at the edge that ends cycle 17 of the slot whose ``frame_sample`` is 63. A register change at that edge takes effect one block later
-     - ``workload``, ``delays``, ``tracker``: written mid-block, frames. A write at the boundary is not checked, since the SPI bound of 4 cycles does not place it on one edge
+     - ``workload``, ``delays``, ``tracker``: written mid-block, frames. A write at the boundary is not checked, since the SPI write latency does not place it on one edge
    * - register read while its value updates
      - all 32 bits from one cycle, before or after the update
      - ``workload``: reads of a stepping phase and of SEQUENCE_POSITION, reads against every value held in the read window
