@@ -4,18 +4,26 @@ Design review
 The plan was reviewed against the requirements by working concrete cases
 through it: ordinary operation, limits and mode changes, resets, and the
 timing, area and clock budgets. Each row gives the failing case, its severity,
-the fix now in the plan, and the test or run that covers it. A later change of
-the architecture is reviewed the same way and adds rows here.
+the fix now in the plan, the test or run that covers it, and its status. A later
+change of the architecture is reviewed the same way and adds rows here.
+
+A status that names testbench runs rests on two sign-off runs. The sign-off of
+run slice-route-5 is on the current RTL and passes the chip testbench's runs
+other than ``lane_start`` on the RTL and with the slice's netlists (16 of 16).
+The sign-off of run chip-route-3 passes all nine runs on the RTL and on the
+chip's netlists (18 of 18), but predates the two RTL changes after the freeze,
+which touch neither the control block nor the lane capture and monitor.
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 30 8 30 28
+   :widths: 4 24 7 24 20 21
 
    * - No.
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Status
    * - 1
      - A beam at a tracked delay of 0.5 sample needs a sample that is written
        one period later, so its last word leaves 62 to 64 cycles after the
@@ -28,9 +36,11 @@ the architecture is reviewed the same way and adds rows here.
        age-256 tap is read before the write and the age-0 tap after it. The
        tracker clamps at both ends and flags the beam. Latency budget 46
        cycles.
-     - testbench cases at delays 1.0, 1.5, 128.25 and 254.9, a rate that
-       drives a beam past each end, and the workload's ``latency_cycles``
-       figure
+     - testbench cases at delays 1.0, 1.5, 128.25 and 254.9, a rate that drives
+       a beam past each end, and the workload's ``latency_cycles`` figure
+     - Closed. ``delays`` and ``workload`` pass in both sign-off runs, and the
+       workload gives 44 cycles (run checks-2, and the sign-off of run
+       slice-route-5).
    * - 2
      - A two-flop synchronizer on ``spi_sck`` needs two SCK edges after
        ``rst_n`` releases. They come only inside the next frame, so its first
@@ -42,6 +52,10 @@ the architecture is reviewed the same way and adds rows here.
        has one dummy byte before its data.
      - testbench write and read in the first frame after each reset at 20 MHz,
        and the recovery check in the ``func`` timing
+     - Closed. ``spi``, ``resets`` and ``tx_phases`` pass in both sign-off
+       runs. The sign-off of run chip-route-3 times the recovery from
+       ``spi_cs_n`` to the 54 SPI frame flops with +5.213, +6.582 and +7.328 ns
+       of slack at the slow, typical and fast corners.
    * - 3
      - The kit's input pad rises in about 0.15 ns and falls in about 0.7 ns at
        the slow corner, on data and clock alike. Counting both data
@@ -52,8 +66,11 @@ the architecture is reviewed the same way and adds rows here.
      - The 18 capture flops get their own short clock branch, the rising-edge
        branch is delayed by the clock pad's edge difference, data paths use
        the same cell types, and the 1.2 ns is budgeted term by term.
-     - capture-skew script on the routed slice at all three corners (open
-       until the first routed slice)
+     - capture-skew script on the routed chip and slice at all three corners
+     - Open. Run checks-2 measured 1.470, 1.091, 1.418 and 1.080 ns on lanes 0
+       to 3, so lanes 0 and 2 miss. The spine's scan input on their bit-2 pads,
+       which caused it, is gone since the ``scan_through`` change, but no chip
+       has been routed on that RTL, and row 14 stands as well.
    * - 4
      - A transceiver stops ``rx_clk`` to relock and software pulses the lane
        soft reset. A plain synchronizer sees no edge, so the pulse is lost and
@@ -64,6 +81,11 @@ the architecture is reviewed the same way and adds rows here.
        ignores the lane while its reset or an error stands.
      - testbench case that stops ``rx_clk``, pulses the soft reset at its
        minimum length and restarts the clock, alone and with ``rst_n``
+     - Closed, with one case at another length. ``lanes`` and ``resets`` pass
+       in both sign-off runs. The soft reset is written over SPI, so from the
+       pins it lasts at least one write frame and the frame gap (about 2.5 us),
+       and the 100 ns minimum cannot be applied (chip testbench vectors,
+       section Reset test matrix).
    * - 5
      - ``rst_n`` falls a few ns after the divider output rises. An
        asynchronous clear then cuts ``tx_clk`` short and clears the lane data
@@ -75,12 +97,16 @@ the architecture is reviewed the same way and adds rows here.
      - testbench check of ``tx_clk`` high and low times and data changes while
        ``rst_n`` asserts at each core phase of a ``tx_clk`` period, and the
        four-state run
+     - Closed. ``tx_phases`` passes in both sign-off runs, and the four-state
+       run finds ``tx_clk`` known from the minimum reset length on (run sim-2).
    * - 6
      - A 4 mA output pad into 10 pF takes about 12.5 ns from the falling SCK
        to MISO, against 12 ns.
      - medium
      - MISO and the lane outputs use 16 mA pads.
      - ``spi_miso`` output timing in ``func`` at the slow corner
+     - Closed. The sign-off of run chip-route-3 gives +1.852 ns of output setup
+       at the slow corner, on ``spi_miso``, the worst output there.
    * - 7
      - The last rising SCK of a write sets the request toggle, and
        ``spi_cs_n`` may rise 2 ns later. If the toggle and its data clear with
@@ -90,7 +116,9 @@ the architecture is reviewed the same way and adds rows here.
      - The request toggle and the completed address and data sit in flops that
        only ``rst_n`` clears, and stay until the next frame completes.
      - testbench: one write per frame with ``spi_cs_n`` rising from 2 ns to
-       25 ns after the last SCK
+       30 ns after the last SCK
+     - Closed. The ``workload`` run's release sweep passes in both sign-off
+       runs.
    * - 8
      - ``rx_clk`` stops with the write position at 20. The read position keeps
        moving, the distance leaves its window only briefly, and the lane would
@@ -101,8 +129,9 @@ the architecture is reviewed the same way and adds rows here.
        cycles (three sample periods), and any error drops the lock until a
        block marker and then a full fresh block of 64 samples. An unlocked
        lane contributes zero.
-     - testbench cases of a stopped lane and a soft-reset lane, checked
-       against the model with the lane's samples zero
+     - testbench cases of a stopped lane and a soft-reset lane, checked against
+       the model with the lane's samples zero
+     - Closed. ``lanes`` passes in both sign-off runs.
    * - 9
      - ``rst_n`` is released in the middle of a read frame. The SPI flops
        restart at once, so the dummy byte decodes as a new command and the
@@ -114,6 +143,7 @@ the architecture is reviewed the same way and adds rows here.
        after ``rst_n`` rises.
      - testbench case releasing ``rst_n`` inside a read frame, then checking
        every register
+     - Closed. ``spi`` passes in both sign-off runs.
    * - 10
      - ``rst_n`` falls inside the setup window of a lane clock edge. Some of a
        lane's registers load the idle word and others the old word, a divider
@@ -124,6 +154,7 @@ the architecture is reviewed the same way and adds rows here.
        well as release, and the registers that feed them use that signal too.
      - testbench case asserting ``rst_n`` at every core phase of a ``tx_clk``
        period during traffic
+     - Closed. ``tx_phases`` passes in both sign-off runs.
    * - 11
      - The chip scan table sent the chains of slice 1 (north-west) to the
        south output lane and those of slice 2 (south-east) to the north lane,
@@ -131,7 +162,10 @@ the architecture is reviewed the same way and adds rows here.
      - low
      - Lane 0 takes the chains of the south slices and lane 1 those of the
        north slices.
-     - chip floorplan and scan routing at the first routed chip (open)
+     - chip floorplan and scan routing at the first routed chip
+     - Closed. In the routed chips of runs chip-route-2 and chip-route-3 the
+       chains of slices 0 and 2 end on ``tx_data0`` and those of slices 1 and 3
+       on ``tx_data1``, and all 12 chains shift (runs sim-1 and sim-2).
    * - 12
      - After a lane's started flag rises, its write position first changes
        36 core cycles later, when sample 1 has been written, and the stall
@@ -149,6 +183,10 @@ the architecture is reviewed the same way and adds rows here.
        first.
      - testbench run ``lane_start``, and the stopped lanes of the ``lanes``
        run, whose drop-out slots differ between the two limits
+     - Closed on the RTL of run chip-route-3, whose sign-off passes
+       ``lane_start`` on the RTL and both chip netlists. ``lanes`` passes in
+       both sign-off runs. The slice's sign-off does not run ``lane_start``,
+       and the lane monitor has not changed since run chip-route-3.
    * - 13
      - Spine chain j shifts from pad ``rx_data<j>[2]`` through slice j to its
        first flop. The slice's timing views are written from its functional
@@ -172,7 +210,13 @@ the architecture is reviewed the same way and adds rows here.
        the shift sign-off of the slice build slice6, gives at least 18.2 ns
        setup and 6.8 ns hold slack on the four chains.
      - flat timing script in shift mode at the slow and fast corners on the
-       next routed chip (open)
+       next routed chip
+     - Open. No chip has been routed on the RTL with ``scan_through`` (runs
+       chip-grt-4 and chip-grt-5 stop at global routing), and the project's
+       flat timing check reads the functional constraints only. The flow writes
+       the feed-through's arc into the slice's timing views since commit
+       ``e1fb973``, but the views of run slice-route-5 were written before it
+       and have no arc at ``scan_through``.
    * - 14
      - The capture skew of lanes 0 and 2, which the change is meant to bring
        under 1.2 ns, has not been measured since. In the routed slice of the
@@ -191,7 +235,13 @@ the architecture is reviewed the same way and adds rows here.
        Then measure the capture skew again.
      - capture-skew script at all three corners on the next routed chip, and
        the slice floorplan check failing on any cell other than the gate
-       between a lane input cell and its two capture flops (open)
+       between a lane input cell and its two capture flops
+     - Open. The routed slice of run slice-route-5 (slice build slice6) still
+       has an ``sg13g2_buf_1`` between the input cell and the rising-edge
+       capture flop of bits 2, 5 and 6, and the gate hangs on bit 2's buffer.
+       The flow keeps repair off the input cells but not off their output nets,
+       and the slice floorplan check tests only the gate's inputs and its
+       distance from the pin. The capture skew has not been measured since.
    * - 15
      - The pad order's positions and its filler argument are those of a
        2650 um die with a 1921.92 um core. The frozen die is 2771 um since
@@ -203,7 +253,10 @@ the architecture is reviewed the same way and adds rows here.
      - Derive the positions and the row length from the frozen outline, or
        give the slots alone and leave the positions to the pad ring's
        placement.
-     - pad positions of the next chip run compared with the pad order (open)
+     - pad positions of the placed pad ring compared with the pad order
+     - Closed. The pad order now gives the centres on the 2771 um die, taken
+       from the flow's pad ring settings, and all 100 pads placed in run
+       chip-grt-5 stand at them.
 
 Spine chain inputs through the slices
 -------------------------------------
