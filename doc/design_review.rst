@@ -81,11 +81,11 @@ which touch neither the control block nor the lane capture and monitor.
        ignores the lane while its reset or an error stands.
      - testbench case that stops ``rx_clk``, pulses the soft reset at its
        minimum length and restarts the clock, alone and with ``rst_n``
-     - Closed, with one case at another length. ``lanes`` and ``resets`` pass
-       in both sign-off runs. The soft reset is written over SPI, so from the
-       pins it lasts at least one write frame and the frame gap (about 2.5 us),
-       and the 100 ns minimum cannot be applied (chip testbench vectors,
-       section Reset test matrix).
+     - Closed. ``lanes`` and ``resets`` pass in both sign-off runs. The pulse
+       is not at its 100 ns minimum, because the soft reset is written over SPI
+       and lasts at least one write frame and the frame gap (about 2.5 us) at
+       the pins. The reset test matrix of the chip testbench vectors lists this
+       as a miss.
    * - 5
      - ``rst_n`` falls a few ns after the divider output rises. An
        asynchronous clear then cuts ``tx_clk`` short and clears the lane data
@@ -216,7 +216,8 @@ which touch neither the control block nor the lane capture and monitor.
        flat timing check reads the functional constraints only. The flow writes
        the feed-through's arc into the slice's timing views since commit
        ``e1fb973``, but the views of run slice-route-5 were written before it
-       and have no arc at ``scan_through``.
+       and have no arc at ``scan_through``. The integration notes list the pins
+       that the views leave untimed in shift.
    * - 14
      - The capture skew of lanes 0 and 2, which the change is meant to bring
        under 1.2 ns, has not been measured since. In the routed slice of the
