@@ -64,7 +64,7 @@ reason = "the 16 mA pad's Liberty limits stop at 2.6 pF, below the 10 pF board l
 # registers take core_clk on the same early branch.
 [[timing.offset]]
 name = ["u_slice*"]
-reason = "the slice's clock pin leads by the slice's own clock insertion delay (1.25 to 1.34 ns at slow), so that its registers are clocked with the spine's"
+reason = "the slice's clock pin leads by the slice's own clock insertion delay (1.22 to 1.46 ns at slow in the views of run slice-route-5), so that its registers are clocked with the spine's"
 
 [[timing.offset]]
 name = ["u_spine.u_lane*.divided*", "u_spine.u_lane*.tx_data*", "u_spine.u_lane*.tx_frame*"]
