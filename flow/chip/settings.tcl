@@ -136,11 +136,13 @@ set cts_cluster_diameter 60
 set cts_buffer_distance 100
 
 # Timing repair
-# Nets of the spine column were routed up to 3.3 times their Steiner length
-# (run rc-1), so repair buffers any net longer than this whatever its load.
+# Repair sets no wire length limit (0). With 1,000 um the buffers crowded the
+# column's centre, and detailed routing still had 736 violations after 12
+# iterations and 100 minutes (run chip-route-4). Long nets are repaired on
+# their extracted wires in the repair stage after routing instead.
 set setup_margin 0.05
 set hold_margin 0.05
-set max_wire_length 1000
+set max_wire_length 0
 
 # Global routing
 # The lower layers keep some room free for detailed routing. The column's
