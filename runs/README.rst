@@ -206,3 +206,12 @@ Figures are at the slow corner unless a column says otherwise.
      - 383 edges
      - not run
      - repair limit 1,000 um; 1,255 buffers in 257 nets
+   * - `chip-route-4 <chip-route-4.rst>`_
+     - chip
+     - detailed routing of chip-grt-5, stopped at iteration 12
+     - not judged
+     - 
+     - 
+     - 383 edges
+     - 736 router violations after 12 iterations, not converging
+     - repair limit 1,000 um
