@@ -23,6 +23,7 @@ help:
 	@echo "make chip-final  chip to its routed database and GDS"
 	@echo "make checks      flat timing, clock trees, capture and lane skew, latency, utilization"
 	@echo "make sim         scan shift and four-state reset simulations"
+	@echo "make handoff     hand-off views from the sign-off databases, read back and checked"
 	@echo "make signoff     every level to GDS, the sign-off runs and the own checks"
 
 # reference model vectors
@@ -69,6 +70,7 @@ include flow/chip/chip.mk
 include flow/checks.mk
 include flow/sim.mk
 include flow/negative.mk
+include flow/handoff.mk
 
 # every level to GDS, the sign-off runs and the own checks
 # The chip reads the views of the routed slice, and the simulations the routed

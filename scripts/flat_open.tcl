@@ -87,13 +87,9 @@ if {![info exists ::env(CHECK_CORNER)] || ![dict exists $corners $::env(CHECK_CO
 set corner $::env(CHECK_CORNER)
 set corner_name [dict get $corners $corner name]
 
-# Open both levels flat at one corner, with parasitics unless none are asked for
-# With constraints "chip" the chip's functional constraints are read, with
-# "none" the caller gives its own.
-proc open_flat {constraints} {
-  global project_root corners corner corner_name
-
-  # Read the kit's cells, pads and memories
+# Read the kit's cells, pads and memories at the session's corner
+proc read_kit_views {} {
+  global corners corner corner_name
   puts "reading $corner_name views"
   set kit_lib_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
   set sram_lib_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
@@ -102,6 +98,23 @@ proc open_flat {constraints} {
   foreach sram {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} {
     read_liberty [input_file $sram_lib_dir/${sram}_[dict get $corners $corner memories].lib]
   }
+}
+
+# Read the chip's parasitics, failing on any warning
+proc read_chip_parasitics {} {
+  global corner_name
+  set chip_spef [input_file $::env(CHIP_PARASITICS)/$corner_name.spef]
+  puts "reading $chip_spef"
+  run_checked "chip parasitics" {read_spef $chip_spef}
+}
+
+# Open both levels flat at one corner, with parasitics unless none are asked for
+# With constraints "chip" the chip's constraints of the mode are read, with
+# "none" the caller gives its own.
+proc open_flat {constraints {mode func}} {
+  global project_root corners corner corner_name
+
+  read_kit_views
 
   # Link the chip with the slice netlist in place of its timing view
   # Pad ring corners, fillers and bond pads have no timing view and stay black boxes.
@@ -128,10 +141,8 @@ proc open_flat {constraints} {
   if {$::env(CHECK_PARASITICS) eq "none"} {
     puts "no parasitics read: wires count as ideal"
   } else {
-    set chip_spef [input_file $::env(CHIP_PARASITICS)/$corner_name.spef]
     set slice_spef [input_file $::env(SLICE_PARASITICS)/$corner_name.spef]
-    puts "reading $chip_spef"
-    run_checked "chip parasitics" {read_spef $chip_spef}
+    read_chip_parasitics
     foreach slice $slices {
       puts "reading $slice_spef for [get_full_name $slice]"
       run_checked "slice parasitics" {read_spef -path [get_full_name $slice] $slice_spef}
@@ -143,14 +154,37 @@ proc open_flat {constraints} {
     return
   }
 
-  # Read the chip's functional constraints and the slices' own exceptions
-  # Two lines of the chip's constraints name the slice's timing view and its
-  # pins, which the flat netlist does not have. The slice exceptions replace them.
-  run_checked "chip constraints" {read_sdc [input_file $project_root/constraints/chip_func.sdc]} {
-    {'u_slice\d/rst_n' is not a valid endpoint}
-    {cell 'dbf_slice' not found}
+  # Read the chip's constraints and the slices' own exceptions
+  # Lines of the chip's functional constraints name the slice's timing view and
+  # its pins, which the flat netlist does not have. The slice exceptions replace them.
+  set view_lines [expr {$mode eq "func" ? {{'u_slice\d/rst_n' is not a valid endpoint} {cell 'dbf_slice' not found}} : {}}]
+  run_checked "chip constraints" {read_sdc [input_file $project_root/constraints/chip_$mode.sdc]} $view_lines
+  run_checked "slice constraints" {read_sdc [input_file $project_root/scripts/flat_$mode.sdc]}
+  set_propagated_clock [all_clocks]
+}
+
+# Open the chip at one corner and mode with the slices as their timing views
+# The view comes from VIEW_DIR, named as the slice flow names it.
+proc open_views {{mode func}} {
+  global project_root corner
+  read_kit_views
+  set view [input_file $::env(VIEW_DIR)/dbf_slice_[expr {$mode eq "func" ? "" : "${mode}_"}]$corner.lib]
+  puts "reading $view"
+  run_checked "slice view" {read_liberty $view}
+  set chip_netlist [input_file $::env(CHIP_NETLIST)]
+  puts "reading $chip_netlist"
+  run_checked "link" {
+    read_verilog $chip_netlist
+    link_design dbf_chip
+  } {{module (bondpad_\w+|sg13g2_Corner|sg13g2_Filler\d+) not found}}
+  set slices [get_cells u_slice?]
+  if {[llength $slices] != 4 || [llength [get_cells -filter "ref_name == dbf_slice" u_slice?]] != 4} {
+    fail "the chip has no four slices on the view"
   }
-  run_checked "slice constraints" {read_sdc [input_file $project_root/scripts/flat_func.sdc]}
+  puts "linked dbf_chip: [llength [get_cells -hierarchical *]] instances"
+  read_chip_parasitics
+  report_parasitic_annotation
+  run_checked "chip constraints" {read_sdc [input_file $project_root/constraints/chip_$mode.sdc]}
   set_propagated_clock [all_clocks]
 }
 

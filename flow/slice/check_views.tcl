@@ -150,12 +150,12 @@ dict for {corner conditions} $corner_conditions {
     continue
   }
 
-  # Largest clock-to-output at the smallest load
-  set delays [regexp -all -inline {timing_type : rising_edge;\s*cell_rise\(\w+\) \{\s*index_1\([^)]*\);\s*values\("([0-9.]+)} $text]
+  # Largest clock-to-output at the smallest load and clock transition
+  set delays [regexp -all -inline {timing_type : rising_edge;\s*cell_rise\(\w+\) \{\s*index_1\([^)]*\);\s*(?:index_2\([^)]*\);\s*)?values\("([0-9.]+)} $text]
   set delays [lmap {match delay} $delays {set delay}]
   set worst [expr {[llength $delays] ? [tcl::mathfunc::max {*}$delays] : 0.0}]
   dict set clock_to_output $corner $worst
-  puts "check: $corner model clock-to-output up to $worst ns at the smallest load"
+  puts "check: $corner model clock-to-output up to $worst ns at the smallest load and clock transition"
 
   # Ports and directions
   read_liberty $lib_file

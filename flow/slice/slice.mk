@@ -145,22 +145,46 @@ slice-signoff: slice-final
 	$(SLICE_PIN) $(SIGNOFF) run signoff/slice.toml -D slice_build=$(SLICE_BUILD) --out $(SLICE_SIGNOFF)
 
 # Slice views for the chip
-# The chip flow takes its slice views from SLICE_VIEWS.
+# The chip flow takes its slice views from SLICE_VIEWS. The timing models of the
+# final slice are written on the corner extraction of its sign-off run.
 SLICE_VIEW_SOURCE ?= 3_place
 SLICE_VIEWS = $(abspath $(SLICE_BUILD))/views
+SLICE_PARASITICS ?= $(abspath $(BUILD)/signoff/slice/parasitics)
 SLICE_CORNERS = slow typ fast
 SLICE_LIBS = $(SLICE_CORNERS:%=$(SLICE_VIEWS)/dbf_slice_%.lib)
-export SLICE_VIEW_SOURCE SLICE_VIEWS
+SLICE_SHIFT_LIBS = $(SLICE_CORNERS:%=$(SLICE_VIEWS)/dbf_slice_shift_%.lib)
+SLICE_EXTRACTIONS = slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+export SLICE_VIEW_SOURCE SLICE_VIEWS SLICE_PARASITICS
 
 $(SLICE_STAMPS)/abstract.md5: $(SLICE_FLOW)/abstract.tcl $(SLICE_COMMON) $(SLICE_STAMPS)/$(SLICE_VIEW_SOURCE).md5
 $(SLICE_VIEWS)/dbf_slice.lef: $(SLICE_STAMPS)/abstract.md5 | $(SLICE_BUILD)/$(SLICE_VIEW_SOURCE).odb
 	$(call slice_stage,abstract)
 
-# Write each corner's timing model in a session of its own
+# Run the timing model of one mode at one corner, in a session of its own
+define slice_timing_model
+	@mkdir -p $(SLICE_BUILD)/logs $(SLICE_BUILD)/reports
+	@echo "slice: timing model $(1) $(2)"
+	@start=$$(date +%s); \
+	SLICE_BUILD=$(abspath $(SLICE_BUILD)) PROJECT_ROOT=$(CURDIR) SLICE_MODE=$(1) SLICE_CORNER=$(2) \
+	  $(SLICE_PIN) openroad -no_init -exit -threads 1 -log $(SLICE_BUILD)/logs/timing_model_$(1)_$(2).log \
+	  $(SLICE_STAGES)/timing_model.tcl || exit 1; \
+	echo "slice: timing model $(1) $(2) took $$(( $$(date +%s) - start )) s" | tee -a $(SLICE_BUILD)/reports/times.txt
+endef
+
+# Return the sign-off extraction of a corner, for views of the final slice
+slice_extraction = $(if $(filter 6_final,$(SLICE_VIEW_SOURCE)),$(SLICE_PARASITICS)/$(patsubst $(1):%,%,$(filter $(1):%,$(SLICE_EXTRACTIONS))).spef)
+
+# Write each mode's timing models
+$(foreach corner,$(SLICE_CORNERS),$(eval $(SLICE_STAMPS)/timing_model_$(corner).md5: $(call slice_extraction,$(corner))))
+$(foreach corner,$(SLICE_CORNERS),$(eval $(SLICE_STAMPS)/timing_model_shift_$(corner).md5: $(call slice_extraction,$(corner))))
 $(SLICE_CORNERS:%=$(SLICE_STAMPS)/timing_model_%.md5): $(SLICE_FLOW)/timing_model.tcl $(SLICE_COMMON) \
   $(SLICE_STAMPS)/$(SLICE_VIEW_SOURCE).md5
+$(SLICE_CORNERS:%=$(SLICE_STAMPS)/timing_model_shift_%.md5): $(SLICE_FLOW)/timing_model.tcl $(SLICE_COMMON) \
+  constraints/slice_shift.sdc $(SLICE_STAMPS)/$(SLICE_VIEW_SOURCE).md5
 $(SLICE_VIEWS)/dbf_slice_%.lib: $(SLICE_STAMPS)/timing_model_%.md5 | $(SLICE_BUILD)/$(SLICE_VIEW_SOURCE).odb
-	$(call slice_stage,timing_model,$*)
+	$(call slice_timing_model,func,$*)
+$(SLICE_VIEWS)/dbf_slice_shift_%.lib: $(SLICE_STAMPS)/timing_model_shift_%.md5 | $(SLICE_BUILD)/$(SLICE_VIEW_SOURCE).odb
+	$(call slice_timing_model,shift,$*)
 
 # Check the views against the slice's outline and ports
 $(SLICE_STAMPS)/view_check.md5: $(SLICE_FLOW)/check_views.tcl $(SLICE_STAMPS)/abstract.md5 \
@@ -175,7 +199,8 @@ $(SLICE_VIEWS)/dbf_slice.gds: $(SLICE_BUILD)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-slice-views: $(SLICE_BUILD)/reports/view_check.txt $(if $(filter 6_final,$(SLICE_VIEW_SOURCE)),$(SLICE_VIEWS)/dbf_slice.gds)
+slice-views: $(SLICE_BUILD)/reports/view_check.txt $(SLICE_SHIFT_LIBS) \
+  $(if $(filter 6_final,$(SLICE_VIEW_SOURCE)),$(SLICE_VIEWS)/dbf_slice.gds)
 
 # Constraints and taps of the placed slice
 early-slice: $(SLICE_BUILD)/3_place.odb

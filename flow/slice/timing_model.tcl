@@ -1,7 +1,8 @@
-# Slice timing model at one corner
+# Slice timing model at one corner and mode
 
 source $::env(PROJECT_ROOT)/flow/slice/open.tcl
 set corner $::env(SLICE_CORNER)
+set mode $::env(SLICE_MODE)
 set source_stage $::env(SLICE_VIEW_SOURCE)
 set views_dir $::env(SLICE_VIEWS)
 file mkdir $views_dir
@@ -9,10 +10,10 @@ file mkdir $views_dir
 # Read this corner's cell and macro libraries alone
 # With several corners loaded, every model gets the slow corner's clock-to-output.
 set library_corners [dict create \
-  slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C} \
-  typ {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C} \
-  fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}]
-lassign [dict get $library_corners $corner] cell_library sram_corner
+  slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C slow_1p08V_125C} \
+  typ {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C typ_1p20V_25C} \
+  fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C fast_1p32V_m40C}]
+lassign [dict get $library_corners $corner] cell_library sram_corner extraction_corner
 read_liberty $kit_dir/lib/$cell_library.lib
 read_liberty $sram_dir/lib/${sram_master}_$sram_corner.lib
 foreach lef $lef_files {
@@ -21,23 +22,37 @@ foreach lef $lef_files {
 read_db $build_dir/$source_stage.odb
 set design [[ord::get_db_block] getName]
 
+# Name the model by mode
+set mode_sdcs [dict create func $func_sdc shift $::env(PROJECT_ROOT)/constraints/slice_shift.sdc]
+if {![dict exists $mode_sdcs $mode]} {
+  utl::error FLW 21 "mode $mode is none of [dict keys $mode_sdcs]"
+}
+set model_name [expr {$mode eq "func" ? "${design}_$corner" : "${design}_${mode}_$corner"}]
+
 # Drop the input drivers, which write_timing_model would count into every arc on top of the chip's own
-set stream [open $func_sdc]
+set stream [open [dict get $mode_sdcs $mode]]
 set constraints [read $stream]
 close $stream
 set dropped [regsub -all -line {^\s*set_driving_cell\s.*$} $constraints {} constraints]
-set func_sdc $views_dir/${design}_$corner.sdc
-set stream [open $func_sdc w]
+
+# Hold the lane clock low in shift, as the chip holds its pads
+# The lane clock mux passes core_clk then, but a lane clock transition would
+# still merge into the slew of the core clock tree behind the mux.
+if {$mode eq "shift"} {
+  append constraints "\n# Lane clock held low, as at the chip\nset_case_analysis 0 \[get_ports rx_clk\]\n"
+}
+set model_sdc $views_dir/$model_name.sdc
+set stream [open $model_sdc w]
 puts -nonewline $stream $constraints
 close $stream
-puts "slice: $func_sdc has the functional constraints without $dropped set_driving_cell command(s)"
+puts "slice: $model_sdc has the $mode constraints without $dropped set_driving_cell command(s)"
 
 # Propagate the clocks once the tree is built
 set built [expr {[scan $source_stage %d] >= 4}]
 if {$built} {
   set ::clock_tree_built 1
 }
-read_slice_constraints
+read_slice_constraints $model_sdc
 
 # Keep the arc of the scan feed-through
 # The chip reads this one view in both of its modes, and in shift mode its
@@ -49,22 +64,385 @@ if {$built} {
   set_propagated_clock [all_clocks]
 }
 
-# Read the extracted wires of the final slice, or estimate them from the placement
+# Read the sign-off extraction of the final slice at this corner, or estimate the wires from the placement
+# The flow's own extraction of the final stage is nominal at every corner, and
+# the chip is signed off on the corner extraction, so the models take that one.
 if {[scan $source_stage %d] >= 6} {
-  read_spef $build_dir/$source_stage.spef
+  set spef $::env(SLICE_PARASITICS)/$extraction_corner.spef
+  if {![file readable $spef]} {
+    utl::error FLW 22 "no sign-off extraction $spef for the $source_stage slice"
+  }
+  utl::teeStringBegin
+  read_spef $spef
+  set messages [utl::teeStringEnd]
+  if {[regexp {\[(WARNING|ERROR) [A-Z]+-\d+\][^\n]*} $messages line]} {
+    utl::error FLW 23 "$spef: $line"
+  }
+  puts "slice: read $spef"
 } else {
   estimate_parasitics -placement
 }
 
-# Write the model
-set lib_file $views_dir/${design}_$corner.lib
-write_timing_model -library_name ${design}_$corner -cell_name $design $lib_file
+# Find the clock and data inputs
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set clock_ports [lsort -unique $clock_ports]
+set data_ports {}
+set held_ports {}
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  if {$name in $clock_ports || [[[ord::get_db_block] findBTerm $name] getSigType] ne "SIGNAL"} {
+    continue
+  }
+  if {[sta::pin_sim_logic_value [sta::get_port_pin $port]] in {0 1}} {
+    lappend held_ports $name
+  } else {
+    lappend data_ports $name
+  }
+}
+puts "slice: clock inputs $clock_ports, [llength $data_ports] data inputs, held by case analysis: $held_ports"
+
+# Transitions at which the model is written
+# write_timing_model takes one transition for each input, and the chip
+# drives the slice's pins with 0.05 to 0.35 ns on the clocks and up to 5 ns on
+# the broadcast buses. The clock arcs and checks are written at each pair of
+# transitions below and joined into tables over them. Inputs held by case
+# analysis keep no transition, since theirs would merge into clock slews.
+set clock_slews {0.02 0.1 0.2 0.4 0.8}
+set data_slews {0.02 0.25 0.75 1.5 3.0 6.0}
+
+# Set the input transitions of one pair
+proc set_slews {clock_slew data_slew} {
+  global clock_ports data_ports
+  set_input_transition $clock_slew [get_ports $clock_ports]
+  set_input_transition $data_slew [get_ports $data_ports]
+}
+
+# Read the worst late and early slack of every data input
+proc port_slacks {} {
+  global data_ports
+  set slacks {}
+  foreach name $data_ports {
+    set port [get_ports $name]
+    dict set slacks $name [list [get_property $port slack_max] [get_property $port slack_min]]
+  }
+  return $slacks
+}
+
+# Find the inputs that the constraints bound with no clock latency
+# The chip bounds such a pin up to the slice in the same way, so the model's
+# check at the pin must be the slice's own delay and recovery, with no credit
+# for the slice's clock latency that write_timing_model would give.
+set bounded_ports {}
+set bound_pattern {set_max_delay\s+\S+\s+-ignore_clock_latency\s+-from\s+\[get_ports\s+\{?([^\]\}]+)\}?\]}
+foreach {match patterns} [regexp -all -inline $bound_pattern $constraints] {
+  foreach port [get_ports $patterns] {
+    lappend bounded_ports [get_full_name $port]
+  }
+}
+puts "slice: inputs bounded with no clock latency: [expr {[llength $bounded_ports] ? $bounded_ports : "none"}]"
+
+# Return the longest delay and check behind an input bounded with no clock latency
+proc bounded_delay {name} {
+  set longest ""
+  foreach end [find_timing_paths -from [get_ports $name] -path_delay max -group_path_count 1 -endpoint_path_count 1] {
+    if {![$end is_path_delay]} {
+      utl::error FLW 28 "$name reaches [get_full_name [$end pin]] outside its bound"
+    }
+    set delay [expr {[$end data_arrival_time] - [[[$end path] start_path] arrival] + [$end margin]}]
+    if {$longest eq "" || $delay > $longest} {
+      set longest $delay
+    }
+  }
+  if {$longest eq ""} {
+    utl::error FLW 29 "$name reaches no register"
+  }
+  return [sta::time_sta_ui $longest]
+}
+
+# Write a model at every pair of transitions, then read the slacks without the derates
+# write_timing_model leaves set_timing_derate out, yet a session's first model
+# takes clock latencies 50 ps longer when a slack query came before it. The
+# models are therefore all written before any slack is read.
+set derate_commands [regexp -all -inline -line {^\s*set_timing_derate\s.*$} $constraints]
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+set sweep_dir $views_dir/$model_name.sweep
+file delete -force $sweep_dir
+file mkdir $sweep_dir
+foreach clock_slew $clock_slews {
+  foreach data_slew $data_slews {
+    set_slews $clock_slew $data_slew
+    write_timing_model -library_name $model_name -cell_name $design $sweep_dir/${clock_slew}_$data_slew.lib
+  }
+}
+puts "slice: wrote [expr {[llength $clock_slews] * [llength $data_slews]}] models in $sweep_dir"
+set underated {}
+foreach clock_slew $clock_slews {
+  foreach data_slew $data_slews {
+    set_slews $clock_slew $data_slew
+    dict set underated $clock_slew $data_slew [port_slacks]
+  }
+}
+
+# Read the same slacks with the constraints' derates, and the delay behind each bounded input
+# The chip derates the model's delay arcs as it does its own cells, but not
+# its setup and hold checks, which would then miss the variation of the
+# slice's own input paths and clocks. Each check is moved by the difference
+# that the derates make to its input's slack.
+foreach command $derate_commands {
+  eval $command
+}
+puts "slice: derates [join [lmap command $derate_commands {string trim $command}] {, }]"
+set derated {}
+set bounded {}
+foreach clock_slew $clock_slews {
+  foreach data_slew $data_slews {
+    set_slews $clock_slew $data_slew
+    dict set derated $clock_slew $data_slew [port_slacks]
+    foreach name $bounded_ports {
+      dict set bounded $clock_slew $data_slew $name [bounded_delay $name]
+    }
+  }
+}
+
+# Return the derates' share of an input's check, late for setup and early for hold
+proc derate_share {port side clock_slew data_slew} {
+  global derated underated
+  set index [expr {$side eq "max" ? 0 : 1}]
+  if {![dict exists $derated $clock_slew $data_slew $port]} {
+    return 0.0
+  }
+  set with [lindex [dict get $derated $clock_slew $data_slew $port] $index]
+  set without [lindex [dict get $underated $clock_slew $data_slew $port] $index]
+  if {![string is double -strict $with] || ![string is double -strict $without]} {
+    return 0.0
+  }
+  return [expr {max(0.0, $without - $with)}]
+}
+
+# Split a model into its frame and its tables
+# Each table gets a line "@table N" in the frame and a dict with its pin,
+# timing group, timing type, name, template, index and values.
+proc read_model {lib_file} {
+  set stream [open $lib_file]
+  set lines [split [read $stream] "\n"]
+  close $stream
+  set frame {}
+  set tables {}
+  set pin ""
+  set timing_type ""
+  set group 0
+  set table {}
+  foreach line $lines {
+    if {[dict size $table]} {
+      if {[regexp {^\s*index_1\("([^"]*)"\);} $line -> index]} {
+        dict set table index [string map {" " ""} $index]
+      } elseif {[regexp {^\s*values\("([^"]*)"\);} $line -> values]} {
+        dict set table values [split [string map {" " ""} $values] ,]
+      } elseif {[regexp {^\s*\}\s*$} $line]} {
+        lappend frame "@table [llength $tables] [dict get $table indent]"
+        lappend tables $table
+        set table {}
+      } else {
+        error "$lib_file: unexpected line in a table: $line"
+      }
+      continue
+    }
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+      set timing_type ""
+    } elseif {[regexp {^\s*timing\(\)} $line]} {
+      set timing_type ""
+      incr group
+    } elseif {[regexp {^\s*timing_type : (\w+);} $line -> timing_type]} {
+    } elseif {[regexp {^(\s*)(cell_rise|cell_fall|rise_transition|fall_transition|rise_constraint|fall_constraint)\((\w+)\) \{\s*$} \
+      $line -> indent name template]} {
+      set table [dict create pin $pin group $group timing_type $timing_type name $name template $template indent $indent \
+        index {} values {}]
+      continue
+    }
+    lappend frame $line
+  }
+  return [list $frame $tables]
+}
+
+# Format a list of numbers for Liberty
+proc number_list {values} {
+  return [join [lmap value $values {format %.5f $value}] ", "]
+}
+
+# Read every model of the sweep and check that they hold the same arcs
+lassign [read_model $sweep_dir/[lindex $clock_slews 0]_[lindex $data_slews 0].lib] frame base_tables
+foreach clock_slew $clock_slews {
+  foreach data_slew $data_slews {
+    lassign [read_model $sweep_dir/${clock_slew}_$data_slew.lib] other_frame tables
+    if {$other_frame ne $frame || [llength $tables] != [llength $base_tables]} {
+      utl::error FLW 24 "the model at $clock_slew and $data_slew ns has other arcs than the first"
+    }
+    dict set swept $clock_slew $data_slew $tables
+  }
+}
+
+# Take one table's values across the sweep
+proc swept_values {number clock_slew data_slew} {
+  global swept
+  return [dict get [lindex [dict get $swept $clock_slew $data_slew] $number] values]
+}
+
+# Take an arc's values at each transition of its own input, the largest or smallest over the other input's
+# A data input's transition can reach a clock pin through slew merging at a
+# gate of the clock tree. The spread must stay within the 50 ps by which the
+# views may differ from flat timing.
+proc arc_rows {number label pick input} {
+  global clock_slews data_slews
+  set rows {}
+  foreach own [expr {$input eq "clock" ? $clock_slews : $data_slews}] {
+    set columns {}
+    foreach other [expr {$input eq "clock" ? $data_slews : $clock_slews}] {
+      set pair [expr {$input eq "clock" ? [list $own $other] : [list $other $own]}]
+      lappend columns [swept_values $number {*}$pair]
+    }
+    set values {}
+    for {set position 0} {$position < [llength [lindex $columns 0]]} {incr position} {
+      set across [lmap column $columns {lindex $column $position}]
+      if {[tcl::mathfunc::max {*}$across] - [tcl::mathfunc::min {*}$across] > 0.05} {
+        utl::error FLW 26 "$label moves by more than 50 ps with the transition of the other inputs"
+      }
+      lappend values [tcl::mathfunc::$pick {*}$across]
+    }
+    lappend rows $values
+  }
+  return $rows
+}
+
+# Write one table over the transitions
+proc table_text {indent name template indexes rows} {
+  set lines [list "${indent}${name}($template) \{"]
+  set number 1
+  foreach index $indexes {
+    lappend lines "${indent}  index_$number\(\"[number_list $index]\");"
+    incr number
+  }
+  set rows [lmap row $rows {string cat \" [number_list $row] \"}]
+  lappend lines "${indent}  values([join $rows ", \\\n${indent}    "]);" "${indent}\}"
+  return [join $lines "\n"]
+}
+
+# Join each table over the transitions
+# Delay arcs from a clock and the clock tree latencies are tables over the
+# clock's transition, delay arcs from a data input over the data transition,
+# and setup and hold checks over both.
+set load_index ""
+set joined {}
+set bounded_groups {}
+set number 0
+foreach table $base_tables {
+  set pin [dict get $table pin]
+  set timing_type [dict get $table timing_type]
+  set name [dict get $table name]
+  set indent [dict get $table indent]
+  set label "$pin $timing_type $name"
+  if {$timing_type in {rising_edge falling_edge "" combinational} && [dict get $table template] ne "scalar"} {
+    if {$load_index eq ""} {
+      set load_index [dict get $table index]
+    } elseif {[dict get $table index] ne $load_index} {
+      utl::error FLW 25 "$label has loads [dict get $table index], not $load_index"
+    }
+    if {$timing_type in {rising_edge falling_edge}} {
+      set rows [arc_rows $number $label max clock]
+      lappend joined [table_text $indent $name slice_delay [list $clock_slews [split $load_index ,]] $rows]
+    } else {
+      set rows [arc_rows $number $label max data]
+      lappend joined [table_text $indent $name slice_path [list $data_slews [split $load_index ,]] $rows]
+    }
+  } elseif {$timing_type in {min_clock_tree_path max_clock_tree_path}} {
+    set pick [expr {$timing_type eq "min_clock_tree_path" ? "min" : "max"}]
+    set values [concat {*}[arc_rows $number $label $pick clock]]
+    lappend joined [table_text $indent $name slice_latency [list $clock_slews] [list $values]]
+  } elseif {[regexp {^(setup|hold|recovery|removal)_(rising|falling)$} $timing_type -> check]} {
+    set side [expr {$check in {setup recovery} ? "max" : "min"}]
+    set bounded_check [expr {$side eq "max" && $pin in $bounded_ports}]
+    set rows {}
+    foreach clock_slew $clock_slews {
+      set values {}
+      foreach data_slew $data_slews {
+        if {$bounded_check} {
+          lappend values [dict get $bounded $clock_slew $data_slew $pin]
+        } else {
+          set value [swept_values $number $clock_slew $data_slew]
+          lappend values [expr {$value + [derate_share $pin $side $clock_slew $data_slew]}]
+        }
+      }
+      lappend rows $values
+    }
+
+    # Check both edges of a bounded input, since its bound holds for both
+    # and the model writes only the edge that the register checks
+    set names [list $name]
+    if {$bounded_check} {
+      set group [dict get $table group]
+      set names [expr {$group in $bounded_groups ? {} : {rise_constraint fall_constraint}}]
+      lappend bounded_groups $group
+    }
+    set text [lmap name $names {table_text $indent $name slice_check [list $clock_slews $data_slews] $rows}]
+    lappend joined [join $text "\n"]
+  } else {
+    utl::error FLW 27 "$pin has a $name table of timing type $timing_type that the model does not join"
+  }
+  incr number
+}
+
+# Replace the load template with the joined tables' templates
+set model {}
+set in_template 0
+foreach line $frame {
+  if {[regexp {^\s*lu_table_template\(template_1\)} $line]} {
+    set in_template 1
+    lappend model "  lu_table_template(slice_delay) \{" \
+      "    variable_1 : input_net_transition;" \
+      "    variable_2 : total_output_net_capacitance;" \
+      "    index_1(\"[number_list $clock_slews]\");" \
+      "    index_2(\"[number_list [split $load_index ,]]\");" \
+      "  \}" \
+      "  lu_table_template(slice_path) \{" \
+      "    variable_1 : input_net_transition;" \
+      "    variable_2 : total_output_net_capacitance;" \
+      "    index_1(\"[number_list $data_slews]\");" \
+      "    index_2(\"[number_list [split $load_index ,]]\");" \
+      "  \}" \
+      "  lu_table_template(slice_latency) \{" \
+      "    variable_1 : input_net_transition;" \
+      "    index_1(\"[number_list $clock_slews]\");" \
+      "  \}" \
+      "  lu_table_template(slice_check) \{" \
+      "    variable_1 : related_pin_transition;" \
+      "    variable_2 : constrained_pin_transition;" \
+      "    index_1(\"[number_list $clock_slews]\");" \
+      "    index_2(\"[number_list $data_slews]\");" \
+      "  \}"
+    continue
+  }
+  if {$in_template} {
+    set in_template [expr {![regexp {^\s*\}\s*$} $line]}]
+    continue
+  }
+  if {[regexp {^@table (\d+)} $line -> table_number]} {
+    if {[lindex $joined $table_number] ne ""} {
+      lappend model [lindex $joined $table_number]
+    }
+  } else {
+    lappend model $line
+  }
+}
+set model [join $model "\n"]
+file delete -force $sweep_dir
 
 # Declare the supply pins as such
 # The model lists VDD and VSS as plain inputs, which the chip would take for signals.
-set stream [open $lib_file]
-set model [read $stream]
-close $stream
 regexp {nom_voltage\s*:\s*([0-9.]+)} $model -> voltage
 set voltage_maps ""
 foreach bterm [[ord::get_db_block] getBTerms] {
@@ -79,11 +457,14 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   set pattern [format {pin\("%s"\) \{[^\}]*\}} $supply]
   set pg_pin "pg_pin(\"$supply\") {\n      voltage_name : $supply;\n      pg_type : $pg_type;\n    }"
   if {[regsub $pattern $model $pg_pin model] != 1} {
-    utl::error FLW 20 "$lib_file has no pin $supply"
+    utl::error FLW 20 "$model_name has no pin $supply"
   }
 }
 regsub {nom_voltage[^\n]*\n} $model "&$voltage_maps" model
+
+# Write the model
+set lib_file $views_dir/$model_name.lib
 set stream [open $lib_file w]
-puts -nonewline $stream $model
+puts $stream $model
 close $stream
-puts "slice: wrote $lib_file from $source_stage with $cell_library and ${sram_master}_$sram_corner"
+puts "slice: wrote $lib_file from $source_stage with $cell_library and ${sram_master}_$sram_corner, $number tables over [llength $clock_slews] clock and [llength $data_slews] data transitions"
