@@ -126,69 +126,104 @@ dict for {supply type} $supplies {
 }
 judge [expr {$obstruction_layers eq $track_layers}] "LEF obstructions on $obstruction_layers (want $track_layers)"
 
-# Check each corner's timing model
+# Check each mode's timing model at each corner
+# The models of both modes name their cell dbf_slice, and OpenSTA compares the
+# arcs of every library read with those of the first. The modes differ there
+# by design, so those warnings are suppressed, and each model is read by its
+# own library name.
+suppress_message STA 1111
 set clock_to_output {}
-dict for {corner conditions} $corner_conditions {
-  set lib_file $views_dir/${design}_$corner.lib
-  puts "check: reading $lib_file"
-  set stream [open $lib_file]
-  set text [read $stream]
-  close $stream
-
-  # Name and conditions
-  set library ""
-  set voltage ""
-  set temperature ""
-  regexp {library\s*\(\s*(\w+)\s*\)} $text -> library
-  regexp {nom_voltage\s*:\s*([0-9.]+)} $text -> voltage
-  regexp {nom_temperature\s*:\s*(-?[0-9.]+)} $text -> temperature
-  lassign $conditions want_voltage want_temperature
-  judge [expr {$library eq "${design}_$corner"}] "$corner model is library $library"
-  judge [expr {$voltage ne "" && $temperature ne "" && $voltage == $want_voltage && $temperature == $want_temperature}] \
-    "$corner model at $voltage V and $temperature C (want $want_voltage V, $want_temperature C)"
-  if {$library ne "${design}_$corner"} {
-    continue
-  }
-
-  # Largest clock-to-output at the smallest load and clock transition
-  set delays [regexp -all -inline {timing_type : rising_edge;\s*cell_rise\(\w+\) \{\s*index_1\([^)]*\);\s*(?:index_2\([^)]*\);\s*)?values\("([0-9.]+)} $text]
-  set delays [lmap {match delay} $delays {set delay}]
-  set worst [expr {[llength $delays] ? [tcl::mathfunc::max {*}$delays] : 0.0}]
-  dict set clock_to_output $corner $worst
-  puts "check: $corner model clock-to-output up to $worst ns at the smallest load and clock transition"
-
-  # Ports and directions
-  read_liberty $lib_file
-  set missing {}
-  set wrong {}
-  dict for {port direction} $ports {
-    set lib_pin [get_lib_pins -quiet $library/$design/$port]
-    if {$lib_pin eq ""} {
-      lappend missing $port
-    } elseif {[get_property $lib_pin direction] ne [string tolower $direction]} {
-      lappend wrong "$port [get_property $lib_pin direction]"
+foreach mode {func shift} {
+  dict for {corner conditions} $corner_conditions {
+    set model [expr {$mode eq "func" ? "${design}_$corner" : "${design}_${mode}_$corner"}]
+    set lib_file $views_dir/$model.lib
+    puts "check: reading $lib_file"
+    if {![file readable $lib_file]} {
+      judge 0 "$mode model at $corner can be read"
+      continue
     }
-  }
-  set extra {}
-  foreach lib_pin [get_lib_pins $library/$design/*] {
-    if {![$lib_pin is_bus] && ![dict exists $ports [get_name $lib_pin]]} {
-      lappend extra [get_name $lib_pin]
+    set stream [open $lib_file]
+    set text [read $stream]
+    close $stream
+
+    # Name and conditions
+    set library ""
+    set voltage ""
+    set temperature ""
+    regexp {library\s*\(\s*(\w+)\s*\)} $text -> library
+    regexp {nom_voltage\s*:\s*([0-9.]+)} $text -> voltage
+    regexp {nom_temperature\s*:\s*(-?[0-9.]+)} $text -> temperature
+    lassign $conditions want_voltage want_temperature
+    judge [expr {$library eq $model}] "$mode $corner model is library $library"
+    judge [expr {$voltage ne "" && $temperature ne "" && $voltage == $want_voltage && $temperature == $want_temperature}] \
+      "$mode $corner model at $voltage V and $temperature C (want $want_voltage V, $want_temperature C)"
+    if {$library ne $model} {
+      continue
     }
-  }
-  judge [expr {[llength $missing] == 0}] "$corner model has each of the [dict size $ports] ports[listed missing $missing]"
-  judge [expr {[llength $wrong] == 0}] "$corner model has the ports' directions[listed differ $wrong]"
-  judge [expr {[llength $extra] == 0}] "$corner model has no pin that is not a port[listed extra $extra]"
-  dict for {supply type} $supplies {
-    set pg_type [expr {$type eq "POWER" ? "primary_power" : "primary_ground"}]
-    set pattern [format {pg_pin\("%s"\) \{[^\}]*pg_type : %s;} $supply $pg_type]
-    judge [regexp $pattern $text] "$corner model has $supply as a $pg_type pin"
+
+    # Largest clock-to-output at the smallest load and clock transition
+    set delays [regexp -all -inline {timing_type : rising_edge;\s*cell_rise\(\w+\) \{\s*index_1\([^)]*\);\s*(?:index_2\([^)]*\);\s*)?values\("([0-9.]+)} $text]
+    set delays [lmap {match delay} $delays {set delay}]
+    set worst [expr {[llength $delays] ? [tcl::mathfunc::max {*}$delays] : 0.0}]
+    dict set clock_to_output $mode $corner $worst
+    puts "check: $mode $corner model clock-to-output up to $worst ns at the smallest load and clock transition"
+
+    # Ports and directions
+    read_liberty $lib_file
+    set missing {}
+    set wrong {}
+    dict for {port direction} $ports {
+      set lib_pin [get_lib_pins -quiet $library/$design/$port]
+      if {$lib_pin eq ""} {
+        lappend missing $port
+      } elseif {[get_property $lib_pin direction] ne [string tolower $direction]} {
+        lappend wrong "$port [get_property $lib_pin direction]"
+      }
+    }
+    set extra {}
+    foreach lib_pin [get_lib_pins $library/$design/*] {
+      if {![$lib_pin is_bus] && ![dict exists $ports [get_name $lib_pin]]} {
+        lappend extra [get_name $lib_pin]
+      }
+    }
+    judge [expr {[llength $missing] == 0}] "$mode $corner model has each of the [dict size $ports] ports[listed missing $missing]"
+    judge [expr {[llength $wrong] == 0}] "$mode $corner model has the ports' directions[listed differ $wrong]"
+    judge [expr {[llength $extra] == 0}] "$mode $corner model has no pin that is not a port[listed extra $extra]"
+    dict for {supply type} $supplies {
+      set pg_type [expr {$type eq "POWER" ? "primary_power" : "primary_ground"}]
+      set pattern [format {pg_pin\("%s"\) \{[^\}]*pg_type : %s;} $supply $pg_type]
+      judge [regexp $pattern $text] "$mode $corner model has $supply as a $pg_type pin"
+    }
+
+    # Find an arc into every output
+    # An output that the mode's case analysis leaves constant loses its arc,
+    # and the chip then leaves its paths untimed. The scan feed-through is held
+    # open for the model in both modes.
+    set driven {}
+    foreach arc_set [[get_lib_cells $library/$design] timing_arc_sets] {
+      set to [$arc_set to]
+      if {$to ne "NULL"} {
+        dict set driven [get_name $to] 1
+      }
+    }
+    set without_arc {}
+    dict for {port direction} $ports {
+      if {$direction eq "OUTPUT" && ![dict exists $driven $port]} {
+        lappend without_arc $port
+      }
+    }
+    judge [expr {[llength $without_arc] == 0}] "$mode $corner model has an arc into every output[listed without $without_arc]"
   }
 }
 
 # Check that each model was timed at its own corner
-set delays [lmap corner {slow typ fast} {expr {[dict exists $clock_to_output $corner] ? [dict get $clock_to_output $corner] : 0.0}}]
-lassign $delays slow typ fast
-judge [expr {$slow > $typ && $typ > $fast && $fast > 0}] "clock-to-output falls from slow to fast ([join $delays {, }] ns)"
+foreach mode {func shift} {
+  set delays [lmap corner {slow typ fast} {
+    expr {[dict exists $clock_to_output $mode $corner] ? [dict get $clock_to_output $mode $corner] : 0.0}
+  }]
+  lassign $delays slow typ fast
+  judge [expr {$slow > $typ && $typ > $fast && $fast > 0}] "$mode clock-to-output falls from slow to fast ([join $delays {, }] ns)"
+}
 
 if {$failures} {
   puts "check: $failures failures"

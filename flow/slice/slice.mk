@@ -36,10 +36,14 @@ endef
 # and is rewritten only when that sum changes. A new date on an unchanged file
 # then reruns nothing, and a changed file reruns its stage and every later one,
 # since each stamp also sums the stamp of the stage before.
-$(SLICE_STAMPS)/%.md5: FORCE
+define slice_stamp
 	@mkdir -p $(@D)
 	@md5sum $(filter-out FORCE,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else echo "slice: inputs of $* changed"; mv $@.new $@; fi
+endef
+
+$(SLICE_STAMPS)/%.md5: FORCE
+	$(slice_stamp)
 
 FORCE:
 
@@ -148,59 +152,81 @@ slice-signoff: slice-final
 # The chip flow takes its slice views from SLICE_VIEWS. The timing models of the
 # final slice are written on the corner extraction of its sign-off run.
 SLICE_VIEW_SOURCE ?= 3_place
-SLICE_VIEWS = $(abspath $(SLICE_BUILD))/views
-SLICE_PARASITICS ?= $(abspath $(BUILD)/signoff/slice/parasitics)
+SLICE_VIEWS ?= $(abspath $(SLICE_BUILD))/views
+SLICE_PARASITICS ?= $(abspath $(SLICE_SIGNOFF))/parasitics
 SLICE_CORNERS = slow typ fast
 SLICE_LIBS = $(SLICE_CORNERS:%=$(SLICE_VIEWS)/dbf_slice_%.lib)
 SLICE_SHIFT_LIBS = $(SLICE_CORNERS:%=$(SLICE_VIEWS)/dbf_slice_shift_%.lib)
 SLICE_EXTRACTIONS = slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 export SLICE_VIEW_SOURCE SLICE_VIEWS SLICE_PARASITICS
 
-$(SLICE_STAMPS)/abstract.md5: $(SLICE_FLOW)/abstract.tcl $(SLICE_COMMON) $(SLICE_STAMPS)/$(SLICE_VIEW_SOURCE).md5
-$(SLICE_VIEWS)/dbf_slice.lef: $(SLICE_STAMPS)/abstract.md5 | $(SLICE_BUILD)/$(SLICE_VIEW_SOURCE).odb
-	$(call slice_stage,abstract)
+# Take the views of a finished slice without its flow
+# With SLICE_VIEWS_ONLY = 1 the database and layout are named by absolute path,
+# which no flow rule matches, and the stamps, logs and reports of the view
+# steps go into SLICE_VIEWS, so that SLICE_BUILD is only read.
+ifeq ($(SLICE_VIEWS_ONLY),1)
+SLICE_VIEW_WORK = $(SLICE_VIEWS)
+SLICE_VIEW_DB = $(abspath $(SLICE_BUILD)/$(SLICE_VIEW_SOURCE).odb)
+SLICE_VIEW_INPUT = $(SLICE_VIEW_DB)
+SLICE_VIEW_GDS = $(abspath $(SLICE_BUILD)/6_final.gds)
+else
+SLICE_VIEW_WORK = $(SLICE_BUILD)
+SLICE_VIEW_DB = $(SLICE_BUILD)/$(SLICE_VIEW_SOURCE).odb
+SLICE_VIEW_INPUT = $(SLICE_STAMPS)/$(SLICE_VIEW_SOURCE).md5
+SLICE_VIEW_GDS = $(SLICE_BUILD)/6_final.gds
+endif
+SLICE_VIEW_STAMPS = $(SLICE_VIEW_WORK)/stamps
 
-# Run the timing model of one mode at one corner, in a session of its own
-define slice_timing_model
-	@mkdir -p $(SLICE_BUILD)/logs $(SLICE_BUILD)/reports
-	@echo "slice: timing model $(1) $(2)"
+ifneq ($(SLICE_VIEW_STAMPS),$(SLICE_STAMPS))
+$(SLICE_VIEW_STAMPS)/%.md5: FORCE
+	$(slice_stamp)
+endif
+
+# Run one view step in a session of its own, by mode and corner where given
+define slice_view_step
+	@mkdir -p $(SLICE_VIEW_WORK)/logs $(SLICE_VIEW_WORK)/reports
+	@echo "slice: $(1)$(2:%= %)$(3:%= %)"
 	@start=$$(date +%s); \
-	SLICE_BUILD=$(abspath $(SLICE_BUILD)) PROJECT_ROOT=$(CURDIR) SLICE_MODE=$(1) SLICE_CORNER=$(2) \
-	  $(SLICE_PIN) openroad -no_init -exit -threads 1 -log $(SLICE_BUILD)/logs/timing_model_$(1)_$(2).log \
-	  $(SLICE_STAGES)/timing_model.tcl || exit 1; \
-	echo "slice: timing model $(1) $(2) took $$(( $$(date +%s) - start )) s" | tee -a $(SLICE_BUILD)/reports/times.txt
+	SLICE_BUILD=$(abspath $(SLICE_BUILD)) PROJECT_ROOT=$(CURDIR) SLICE_MODE=$(2) SLICE_CORNER=$(3) \
+	  $(SLICE_PIN) openroad -no_init -exit -threads 1 -log $(SLICE_VIEW_WORK)/logs/$(1)$(2:%=_%)$(3:%=_%).log \
+	  $(SLICE_STAGES)/$(1).tcl || exit 1; \
+	echo "slice: $(1)$(2:%= %)$(3:%= %) took $$(( $$(date +%s) - start )) s" | tee -a $(SLICE_VIEW_WORK)/reports/times.txt
 endef
+
+$(SLICE_VIEW_STAMPS)/abstract.md5: $(SLICE_FLOW)/abstract.tcl $(SLICE_COMMON) $(SLICE_VIEW_INPUT)
+$(SLICE_VIEWS)/dbf_slice.lef: $(SLICE_VIEW_STAMPS)/abstract.md5 | $(SLICE_VIEW_DB)
+	$(call slice_view_step,abstract)
 
 # Return the sign-off extraction of a corner, for views of the final slice
 slice_extraction = $(if $(filter 6_final,$(SLICE_VIEW_SOURCE)),$(SLICE_PARASITICS)/$(patsubst $(1):%,%,$(filter $(1):%,$(SLICE_EXTRACTIONS))).spef)
 
 # Write each mode's timing models
-$(foreach corner,$(SLICE_CORNERS),$(eval $(SLICE_STAMPS)/timing_model_$(corner).md5: $(call slice_extraction,$(corner))))
-$(foreach corner,$(SLICE_CORNERS),$(eval $(SLICE_STAMPS)/timing_model_shift_$(corner).md5: $(call slice_extraction,$(corner))))
-$(SLICE_CORNERS:%=$(SLICE_STAMPS)/timing_model_%.md5): $(SLICE_FLOW)/timing_model.tcl $(SLICE_COMMON) \
-  $(SLICE_STAMPS)/$(SLICE_VIEW_SOURCE).md5
-$(SLICE_CORNERS:%=$(SLICE_STAMPS)/timing_model_shift_%.md5): $(SLICE_FLOW)/timing_model.tcl $(SLICE_COMMON) \
-  constraints/slice_shift.sdc $(SLICE_STAMPS)/$(SLICE_VIEW_SOURCE).md5
-$(SLICE_VIEWS)/dbf_slice_%.lib: $(SLICE_STAMPS)/timing_model_%.md5 | $(SLICE_BUILD)/$(SLICE_VIEW_SOURCE).odb
-	$(call slice_timing_model,func,$*)
-$(SLICE_VIEWS)/dbf_slice_shift_%.lib: $(SLICE_STAMPS)/timing_model_shift_%.md5 | $(SLICE_BUILD)/$(SLICE_VIEW_SOURCE).odb
-	$(call slice_timing_model,shift,$*)
+SLICE_MODEL_SCRIPTS = $(SLICE_FLOW)/timing_model.tcl $(SLICE_FLOW)/join_models.tcl $(SLICE_COMMON)
+$(foreach corner,$(SLICE_CORNERS),$(eval $(SLICE_VIEW_STAMPS)/timing_model_$(corner).md5: $(call slice_extraction,$(corner))))
+$(foreach corner,$(SLICE_CORNERS),$(eval $(SLICE_VIEW_STAMPS)/timing_model_shift_$(corner).md5: $(call slice_extraction,$(corner))))
+$(SLICE_CORNERS:%=$(SLICE_VIEW_STAMPS)/timing_model_%.md5): $(SLICE_MODEL_SCRIPTS) $(SLICE_VIEW_INPUT)
+$(SLICE_CORNERS:%=$(SLICE_VIEW_STAMPS)/timing_model_shift_%.md5): $(SLICE_MODEL_SCRIPTS) constraints/slice_shift.sdc \
+  $(SLICE_VIEW_INPUT)
+$(SLICE_VIEWS)/dbf_slice_%.lib: $(SLICE_VIEW_STAMPS)/timing_model_%.md5 | $(SLICE_VIEW_DB)
+	$(call slice_view_step,timing_model,func,$*)
+$(SLICE_VIEWS)/dbf_slice_shift_%.lib: $(SLICE_VIEW_STAMPS)/timing_model_shift_%.md5 | $(SLICE_VIEW_DB)
+	$(call slice_view_step,timing_model,shift,$*)
 
 # Check the views against the slice's outline and ports
-$(SLICE_STAMPS)/view_check.md5: $(SLICE_FLOW)/check_views.tcl $(SLICE_STAMPS)/abstract.md5 \
-  $(SLICE_CORNERS:%=$(SLICE_STAMPS)/timing_model_%.md5)
-$(SLICE_BUILD)/reports/view_check.txt: $(SLICE_STAMPS)/view_check.md5 | $(SLICE_VIEWS)/dbf_slice.lef $(SLICE_LIBS)
+$(SLICE_VIEW_STAMPS)/view_check.md5: $(SLICE_FLOW)/check_views.tcl $(SLICE_VIEW_STAMPS)/abstract.md5 \
+  $(SLICE_CORNERS:%=$(SLICE_VIEW_STAMPS)/timing_model_%.md5) $(SLICE_CORNERS:%=$(SLICE_VIEW_STAMPS)/timing_model_shift_%.md5)
+$(SLICE_VIEW_WORK)/reports/view_check.txt: $(SLICE_VIEW_STAMPS)/view_check.md5 | $(SLICE_VIEWS)/dbf_slice.lef $(SLICE_LIBS) \
+  $(SLICE_SHIFT_LIBS)
 	set -o pipefail; SLICE_BUILD=$(abspath $(SLICE_BUILD)) PROJECT_ROOT=$(CURDIR) \
 	  $(SLICE_PIN) openroad -no_init -exit -threads $(NUM_CORES) $(SLICE_STAGES)/check_views.tcl | tee $@.new
 	@mv $@.new $@
 
 # Copy the layout of the final slice
-$(SLICE_VIEWS)/dbf_slice.gds: $(SLICE_BUILD)/6_final.gds
+$(SLICE_VIEWS)/dbf_slice.gds: $(SLICE_VIEW_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
-slice-views: $(SLICE_BUILD)/reports/view_check.txt $(SLICE_SHIFT_LIBS) \
-  $(if $(filter 6_final,$(SLICE_VIEW_SOURCE)),$(SLICE_VIEWS)/dbf_slice.gds)
+slice-views: $(SLICE_VIEW_WORK)/reports/view_check.txt $(if $(filter 6_final,$(SLICE_VIEW_SOURCE)),$(SLICE_VIEWS)/dbf_slice.gds)
 
 # Constraints and taps of the placed slice
 early-slice: $(SLICE_BUILD)/3_place.odb
