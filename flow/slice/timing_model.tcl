@@ -113,7 +113,7 @@ puts "slice: clock inputs $clock_ports, [llength $data_ports] data inputs, held 
 # transitions below and joined into tables over them. Inputs held by case
 # analysis keep no transition, since theirs would merge into clock slews.
 set clock_slews {0.02 0.1 0.2 0.4 0.8}
-set data_slews {0.02 0.25 0.75 1.5 3.0 6.0}
+set data_slews {0.02 0.25 0.5 0.75 1.5 3.0 6.0}
 
 # Set the input transitions of one pair
 proc set_slews {clock_slew data_slew} {
@@ -181,6 +181,13 @@ foreach clock_slew $clock_slews {
   }
 }
 puts "slice: wrote [expr {[llength $clock_slews] * [llength $data_slews]}] models in $sweep_dir"
+
+# Leave the paths into outputs out of the slack readings
+# The derate share below belongs to an input's register checks. An input with
+# a combinational arc (rx_data[2] to scan_through) would otherwise take its
+# slack from the path to the output, timed from rx_clk to core_clk, and its
+# checks would miss the derates of the capture path (0.12 ns at slow).
+set_false_path -to [all_outputs]
 set underated {}
 foreach clock_slew $clock_slews {
   foreach data_slew $data_slews {
