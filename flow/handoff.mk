@@ -80,7 +80,7 @@ $(HANDOFF_DIR)/slice/dbf_slice.gds: $(HANDOFF_SLICE)/6_final.gds
 define handoff_model
 $(HANDOFF_DIR)/slice/$(if $(filter func,$(1)),dbf_slice,dbf_slice_$(1))_$(2).lib: $(HANDOFF_SLICE)/6_final.odb \
   $(HANDOFF_SLICE_RUN)/parasitics/$(call handoff_extraction,$(2)).spef flow/slice/timing_model.tcl \
-  flow/slice/settings.tcl flow/slice/open.tcl constraints/slice_$(1).sdc
+  flow/slice/join_models.tcl flow/slice/settings.tcl flow/slice/open.tcl constraints/slice_$(1).sdc
 	@mkdir -p $(HANDOFF_DIR)/work $$(@D)
 	@echo "handoff: timing model $(1) $(2)"
 	SLICE_BUILD=$(HANDOFF_SLICE) SLICE_VIEW_SOURCE=6_final SLICE_VIEWS=$(abspath $(HANDOFF_DIR)/work) \
