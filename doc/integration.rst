@@ -18,7 +18,9 @@ Slice views
    * - ``dbf_slice.lef``
      - outline 712.80 x 695.52 um, pins, obstructions on Metal1 to Metal5, supply pins ``VDD`` and ``VSS`` on TopMetal1, antenna areas of every input
    * - ``dbf_slice_slow.lib``, ``_typ.lib``, ``_fast.lib``
-     - one Liberty model per corner, each written in its own session from the functional constraints without a driving cell
+     - functional Liberty model per corner, each written in its own session from the functional constraints without a driving cell, as tables over the clock and data transitions at the pins
+   * - ``dbf_slice_shift_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - the same from the shift constraints, with ``rx_clk`` held low as the chip holds it in shift
 
 ``make signoff`` writes the views from the routed and extracted slice
 (``SLICE_VIEW_SOURCE=6_final``), and they then carry the slice's own clock
@@ -28,6 +30,20 @@ latency. CI writes them from the placed slice (``SLICE_VIEW_SOURCE=3_place``),
 without clock latency, because routing the slice takes ten minutes. Pass
 ``SLICE_VIEW_SOURCE=6_final`` to every chip target that should read the routed
 views, since with the default, make rewrites them from the placed slice.
+
+To write the views of a finished slice build without running its flow, name
+the build, its sign-off run and a folder of your own, and set
+``SLICE_VIEWS_ONLY=1``. The build is then only read:
+
+.. code-block:: text
+
+   make slice-views SLICE_VIEWS_ONLY=1 SLICE_VIEW_SOURCE=6_final SLICE_BUILD=build/slice6 \
+     SLICE_SIGNOFF=build/signoff/slice6 SLICE_VIEWS=build/slice6-views
+
+The chip's sign-off reads the views named by its ``slice_views`` variable
+(``signoff run signoff/chip.toml -D slice_views=...``). It reads the functional
+models in both of its modes, because a macro has one Liberty file for each
+corner. The shift models serve the boundary comparison and the hand-off.
 
 Placement
 ---------
@@ -64,9 +80,10 @@ slice's port budgets are in the design plan, section Slice port budgets. The
 lane inputs are timed against the pin on both ``rx_clk`` edges. ``scan_in``
 reaches only scan data pins, so the chip disables its arcs in functional mode.
 ``scan_through`` is held low by ``test_mode`` in the functional constraints,
-so the functional timing views give it no arc. The path from ``rx_data[2]``
-is timed in the slice's shift mode, with the budget of the other shift
-outputs.
+but the timing models hold the gate's ``test_mode`` input high, so both modes'
+views keep the arc from ``rx_data[2]`` and the chip times it in shift mode.
+Inside the slice the path is timed in the slice's shift mode, with the budget
+of the other shift outputs.
 
 Test
 ----

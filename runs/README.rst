@@ -206,3 +206,21 @@ Figures are at the slow corner unless a column says otherwise.
      - 383 edges
      - not run
      - repair limit 1,000 um; 1,255 buffers in 257 nets
+   * - `views-1 <views-1.rst>`_
+     - slice and chip
+     - swept timing views against flat timing, shift views, hand-off
+     - 
+     - 
+     - 
+     - 
+     - 
+     - views within 20 ps of flat timing (func), 17 ps (shift), on the slice of slice-route-4
+   * - `views-2 <views-2.rst>`_
+     - slice and chip
+     - views of slice-route-5 with the scan feed-through; chip early sign-off; hand-off trial
+     - -1.386 flat, -1.388 on the views (boundary)
+     - 
+     - 
+     - 
+     - 
+     - views within 45 ps of flat timing (func), 28 ps (shift)

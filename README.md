@@ -58,6 +58,10 @@ Closed:
   tree stage has 0.606 ns of skew and 5.581 ns of insertion (run chip-grt-5).
 - The chip floorplan check holds the pad ring unbroken from corner to corner; it
   finds no gap on the current ring.
+- The slice's timing views of run slice-route-5 keep the `scan_through` arc in
+  both modes and agree with flat timing within 45 ps (func) and 28 ps (shift)
+  at every slice pin and corner, on the chip of run chip-route-3, and the
+  chip's early sign-off passes with them (run views-2).
 
 Open:
 
@@ -72,11 +76,12 @@ Open:
   signed-off slice.
 - Own checks on run chip-route-3: `core_clk` skew 1.154 ns, capture skew on
   lanes 0 and 2, flat setup -1.454 ns from a slice status output whose
-  `sg13g2_buf_1` drives 0.6 pF of chip wire, where the chip through the slice's
-  view sees -1.234 ns: the view is 0.22 ns optimistic, from the ideal clock
-  transition and the nominal extraction it was written with.
-- The hand-off views (`make handoff`) and shift-mode views of the slice are not
-  yet part of the repository.
+  `sg13g2_buf_1` drives 0.6 pF of chip wire (-1.386 ns flat and -1.388 ns on
+  the views with the slice of run slice-route-5, run views-2).
+- `make handoff` reads back every slice view; the chip's read-back waits for a
+  chip routed on the current RTL (run views-2). The chip's shift-mode sign-off
+  reads the slice's func views, since the configuration gives a macro one
+  Liberty file for each corner in every mode.
 - Shift-mode port skew 1.216 ns against 1.2 ns at slow, set by the SPI side's
   registers, after the registers clocked early on purpose were listed as
   offsets.
@@ -129,6 +134,7 @@ in `signoff/*.limits.toml`.
 | Die, core | square, core-limited | 2771 x 2771 um, 2041.92 x 2044.98 um | runs/chip-route-3 |
 | Channel between slices | at most 40 um | 18.9 um | chip floorplan check |
 | Flat setup across the slice boundary | 0 | -1.454 ns | runs/checks-2 |
+| Slice views against flat timing | within 50 ps | within 45 ps (func), 28 ps (shift) | runs/views-2 |
 | Latency, own check | at most 60 cycles | 44 cycles | runs/checks-2 |
 | Capture skew per lane | at most 1.2 ns | 1.470, 1.091, 1.418, 1.080 ns (lanes 0 to 3) | runs/checks-2 |
 | Output lane skew | at most 1.0 ns | 0.489, 0.534 ns (lanes 0, 1) | runs/checks-2 |
