@@ -105,9 +105,14 @@ arc from ``rx_data[2]`` to ``scan_through``, which in the func models rests on
 ``u_scan_through_gate/B`` held at 1 for the model session. OpenSTA notes that
 hold with ``STA-1521``, since ``test_mode`` propagates 0 to the same pin.
 
-The same scripts wrote the views of the placed slice (``SLICE_VIEW_SOURCE=3_place``,
-as CI writes them, into ``build/views2-place``), and the view check passed on
-them.
+The same scripts wrote the views of the placed slice, as CI writes them
+(``SLICE_VIEW_SOURCE=3_place``), once with ``SLICE_VIEWS_ONLY=1`` into
+``build/views2-place`` and once through the flow's own rules, in
+``build/views2-ci`` with the placed database of ``build/slice6`` copied in and
+held by ``make -o``. The view check passed both times. ``make -n test`` reads
+the changed rules without an error. The rest of ``make test`` (bench, mutants,
+coverage, the placement of both levels) was not run, since this change does
+not reach it.
 
 Chip early sign-off
 -------------------
