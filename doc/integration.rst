@@ -24,8 +24,9 @@ Views
      - outline, signal pins with the antenna areas of the gates and diffusions
        behind them, obstructions, supply pins ``VDD`` and ``VSS``
    * - ``dbf_slice_slow.lib``, ``_typ.lib``, ``_fast.lib``
-     - one timing model per corner, each written in its own session from the
-       functional constraints
+     - functional Liberty model per corner, each written in its own session from the functional constraints without a driving cell, as tables over the clock and data transitions at the pins
+   * - ``dbf_slice_shift_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - the same from the shift constraints, with ``rx_clk`` held low as the chip holds it in shift
    * - ``dbf_slice_slow.sdc``, ``_typ.sdc``, ``_fast.sdc``
      - the functional constraints that each model was written with, without
        the driving cells
@@ -39,6 +40,20 @@ latency. ``make signoff`` writes them from the routed slice (``6_final``) and it
 extraction. Pass ``SLICE_VIEW_SOURCE=6_final`` to every chip target that should
 read the routed views, because with the default, make rewrites them from the
 placed slice.
+
+To write the views of a finished slice build without running its flow, name
+the build, its sign-off run and a folder of your own, and set
+``SLICE_VIEWS_ONLY=1``. The build is then only read:
+
+.. code-block:: text
+
+   make slice-views SLICE_VIEWS_ONLY=1 SLICE_VIEW_SOURCE=6_final SLICE_BUILD=build/slice6 \
+     SLICE_SIGNOFF=build/signoff/slice6 SLICE_VIEWS=build/slice6-views
+
+The chip's sign-off reads the views named by its ``slice_views`` variable
+(``signoff run signoff/chip.toml -D slice_views=...``). It reads the functional
+models in both of its modes, because a macro has one Liberty file for each
+corner. The shift models serve the boundary comparison and the hand-off.
 
 Placement
 ---------
@@ -246,29 +261,29 @@ lane inputs are timed against the pin on both ``rx_clk`` edges.
    * - ``func``
      - ``dbf_slice_slow.lib``, ``_typ.lib``, ``_fast.lib``, written with
        ``test_mode`` and ``scan_en`` held low
-     - in the repository, ``make slice-views``
+     - read by the chip's sign-off in both of its modes
    * - ``shift``
-     - shift-mode models of the slice
-     - being added, not yet in the repository
+     - ``dbf_slice_shift_slow.lib``, ``_typ.lib``, ``_fast.lib``, written from
+       the shift constraints with ``rx_clk`` held low
+     - written by ``make slice-views`` and checked against flat timing, not read
+       by the chip's sign-off, which takes one Liberty file per corner for every
+       mode
 
-The chip reads the functional views in both of its modes. In functional mode
-``scan_in`` reaches only scan data pins, so the chip disables the views'
-``scan_in`` arcs. In the chip's shift mode the views leave these pins untimed:
+In functional mode ``scan_in`` reaches only scan data pins, so the chip
+disables the views' ``scan_in`` arcs. ``scan_through`` is held low by
+``test_mode`` in the functional constraints, but the timing models hold the
+gate's ``test_mode`` input high, so the views keep the arc from ``rx_data[2]``
+and the chip times it in shift mode. Since the chip reads the functional views
+in its shift mode too, these pins stay untimed there:
 
 - ``scan_in[1]`` and ``scan_out[1]``, whose arcs are related to ``rx_clk``,
   which the chip's shift constraints hold low
-- ``scan_through``, which has no arc in the views of run slice-route-5, since
-  their constraints hold ``test_mode`` low. The flow writes an arc from
-  ``rx_data[2]`` since commit ``e1fb973``, but no run has written views with it
-  yet.
 - the hold side of ``scan_in[0]`` and ``scan_in[1]``, which have setup arcs
   only
 
 These paths are timed in the slice's own shift mode. Its sign-off in run
 slice-route-5 gives +0.611 ns of setup at ``scan_through`` at slow (1.17 ns from
-``rx_data[2]``) and +0.047 ns of hold at fast, the worst of the shift mode. The
-chip part of the spine chains' feed-through has no check yet (design review,
-finding 13).
+``rx_data[2]``) and +0.047 ns of hold at fast, the worst of the shift mode.
 
 Test
 ----
