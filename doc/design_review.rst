@@ -213,11 +213,11 @@ which touch neither the control block nor the lane capture and monitor.
        next routed chip
      - Open. No chip has been routed on the RTL with ``scan_through`` (runs
        chip-grt-4 and chip-grt-5 stop at global routing), and the project's
-       flat timing check reads the functional constraints only. The flow writes
-       the feed-through's arc into the slice's timing views since commit
-       ``e1fb973``, but the views of run slice-route-5 were written before it
-       and have no arc at ``scan_through``. The integration notes list the pins
-       that the views leave untimed in shift.
+       flat timing check reads the functional constraints only. The views of
+       run slice-route-5, written again in run views-2, carry the
+       feed-through's arc from ``rx_data[2]`` in both modes, and the chip's
+       early sign-off with them finds every spine chain input constrained. The
+       integration notes list the pins that the views leave untimed in shift.
    * - 14
      - The capture skew of lanes 0 and 2, which the change is meant to bring
        under 1.2 ns, has not been measured since. In the routed slice of the
