@@ -146,8 +146,13 @@ $(CHIP_BUILD)/5_3_eco.odb: $(CHIP_STAMPS)/5_3_eco.md5 | $(CHIP_BUILD)/5_2_route.
 	$(call chip_stage,eco)
 
 # Final database
-$(CHIP_STAMPS)/6_final.md5: $(CHIP_FLOW)/final.tcl $(CHIP_COMMON) $(CHIP_STAMPS)/5_3_eco.md5
-$(CHIP_BUILD)/6_final.odb: $(CHIP_STAMPS)/6_final.md5 | $(CHIP_BUILD)/5_3_eco.odb
+# CHIP_FINAL_SOURCE=5_2_route takes the routed database without the repair
+# stage, for a chip judged before that stage has run.
+CHIP_FINAL_SOURCE ?= 5_3_eco
+export CHIP_FINAL_SOURCE
+
+$(CHIP_STAMPS)/6_final.md5: $(CHIP_FLOW)/final.tcl $(CHIP_COMMON) $(CHIP_STAMPS)/$(CHIP_FINAL_SOURCE).md5
+$(CHIP_BUILD)/6_final.odb: $(CHIP_STAMPS)/6_final.md5 | $(CHIP_BUILD)/$(CHIP_FINAL_SOURCE).odb
 	$(call chip_stage,final)
 
 # Layout: the routed DEF streamed with the slice's, cells', pads' and

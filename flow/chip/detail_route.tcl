@@ -26,7 +26,7 @@ foreach bterm [$block getBTerms] {
 }
 puts "chip: $removed port pins at the pad edges removed"
 
-route_in_detail route
+route_in_detail route 1
 save_chip 5_2_route
 
 # Extract the routed wires for the repair that follows, as sign-off does

@@ -1,7 +1,7 @@
 # Chip final database
 
 source $::env(PROJECT_ROOT)/flow/chip/open.tcl
-open_chip 5_3_eco
+open_chip $::env(CHIP_FINAL_SOURCE)
 set block [ord::get_db_block]
 
 # Connect every supply pin and fail on one left open

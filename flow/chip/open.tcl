@@ -355,14 +355,17 @@ proc antenna_pins {report} {
 # database its guides stopped the detailed router with DRT-0352. Here each
 # violated gate pin gets a diode beside it, the nets that change lose their
 # wires, and the global and detailed routers take only those nets again.
-proc route_in_detail {label} {
+proc route_in_detail {label {max_rounds 3}} {
   global build_dir antenna_cell filler_cells
   set block [ord::get_db_block]
   set diode_master [[ord::get_db] findMaster $antenna_cell]
   set route_args [list -output_drc $build_dir/reports/${label}_drc.rpt -droute_end_iter 64 -verbose 1]
   detailed_route {*}$route_args
+
+  # Keep the routed database before the antenna rounds
+  write_db $build_dir/${label}_detailed.odb
   set rounds 0
-  while {$rounds < 3} {
+  while {$rounds < $max_rounds} {
     set report $build_dir/reports/${label}_antennas_$rounds.rpt
     check_antennas -report_file $report
     set pins [antenna_pins $report]
@@ -380,7 +383,13 @@ proc route_in_detail {label} {
       lassign [$iterm getAvgXY] found x y
       $diode setLocation $x $y
       $diode setPlacementStatus PLACED
-      [$diode findITerm A] connect [$iterm getNet]
+
+      # Release a net kept from repair, such as an output lane's, for its diode
+      set net [$iterm getNet]
+      set kept [$net isDoNotTouch]
+      $net setDoNotTouch 0
+      [$diode findITerm A] connect $net
+      $net setDoNotTouch $kept
     }
     detailed_placement -max_displacement {200 50}
     check_placement -verbose
