@@ -233,3 +233,21 @@ Figures are at the slow corner unless a column says otherwise.
      - 
      - 
      - views within 45 ps of flat timing (func), 28 ps (shift)
+   * - `chip-route-5 <chip-route-5.rst>`_
+     - chip
+     - routed, sign-off run before the repair stage
+     - -8.197
+     - 
+     - -0.185 (slow), -0.253 (fast), -0.379 (shift)
+     - 107 edges
+     - 0 router violations; DRC and LVS clean; 175 antenna nets
+     - die 2771 x 2771 um; 232.4 mW at typical
+   * - `checks-3 <checks-3.rst>`_
+     - chip and slice
+     - own checks and simulations on chip-route-5
+     - -8.197 flat, -0.414 across the boundary
+     - 
+     - -0.253 flat (fast)
+     - 
+     - 
+     - capture skew 1.215 to 1.274 ns, core_clk skew 1.138 ns

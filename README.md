@@ -9,7 +9,7 @@ line, interpolates the tracked fractional delay with a cubic Farrow filter and
 sends the beams out on two lanes. A tracker keeps four two-state Kalman filters
 per beam, stepped every sample and corrected once per slot over SPI.
 
-![Routed chip](runs/chip-route-3/layout.png)
+![Routed chip](runs/chip-route-5/layout.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), with the port and register
 behaviour in [doc/interface.rst](doc/interface.rst), the pad order in
@@ -21,73 +21,70 @@ recorded in [runs/](runs/README.rst), and the measured figures are in
 
 ## Status
 
-The design is **not signed off**. The chip on the current RTL and flow has been
-judged only up to global routing this session; every sign-off figure of the
-chip below comes from run chip-route-3 (commit `fb9d7ef`), which was built on
-the RTL and slice before the changes listed here.
+The design is **not signed off**. The slice says SIGNOFF PASS in both modes
+(run slice-route-5). The chip is routed on the current RTL and slice (run
+chip-route-5, build commit `1b6ad58`) and its sign-off is recorded, but it was
+judged before the repair stage on the routed wires could run, and it misses
+timing, slew, capacitance, antennas and clock skew. The chip figures below come
+from that run unless a row names another.
 
 Closed:
 
-- The bound of `spi_cs_n` into the core's chip-select synchronizer counts its
-  40 ns SPI input delay and then one core period (47.2338 ns), as the limits now
-  give it, so the crossing no longer misses.
-- The slice's `psum_beam` output is removed. The spine knows each beam's slot
-  from its own sequencer and never read it, so its flops served no function at
-  the chip and its mutants could not be seen.
-- The spine's scan chains now take their inputs through the slices (a
-  `scan_through` port at each slice's spine-facing edge), so each lane pad
-  drives only its slice. The plan and the pad order say so, and an independent
-  review of the changed plan is in the design review (findings 13 to 15).
-- The slice's metal fill now reaches 35% in every tile on Metal1 to Metal5, for
-  the chip's density windows over the slices (commit `6f5286d`).
-- The slice says **SIGNOFF PASS** in both modes (run slice-route-5): setup
-  +0.031 ns at slow, hold +0.016 ns at fast, DRC and LVS clean, gate
-  simulation 16 of 16.
-- The testbench's power-up applies the SPI side's clear from any start state,
-  so the slice's gate simulation passes (16 of 16) and its `tool:` row is gone.
-- The reset test matrix is complete (tests/cases/README.rst), every request
-  collision has its outcome and check in doc/interface.rst, and the mutants no
-  test can see are written up with their arguments.
-- Every own check is seen to fail on a bad input (`make negative`, run
-  checks-fail-1), and doc/measurements.rst is generated from the sign-off data
-  (`make measurements`).
-- The chip's wire estimate is set from the extraction of the routed chip (run
-  rc-1), repair limits wire length to 1,000 um, and the repair stage on the
-  routed and extracted wires, with its clock leaf balancing and diode-based
-  antenna repair, is part of `make chip-final`. The chip's clock tree after the
-  tree stage has 0.606 ns of skew and 5.581 ns of insertion (run chip-grt-5).
-- The chip floorplan check holds the pad ring unbroken from corner to corner; it
-  finds no gap on the current ring.
-- The slice's timing views of run slice-route-5 keep the `scan_through` arc in
-  both modes and agree with flat timing within 45 ps (func) and 28 ps (shift)
-  at every slice pin and corner, on the chip of run chip-route-3, and the
-  chip's early sign-off passes with them (run views-2).
+- The chip routes again. The repair stage's 1,000 um wire length limit crowded
+  the column's centre, and detailed routing did not converge (736 violations
+  after 100 minutes, run chip-route-4). Without the limit global routing
+  leaves 107 edges over capacity and detailed routing ends clean in 28 minutes
+  (run chip-route-5).
+- The global-route estimate was compared with the sign-off extraction on the
+  same chip: -9.247 against -8.197 ns of setup, and 7.247 against 6.315 ns of
+  `core_clk` insertion at slow (run chip-route-5). It is pessimistic by about
+  1 ns.
+- The chip's sign-off passes routing, grid, macros, power, IR drop, gate
+  simulation (18 of 18), equivalence, the RTL and mutant checks, crossings and
+  every constraint check on the current RTL. Scan shift through all 12 chains
+  and the four-state reset pass on its netlist (run checks-3).
+- The slice's timing views, written again from the signed-off slice, keep the
+  `scan_through` arc in both modes and agree with flat timing within 45 ps
+  (func) and 28 ps (shift) at every slice pin and corner (run views-2). `make
+  handoff` builds the hand-off folder and reads back every slice view.
+- The routing stage keeps its database before the antenna rounds, and an
+  output lane net now takes its diode (the first routing of run chip-route-5
+  stopped on ODB-0373 there and saved nothing).
+- The design review's statuses, the pad positions of the 2771 um die, the SPI
+  write latency and the slice's integration notes are brought up to date.
+- Carried over from earlier runs: the `spi_cs_n` bound of 47.2338 ns, the scan
+  feed-through in each slice, the slice's 35% metal fill, the testbench's
+  power-up, the reset test matrix and every own check seen to fail on a bad
+  input (run checks-fail-1).
 
 Open:
 
-- No routed chip on the current RTL. At global route the 500 um repair limit
-  overflowed 7,660 edges (run chip-grt-4) and the 1,000 um limit 383 (run
-  chip-grt-5), in the column's centre. The global-route timing estimate there
-  (-13.9 ns, a 7.8 ns clock) has not been compared with an extraction yet.
-- Chip timing (run chip-route-3): setup -1.775 ns, hold -0.543 ns at slow, 267
-  slew and 101 capacitance misses, on long column nets; 2 antenna nets.
-- Chip density and LVS of the slice's inside wait for a chip built on the
-  slice with the new fill; the levels check waits for a chip sign-off on the
-  signed-off slice.
-- Own checks on run chip-route-3: `core_clk` skew 1.154 ns, capture skew on
-  lanes 0 and 2, flat setup -1.454 ns from a slice status output whose
-  `sg13g2_buf_1` drives 0.6 pF of chip wire (-1.386 ns flat and -1.388 ns on
-  the views with the slice of run slice-route-5, run views-2).
-- `make handoff` reads back every slice view; the chip's read-back waits for a
-  chip routed on the current RTL (run views-2). The chip's shift-mode sign-off
-  reads the slice's func views, since the configuration gives a macro one
-  Liberty file for each corner in every mode.
-- Shift-mode port skew 1.216 ns against 1.2 ns at slow, set by the SPI side's
-  registers, after the registers clocked early on purpose were listed as
-  offsets.
+- Chip timing before repair (run chip-route-5): setup -8.197 ns at slow into
+  the tap aligner (765 endpoints), hold -0.185 / -0.253 ns at slow and fast
+  from the tracker into a line's read address, shift-mode hold -0.379 ns, 651
+  slew and 212 capacitance misses on the column's long nets and the broadcast
+  registers (1.53 pF). The repair stage on the extracted wires, which is part
+  of `make chip-final`, has not run on this chip.
+- 175 antenna nets: the chip was judged before its first antenna round.
+- `core_clk` insertion 6.315 ns and skew 1.138 ns at slow (limits 6.0 and
+  0.8 ns), before the repair stage's leaf balancing (run checks-3).
+- Capture skew misses on all four lanes (1.215 to 1.274 ns against 1.2 ns).
+  The latest capture is always behind the `sg13g2_buf_1` that the slice's
+  setup repair put ahead of bits 2, 5 and 6 (design review, finding 14).
+- Flat setup across the slice boundary -0.414 ns into the SPI read register,
+  flat hold -0.088 ns from the slices' partial sums into the beam adder.
+- Shift-mode port skew 1.517 ns against 1.2 ns at the SPI side's registers.
+- The chip's shift-mode sign-off reads the slice's func views, since the
+  configuration gives a macro one Liberty file for each corner in every mode.
 
 Every open item stands in `signoff/pending` with its figure, cause and the
 attempts made on it.
+
+## Release
+
+No release is recorded yet. Release 1.0 waits for the repair stage on the
+routed chip and a sign-off of its result; its figures will come from one `make
+signoff` on a clean checkout and `signoff run --release` at each level.
 
 ## RTL freeze
 
@@ -100,7 +97,7 @@ core (run chip-route-2).
 
 ## Targets and results
 
-Figures come from the runs named: the slice's of run slice-route-5 on commit `9de602f`, the chip's on commit `fb9d7ef` (RTL of `c736e19`, slice of run slice-route-4). Timing is at the
+Figures come from the runs named: the slice's of run slice-route-5 on commit `9de602f`, the chip's of runs chip-route-5 and checks-3 on commit `1b6ad58` (the current RTL and slice). Timing is at the
 slow corner (1.08 V, 125 C) for setup and at slow and fast for hold, with 5%
 OCV and extracted parasitics unless the row says otherwise. Sign-off limits are
 in `signoff/*.limits.toml`.
@@ -122,26 +119,28 @@ in `signoff/*.limits.toml`.
 | Slice IR drop | at most 1.0% (slice share) | 0.096% | runs/slice-route-5, sign-off |
 | Slice starting, final utilization | 56% | 55.9%, 60.4% | runs/slice-place-1, runs/slice-route-3 |
 | Slice cells | plan 16,000, at most 32,000 | 14,040 placed (11,344 logic) | runs/slice-route-3 |
-| Chip setup, `core_clk` | 0 | -1.775 ns (507 endpoints) | runs/chip-route-3, sign-off |
-| Chip shift-mode port skew | at most 1.2 ns | 1.216 ns at slow, with the listed offsets | runs/chip-route-3, clocks judged at commit `201bc11` |
-| Chip global-route overflow, current flow | 0 | 383 edges | runs/chip-grt-5 |
-| Chip output setup | 0 | +1.852 ns | runs/chip-route-3, sign-off |
-| Chip hold (slow, fast) | 0 | -0.543 / -0.279 ns | runs/chip-route-3, sign-off |
-| Chip routing | no violation | 0 router violations, 2 antenna nets | runs/chip-route-3, sign-off |
-| Chip IR drop, power | at most 2.0% (chip share) | 0.62% (VSS), 143.9 mW at typical | runs/chip-route-3, sign-off |
-| Chip DRC, LVS | clean | 10 density markers over the slices, other decks clean; LVS 24 of 25 items pass, no open or short (the slice's inside waits for a PASS of the slice) | runs/chip-route-3, sign-off |
+| Chip sign-off | SIGNOFF PASS | FAIL: 23 checks pass; antenna, slack, clocks, electrical open | runs/chip-route-5, before the repair stage |
+| Chip setup, `core_clk` | 0 | -8.197 ns (765 endpoints) | runs/chip-route-5, sign-off |
+| Chip hold (slow, fast; shift) | 0 | -0.185 / -0.253 ns; -0.379 ns | runs/chip-route-5, sign-off |
+| Chip slew, capacitance | no pin over | 651, 212 pins over at slow | runs/chip-route-5, sign-off |
+| Chip output setup, hold | 0 | +1.690 ns (spi_miso), +3.113 ns | runs/chip-route-5, sign-off |
+| Chip shift-mode port skew | at most 1.2 ns | 1.517 ns at slow, with the listed offsets | runs/chip-route-5, sign-off |
+| Chip global-route overflow | 0 | 107 edges | runs/chip-route-5 |
+| Chip routing, antennas | no violation | 0 router violations; 175 antenna nets (no antenna round) | runs/chip-route-5, sign-off |
+| Chip DRC, LVS | clean | clean, clean (the slice's inside passed by its own sign-off) | runs/chip-route-5, sign-off |
+| Chip IR drop, power | at most 2.0% (chip share) | 1.876% (VSS), 0.840% (VDD); 232.4 mW at typical | runs/chip-route-5, sign-off |
 | Spine cells | plan 14,000, at most 28,000 | 20,798 at placement | runs/chip-place-1 |
-| Die, core | square, core-limited | 2771 x 2771 um, 2041.92 x 2044.98 um | runs/chip-route-3 |
+| Die, core | square, core-limited | 2771 x 2771 um, 2041.92 x 2044.98 um | runs/chip-route-5 |
 | Channel between slices | at most 40 um | 18.9 um | chip floorplan check |
-| Flat setup across the slice boundary | 0 | -1.454 ns | runs/checks-2 |
+| Flat setup across the slice boundary | 0 | -0.414 ns | runs/checks-3 |
 | Slice views against flat timing | within 50 ps | within 45 ps (func), 28 ps (shift) | runs/views-2 |
-| Latency, own check | at most 60 cycles | 44 cycles | runs/checks-2 |
-| Capture skew per lane | at most 1.2 ns | 1.470, 1.091, 1.418, 1.080 ns (lanes 0 to 3) | runs/checks-2 |
-| Output lane skew | at most 1.0 ns | 0.489, 0.534 ns (lanes 0, 1) | runs/checks-2 |
-| `core_clk` insertion, skew | at most 6.0 ns, 0.8 ns | 5.886 ns, 1.154 ns (slow) | runs/checks-2 |
-| `rx_clk` insertion, skew | at most 3.5 ns, 0.5 ns | 1.835 ns, 0.181 ns (worst lane, slow) | runs/checks-2 |
-| Scan shift, 12 chains | all shift | 12 of 12 | runs/sim-2 |
-| Four-state reset | no unknown control output | pass | runs/sim-2 |
+| Latency, own check | at most 60 cycles | 44 cycles | runs/checks-3 |
+| Capture skew per lane | at most 1.2 ns | 1.274, 1.237, 1.254, 1.215 ns (lanes 0 to 3) | runs/checks-3 |
+| Output lane skew | at most 1.0 ns | 0.493, 0.692 ns (lanes 0, 1) | runs/checks-3 |
+| `core_clk` insertion, skew | at most 6.0 ns, 0.8 ns | 6.315 ns, 1.138 ns (slow) | runs/checks-3 |
+| `rx_clk` insertion, skew | at most 3.5 ns, 0.5 ns | 1.767 ns, 0.129 ns (worst lane, slow) | runs/checks-3 |
+| Scan shift, 12 chains | all shift | 12 of 12 | runs/checks-3 |
+| Four-state reset | no unknown control output | pass | runs/checks-3 |
 
 ## Required tools
 
@@ -167,6 +166,10 @@ the slice and then the chip, and then the project's own checks (`make checks`:
 flat timing, clock trees, capture skew, output lane skew, slice utilization,
 latency) and simulations (`make sim`: scan shift, four-state reset). It takes
 well over an hour and runs outside CI.
+
+`make handoff` collects the views of the sign-off databases (chip GDS,
+netlists and SPEF; slice LEF, GDS, netlist and Liberty models of both modes;
+constraints; a manifest) under `build/handoff` and reads each one back.
 
 Other targets: `make slice-final`, `make slice-views`, `make chip-place`,
 `make chip-final`, `make vectors`, and `make help`.
