@@ -166,6 +166,17 @@ foreach inst [concat $lane_inputs $branch_cells $lane_tree_delay] {
   $inst setDoNotTouch 1
 }
 
+# Keep repair off the lane data nets as well
+# A buffer that setup or hold repair puts between an input cell and one of its
+# capture flops delays that flop's data behind the other bits and widens the
+# capture skew at the chip's pins (design review, finding 14). The nets are
+# released after the repair below, so that the routing stages can still give
+# them antenna diodes.
+set lane_data_nets [lmap input $lane_inputs {[$input findITerm X] getNet}]
+foreach net $lane_data_nets {
+  $net setDoNotTouch 1
+}
+
 # Time from the built tree
 # Reading the constraints again places the port delays at the registers' mean clock arrival.
 set ::clock_tree_built 1
@@ -226,6 +237,9 @@ if {[llength $chained]} {
 }
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering
 repair_timing -hold -hold_margin 0.08
+foreach net $lane_data_nets {
+  $net setDoNotTouch 0
+}
 
 # Legalize
 detailed_placement
