@@ -28,6 +28,18 @@ set before [net_places]
 remove_fillers
 global_route -start_incremental
 repair_stage extracted
+
+# Repair hold on the spine's scan hops as well
+# Shift mode clocks the spine's scan flops from the same core_clk tree, but
+# the functional constraints hold scan_en low and disable the scan data
+# checks, so no functional repair sees a scan hop. They are freed for one more
+# hold repair and then held again.
+unset_case_analysis [get_ports scan_en]
+unset_disable_timing -from CLK -to SCD [get_lib_cells */sg13g2_sdfrbpq_*]
+report_worst_slack -min
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports scan_en]
+set_disable_timing -from CLK -to SCD [get_lib_cells */sg13g2_sdfrbpq_*]
 detailed_placement -max_displacement {800 800}
 check_placement -verbose
 set rerouted [destroy_changed_wires $before]
