@@ -80,7 +80,7 @@ signoff:
 	$(MAKE) slice-signoff
 	$(MAKE) slice-views
 	$(MAKE) chip-signoff
-	$(MAKE) -k checks sim SIM_SLICE_NETLIST=$(BUILD)/signoff/slice/layout/final.v \
+	$(MAKE) -k slice-final-check checks sim SIM_SLICE_NETLIST=$(BUILD)/signoff/slice/layout/final.v \
 	  SIM_CHIP_NETLIST=$(BUILD)/signoff/chip/layout/final.v
 
 clean:

@@ -42,9 +42,10 @@ negative-slice-floorplan:
 	ln -sfn $(abspath $(SLICE_BUILD))/2_1_floorplan.odb $(NEGATIVE_BUILD)/slice-floorplan/slice/2_1_floorplan.odb
 	NEGATIVE_SOURCE=$(SLICE_BUILD)/3_place.odb NEGATIVE_TARGET=$(NEGATIVE_BUILD)/slice-floorplan/slice/3_place.odb \
 	  NEGATIVE_PIN=rx_clk NEGATIVE_CHAINS=$(SLICE_BUILD)/reports/scan_chains.txt NEGATIVE_CHAIN=0 NEGATIVE_LINK=100 \
-	  $(NEGATIVE_OPENROAD) tests/negative/bad_placement.tcl
+	  NEGATIVE_LANE='rx_data[5]' $(NEGATIVE_OPENROAD) tests/negative/bad_placement.tcl
 	$(call negative_run,slice-floorplan) \
 	  --expect '^check: FAIL +lane pins on the west edge.* rx_clk \(east\)' \
+	  --expect '^check: FAIL +each of the 9 lane input cells .*rx_data\[5\] \(1 capture flops, others: negative_lane_buffer' \
 	  --expect '^check: FAIL +chain 0 runs from scan_in\[0\] to scan_out\[0\]' \
 	  --expect '^check: FAIL +every scan flop is in a chain' \
 	  -- env SLICE_BUILD=$(abspath $(NEGATIVE_BUILD)/slice-floorplan/slice) PROJECT_ROOT=$(CURDIR) \

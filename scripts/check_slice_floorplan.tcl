@@ -144,7 +144,7 @@ foreach bterm [$block getBTerms] {
 }
 judge [expr {![llength $high_pins]}] "signal pins on Metal1 to Metal5 [join $high_pins {, }]"
 
-# Follow a net through buffers to its loads
+# Follow a net through buffers and delay cells to its loads, leaving out diodes
 proc net_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -152,7 +152,11 @@ proc net_loads {net} {
       continue
     }
     set inst [$iterm getInst]
-    if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_antenna* $master]} {
+      continue
+    }
+    if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
       set output [$inst findITerm X]
       if {[$output getNet] ne "NULL"} {
         lappend loads {*}[net_loads [$output getNet]]
@@ -169,7 +173,7 @@ proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set inst [$iterm getInst]
-      if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+      if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
         return [net_driver [[$inst findITerm A] getNet]]
       }
       return $iterm
@@ -306,6 +310,52 @@ if {$gated} {
   set distance [um [expr {abs($gate_x - [$lane_pin xMin]) + abs($gate_y - [$lane_pin yMin])}]]
   judge [expr {$distance <= 60.0}] [format "the scan_through gate lies %.1f um from the rx_data\[2\] pin, at most 60 um" $distance]
 }
+
+# Lane data: each input cell drives its two capture flops alone
+# A buffer on one bit's branch delays that bit behind the others and widens
+# the capture skew at the chip's pins. Only the scan_through gate may share
+# the rx_data[2] net.
+proc is_load {iterm} {
+  return [expr {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]}]
+}
+set crowded {}
+set lane_count 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![string match {rx_data\[*} $name] && $name ne "rx_frame"} {
+    continue
+  }
+  incr lane_count
+  set pin_loads [lmap iterm [[$bterm getNet] getITerms] {expr {[is_load $iterm] ? $iterm : [continue]}}]
+  if {[llength $pin_loads] != 1} {
+    lappend crowded "$name ([llength $pin_loads] loads at the pin)"
+    continue
+  }
+  set input [[lindex $pin_loads 0] getInst]
+  set output [$input findITerm X]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    lappend crowded "$name ([[$input getMaster] getName] has no X output)"
+    continue
+  }
+  set captures 0
+  set others {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {![is_load $iterm]} {
+      continue
+    }
+    set load [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "D" && [string match sg13g2_sdfrbpq_* [[$load getMaster] getName]]} {
+      incr captures
+    } elseif {!($name eq "rx_data\[2\]" && $load eq $through_gate)} {
+      lappend others "[$load getName] [[$load getMaster] getName]"
+    }
+  }
+  if {$captures != 2 || [llength $others]} {
+    lappend crowded "$name ($captures capture flops, others: [join $others {, }])"
+  }
+}
+judge [expr {$lane_count == 9 && ![llength $crowded]}] \
+  "each of the $lane_count lane input cells drives only its two capture flops [join $crowded {; }]"
 
 if {$failures} {
   puts "check: $failures failures"

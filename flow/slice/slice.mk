@@ -49,7 +49,7 @@ FORCE:
 
 SLICE_COMMON = $(SLICE_FLOW)/settings.tcl $(SLICE_FLOW)/open.tcl constraints/slice_func.sdc
 
-.PHONY: slice-synth slice-floorplan slice-pdn slice-place slice-check slice-cts slice-route slice-final slice-signoff \
+.PHONY: slice-synth slice-floorplan slice-pdn slice-place slice-check slice-final-check slice-cts slice-route slice-final slice-signoff \
   slice-views slice-final-image early-slice slice-image slice-clean
 
 # Synthesis
@@ -103,6 +103,15 @@ $(SLICE_BUILD)/reports/place_check.txt: $(SLICE_STAMPS)/place_check.md5 | $(SLIC
 	@mv $@.new $@
 
 slice-check: $(SLICE_BUILD)/reports/place_check.txt
+
+# Hold the routed slice to the same targets
+$(SLICE_STAMPS)/final_check.md5: scripts/check_slice_floorplan.tcl $(SLICE_COMMON) $(SLICE_STAMPS)/6_final.md5
+$(SLICE_BUILD)/reports/final_check.txt: $(SLICE_STAMPS)/final_check.md5 | $(SLICE_BUILD)/6_final.odb
+	set -o pipefail; SLICE_BUILD=$(abspath $(SLICE_BUILD)) PROJECT_ROOT=$(CURDIR) CHECK_STAGE=6_final \
+	  $(SLICE_PIN) openroad -no_init -exit -threads $(NUM_CORES) scripts/check_slice_floorplan.tcl | tee $@.new
+	@mv $@.new $@
+
+slice-final-check: $(SLICE_BUILD)/reports/final_check.txt
 
 # Stages from the clock tree on also read the flow's own constraints
 SLICE_BUILT = $(SLICE_COMMON) $(SLICE_FLOW)/flow.sdc

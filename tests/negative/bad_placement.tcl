@@ -31,6 +31,28 @@ if {[info exists ::env(NEGATIVE_MACRO)]} {
   puts "negative: $::env(NEGATIVE_MACRO) moved $::env(NEGATIVE_OFFSET) um east"
 }
 
+# Put a buffer between a lane input cell and one of its capture flops
+if {[info exists ::env(NEGATIVE_LANE)]} {
+  set lane_net [[$block findBTerm $::env(NEGATIVE_LANE)] getNet]
+  set input [[lindex [$lane_net getITerms] 0] getInst]
+  set data_net [[$input findITerm X] getNet]
+  set capture ""
+  foreach iterm [$data_net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "D"} {
+      set capture $iterm
+    }
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] negative_lane_buffer]
+  $buffer setLocation {*}[$input getLocation]
+  $buffer setPlacementStatus PLACED
+  set buffered [odb::dbNet_create $block negative_lane_buffered]
+  $capture disconnect
+  $capture connect $buffered
+  [$buffer findITerm A] connect $data_net
+  [$buffer findITerm X] connect $buffered
+  puts "negative: buffer between the input cell of $::env(NEGATIVE_LANE) and [[$capture getInst] getName]"
+}
+
 # Feed one flop of a chain its own output as scan data
 # Its functional data can be the chain's own link, where the chain follows a
 # shift register, so that would break nothing.
