@@ -38,12 +38,12 @@ set_routing_layers -signal [join $signal_layers -]
 # two forwarded clocks, with the output budgets that refer to them, are left out
 # of this session. The next stage reads the constraints whole. Twice the stock
 # share of critical nets, at up to twice the weight, shortened the tracker's
-# one-cycle delay step. The repair inside the placer is kept virtual, since
-# keeping its buffers stopped the second timing-driven pass on an assertion in
-# the timing engine (RequiredCmp::requiredsSave) with the slice's routed views.
-# The resize stage repairs the placed chip.
+# one-cycle delay step. The placer times the nets once, at 64% overflow,
+# since every second timing-driven pass stopped on an assertion in the timing
+# engine (RequiredCmp::requiredsSave) with the slice's routed views, whether
+# the first pass's repair was kept or undone.
 delete_generated_clock [get_clocks {tx_clk0 tx_clk1}]
 global_placement -density $place_density -timing_driven -timing_driven_nets_percentage 20 \
-  -timing_driven_net_weight_max 4 -keep_resize_below_overflow 0 -pad_left 1 -pad_right 1
+  -timing_driven_net_weight_max 4 -timing_driven_net_reweight_overflow {64} -pad_left 1 -pad_right 1
 
 save_chip 3_1_global_place
