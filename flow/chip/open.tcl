@@ -166,10 +166,15 @@ proc keep_lane_nets {} {
       expr {[[[$iterm getInst] getMaster] getName] in [list $slice_master sg13g2_IOPadIn] ? [continue] : [$iterm getInst]}
     }]
     if {$slice_master in $masters && "sg13g2_IOPadIn" in $masters && ![llength $others]} {
-      lappend lane_nets [$net getName]
+      lappend lane_nets $net
     }
   }
-  set_dont_touch [get_nets $lane_nets]
+
+  # Mark them in the database
+  # Their names hold escaped brackets, which get_nets does not match.
+  foreach net $lane_nets {
+    $net setDoNotTouch 1
+  }
   puts "chip: [llength $lane_nets] lane nets left unbuffered"
 }
 
