@@ -1,6 +1,7 @@
 # Chip global routing
 
 source $::env(PROJECT_ROOT)/flow/chip/open.tcl
+source $::env(PROJECT_ROOT)/flow/chip/clock_procs.tcl
 open_chip 4_cts {slow fast}
 read_chip_constraints
 set block [ord::get_db_block]

@@ -198,25 +198,6 @@ proc repair_stage {parasitics} {
   repair_design -max_wire_length $max_wire_length
 }
 
-# Internal clock insertion of the slice at a corner, from its timing view
-# The view gives the least and the greatest insertion to the slice's registers
-# as min_ and max_clock_tree_path arcs on core_clk. Their mean is returned.
-proc slice_internal_latency {{corner slow}} {
-  set lib [expr {$corner eq "fast" ? $::env(SLICE_LIB_FAST) : $::env(SLICE_LIB_SLOW)}]
-  set file [open $lib]
-  set text [read $file]
-  close $file
-  set start [string first {pin("core_clk")} $text]
-  set values {}
-  foreach type {min_clock_tree_path max_clock_tree_path} {
-    set at [string first "timing_type : $type" $text $start]
-    if {$start < 0 || $at < 0 || ![regexp -start $at {cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> value]} {
-      utl::error FLW 60 "no $type on core_clk in $lib"
-    }
-    lappend values $value
-  }
-  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
-}
 
 # Clock pins of the spine's core_clk sinks: registers and memories
 proc spine_clock_pins {} {
@@ -241,39 +222,6 @@ proc pin_arrivals {pins} {
   return [lmap pin $pins {get_property $pin arrival_max_rise}]
 }
 
-# Report the insertion and skew of core_clk over both levels and of the other trees
-# Arrivals are the latest of the corners loaded. The slices count with their
-# internal insertion at the slow corner, as the timing view gives it. The
-# output lanes' dividers are clocked early on purpose, so that their lanes'
-# registers fall in with the rest, and are reported apart.
-proc report_clock_trees {} {
-  global slice_master
-  set sinks {}
-  set dividers {}
-  foreach pin [spine_clock_pins] {
-    if {[string match u_spine.u_lane*.divided* [get_full_name $pin]]} {
-      lappend dividers $pin
-    } else {
-      lappend sinks $pin
-    }
-  }
-  set spine [pin_arrivals $sinks]
-  set internal [slice_internal_latency slow]
-  set slices [lmap name [instances_of $slice_master] {
-    expr {[get_property [get_pins $name/core_clk] arrival_max_rise] + $internal}
-  }]
-  set all [concat $spine $slices]
-  puts [format "chip: core_clk spine %.3f to %.3f ns, slices %.3f to %.3f ns (%.3f inside), insertion %.3f ns, skew %.3f ns" \
-    [tcl::mathfunc::min {*}$spine] [tcl::mathfunc::max {*}$spine] \
-    [tcl::mathfunc::min {*}$slices] [tcl::mathfunc::max {*}$slices] $internal \
-    [tcl::mathfunc::max {*}$all] [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]
-  puts [format "chip: core_clk output lane dividers at %s ns" [join [lmap arrival [pin_arrivals $dividers] {format %.3f $arrival}] {, }]]
-  foreach clock {spi_sck tx_clk0_lane tx_clk1_lane} {
-    set arrivals [pin_arrivals [all_registers -clock_pins -edge_triggered -rise_clock [get_clocks $clock]]]
-    puts [format "chip: %s %.3f to %.3f ns, skew %.3f ns" $clock [tcl::mathfunc::min {*}$arrivals] \
-      [tcl::mathfunc::max {*}$arrivals] [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
-  }
-}
 
 # Report setup at the slow corner and hold at each corner loaded
 proc report_stage_timing {stage} {
