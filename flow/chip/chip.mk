@@ -145,10 +145,15 @@ $(CHIP_STAMPS)/5_3_eco.md5: $(CHIP_FLOW)/eco.tcl $(CHIP_FLOW)/clock_procs.tcl $(
 $(CHIP_BUILD)/5_3_eco.odb: $(CHIP_STAMPS)/5_3_eco.md5 | $(CHIP_BUILD)/5_2_route.odb
 	$(call chip_stage,eco)
 
+# Route again the nets that the repair stage left with router violations
+$(CHIP_STAMPS)/5_4_route_fix.md5: $(CHIP_FLOW)/route_fix.tcl $(CHIP_COMMON) $(CHIP_STAMPS)/5_3_eco.md5
+$(CHIP_BUILD)/5_4_route_fix.odb: $(CHIP_STAMPS)/5_4_route_fix.md5 | $(CHIP_BUILD)/5_3_eco.odb
+	$(call chip_stage,route_fix)
+
 # Final database
 # CHIP_FINAL_SOURCE=5_2_route takes the routed database without the repair
 # stage, for a chip judged before that stage has run.
-CHIP_FINAL_SOURCE ?= 5_3_eco
+CHIP_FINAL_SOURCE ?= 5_4_route_fix
 export CHIP_FINAL_SOURCE
 
 $(CHIP_STAMPS)/6_final.md5: $(CHIP_FLOW)/final.tcl $(CHIP_COMMON) $(CHIP_STAMPS)/$(CHIP_FINAL_SOURCE).md5
