@@ -17,14 +17,28 @@ foreach corner {slow fast} {
 report_clock_trees
 report_stage_timing routed
 
+# Note each placed cell's master
+# Legalization then moves only the cells that repair adds or resizes, so that
+# the other nets keep their routes.
+set placed_masters [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isFiller]} {
+    dict set placed_masters [$inst getName] [[$inst getMaster] getName]
+  }
+}
+
+# Note every net's pins before any change
+# Nets whose pins change or move lose their wires and are routed again. The
+# leaf balancing below changes clock nets too, which kept their old wires and
+# were left open when this was noted after it.
+set before [net_places]
+
 # Balance the clock leaves on the extracted wires
 # The tree was balanced on estimates, and its routed sinks spread wider.
 rebalance_leaves extracted eco_leaf
 report_clock_trees
 
 # Repair slew, capacitance, setup and hold
-# Nets whose pins change or move lose their wires and are routed again.
-set before [net_places]
 remove_fillers
 global_route -start_incremental
 repair_stage extracted
@@ -40,8 +54,20 @@ report_worst_slack -min
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
 set_disable_timing -from CLK -to SCD [get_lib_cells */sg13g2_sdfrbpq_*]
+set locked {}
+dict for {name master} $placed_masters {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getName] eq $master} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "chip: [llength $locked] unchanged cells locked for legalization"
 detailed_placement -max_displacement {800 800}
 check_placement -verbose
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 set rerouted [destroy_changed_wires $before]
 puts "chip: $rerouted nets changed by repair"
 global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt -allow_congestion -verbose
