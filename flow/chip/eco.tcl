@@ -27,11 +27,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Note every net's pins before any change
+# Note every net's pins and start the incremental router before any change
 # Nets whose pins change or move lose their wires and are routed again. The
-# leaf balancing below changes clock nets too, which kept their old wires and
-# were left open when this was noted after it.
+# router takes only nets made after its start, and 453 clock leaf nets that
+# the leaf balancing made before it were left open.
 set before [net_places]
+remove_fillers
+global_route -start_incremental
 
 # Balance the clock leaves on the extracted wires
 # The tree was balanced on estimates, and its routed sinks spread wider.
@@ -39,8 +41,6 @@ rebalance_leaves extracted eco_leaf
 report_clock_trees
 
 # Repair slew, capacitance, setup and hold
-remove_fillers
-global_route -start_incremental
 repair_stage extracted
 
 # Repair hold on the spine's scan hops as well
