@@ -34,8 +34,20 @@ close $file
 set nets [lsort -unique $nets]
 puts "chip: [llength $nets] nets with router violations: [join [lmap net $nets {$net getName}] {, }]"
 
+# Find signal nets left without wires
+set unrouted {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" &&
+      [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend unrouted $net
+  }
+}
+puts "chip: [llength $unrouted] signal nets without wires: [join [lrange [lmap net $unrouted {$net getName}] 0 19] {, }]"
+
 # Route them again
-if {[llength $nets]} {
+# The incremental router takes only nets made after its start, so a net
+# without wires is made anew under its own name.
+if {[llength $nets] || [llength $unrouted]} {
   remove_fillers
   global_route -start_incremental
   foreach net $nets {
@@ -43,6 +55,21 @@ if {[llength $nets]} {
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
+  }
+  foreach net $unrouted {
+    set name [$net getName]
+    set fresh [odb::dbNet_create $block "${name}_remade"]
+    $fresh setSigType [$net getSigType]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $fresh
+    }
+    foreach bterm [$net getBTerms] {
+      $bterm disconnect
+      $bterm connect $fresh
+    }
+    odb::dbNet_destroy $net
+    $fresh rename $name
   }
   global_route -end_incremental -allow_congestion
   filler_placement $filler_cells
