@@ -67,10 +67,11 @@ which touch neither the control block nor the lane capture and monitor.
        branch is delayed by the clock pad's edge difference, data paths use
        the same cell types, and the 1.2 ns is budgeted term by term.
      - capture-skew script on the routed chip and slice at all three corners
-     - Open. Run checks-2 measured 1.470, 1.091, 1.418 and 1.080 ns on lanes 0
-       to 3, so lanes 0 and 2 miss. The spine's scan input on their bit-2 pads,
-       which caused it, is gone since the ``scan_through`` change, but no chip
-       has been routed on that RTL, and row 14 stands as well.
+     - Open on lane 0. Run checks-4 measures 1.220, 1.120, 1.179 and 1.119 ns
+       on lanes 0 to 3 on the chip of run chip-route-6, with the spine's scan
+       inputs off the lane pads and the lane data nets kept from the slice's
+       repair (row 14). Lane 0's spread now lies between the falling-edge
+       capture of bit 3 and the rising-edge capture of bit 7, both at slow.
    * - 4
      - A transceiver stops ``rx_clk`` to relock and software pulses the lane
        soft reset. A plain synchronizer sees no edge, so the pulse is lost and
@@ -211,9 +212,10 @@ which touch neither the control block nor the lane capture and monitor.
        setup and 6.8 ns hold slack on the four chains.
      - flat timing script in shift mode at the slow and fast corners on the
        next routed chip
-     - Open. No chip has been routed on the RTL with ``scan_through`` (runs
-       chip-grt-4 and chip-grt-5 stop at global routing), and the project's
-       flat timing check reads the functional constraints only. The views of
+     - Open. The chips of runs chip-route-5 and chip-route-6 are routed on the
+       RTL with ``scan_through``, and scan shift passes through all 12 chains
+       on their netlists (runs checks-3 and checks-4), but the project's flat
+       timing check still reads the functional constraints only. The views of
        run slice-route-5, written again in run views-2, carry the
        feed-through's arc from ``rx_data[2]`` in both modes, and the chip's
        early sign-off with them finds every spine chain input constrained. The
@@ -237,12 +239,12 @@ which touch neither the control block nor the lane capture and monitor.
      - capture-skew script at all three corners on the next routed chip, and
        the slice floorplan check failing on any cell other than the gate
        between a lane input cell and its two capture flops
-     - Open. The routed slice of run slice-route-5 (slice build slice6) still
-       has an ``sg13g2_buf_1`` between the input cell and the rising-edge
-       capture flop of bits 2, 5 and 6, and the gate hangs on bit 2's buffer.
-       The flow keeps repair off the input cells but not off their output nets,
-       and the slice floorplan check tests only the gate's inputs and its
-       distance from the pin. The capture skew has not been measured since.
+     - Closed. The slice's clock-tree stage keeps repair off the nine lane
+       data nets (run slice-route-6), and the slice floorplan check, now also
+       run on the routed slice, fails on any cell other than the gate on those
+       nets (seen to fail on the slice of run slice-route-5 and on a buffered
+       copy). The capture skew improved on every lane (run checks-4); lane 0
+       still misses by 20 ps, which row 3 keeps open.
    * - 15
      - The pad order's positions and its filler argument are those of a
        2650 um die with a 1921.92 um core. The frozen die is 2771 um since

@@ -161,14 +161,14 @@ negative-four-state:
 # The runs and commits named are those that made the data read. The commits
 # are held to the source files that each sign-off run read.
 MEASURE_CHECKS ?= $(BUILD)/checks
-MEASURE_CHECKS_RUN ?= checks-3
-MEASURE_CHECKS_COMMIT ?= 1b6ad58
+MEASURE_CHECKS_RUN ?= checks-4
+MEASURE_CHECKS_COMMIT ?= 8f90939
 MEASURE_CHIP ?= $(BUILD)/signoff/chip
-MEASURE_CHIP_RUN ?= chip-route-5
-MEASURE_CHIP_COMMIT ?= 1b6ad58
+MEASURE_CHIP_RUN ?= chip-route-6
+MEASURE_CHIP_COMMIT ?= 8f90939
 MEASURE_SLICE ?= $(BUILD)/signoff/slice
-MEASURE_SLICE_RUN ?= slice-route-5
-MEASURE_SLICE_COMMIT ?= 9de602f
+MEASURE_SLICE_RUN ?= slice-route-6
+MEASURE_SLICE_COMMIT ?= a01b2b7
 
 .PHONY: measurements
 measurements:

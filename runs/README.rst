@@ -251,3 +251,30 @@ Figures are at the slow corner unless a column says otherwise.
      - 
      - 
      - capture skew 1.215 to 1.274 ns, core_clk skew 1.138 ns
+   * - `slice-route-6 <slice-route-6.rst>`_
+     - slice
+     - routed, sign-off run, from a clean checkout
+     - +0.020; shift +15.402
+     - 0
+     - +0.013 (fast)
+     - 0
+     - 0
+     - 197,880 of cells; lane data nets kept from repair
+   * - `chip-route-6 <chip-route-6.rst>`_
+     - chip
+     - routed, repaired on the extracted wires, sign-off run
+     - -6.106
+     - 
+     - -0.148 (slow), -0.067 (fast), -0.518 (shift)
+     - 2 edges
+     - 0 router violations; DRC and LVS clean; 0 antenna nets
+     - die 2771 x 2771 um; 238.4 mW at typical
+   * - `checks-4 <checks-4.rst>`_
+     - chip and slice
+     - own checks and simulations on chip-route-6
+     - -6.092 flat, across the boundary
+     - 
+     - -0.148 flat (slow)
+     - 
+     - 
+     - capture skew 1.119 to 1.220 ns, core_clk skew 1.234 ns (slow)

@@ -9,7 +9,7 @@ line, interpolates the tracked fractional delay with a cubic Farrow filter and
 sends the beams out on two lanes. A tracker keeps four two-state Kalman filters
 per beam, stepped every sample and corrected once per slot over SPI.
 
-![Routed chip](runs/chip-route-5/layout.png)
+![Routed chip](runs/chip-route-6/layout.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), with the port and register
 behaviour in [doc/interface.rst](doc/interface.rst), the pad order in
@@ -21,70 +21,69 @@ recorded in [runs/](runs/README.rst), and the measured figures are in
 
 ## Status
 
-The design is **not signed off**. The slice says SIGNOFF PASS in both modes
-(run slice-route-5). The chip is routed on the current RTL and slice (run
-chip-route-5, build commit `1b6ad58`) and its sign-off is recorded, but it was
-judged before the repair stage on the routed wires could run, and it misses
-timing, slew, capacitance, antennas and clock skew. The chip figures below come
-from that run unless a row names another.
+The design is **not signed off**. Release 1.0 is recorded below from the best
+routed chip, with its open items.
+
+Both levels were built with `make signoff` from a clean checkout (runs
+slice-route-6 and chip-route-6, checks-4). The slice says SIGNOFF PASS in both
+modes. The chip is routed, repaired on its extracted wires, DRC and LVS clean
+and free of antenna violations, but misses setup, hold, slew, capacitance and
+clock skew. Its figures below come from the database of commit `8f90939` unless
+a row names another run.
 
 Closed:
 
-- The chip routes again. The repair stage's 1,000 um wire length limit crowded
-  the column's centre, and detailed routing did not converge (736 violations
-  after 100 minutes, run chip-route-4). Without the limit global routing
-  leaves 107 edges over capacity and detailed routing ends clean in 28 minutes
-  (run chip-route-5).
-- The global-route estimate was compared with the sign-off extraction on the
-  same chip: -9.247 against -8.197 ns of setup, and 7.247 against 6.315 ns of
-  `core_clk` insertion at slow (run chip-route-5). It is pessimistic by about
-  1 ns.
-- The chip's sign-off passes routing, grid, macros, power, IR drop, gate
+- The chip's repair stage on the extracted wires runs through to the final
+  database for the first time (run chip-route-6). Setup improved from -8.197
+  to -6.106 ns, slew misses from 651 to 317 pins and capacitance misses from
+  212 to 92, and no net breaks the antenna rule (175 before).
+- The repair stage keeps its routes: legalization locks the cells that repair
+  did not touch, and the incremental router starts before the leaf balancing.
+  A routing repair stage routes again any net that the router left with a
+  violation or without wires.
+- Global routing leaves 2 edges over capacity (107 before), since the input
+  lane nets are now really kept from repair.
+- The slice's repair no longer buffers a lane data net (design review, finding
+  14), and the slice floorplan check holds the routed slice to that (run
+  slice-route-6). Capture skew passes on lanes 1 to 3.
+- `core_clk` insertion is within 6.0 ns at every corner (5.877 ns at slow),
+  and its skew passes at typical and fast.
+- DRC, LVS, routing, parasitics, grid, macros, power, IR drop, gate
   simulation (18 of 18), equivalence, the RTL and mutant checks, crossings and
-  every constraint check on the current RTL. Scan shift through all 12 chains
-  and the four-state reset pass on its netlist (run checks-3).
-- The slice's timing views, written again from the signed-off slice, keep the
-  `scan_through` arc in both modes and agree with flat timing within 45 ps
-  (func) and 28 ps (shift) at every slice pin and corner (run views-2). `make
-  handoff` builds the hand-off folder and reads back every slice view.
-- The routing stage keeps its database before the antenna rounds, and an
-  output lane net now takes its diode (the first routing of run chip-route-5
-  stopped on ODB-0373 there and saved nothing).
-- The design review's statuses, the pad positions of the 2771 um die, the SPI
-  write latency and the slice's integration notes are brought up to date.
-- Carried over from earlier runs: the `spi_cs_n` bound of 47.2338 ns, the scan
-  feed-through in each slice, the slice's 35% metal fill, the testbench's
-  power-up, the reset test matrix and every own check seen to fail on a bad
-  input (run checks-fail-1).
+  every constraint check pass on the chip. Scan shift through all 12 chains
+  and the four-state reset pass on its netlist (run checks-4).
+- Carried over from earlier runs: the slice's timing views within 45 ps of flat
+  timing (run views-2), the `spi_cs_n` bound of 47.2338 ns, the scan
+  feed-through in each slice, the slice's 35% metal fill, the reset test
+  matrix and every own check seen to fail on a bad input (run checks-fail-1).
 
-Open:
+Open (each stands in `signoff/pending` with its figure, cause and attempts):
 
-- Chip timing before repair (run chip-route-5): setup -8.197 ns at slow into
-  the tap aligner (765 endpoints), hold -0.185 / -0.253 ns at slow and fast
-  from the tracker into a line's read address, shift-mode hold -0.379 ns, 651
-  slew and 212 capacitance misses on the column's long nets and the broadcast
-  registers (1.53 pF). The repair stage on the extracted wires, which is part
-  of `make chip-final`, has not run on this chip.
-- 175 antenna nets: the chip was judged before its first antenna round.
-- `core_clk` insertion 6.315 ns and skew 1.138 ns at slow (limits 6.0 and
-  0.8 ns), before the repair stage's leaf balancing (run checks-3).
-- Capture skew misses on all four lanes (1.215 to 1.274 ns against 1.2 ns).
-  The latest capture is always behind the `sg13g2_buf_1` that the slice's
-  setup repair put ahead of bits 2, 5 and 6 (design review, finding 14).
-- Flat setup across the slice boundary -0.414 ns into the SPI read register,
-  flat hold -0.088 ns from the slices' partial sums into the beam adder.
-- Shift-mode port skew 1.517 ns against 1.2 ns at the SPI side's registers.
+- Chip setup -6.106 ns at slow (495 endpoints), worst from the slices'
+  partial sums into the beam adder, with 317 slew and 92 capacitance misses on
+  the column's long nets. The repair times a net that it changed without its
+  wire, so it stops short (its estimate was -1.251 ns).
+- Chip hold -0.148 ns at slow and -0.067 ns at fast in the tracker, and
+  -0.518 ns in shift mode (111 endpoints).
+- `core_clk` skew 1.234 ns at slow against 0.8 ns: the repair balances the
+  spine's leaves but leaves the slices' registers early.
+- Capture skew 1.220 ns on lane 0 against 1.2 ns.
+- Shift-mode port skew 1.650 ns against 1.2 ns at the SPI side's registers.
 - The chip's shift-mode sign-off reads the slice's func views, since the
   configuration gives a macro one Liberty file for each corner in every mode.
-
-Every open item stands in `signoff/pending` with its figure, cause and the
-attempts made on it.
+- runs/signoff.csv still holds the chip figures of run chip-route-5, so the
+  chip's record check fails until a run with `--record`.
 
 ## Release
 
-No release is recorded yet. Release 1.0 waits for the repair stage on the
-routed chip and a sign-off of its result; its figures will come from one `make
-signoff` on a clean checkout and `signoff run --release` at each level.
+Release 1.0 is the build of commit `8f90939` (repository files as of commit
+`b3eb7a1`, which changes only the pending list): one `make signoff` from a
+clean checkout with an empty build folder, started at commit `a01b2b7` and
+carried to `8f90939` through the flow fixes that run chip-route-6 lists, each
+stage redone where the content of its inputs changed. **It is not signed off.**
+`signoff run --release` gives RELEASE_SLICE for the slice and RELEASE_CHIP for
+the chip, whose misses are the open items above. The README's figures are this
+release's.
 
 ## RTL freeze
 
@@ -97,7 +96,7 @@ core (run chip-route-2).
 
 ## Targets and results
 
-Figures come from the runs named: the slice's of run slice-route-5 on commit `9de602f`, the chip's of runs chip-route-5 and checks-3 on commit `1b6ad58` (the current RTL and slice). Timing is at the
+Figures come from the runs named: the slice's of run slice-route-6 on commit `a01b2b7`, the chip's of runs chip-route-6 and checks-4 on commit `8f90939`, both built by one `make signoff` from a clean checkout. Timing is at the
 slow corner (1.08 V, 125 C) for setup and at slow and fast for hold, with 5%
 OCV and extracted parasitics unless the row says otherwise. Sign-off limits are
 in `signoff/*.limits.toml`.
@@ -111,36 +110,36 @@ in `signoff/*.limits.toml`.
 | Mutants caught, chip (all, control) | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | `make mutants` |
 | Mutants caught, slice (all, control) | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 (26, 17 with the chip testbench alone) | `make mutants` |
 | Coverage, lines and branches | 90% | 99.0%, 98.7% | `make coverage` |
-| Slice sign-off | SIGNOFF PASS | PASS, both modes | runs/slice-route-5 |
-| Slice setup, hold (slow, fast) | 0 | +0.031 ns, +0.134 / +0.016 ns | runs/slice-route-5, sign-off |
-| Slice shift setup, hold | 0 | +0.611 ns (at scan_through), +0.047 ns | runs/slice-route-5, sign-off |
-| Slice DRC, LVS, antennas | clean | 0 markers, clean, clean | runs/slice-route-5, sign-off |
+| Slice sign-off | SIGNOFF PASS | PASS, both modes | runs/slice-route-6 |
+| Slice setup, hold (slow, fast) | 0 | +0.020 ns, +0.124 / +0.013 ns | runs/slice-route-6, sign-off |
+| Slice shift setup, hold | 0 | +15.402 ns, +0.045 ns | runs/slice-route-6, sign-off |
+| Slice DRC, LVS, antennas | clean | 0 markers, clean, clean | runs/slice-route-6, sign-off |
 | Slice metal density, Metal1 to Metal5 | chip windows over the slice pass | 35.6, 36.1, 36.6, 37.3, 35.6% | runs/slice-route-5 |
-| Slice IR drop | at most 1.0% (slice share) | 0.096% | runs/slice-route-5, sign-off |
+| Slice IR drop | at most 1.0% (slice share) | 0.096% | runs/slice-route-6, sign-off |
 | Slice starting, final utilization | 56% | 55.9%, 60.4% | runs/slice-place-1, runs/slice-route-3 |
 | Slice cells | plan 16,000, at most 32,000 | 14,040 placed (11,344 logic) | runs/slice-route-3 |
-| Chip sign-off | SIGNOFF PASS | FAIL: 23 checks pass; antenna, slack, clocks, electrical open | runs/chip-route-5, before the repair stage |
-| Chip setup, `core_clk` | 0 | -8.197 ns (765 endpoints) | runs/chip-route-5, sign-off |
-| Chip hold (slow, fast; shift) | 0 | -0.185 / -0.253 ns; -0.379 ns | runs/chip-route-5, sign-off |
-| Chip slew, capacitance | no pin over | 651, 212 pins over at slow | runs/chip-route-5, sign-off |
-| Chip output setup, hold | 0 | +1.690 ns (spi_miso), +3.113 ns | runs/chip-route-5, sign-off |
-| Chip shift-mode port skew | at most 1.2 ns | 1.517 ns at slow, with the listed offsets | runs/chip-route-5, sign-off |
-| Chip global-route overflow | 0 | 107 edges | runs/chip-route-5 |
-| Chip routing, antennas | no violation | 0 router violations; 175 antenna nets (no antenna round) | runs/chip-route-5, sign-off |
-| Chip DRC, LVS | clean | clean, clean (the slice's inside passed by its own sign-off) | runs/chip-route-5, sign-off |
-| Chip IR drop, power | at most 2.0% (chip share) | 1.876% (VSS), 0.840% (VDD); 232.4 mW at typical | runs/chip-route-5, sign-off |
+| Chip sign-off | SIGNOFF PASS | FAIL: 26 checks pass; slack, clocks, electrical open | runs/chip-route-6 |
+| Chip setup, `core_clk` | 0 | -6.106 ns (495 endpoints) | runs/chip-route-6, sign-off |
+| Chip hold (slow, fast; shift) | 0 | -0.148 / -0.067 ns; -0.518 ns | runs/chip-route-6, sign-off |
+| Chip slew, capacitance | no pin over | 317, 92 pins over at slow | runs/chip-route-6, sign-off |
+| Chip output setup, hold | 0 | +1.599 ns (spi_miso), +3.159 ns | runs/chip-route-6, sign-off |
+| Chip shift-mode port skew | at most 1.2 ns | 1.650 ns at slow, with the listed offsets | runs/chip-route-6, sign-off |
+| Chip global-route overflow | 0 | 2 edges | runs/chip-route-6 |
+| Chip routing, antennas | no violation | 0, 0 | runs/chip-route-6, sign-off |
+| Chip DRC, LVS | clean | clean, clean (the slice's inside passed by its own sign-off) | runs/chip-route-6, sign-off |
+| Chip IR drop, power | at most 2.0% (chip share) | 1.878% (VSS), 0.844% (VDD); 238.4 mW at typical | runs/chip-route-6, sign-off |
 | Spine cells | plan 14,000, at most 28,000 | 20,798 at placement | runs/chip-place-1 |
-| Die, core | square, core-limited | 2771 x 2771 um, 2041.92 x 2044.98 um | runs/chip-route-5 |
+| Die, core | square, core-limited | 2771 x 2771 um, 2041.92 x 2044.98 um | runs/chip-route-6 |
 | Channel between slices | at most 40 um | 18.9 um | chip floorplan check |
-| Flat setup across the slice boundary | 0 | -0.414 ns | runs/checks-3 |
+| Flat setup across the slice boundary | 0 | -6.092 ns | runs/checks-4 |
 | Slice views against flat timing | within 50 ps | within 45 ps (func), 28 ps (shift) | runs/views-2 |
-| Latency, own check | at most 60 cycles | 44 cycles | runs/checks-3 |
-| Capture skew per lane | at most 1.2 ns | 1.274, 1.237, 1.254, 1.215 ns (lanes 0 to 3) | runs/checks-3 |
-| Output lane skew | at most 1.0 ns | 0.493, 0.692 ns (lanes 0, 1) | runs/checks-3 |
-| `core_clk` insertion, skew | at most 6.0 ns, 0.8 ns | 6.315 ns, 1.138 ns (slow) | runs/checks-3 |
-| `rx_clk` insertion, skew | at most 3.5 ns, 0.5 ns | 1.767 ns, 0.129 ns (worst lane, slow) | runs/checks-3 |
-| Scan shift, 12 chains | all shift | 12 of 12 | runs/checks-3 |
-| Four-state reset | no unknown control output | pass | runs/checks-3 |
+| Latency, own check | at most 60 cycles | 44 cycles | runs/checks-4 |
+| Capture skew per lane | at most 1.2 ns | 1.220, 1.120, 1.179, 1.119 ns (lanes 0 to 3) | runs/checks-4 |
+| Output lane skew | at most 1.0 ns | 0.495, 0.605 ns (lanes 0, 1) | runs/checks-4 |
+| `core_clk` insertion, skew | at most 6.0 ns, 0.8 ns | 5.877 ns, 1.234 ns (slow); 0.744 ns (typical), 0.470 ns (fast) | runs/checks-4 |
+| `rx_clk` insertion, skew | at most 3.5 ns, 0.5 ns | 1.768 ns, 0.130 ns (worst lane, slow) | runs/checks-4 |
+| Scan shift, 12 chains | all shift | 12 of 12 | runs/checks-4 |
+| Four-state reset | no unknown control output | pass | runs/checks-4 |
 
 ## Required tools
 
@@ -164,8 +163,10 @@ runs `signoff --early` on both placed levels. CI runs it at every landing.
 This rebuilds both levels from a clean checkout to GDS, runs `signoff run` on
 the slice and then the chip, and then the project's own checks (`make checks`:
 flat timing, clock trees, capture skew, output lane skew, slice utilization,
-latency) and simulations (`make sim`: scan shift, four-state reset). It takes
-well over an hour and runs outside CI.
+latency), the routed slice's floorplan and scan check (`make
+slice-final-check`) and simulations (`make sim`: scan shift, four-state reset).
+It takes about three hours (run chip-route-6: the chip's repair stage 33
+minutes, its detailed routing 26) and runs outside CI.
 
 `make handoff` collects the views of the sign-off databases (chip GDS,
 netlists and SPEF; slice LEF, GDS, netlist and Liberty models of both modes;
