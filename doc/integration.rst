@@ -204,9 +204,11 @@ Clock latency
 -------------
 
 The timing models give the delay from the slice's clock pins to its registers
-as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. The chip's
-``core_clk`` tree must be balanced to these figures so that the slice's
-registers are clocked with the spine's.
+as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, each a table over
+the clock pin's transition. The chip's ``core_clk`` tree must be balanced to
+these figures at the transition that it delivers to the pin, so that the
+slice's registers are clocked with the spine's. The table below gives the
+latency at the smallest transition of the tables.
 
 .. list-table:: Clock latency in the views of run slice-route-5 (ns, earliest to latest register)
    :header-rows: 1
@@ -373,5 +375,6 @@ slices with TopMetal2 straps across them, and each spine chain to its start at
 the slice's ``scan_through`` pin. The scan shift simulation shifts both chains
 of every slice inside the chip netlist, 12 of 12 chains in run sim-2.
 
-No chip has been routed on the slice of run slice-route-5, so none of these
-checks has run on it at the chip level yet.
+These checks ran on the chips of runs chip-route-5 (on the slice of run
+slice-route-5) and chip-route-6 (on the slice of run slice-route-6, which differs
+only in its lane data nets) with the results in runs checks-3 and checks-4.

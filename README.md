@@ -69,6 +69,9 @@ Open (each stands in `signoff/pending` with its figure, cause and attempts):
   spine's leaves but leaves the slices' registers early.
 - Capture skew 1.220 ns on lane 0 against 1.2 ns.
 - Shift-mode port skew 1.650 ns against 1.2 ns at the SPI side's registers.
+- The slice views' scan feed-through is up to 76 ps more optimistic than flat
+  timing in shift mode (50 ps allowed), so `make handoff` fails its boundary
+  comparison (run chip-route-6).
 - The chip's shift-mode sign-off reads the slice's func views, since the
   configuration gives a macro one Liberty file for each corner in every mode.
 - runs/signoff.csv still holds the chip figures of run chip-route-5, so the
@@ -81,8 +84,10 @@ Release 1.0 is the build of commit `8f90939` (repository files as of commit
 clean checkout with an empty build folder, started at commit `a01b2b7` and
 carried to `8f90939` through the flow fixes that run chip-route-6 lists, each
 stage redone where the content of its inputs changed. **It is not signed off.**
-`signoff run --release` gives RELEASE_SLICE for the slice and RELEASE_CHIP for
-the chip, whose misses are the open items above. The README's figures are this
+`signoff run --release` gives SIGNOFF PASS for the slice and SIGNOFF FAIL for
+the chip (27 checks pass; slack, clocks, electrical and record fail), whose
+misses are the open items above. `make handoff` builds the hand-off folder from
+this build and fails only its boundary comparison of the slice views. The README's figures are this
 release's.
 
 ## RTL freeze
