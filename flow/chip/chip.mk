@@ -132,21 +132,21 @@ $(CHIP_BUILD)/4_cts.odb: $(CHIP_STAMPS)/4_cts.md5 | $(CHIP_BUILD)/4_1_cts.odb
 	$(call chip_stage,shift_hold)
 
 # Routing
-$(CHIP_STAMPS)/5_1_grt.md5: $(CHIP_FLOW)/global_route.tcl $(CHIP_FLOW)/clock_procs.tcl $(CHIP_COMMON) $(CHIP_STAMPS)/4_cts.md5
+$(CHIP_STAMPS)/5_1_grt.md5: $(CHIP_FLOW)/global_route.tcl $(CHIP_FLOW)/routing.tcl $(CHIP_FLOW)/clock_procs.tcl $(CHIP_COMMON) $(CHIP_STAMPS)/4_cts.md5
 $(CHIP_BUILD)/5_1_grt.odb: $(CHIP_STAMPS)/5_1_grt.md5 | $(CHIP_BUILD)/4_cts.odb
 	$(call chip_stage,global_route)
 
-$(CHIP_STAMPS)/5_2_route.md5: $(CHIP_FLOW)/detail_route.tcl $(CHIP_COMMON) $(CHIP_STAMPS)/5_1_grt.md5
+$(CHIP_STAMPS)/5_2_route.md5: $(CHIP_FLOW)/detail_route.tcl $(CHIP_FLOW)/routing.tcl $(CHIP_COMMON) $(CHIP_STAMPS)/5_1_grt.md5
 $(CHIP_BUILD)/5_2_route.odb: $(CHIP_STAMPS)/5_2_route.md5 | $(CHIP_BUILD)/5_1_grt.odb
 	$(call chip_stage,detail_route)
 
 # Repair on the extracted wires
-$(CHIP_STAMPS)/5_3_eco.md5: $(CHIP_FLOW)/eco.tcl $(CHIP_FLOW)/clock_procs.tcl $(CHIP_COMMON) $(CHIP_STAMPS)/5_2_route.md5
+$(CHIP_STAMPS)/5_3_eco.md5: $(CHIP_FLOW)/eco.tcl $(CHIP_FLOW)/routing.tcl $(CHIP_FLOW)/clock_procs.tcl $(CHIP_COMMON) $(CHIP_STAMPS)/5_2_route.md5
 $(CHIP_BUILD)/5_3_eco.odb: $(CHIP_STAMPS)/5_3_eco.md5 | $(CHIP_BUILD)/5_2_route.odb
 	$(call chip_stage,eco)
 
 # Route again the nets that the repair stage left with router violations
-$(CHIP_STAMPS)/5_4_route_fix.md5: $(CHIP_FLOW)/route_fix.tcl $(CHIP_COMMON) $(CHIP_STAMPS)/5_3_eco.md5
+$(CHIP_STAMPS)/5_4_route_fix.md5: $(CHIP_FLOW)/route_fix.tcl $(CHIP_FLOW)/routing.tcl $(CHIP_COMMON) $(CHIP_STAMPS)/5_3_eco.md5
 $(CHIP_BUILD)/5_4_route_fix.odb: $(CHIP_STAMPS)/5_4_route_fix.md5 | $(CHIP_BUILD)/5_3_eco.odb
 	$(call chip_stage,route_fix)
 

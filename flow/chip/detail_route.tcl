@@ -1,6 +1,7 @@
 # Chip detailed routing
 
 source $::env(PROJECT_ROOT)/flow/chip/open.tcl
+source $::env(PROJECT_ROOT)/flow/chip/routing.tcl
 open_chip 5_1_grt
 set block [ord::get_db_block]
 set report_dir $build_dir/reports

@@ -1,6 +1,7 @@
 # Chip global routing
 
 source $::env(PROJECT_ROOT)/flow/chip/open.tcl
+source $::env(PROJECT_ROOT)/flow/chip/routing.tcl
 source $::env(PROJECT_ROOT)/flow/chip/clock_procs.tcl
 open_chip 4_cts {slow fast}
 read_chip_constraints
@@ -41,9 +42,12 @@ detailed_placement -max_displacement {800 800}
 check_placement -verbose
 
 # Route globally with room kept on the lower layers
-# A few dozen edges stay over capacity after the router's iterations, along
-# the delay lines' sides, and are left to the detailed router.
-global_route -congestion_iterations 50 -congestion_report_file $report_dir/congestion.rpt -allow_congestion -verbose
+# Any edges left over capacity after the router's iterations are left to the
+# detailed router. The router assigns layers by resistance, so that long nets
+# take the upper layers: on the same placement that took the worst setup
+# estimate from -6.678 to -4.169 ns (runs grt-7).
+global_route -congestion_iterations 50 -congestion_report_file $report_dir/congestion.rpt -allow_congestion \
+  -resistance_aware -verbose
 
 # Check antennas
 # The router's repair inserted 74 diodes in its first round and then spent

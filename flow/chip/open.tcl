@@ -241,17 +241,6 @@ proc report_stage_timing {stage} {
   }
 }
 
-# Routing layers and the room kept on the lower layers
-# Every session that routes, incrementally too, sets the same adjustments, so
-# that a later global route sees the resources that the first one saw.
-proc set_chip_routing {} {
-  global signal_layers layer_adjustments
-  set_routing_layers -signal [join $signal_layers -]
-  foreach {layer adjustment} $layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
-}
-
 # Place of every pin of each net
 proc net_places {} {
   set places {}

@@ -1,6 +1,7 @@
 # Chip routing repair
 
 source $::env(PROJECT_ROOT)/flow/chip/open.tcl
+source $::env(PROJECT_ROOT)/flow/chip/routing.tcl
 open_chip 5_3_eco
 set block [ord::get_db_block]
 set_chip_routing

@@ -144,11 +144,6 @@ set setup_margin 0.05
 set hold_margin 0.05
 set max_wire_length 0
 
-# Global routing
-# The lower layers keep some room free for detailed routing. The column's
-# channels need most of the rest.
-set layer_adjustments {Metal2 0.3 Metal3 0.25 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
-
 # Filler cells, without decap
 set filler_cells {sg13g2_fill_2 sg13g2_fill_1}
 set antenna_cell sg13g2_antennanp

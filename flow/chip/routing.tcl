@@ -1,0 +1,24 @@
+# Chip routing resources
+# Sourced by the stages that route: global routing, detailed routing, the
+# repair stage and the routing repair stage. Their stamps cover this file, so a
+# change here reruns routing and leaves placement and the clock tree as built.
+
+# Room kept on each layer for detailed routing
+# With 0.3, 0.25 and 0.1 on Metal2, Metal3 and above, the global router
+# cleared its overflow only by sending 127 nets of the column, 0.2 m of wire in
+# all, around the slices' outlines (5.4 mm for a partial sum whose pins lie
+# 630 um apart), which repair could not mend. With the values below it routed
+# the same placement with no overflow, 48 such nets and 0.36 m less wire
+# (runs grt-7).
+set layer_adjustments {Metal2 0.15 Metal3 0.1 Metal4 0.05 Metal5 0.05 TopMetal1 0.05}
+
+# Routing layers and the room kept on the lower layers
+# Every session that routes, incrementally too, sets the same adjustments, so
+# that a later global route sees the resources that the first one saw.
+proc set_chip_routing {} {
+  global signal_layers layer_adjustments
+  set_routing_layers -signal [join $signal_layers -]
+  foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
