@@ -1,6 +1,7 @@
 # Chip repair on the routed wires
 
 source $::env(PROJECT_ROOT)/flow/chip/open.tcl
+source $::env(PROJECT_ROOT)/flow/chip/routing.tcl
 source $::env(PROJECT_ROOT)/flow/chip/clock_procs.tcl
 open_chip 5_2_route {slow fast}
 read_chip_constraints
@@ -9,13 +10,6 @@ set report_dir $build_dir/reports
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad*}
 set_chip_routing
 set_propagated_clock [all_clocks]
-
-# Time the routed chip on its extracted wires
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/5_2_route_$corner.spef
-}
-report_clock_trees
-report_stage_timing routed
 
 # Note each placed cell's master
 # Legalization then moves only the cells that repair adds or resizes, so that
@@ -35,25 +29,72 @@ set before [net_places]
 remove_fillers
 global_route -start_incremental
 
+# Time the routed chip on its extracted wires
+# Every net is first estimated from placement, and the extraction read after
+# it replaces the estimate on every net that it covers. A net that repair
+# changes is then estimated again from its new pins: with the extraction alone
+# it lost its parasitics and was timed with no wire (EST-0027), so that repair
+# stopped at -1.251 ns where sign-off found -6.106 ns (run chip-route-6).
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/5_2_route_$corner.spef
+}
+report_clock_trees
+report_stage_timing routed
+
 # Balance the clock leaves on the extracted wires
 # The tree was balanced on estimates, and its routed sinks spread wider.
 rebalance_leaves extracted eco_leaf
+
+# Bring the slices' registers into the band as well
+# The tree stage balanced the slices' branch against the spine's leaves on
+# estimated wires. On the extracted wires the spine's leaves are balanced to
+# 5.45 to 5.94 ns while the slices' registers stay near 4.92 ns, counted with
+# their internal insertion from the timing view (core_clk skew 1.234 ns at
+# slow, run checks-4). Delay cells ahead of the branch's last buffer bring the
+# slices' mean arrival to the bottom of the spine's band; the nets between
+# those cells are a few microns long.
+set slice_pins [lmap name [instances_of $slice_master] {string cat $name /core_clk}]
+set leaf_means [dict values [dict map {net pins} [clock_leaves] {mean [pin_arrivals $pins]}]]
+set slice_due [expr {[tcl::mathfunc::max {*}$leaf_means] - $leaf_band + 0.05}]
+set slice_internal [slice_internal_latency slow]
+set slice_start [expr {[arrival_at $slice_pins] + $slice_internal}]
+set slice_cells 0
+while {[arrival_at $slice_pins] + $slice_internal < $slice_due - $delay_step / 2 && $slice_cells < 20} {
+  set slice_root [[[[sta::sta_to_db_pin [get_pins [lindex $slice_pins 0]]] getNet] getFirstOutput] getInst]
+  delay_chain [get_pins [$slice_root getName]/A] 1 slice_eco_delay_$slice_cells
+  incr slice_cells
+}
+puts [format "chip: %d delay cells ahead of the slices, mean arrival %.3f to %.3f ns for %.3f ns" \
+  $slice_cells $slice_start [expr {[arrival_at $slice_pins] + $slice_internal}] $slice_due]
 report_clock_trees
 
 # Repair slew, capacitance, setup and hold
 repair_stage extracted
 
-# Repair hold on the spine's scan hops as well
-# Shift mode clocks the spine's scan flops from the same core_clk tree, but
-# the functional constraints hold scan_en low and disable the scan data
-# checks, so no functional repair sees a scan hop. They are freed for one more
-# hold repair and then held again.
-unset_case_analysis [get_ports scan_en]
+# Repair hold in shift mode on the SPI side's paths
+# In shift mode the SPI side's flops take core_clk at the foot of the tree
+# built for spi_sck, about 1.6 ns before the core's registers, and their paths
+# into the core, which the functional mode times between clocks with no hold
+# check, miss hold (shift hold -0.518 ns at slow, run chip-route-6). The
+# functional constraints take the shift mode's case analysis for one more hold
+# repair of the paths that start at those flops. Every other start is left out
+# of it, since the functional input delays and lane clocks do not describe the
+# tester; the stage times nothing after this repair.
+unset_case_analysis [get_ports {test_mode scan_en}]
+foreach {port value} {test_mode 1 scan_en 1 spi_cs_n 1 rst_n 1 rx_clk[*] 0} {
+  set_case_analysis $value [get_ports $port]
+}
 unset_disable_timing -from CLK -to SCD [get_lib_cells */sg13g2_sdfrbpq_*]
-report_worst_slack -min
+set other_starts [lmap cell [all_registers] {
+  expr {[string match u_spine.u_control.u_spi.* [get_full_name $cell]] ? [continue] : $cell}
+}]
+set_false_path -hold -from $other_starts
+set_false_path -hold -from [all_inputs]
+puts [format "chip: shift hold %.3f ns from the SPI side before its repair" [sta::worst_slack -min]]
 repair_timing -hold -hold_margin $hold_margin
-set_case_analysis 0 [get_ports scan_en]
-set_disable_timing -from CLK -to SCD [get_lib_cells */sg13g2_sdfrbpq_*]
+puts [format "chip: shift hold %.3f ns from the SPI side after its repair" [sta::worst_slack -min]]
+
 set locked {}
 dict for {name master} $placed_masters {
   set inst [$block findInst $name]
