@@ -72,28 +72,49 @@ report_clock_trees
 # Repair slew, capacitance, setup and hold
 repair_stage extracted
 
-# Repair hold in shift mode on the SPI side's paths
-# In shift mode the SPI side's flops take core_clk at the foot of the tree
-# built for spi_sck, about 1.6 ns before the core's registers, and their paths
-# into the core, which the functional mode times between clocks with no hold
-# check, miss hold (shift hold -0.518 ns at slow, run chip-route-6). The
-# functional constraints take the shift mode's case analysis for one more hold
-# repair of the paths that start at those flops. Every other start is left out
-# of it, since the functional input delays and lane clocks do not describe the
-# tester; the stage times nothing after this repair.
+# Clock the SPI side with the core in shift mode
+# In shift mode the SPI side's flops take core_clk through the test input of
+# their clock mux, at the foot of the tree built for spi_sck, and so about
+# 1.6 ns before the core's registers (shift-mode port skew 1.650 ns and shift
+# hold -0.518 ns at slow, run chip-route-6). Delay cells ahead of that input
+# bring them to the bottom of the core's band. The functional clock, spi_sck,
+# does not pass them.
 unset_case_analysis [get_ports {test_mode scan_en}]
 foreach {port value} {test_mode 1 scan_en 1 spi_cs_n 1 rst_n 1 rx_clk[*] 0} {
   set_case_analysis $value [get_ports $port]
 }
 unset_disable_timing -from CLK -to SCD [get_lib_cells */sg13g2_sdfrbpq_*]
-set other_starts [lmap cell [all_registers] {
+set spi_clock_pins {}
+foreach pin [all_registers -clock_pins -edge_triggered] {
+  if {[string match u_spine.u_control.u_spi.* [get_full_name $pin]]} {
+    lappend spi_clock_pins [get_full_name $pin]
+  }
+}
+set spi_start [arrival_at $spi_clock_pins]
+set spi_cells 0
+while {[arrival_at $spi_clock_pins] < $slice_due - $delay_step / 2 && $spi_cells < 40} {
+  delay_chain [get_pins u_spine.u_control.u_spi.u_clock_mux.u_mux/A1] 1 spi_test_delay_$spi_cells
+  incr spi_cells
+}
+puts [format "chip: %d delay cells ahead of the SPI side's test clock, mean arrival %.3f to %.3f ns for %.3f ns" \
+  $spi_cells $spi_start [arrival_at $spi_clock_pins] $slice_due]
+
+# Repair hold in shift mode on the SPI side's paths
+# The functional mode times the paths between the SPI side and the core
+# between clocks with no hold check. The stage repairs hold once more in the
+# shift mode's case analysis on the paths that start or end at the SPI side's
+# flops. Every other path is left out of it, since the functional port delays
+# and lane clocks do not describe the tester; the stage times nothing after
+# this repair.
+set other_registers [lmap cell [all_registers] {
   expr {[string match u_spine.u_control.u_spi.* [get_full_name $cell]] ? [continue] : $cell}
 }]
-set_false_path -hold -from $other_starts
+set_false_path -hold -from $other_registers -to $other_registers
 set_false_path -hold -from [all_inputs]
-puts [format "chip: shift hold %.3f ns from the SPI side before its repair" [sta::worst_slack -min]]
+set_false_path -hold -to [all_outputs]
+puts [format "chip: shift hold %.3f ns at the SPI side before its repair" [sta::worst_slack -min]]
 repair_timing -hold -hold_margin $hold_margin
-puts [format "chip: shift hold %.3f ns from the SPI side after its repair" [sta::worst_slack -min]]
+puts [format "chip: shift hold %.3f ns at the SPI side after its repair" [sta::worst_slack -min]]
 
 set locked {}
 dict for {name master} $placed_masters {
