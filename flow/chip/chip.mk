@@ -209,11 +209,13 @@ chip-eco: $(CHIP_BUILD)/5_3_eco.odb
 chip-final: $(CHIP_BUILD)/6_final.odb $(CHIP_BUILD)/6_final.gds
 
 # Sign-off of the final chip, both modes, on the slice views it was built with
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
 CHIP_SIGNOFF ?= $(BUILD)/signoff/chip
+SIGNOFF_FLAGS ?=
 
 chip-signoff: chip-final
 	$(CHIP_PIN) $(SIGNOFF) run signoff/chip.toml -D chip_build=$(CHIP_BUILD) \
-	  -D slice_views=$(patsubst %/,%,$(dir $(SLICE_LEF))) -D slice_signoff=$(SLICE_SIGNOFF) --out $(CHIP_SIGNOFF)
+	  -D slice_views=$(patsubst %/,%,$(dir $(SLICE_LEF))) -D slice_signoff=$(SLICE_SIGNOFF) --out $(CHIP_SIGNOFF) $(SIGNOFF_FLAGS)
 
 # Draw the placed chip without a display
 $(CHIP_STAMPS)/image.md5: $(CHIP_FLOW)/image.tcl $(CHIP_COMMON) $(CHIP_STAMPS)/3_place.md5

@@ -155,7 +155,7 @@ slice-final: $(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.gds
 SLICE_SIGNOFF ?= $(BUILD)/signoff/slice
 
 slice-signoff: slice-final
-	$(SLICE_PIN) $(SIGNOFF) run signoff/slice.toml -D slice_build=$(SLICE_BUILD) --out $(SLICE_SIGNOFF)
+	$(SLICE_PIN) $(SIGNOFF) run signoff/slice.toml -D slice_build=$(SLICE_BUILD) --out $(SLICE_SIGNOFF) $(SIGNOFF_FLAGS)
 
 # Slice views for the chip
 # The chip flow takes its slice views from SLICE_VIEWS. The timing models of the
