@@ -4,13 +4,15 @@
 # change here reruns routing and leaves placement and the clock tree as built.
 
 # Room kept on each layer for detailed routing
-# With 0.3, 0.25 and 0.1 on Metal2, Metal3 and above, the global router
-# cleared its overflow only by sending 127 nets of the column, 0.2 m of wire in
-# all, around the slices' outlines (5.4 mm for a partial sum whose pins lie
-# 630 um apart), which repair could not mend. With the values below it routed
-# the same placement with no overflow, 48 such nets and 0.36 m less wire
-# (runs grt-7).
-set layer_adjustments {Metal2 0.15 Metal3 0.1 Metal4 0.05 Metal5 0.05 TopMetal1 0.05}
+# With 0.3 and 0.25 on Metal2 and Metal3 the global router cleared its
+# overflow only by sending 127 nets of the column, 0.2 m of wire in all,
+# around the slices' outlines (5.4 mm for a partial sum whose pins lie 630 um
+# apart). Less room on those two layers lets it route the same placement
+# without overflow and with 60 such nets. Metal4 and above keep their room:
+# with 0.05 there, detailed routing still had 611 violations, mostly Metal4
+# shorts and TopMetal1 spacing, after 12 iterations and 55 minutes
+# (runs grt-7, chip-route-7).
+set layer_adjustments {Metal2 0.15 Metal3 0.1 Metal4 0.1 Metal5 0.1 TopMetal1 0.3}
 
 # Routing layers and the room kept on the lower layers
 # Every session that routes, incrementally too, sets the same adjustments, so
