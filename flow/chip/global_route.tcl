@@ -43,11 +43,11 @@ check_placement -verbose
 
 # Route globally with room kept on the lower layers
 # Any edges left over capacity after the router's iterations are left to the
-# detailed router. The router assigns layers by resistance, so that long nets
-# take the upper layers: on the same placement that took the worst setup
-# estimate from -6.678 to -4.169 ns (runs grt-7).
-global_route -congestion_iterations 50 -congestion_report_file $report_dir/congestion.rpt -allow_congestion \
-  -resistance_aware -verbose
+# detailed router. The router's resistance-aware layer assignment improved the
+# worst setup estimate by 2.5 ns, but the detailed router then left about 1,000
+# violations, mostly Metal4 shorts and spacing on Metal5 and TopMetal1, after
+# 9 to 12 iterations (runs grt-7, chip-route-7).
+global_route -congestion_iterations 50 -congestion_report_file $report_dir/congestion.rpt -allow_congestion -verbose
 
 # Check antennas
 # The router's repair inserted 74 diodes in its first round and then spent

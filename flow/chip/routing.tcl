@@ -8,11 +8,8 @@
 # overflow only by sending 127 nets of the column, 0.2 m of wire in all,
 # around the slices' outlines (5.4 mm for a partial sum whose pins lie 630 um
 # apart). Less room on those two layers lets it route the same placement
-# without overflow and with 60 such nets. Metal4 and above keep their room:
-# with 0.05 there, detailed routing still had 611 violations, mostly Metal4
-# shorts and TopMetal1 spacing, after 12 iterations and 55 minutes
-# (runs grt-7, chip-route-7).
-set layer_adjustments {Metal2 0.15 Metal3 0.1 Metal4 0.1 Metal5 0.1 TopMetal1 0.3}
+# without overflow and with 64 such nets (runs grt-7, chip-route-7).
+set layer_adjustments {Metal2 0.15 Metal3 0.1 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
 
 # Routing layers and the room kept on the lower layers
 # Every session that routes, incrementally too, sets the same adjustments, so
