@@ -11,6 +11,18 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_
 set_chip_routing
 set_propagated_clock [all_clocks]
 
+# Time the routed chip on its extracted wires
+# A net that repair changes loses its extracted parasitics and is timed with
+# no wire (EST-0027). Estimating every net from placement first, so that the
+# extraction read after it stands for the rest, stopped repair_timing on
+# GRT-0703 with the incremental router started, and insert_buffer on EST-0104
+# with it started afterwards (run chip-route-7).
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/5_2_route_$corner.spef
+}
+report_clock_trees
+report_stage_timing routed
+
 # Note each placed cell's master
 # Legalization then moves only the cells that repair adds or resizes, so that
 # the other nets keep their routes.
@@ -28,19 +40,6 @@ foreach inst [$block getInsts] {
 set before [net_places]
 remove_fillers
 global_route -start_incremental
-
-# Time the routed chip on its extracted wires
-# Every net is first estimated from placement, and the extraction read after
-# it replaces the estimate on every net that it covers. A net that repair
-# changes is then estimated again from its new pins: with the extraction alone
-# it lost its parasitics and was timed with no wire (EST-0027), so that repair
-# stopped at -1.251 ns where sign-off found -6.106 ns (run chip-route-6).
-estimate_parasitics -placement
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/5_2_route_$corner.spef
-}
-report_clock_trees
-report_stage_timing routed
 
 # Balance the clock leaves on the extracted wires
 # The tree was balanced on estimates, and its routed sinks spread wider.
