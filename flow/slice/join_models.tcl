@@ -116,6 +116,21 @@ proc arc_rows {number label pick input} {
   return $rows
 }
 
+# Move one of an output's delay or transition tables from its driver to the pin, at each load
+proc with_output_wire {pin name loads rows} {
+  global output_wires
+  if {![dict exists $output_wires $pin loads]} {
+    error "$pin was not measured at its pin"
+  }
+  if {[dict get $output_wires $pin loads] ne $loads} {
+    error "$pin $name has loads $loads, but was measured at [dict get $output_wires $pin loads]"
+  }
+  set transition [expr {$name in {cell_rise rise_transition} ? "rise" : "fall"}]
+  set column [expr {$name in {cell_rise cell_fall} ? 0 : 1}]
+  set adds [lmap measured [dict get $output_wires $pin $transition] {lindex $measured $column}]
+  return [lmap row $rows {lmap value $row add $adds {expr {$value + $add}}}]
+}
+
 # Write one table over the transitions
 proc table_text {indent name template indexes rows} {
   set lines [list "${indent}${name}($template) \{"]
@@ -161,7 +176,7 @@ proc delay_template {kind load_index} {
 # clock's transition, delay arcs from a data input over the data transition,
 # and setup and hold checks over both.
 proc join_models {sweep_dir} {
-  global clock_slews data_slews bounded_ports bounded swept templates
+  global clock_slews data_slews bounded_ports bounded swept templates output_wires
 
   # Read every model of the sweep and check that they hold the same arcs and loads
   lassign [read_model $sweep_dir/[lindex $clock_slews 0]_[lindex $data_slews 0].lib] frame base_tables
@@ -196,7 +211,7 @@ proc join_models {sweep_dir} {
     if {$timing_type in {rising_edge falling_edge "" combinational} && [dict get $table template] ne "scalar"} {
       set input [expr {$timing_type in {rising_edge falling_edge} ? "clock" : "data"}]
       lassign [delay_template [expr {$input eq "clock" ? "delay" : "path"}] [dict get $table index]] template indexes
-      set rows [arc_rows $number $label max $input]
+      set rows [with_output_wire $pin $name [dict get $table index] [arc_rows $number $label max $input]]
       lappend joined [table_text $indent $name $template $indexes $rows]
     } elseif {$timing_type in {min_clock_tree_path max_clock_tree_path}} {
       set pick [expr {$timing_type eq "min_clock_tree_path" ? "min" : "max"}]
@@ -248,8 +263,15 @@ proc join_models {sweep_dir} {
     "    index_1(\"[number_list $clock_slews]\");" \
     "    index_2(\"[number_list $data_slews]\");" \
     "  \}"
+
+  # Give the outputs measured at their pins no capacitance of their own, since their tables hold the slice's wire
   set model {}
+  set pin ""
   foreach line $frame {
+    regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+    if {[dict exists $output_wires $pin] && [regexp {^(\s*capacitance : )[0-9.eE+-]+;$} $line -> head]} {
+      set line "${head}0.0000;"
+    }
     if {$line eq "@templates"} {
       lappend model {*}$template_lines
     } elseif {[regexp {^@table (\d+)} $line -> table_number]} {

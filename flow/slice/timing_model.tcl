@@ -67,7 +67,12 @@ if {$built} {
 # Read the sign-off extraction of the final slice at this corner, or estimate the wires from the placement
 # The flow's own extraction of the final stage is nominal at every corner, and
 # the chip is signed off on the corner extraction, so the models take that one.
-if {[scan $source_stage %d] >= 6} {
+proc read_wires {} {
+  global source_stage extraction_corner
+  if {[scan $source_stage %d] < 6} {
+    estimate_parasitics -placement
+    return
+  }
   set spef $::env(SLICE_PARASITICS)/$extraction_corner.spef
   if {![file readable $spef]} {
     utl::error FLW 22 "no sign-off extraction $spef for the $source_stage slice"
@@ -78,9 +83,11 @@ if {[scan $source_stage %d] >= 6} {
   if {[regexp {\[(WARNING|ERROR) [A-Z]+-\d+\][^\n]*} $messages line]} {
     utl::error FLW 23 "$spef: $line"
   }
+  return $spef
+}
+set spef [read_wires]
+if {$spef ne ""} {
   puts "slice: read $spef"
-} else {
-  estimate_parasitics -placement
 }
 
 # Find the clock and data inputs
@@ -217,15 +224,113 @@ foreach clock_slew $clock_slews {
   }
 }
 
+# Find the loads of each output's tables in the first model
+source $::env(PROJECT_ROOT)/flow/slice/join_models.tcl
+lassign [read_model $sweep_dir/[lindex $clock_slews 0]_[lindex $data_slews 0].lib] frame tables
+set output_loads {}
+foreach table $tables {
+  if {[dict get $table timing_type] in {rising_edge falling_edge "" combinational} && [dict get $table template] ne "scalar"} {
+    dict set output_loads [dict get $table pin] [split [dict get $table index] ,]
+  }
+}
+
+# Find the driver of each output
+set output_drivers {}
+dict for {name loads} $output_loads {
+  set port_pin [sta::get_port_pin [get_ports $name]]
+  set drivers {}
+  set connected [$port_pin connected_pin_iterator]
+  while {[$connected has_next]} {
+    set other [$connected next]
+    if {$other ne $port_pin && [get_property $other direction] eq "output"} {
+      lappend drivers $other
+    }
+  }
+  $connected finish
+  if {[llength $drivers] != 1} {
+    utl::error FLW 27 "$name has [llength $drivers] drivers inside the slice, not one"
+  }
+  dict set output_drivers $name [list $port_pin [lindex $drivers 0]]
+}
+
+# Return the late arrival and transition of a pin's rising and falling edges
+proc edge_times {pin name} {
+  set times {}
+  foreach transition {rise fall} {
+    foreach property [list arrival_max_$transition slew_max_$transition] {
+      set time [get_property $pin $property]
+      if {![string is double -strict $time] || abs($time) > 1e6} {
+        utl::error FLW 32 "$name has no $transition arrival at [get_full_name $pin]"
+      }
+      lappend times $time
+    }
+  }
+  return $times
+}
+
+# Measure each output at its pin against the driver that the model times, at every load of its tables
+# write_timing_model times an output only up to its driver, loaded with the
+# table's capacitance lumped, and gives the driver's net as the pin's
+# capacitance, so the wire's resistance is lost. The scan feed-through's buffer
+# drives about 1 mm of wire from beside the lane pins to the inner edge, which
+# the chip would time 50 ps early for setup and 40 ps late for hold. With each
+# load of the tables outside the pin, the pin is read on the extracted wires
+# and the driver with the load lumped, and the join adds the difference. The
+# derates stay off, since the chip derates the model's arcs, and the input
+# transitions move the difference by less than 1 ps. A load set after the
+# parasitics is timed without them until they are read again.
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+set_slews 0.1 0.5
+set output_wires {}
+set positions [llength [lindex [dict values $output_loads] 0]]
+for {set position 0} {$position < $positions} {incr position} {
+  dict for {name loads} $output_loads {
+    if {[llength $loads] != $positions} {
+      utl::error FLW 25 "$name has [llength $loads] loads in its tables, not $positions"
+    }
+    set_load [lindex $loads $position] [get_ports $name]
+  }
+  read_wires
+  set at_pin {}
+  dict for {name ends} $output_drivers {
+    lassign $ends port_pin driver
+    get_property $port_pin slack_max
+    dict set at_pin $name [edge_times $port_pin $name]
+  }
+  dict for {name ends} $output_drivers {
+    lassign $ends port_pin driver
+    sta::set_pi_model [get_full_name $driver] [lindex [dict get $output_loads $name] $position] 0.0 0.0
+    sta::set_elmore [get_full_name $driver] $name 0.0
+  }
+  dict for {name ends} $output_drivers {
+    lassign $ends port_pin driver
+    get_property $port_pin slack_max
+    lassign [dict get $at_pin $name] pin_rise pin_rise_slew pin_fall pin_fall_slew
+    lassign [edge_times $driver $name] rise rise_slew fall fall_slew
+    set wire [expr {[dict exists $output_wires $name] ? [dict get $output_wires $name] : {}}]
+    dict lappend wire rise [list [format %.6f [expr {$pin_rise - $rise}]] [format %.6f [expr {$pin_rise_slew - $rise_slew}]]]
+    dict lappend wire fall [list [format %.6f [expr {$pin_fall - $fall}]] [format %.6f [expr {$pin_fall_slew - $fall_slew}]]]
+    dict set output_wires $name $wire
+  }
+}
+dict for {name loads} $output_loads {
+  dict set output_wires $name loads [join $loads ,]
+}
+set largest [lindex [lsort -real -decreasing -index 1 [lmap name [dict keys $output_wires] {
+  list $name [lindex [dict get $output_wires $name rise] 0 0]
+}]] 0]
+puts [format "slice: %d outputs measured at their pins at %d loads, the largest change %s with %+.4f ns at the first load" \
+  [dict size $output_wires] $positions {*}$largest]
+
 # Keep what the join needs beside the sweep, then join the models
 # The sweep stays behind when the join stops, and join_models.tcl can then be
 # run on it alone.
 set stream [open $sweep_dir/checks.tcl w]
-foreach name {clock_slews data_slews bounded_ports underated derated bounded} {
+foreach name {clock_slews data_slews bounded_ports underated derated bounded output_wires} {
   puts $stream [list set $name [set $name]]
 }
 close $stream
-source $::env(PROJECT_ROOT)/flow/slice/join_models.tcl
 if {[catch {join_models $sweep_dir} result]} {
   utl::error FLW 24 "$model_name: $result"
 }
