@@ -8,6 +8,7 @@ if {![string is double -strict $limit] || ![llength $corners]} {
   exit 1
 }
 set failures 0
+set pessimistic {}
 
 # Report one miss
 proc miss {message} {
@@ -59,6 +60,27 @@ foreach corner $corners {
     continue
   }
 
+  # Compare each pin's direction and kind
+  # A pin that flat timing holds constant and the view times as data only adds
+  # paths on the view, so it is listed as pessimistic and is no miss. The func
+  # view keeps the scan feed-through's arc, because the chip's sign-off times
+  # its shift mode on the func views too, while test_mode low holds that output
+  # constant flat. Every other difference fails.
+  set differing {}
+  dict for {pin flat_row} $flat {
+    set view_row [dict get $views $pin]
+    if {[lrange $flat_row 0 1] eq [lrange $view_row 0 1]} {
+      continue
+    }
+    lappend differing $pin
+    if {[lindex $flat_row 0] eq [lindex $view_row 0] && [lindex $flat_row 1] eq "constant" && [lindex $view_row 1] eq "data"} {
+      puts "flat_compare: pessimistic $pin at $corner is constant flat and timed as data on the view"
+      lappend pessimistic $pin
+    } else {
+      miss "$pin at $corner is [lrange $flat_row 0 1] flat and [lrange $view_row 0 1] on the view"
+    }
+  }
+
   foreach check {setup hold} column {2 3} {
     foreach direction {input output} label {"into the slice" "out of the slice"} {
       set worst_flat ""
@@ -66,11 +88,7 @@ foreach corner $corners {
       set optimistic {}
       dict for {pin flat_row} $flat {
         set view_row [dict get $views $pin]
-        if {[lindex $flat_row 0] ne $direction} {
-          continue
-        }
-        if {[lrange $flat_row 0 1] ne [lrange $view_row 0 1]} {
-          miss "$pin at $corner is [lrange $flat_row 0 1] flat and [lrange $view_row 0 1] on the view"
+        if {[lindex $flat_row 0] ne $direction || $pin in $differing} {
           continue
         }
         set flat_slack [lindex $flat_row $column]
@@ -118,4 +136,6 @@ if {$failures} {
   puts "flat_compare: $failures failures"
   exit 1
 }
-puts "flat_compare: the $mode views are within $limit ns of flat timing at [join $corners {, }]"
+set held [llength [lsort -unique $pessimistic]]
+set held [expr {$held ? ", with $held pins that flat timing holds constant timed as data on the views" : ""}]
+puts "flat_compare: the $mode views are within $limit ns of flat timing at [join $corners {, }]$held"
