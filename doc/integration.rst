@@ -271,6 +271,12 @@ lane inputs are timed against the pin on both ``rx_clk`` edges.
        by the chip's sign-off, which takes one Liberty file per corner for every
        mode
 
+Every output is timed to its pin on the slice's extracted wire, and the output
+pins carry no capacitance of their own, since the delay and transition tables
+already hold the slice's wire. The table's load is the chip's load on the pin.
+This matters for ``scan_through``, whose buffer stands beside the lane pins and
+drives about 1 mm of wire to the inner edge.
+
 In functional mode ``scan_in`` reaches only scan data pins, so the chip
 disables the views' ``scan_in`` arcs. ``scan_through`` is held low by
 ``test_mode`` in the functional constraints, but the timing models hold the
