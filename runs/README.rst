@@ -278,3 +278,12 @@ Figures are at the slow corner unless a column says otherwise.
      - 
      - 
      - capture skew 1.119 to 1.220 ns, core_clk skew 1.234 ns (slow)
+   * - `views-3 <views-3.rst>`_
+     - slice and chip
+     - slice views of the release build timed at their output pins; hand-off
+     - -6.092 flat, -6.115 on the views (boundary)
+     - 
+     - +0.011 flat, +0.014 on the views (fast, boundary)
+     - 
+     - 
+     - views within 36 ps (setup) and 49 ps (hold) of flat timing in both modes; make handoff passes

@@ -52,8 +52,8 @@ Closed:
   simulation (18 of 18), equivalence, the RTL and mutant checks, crossings and
   every constraint check pass on the chip. Scan shift through all 12 chains
   and the four-state reset pass on its netlist (run checks-4).
-- Carried over from earlier runs: the slice's timing views within 45 ps of flat
-  timing (run views-2), the `spi_cs_n` bound of 47.2338 ns, the scan
+- Carried over from earlier runs: the slice's timing views within 49 ps of flat
+  timing (run views-3, on this release's databases), the `spi_cs_n` bound of 47.2338 ns, the scan
   feed-through in each slice, the slice's 35% metal fill, the reset test
   matrix and every own check seen to fail on a bad input (run checks-fail-1).
 
@@ -69,11 +69,9 @@ Open (each stands in `signoff/pending` with its figure, cause and attempts):
   spine's leaves but leaves the slices' registers early.
 - Capture skew 1.220 ns on lane 0 against 1.2 ns.
 - Shift-mode port skew 1.650 ns against 1.2 ns at the SPI side's registers.
-- The slice views' scan feed-through is up to 76 ps more optimistic than flat
-  timing in shift mode (50 ps allowed), so `make handoff` fails its boundary
-  comparison (run chip-route-6).
 - The chip's shift-mode sign-off reads the slice's func views, since the
-  configuration gives a macro one Liberty file for each corner in every mode.
+  configuration gives a macro one Liberty file for each corner in every mode
+  (mode variables and mode keys do not reach it, run views-3).
 - runs/signoff.csv still holds the chip figures of run chip-route-5, so the
   chip's record check fails until a run with `--record`.
 
@@ -87,7 +85,9 @@ stage redone where the content of its inputs changed. **It is not signed off.**
 `signoff run --release` gives SIGNOFF PASS for the slice and SIGNOFF FAIL for
 the chip (27 checks pass; slack, clocks, electrical and record fail), whose
 misses are the open items above. `make handoff` builds the hand-off folder from
-this build and fails only its boundary comparison of the slice views. The README's figures are this
+this build and fails only its boundary comparison of the slice views. With the
+slice views timed at their output pins (run views-3), every check of
+`make handoff` on this build passes. The README's figures are this
 release's.
 
 ## RTL freeze
@@ -137,7 +137,7 @@ in `signoff/*.limits.toml`.
 | Die, core | square, core-limited | 2771 x 2771 um, 2041.92 x 2044.98 um | runs/chip-route-6 |
 | Channel between slices | at most 40 um | 18.9 um | chip floorplan check |
 | Flat setup across the slice boundary | 0 | -6.092 ns | runs/checks-4 |
-| Slice views against flat timing | within 50 ps | within 45 ps (func), 28 ps (shift) | runs/views-2 |
+| Slice views against flat timing | within 50 ps | within 36 ps (setup), 49 ps (hold), both modes | runs/views-3 |
 | Latency, own check | at most 60 cycles | 44 cycles | runs/checks-4 |
 | Capture skew per lane | at most 1.2 ns | 1.220, 1.120, 1.179, 1.119 ns (lanes 0 to 3) | runs/checks-4 |
 | Output lane skew | at most 1.0 ns | 0.495, 0.605 ns (lanes 0, 1) | runs/checks-4 |
