@@ -69,7 +69,25 @@ puts [format "chip: %d delay cells ahead of the slices, mean arrival %.3f to %.3
 report_clock_trees
 
 # Repair slew, capacitance, setup and hold
+# A net that repair changes is timed with no wire, so repair would drive it
+# with the smallest buffer: buf_1 repeaters left on such nets drove 0.6 to
+# 0.9 pF in runs chip-route-6 and chip-route-7. They are kept out of repair.
+set_dont_use {sg13g2_buf_1}
 repair_stage extracted
+
+# Repair hold on the spine's scan hops as well
+# Shift mode clocks the spine's scan flops from the same core_clk tree, but
+# the functional constraints hold scan_en low and disable the scan data
+# checks, so no functional repair sees a scan hop. They are freed for one more
+# hold repair and then held again. Without it the hop from the first output
+# lane's divider, which is clocked early on purpose, missed shift hold by
+# 0.755 ns (run chip-route-7).
+unset_case_analysis [get_ports scan_en]
+unset_disable_timing -from CLK -to SCD [get_lib_cells */sg13g2_sdfrbpq_*]
+report_worst_slack -min
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports scan_en]
+set_disable_timing -from CLK -to SCD [get_lib_cells */sg13g2_sdfrbpq_*]
 
 # Clock the SPI side with the core in shift mode
 # In shift mode the SPI side's flops take core_clk through the test input of
