@@ -67,11 +67,13 @@ which touch neither the control block nor the lane capture and monitor.
        branch is delayed by the clock pad's edge difference, data paths use
        the same cell types, and the 1.2 ns is budgeted term by term.
      - capture-skew script on the routed chip and slice at all three corners
-     - Open on lane 0. Run checks-4 measures 1.220, 1.120, 1.179 and 1.119 ns
-       on lanes 0 to 3 on the chip of run chip-route-6, with the spine's scan
-       inputs off the lane pads and the lane data nets kept from the slice's
-       repair (row 14). Lane 0's spread now lies between the falling-edge
-       capture of bit 3 and the rising-edge capture of bit 7, both at slow.
+     - Closed. Run checks-5 measures 1.143, 1.094, 1.121 and 1.066 ns on
+       lanes 0 to 3 at all three corners on the chip of run chip-route-7,
+       with the spine's scan inputs off the lane pads and the lane data nets
+       kept from the slice's repair (row 14). Each lane's spread lies between
+       the falling-edge capture of one bit and the rising-edge capture of
+       another, as the budget's edge term expects. Run checks-4 had lane 0 at
+       1.220 ns on the chip of run chip-route-6.
    * - 4
      - A transceiver stops ``rx_clk`` to relock and software pulses the lane
        soft reset. A plain synchronizer sees no edge, so the pulse is lost and
@@ -243,8 +245,8 @@ which touch neither the control block nor the lane capture and monitor.
        data nets (run slice-route-6), and the slice floorplan check, now also
        run on the routed slice, fails on any cell other than the gate on those
        nets (seen to fail on the slice of run slice-route-5 and on a buffered
-       copy). The capture skew improved on every lane (run checks-4); lane 0
-       still misses by 20 ps, which row 3 keeps open.
+       copy). The capture skew improved on every lane (run checks-4) and
+       passes on all four since run checks-5 (row 3).
    * - 15
      - The pad order's positions and its filler argument are those of a
        2650 um die with a 1921.92 um core. The frozen die is 2771 um since

@@ -287,3 +287,30 @@ Figures are at the slow corner unless a column says otherwise.
      - 
      - 
      - views within 36 ps (setup) and 49 ps (hold) of flat timing in both modes; make handoff passes
+   * - `grt-7 <grt-7.rst>`_
+     - chip
+     - global routing of chip-route-6's placement, by router setting
+     - -4.859 estimate (chosen setting; -6.678 before)
+     - 
+     - 
+     - 0 edges, 64 detoured nets (127 before)
+     - 
+     - resistance-aware settings dropped after detailed routing stalled
+   * - `chip-route-7 <chip-route-7.rst>`_
+     - chip
+     - routed again, repaired on the extracted wires, sign-off run
+     - -6.917
+     - -270.3
+     - +0.005 (slow), -0.013 (fast), -0.755 (shift)
+     - 0 edges
+     - 0 router violations; DRC and LVS clean; 0 antenna nets
+     - 194 slew and 51 capacitance pins over; 235.2 mW at typical
+   * - `checks-5 <checks-5.rst>`_
+     - chip and slice
+     - own timing checks on chip-route-7
+     - +0.263 flat across the boundary; -6.917 flat inside the spine
+     - 
+     - -0.013 flat (fast)
+     - 
+     - 
+     - capture skew 1.066 to 1.143 ns, core_clk skew 0.542 ns (slow), all pass

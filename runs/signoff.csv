@@ -3,20 +3,20 @@ chip,bench_beam_msps,7.68
 chip,bench_cycles,21669
 chip,bench_latency_cycles,44
 chip,bench_output_msps,61.44
-chip,cell_area_um2,672814
+chip,cell_area_um2,725056
 chip,core_area_um2,4.17569e+06
 chip,die_area_um2,7.67844e+06
 chip,excepted_endpoints,1488
 chip,exceptions,24
-chip,hold_slack_ns,-0.379396
+chip,hold_slack_ns,-0.754557
 chip,max_delays_ns,54.4676
 chip,multicycles,3
 chip,period_ns,7.2338
-chip,power_mw,232.356
-chip,setup_slack_ns,-8.19656
+chip,power_mw,235.206
+chip,setup_slack_ns,-6.91664
 chip,synth_cells,22254
 chip,timed_endpoints,19429
-chip,wire_length_um,3.30006e+06
+chip,wire_length_um,2.83606e+06
 slice,bench_beam_msps,7.68
 slice,bench_cycles,21669
 slice,bench_latency_cycles,44

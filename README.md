@@ -9,7 +9,7 @@ line, interpolates the tracked fractional delay with a cubic Farrow filter and
 sends the beams out on two lanes. A tracker keeps four two-state Kalman filters
 per beam, stepped every sample and corrected once per slot over SPI.
 
-![Routed chip](runs/chip-route-6/layout.png)
+![Routed chip](runs/chip-route-7/layout.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), with the port and register
 behaviour in [doc/interface.rst](doc/interface.rst), the pad order in
@@ -22,58 +22,62 @@ recorded in [runs/](runs/README.rst), and the measured figures are in
 ## Status
 
 The design is **not signed off**. Release 1.0 is recorded below from the best
-routed chip, with its open items.
+routed chip of its build, with its open items.
 
-Both levels were built with `make signoff` from a clean checkout (runs
-slice-route-6 and chip-route-6, checks-4). The slice says SIGNOFF PASS in both
-modes. The chip is routed, repaired on its extracted wires, DRC and LVS clean
-and free of antenna violations, but misses setup, hold, slew, capacitance and
-clock skew. Its figures below come from the database of commit `8f90939` unless
-a row names another run.
+The latest chip (run chip-route-7) reuses the placement and clock tree of
+release 1.0, is routed again with less room kept on Metal2 and Metal3, and
+goes through the changed repair stage. Its database and sign-off are those of
+commit `2bddaf9`; the slice is that of run slice-route-6 and says SIGNOFF PASS
+in both modes. The chip is DRC and LVS clean, free of antenna violations and
+routing violations, and passes 27 of its sign-off checks. Its clocks check
+failed only on a pending row whose miss is now closed, and which is removed;
+it misses setup, some hold, slew and capacitance. The figures below come from runs
+chip-route-7 and checks-5 unless a row names another run.
 
 Closed:
 
-- The chip's repair stage on the extracted wires runs through to the final
-  database for the first time (run chip-route-6). Setup improved from -8.197
-  to -6.106 ns, slew misses from 651 to 317 pins and capacitance misses from
-  212 to 92, and no net breaks the antenna rule (175 before).
-- The repair stage keeps its routes: legalization locks the cells that repair
-  did not touch, and the incremental router starts before the leaf balancing.
-  A routing repair stage routes again any net that the router left with a
-  violation or without wires.
-- Global routing leaves 2 edges over capacity (107 before), since the input
-  lane nets are now really kept from repair.
-- The slice's repair no longer buffers a lane data net (design review, finding
-  14), and the slice floorplan check holds the routed slice to that (run
-  slice-route-6). Capture skew passes on lanes 1 to 3.
-- `core_clk` insertion is within 6.0 ns at every corner (5.877 ns at slow),
-  and its skew passes at typical and fast.
-- DRC, LVS, routing, parasitics, grid, macros, power, IR drop, gate
-  simulation (18 of 18), equivalence, the RTL and mutant checks, crossings and
-  every constraint check pass on the chip. Scan shift through all 12 chains
-  and the four-state reset pass on its netlist (run checks-4).
-- Carried over from earlier runs: the slice's timing views within 49 ps of flat
-  timing (run views-3, on this release's databases), the `spi_cs_n` bound of 47.2338 ns, the scan
+- `core_clk` skew passes at every corner (0.542 ns at slow, 1.234 ns before):
+  the repair stage now brings the slices' branch into the spine's band after
+  balancing the leaves. Insertion is 5.723 ns at slow.
+- Capture skew passes on all four lanes (1.066 to 1.143 ns, lane 0 at 1.220 ns
+  before).
+- Shift-mode port skew passes: delay cells ahead of the test input of the SPI
+  side's clock mux clock its flops with the core in shift mode, so the SPI
+  side's shift hold passes too.
+- Setup across the slice boundary passes in flat timing (+0.263 ns, -6.092 ns
+  before). The global router no longer sends the column's nets around the
+  slices' outlines (64 detoured nets, 127 before, no overflow), so the partial
+  sums into the beam adder have short wires.
+- Functional hold passes at slow and misses by at most 13 ps at fast.
+- The slice's timing views time every output at its pin on the extracted
+  wire, and `make handoff` passes every check, its boundary comparison
+  included (run views-3, on the release build).
+- DRC, LVS, routing, antennas, parasitics, grid, macros, power (235.2 mW at
+  typical), IR drop, gate simulation, equivalence, the RTL and mutant checks,
+  crossings and every constraint check pass on the chip, and the run renewed
+  the chip's figures in runs/signoff.csv.
+- Carried over from earlier runs: the `spi_cs_n` bound of 47.2338 ns, the scan
   feed-through in each slice, the slice's 35% metal fill, the reset test
-  matrix and every own check seen to fail on a bad input (run checks-fail-1).
+  matrix, scan shift through all 12 chains and the four-state reset (run
+  checks-4), and every own check seen to fail on a bad input (run
+  checks-fail-1).
 
 Open (each stands in `signoff/pending` with its figure, cause and attempts):
 
-- Chip setup -6.106 ns at slow (495 endpoints), worst from the slices'
-  partial sums into the beam adder, with 317 slew and 92 capacitance misses on
-  the column's long nets. The repair times a net that it changed without its
-  wire, so it stops short (its estimate was -1.251 ns).
-- Chip hold -0.148 ns at slow and -0.067 ns at fast in the tracker, and
-  -0.518 ns in shift mode (111 endpoints).
-- `core_clk` skew 1.234 ns at slow against 0.8 ns: the repair balances the
-  spine's leaves but leaves the slices' registers early.
-- Capture skew 1.220 ns on lane 0 against 1.2 ns.
-- Shift-mode port skew 1.650 ns against 1.2 ns at the SPI side's registers.
+- Chip setup -6.917 ns at slow (435 endpoints, -1.552 ns at typical), all
+  inside the spine. The worst are repeaters that the repair stage put on nets
+  it had changed: such a net loses its extracted parasitics and is timed with
+  no wire, so the repair picks the smallest buffer, and 194 slew and 51
+  capacitance misses remain. Estimating changed nets from placement stopped
+  the repair on a router error (GRT-0703).
+- Shift-mode hold -0.755 ns at slow on the scan hop from the first output
+  lane's divider into the tap aligner, which this run's shift repair left out.
+- Hold -0.007 and -0.013 ns at typical and fast in the tracker's shift between
+  entries.
 - The chip's shift-mode sign-off reads the slice's func views, since the
   configuration gives a macro one Liberty file for each corner in every mode
-  (mode variables and mode keys do not reach it, run views-3).
-- runs/signoff.csv still holds the chip figures of run chip-route-5, so the
-  chip's record check fails until a run with `--record`.
+  (row `shift_views`, a tool limit). The hand-off's comparison of the shift
+  views against flat timing stands in for it.
 
 ## Release
 
@@ -84,11 +88,12 @@ carried to `8f90939` through the flow fixes that run chip-route-6 lists, each
 stage redone where the content of its inputs changed. **It is not signed off.**
 `signoff run --release` gives SIGNOFF PASS for the slice and SIGNOFF FAIL for
 the chip (27 checks pass; slack, clocks, electrical and record fail), whose
-misses are the open items above. `make handoff` builds the hand-off folder from
+misses run chip-route-6 lists. `make handoff` builds the hand-off folder from
 this build and fails only its boundary comparison of the slice views. With the
 slice views timed at their output pins (run views-3), every check of
-`make handoff` on this build passes. The README's figures are this
-release's.
+`make handoff` on this build passes. The table below gives the latest runs'
+figures, each with its run; release 1.0's chip figures are those of run
+chip-route-6.
 
 ## RTL freeze
 
@@ -101,7 +106,11 @@ core (run chip-route-2).
 
 ## Targets and results
 
-Figures come from the runs named: the slice's of run slice-route-6 on commit `a01b2b7`, the chip's of runs chip-route-6 and checks-4 on commit `8f90939`, both built by one `make signoff` from a clean checkout. Timing is at the
+Figures come from the runs named: the slice's of run slice-route-6 on commit
+`a01b2b7`, built by one `make signoff` from a clean checkout, and the chip's of
+runs chip-route-7 and checks-5 on commit `2bddaf9`, which reuse that build's
+chip placement and clock tree. Rows that name runs chip-route-6 or checks-4 are
+from release 1.0's build (commit `8f90939`). Timing is at the
 slow corner (1.08 V, 125 C) for setup and at slow and fast for hold, with 5%
 OCV and extracted parasitics unless the row says otherwise. Sign-off limits are
 in `signoff/*.limits.toml`.
@@ -123,26 +132,26 @@ in `signoff/*.limits.toml`.
 | Slice IR drop | at most 1.0% (slice share) | 0.096% | runs/slice-route-6, sign-off |
 | Slice starting, final utilization | 56% | 55.9%, 60.4% | runs/slice-place-1, runs/slice-route-3 |
 | Slice cells | plan 16,000, at most 32,000 | 14,040 placed (11,344 logic) | runs/slice-route-3 |
-| Chip sign-off | SIGNOFF PASS | FAIL: 26 checks pass; slack, clocks, electrical open | runs/chip-route-6 |
-| Chip setup, `core_clk` | 0 | -6.106 ns (495 endpoints) | runs/chip-route-6, sign-off |
-| Chip hold (slow, fast; shift) | 0 | -0.148 / -0.067 ns; -0.518 ns | runs/chip-route-6, sign-off |
-| Chip slew, capacitance | no pin over | 317, 92 pins over at slow | runs/chip-route-6, sign-off |
-| Chip output setup, hold | 0 | +1.599 ns (spi_miso), +3.159 ns | runs/chip-route-6, sign-off |
-| Chip shift-mode port skew | at most 1.2 ns | 1.650 ns at slow, with the listed offsets | runs/chip-route-6, sign-off |
-| Chip global-route overflow | 0 | 2 edges | runs/chip-route-6 |
-| Chip routing, antennas | no violation | 0, 0 | runs/chip-route-6, sign-off |
-| Chip DRC, LVS | clean | clean, clean (the slice's inside passed by its own sign-off) | runs/chip-route-6, sign-off |
-| Chip IR drop, power | at most 2.0% (chip share) | 1.878% (VSS), 0.844% (VDD); 238.4 mW at typical | runs/chip-route-6, sign-off |
+| Chip sign-off | SIGNOFF PASS | FAIL: 27 checks pass; slack, electrical open; clocks failed on a stale pending row | runs/chip-route-7 |
+| Chip setup, `core_clk` | 0 | -6.917 ns (435 endpoints); -1.552 ns at typical | runs/chip-route-7, sign-off |
+| Chip hold (slow, fast; shift) | 0 | +0.005 / -0.013 ns; -0.755 ns | runs/chip-route-7, sign-off |
+| Chip slew, capacitance | no pin over | 194, 51 pins over at slow | runs/chip-route-7, sign-off |
+| Chip output setup, hold | 0 | +1.500 ns (spi_miso), +3.169 ns | runs/chip-route-7, sign-off |
+| Chip shift-mode port skew | at most 1.2 ns | passes | runs/chip-route-7, sign-off |
+| Chip global-route overflow | 0 | 0 edges | runs/chip-route-7 |
+| Chip routing, antennas | no violation | 0, 0 | runs/chip-route-7, sign-off |
+| Chip DRC, LVS | clean | clean, clean (the slice's inside passed by its own sign-off) | runs/chip-route-7, sign-off |
+| Chip IR drop, power | at most 2.0% (chip share) | 1.857% (VSS), 0.834% (VDD); 235.2 mW at typical | runs/chip-route-7, sign-off |
 | Spine cells | plan 14,000, at most 28,000 | 20,798 at placement | runs/chip-place-1 |
-| Die, core | square, core-limited | 2771 x 2771 um, 2041.92 x 2044.98 um | runs/chip-route-6 |
+| Die, core | square, core-limited | 2771 x 2771 um, 2041.92 x 2044.98 um | runs/chip-route-7 |
 | Channel between slices | at most 40 um | 18.9 um | chip floorplan check |
-| Flat setup across the slice boundary | 0 | -6.092 ns | runs/checks-4 |
+| Flat setup across the slice boundary | 0 | +0.263 ns (inside the spine -6.917 ns) | runs/checks-5 |
 | Slice views against flat timing | within 50 ps | within 36 ps (setup), 49 ps (hold), both modes | runs/views-3 |
 | Latency, own check | at most 60 cycles | 44 cycles | runs/checks-4 |
-| Capture skew per lane | at most 1.2 ns | 1.220, 1.120, 1.179, 1.119 ns (lanes 0 to 3) | runs/checks-4 |
-| Output lane skew | at most 1.0 ns | 0.495, 0.605 ns (lanes 0, 1) | runs/checks-4 |
-| `core_clk` insertion, skew | at most 6.0 ns, 0.8 ns | 5.877 ns, 1.234 ns (slow); 0.744 ns (typical), 0.470 ns (fast) | runs/checks-4 |
-| `rx_clk` insertion, skew | at most 3.5 ns, 0.5 ns | 1.768 ns, 0.130 ns (worst lane, slow) | runs/checks-4 |
+| Capture skew per lane | at most 1.2 ns | 1.143, 1.094, 1.121, 1.066 ns (lanes 0 to 3) | runs/checks-5 |
+| Output lane skew | at most 1.0 ns | 0.521, 0.614 ns (lanes 0, 1) | runs/checks-5 |
+| `core_clk` insertion, skew | at most 6.0 ns, 0.8 ns | 5.723 ns, 0.542 ns (slow); 0.316 ns (typical), 0.208 ns (fast) | runs/checks-5 |
+| `rx_clk` insertion, skew | at most 3.5 ns, 0.5 ns | 1.729 ns, 0.130 ns (worst lane, slow) | runs/checks-5 |
 | Scan shift, 12 chains | all shift | 12 of 12 | runs/checks-4 |
 | Four-state reset | no unknown control output | pass | runs/checks-4 |
 
