@@ -145,15 +145,20 @@ $(CHIP_STAMPS)/5_3_eco.md5: $(CHIP_FLOW)/eco.tcl $(CHIP_FLOW)/routing.tcl $(CHIP
 $(CHIP_BUILD)/5_3_eco.odb: $(CHIP_STAMPS)/5_3_eco.md5 | $(CHIP_BUILD)/5_2_route.odb
 	$(call chip_stage,eco)
 
-# Route again the nets that the repair stage left with router violations
-$(CHIP_STAMPS)/5_4_route_fix.md5: $(CHIP_FLOW)/route_fix.tcl $(CHIP_FLOW)/routing.tcl $(CHIP_COMMON) $(CHIP_STAMPS)/5_3_eco.md5
-$(CHIP_BUILD)/5_4_route_fix.odb: $(CHIP_STAMPS)/5_4_route_fix.md5 | $(CHIP_BUILD)/5_3_eco.odb
+# Repair again on the extraction of the first repair's routes
+$(CHIP_STAMPS)/5_4_repair.md5: $(CHIP_FLOW)/repair.tcl $(CHIP_FLOW)/routing.tcl $(CHIP_COMMON) $(CHIP_STAMPS)/5_3_eco.md5
+$(CHIP_BUILD)/5_4_repair.odb: $(CHIP_STAMPS)/5_4_repair.md5 | $(CHIP_BUILD)/5_3_eco.odb
+	$(call chip_stage,repair)
+
+# Route again the nets that the repair stages left with router violations
+$(CHIP_STAMPS)/5_5_route_fix.md5: $(CHIP_FLOW)/route_fix.tcl $(CHIP_FLOW)/routing.tcl $(CHIP_COMMON) $(CHIP_STAMPS)/5_4_repair.md5
+$(CHIP_BUILD)/5_5_route_fix.odb: $(CHIP_STAMPS)/5_5_route_fix.md5 | $(CHIP_BUILD)/5_4_repair.odb
 	$(call chip_stage,route_fix)
 
 # Final database
 # CHIP_FINAL_SOURCE=5_2_route takes the routed database without the repair
 # stage, for a chip judged before that stage has run.
-CHIP_FINAL_SOURCE ?= 5_4_route_fix
+CHIP_FINAL_SOURCE ?= 5_5_route_fix
 export CHIP_FINAL_SOURCE
 
 $(CHIP_STAMPS)/6_final.md5: $(CHIP_FLOW)/final.tcl $(CHIP_COMMON) $(CHIP_STAMPS)/$(CHIP_FINAL_SOURCE).md5
@@ -205,7 +210,7 @@ $(CHIP_BUILD)/6_final.gds: $(CHIP_STAMPS)/gds.md5 | $(CHIP_BUILD)/6_final.odb
 chip-cts: $(CHIP_BUILD)/4_cts.odb
 chip-global-route: $(CHIP_BUILD)/5_1_grt.odb
 chip-route: $(CHIP_BUILD)/5_2_route.odb
-chip-eco: $(CHIP_BUILD)/5_3_eco.odb
+chip-eco: $(CHIP_BUILD)/5_4_repair.odb
 chip-final: $(CHIP_BUILD)/6_final.odb $(CHIP_BUILD)/6_final.gds
 
 # Sign-off of the final chip, both modes, on the slice views it was built with

@@ -6,7 +6,6 @@ source $::env(PROJECT_ROOT)/flow/chip/clock_procs.tcl
 open_chip 5_2_route {slow fast}
 read_chip_constraints
 set block [ord::get_db_block]
-set report_dir $build_dir/reports
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad*}
 set_chip_routing
 set_propagated_clock [all_clocks]
@@ -17,29 +16,12 @@ set_propagated_clock [all_clocks]
 # extraction read after it stands for the rest, stopped repair_timing on
 # GRT-0703 with the incremental router started, and insert_buffer on EST-0104
 # with it started afterwards (run chip-route-7).
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/5_2_route_$corner.spef
-}
+read_corner_spefs 5_2_route
 report_clock_trees
 report_stage_timing routed
 
-# Note each placed cell's master
-# Legalization then moves only the cells that repair adds or resizes, so that
-# the other nets keep their routes.
-set placed_masters [dict create]
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isFiller]} {
-    dict set placed_masters [$inst getName] [[$inst getMaster] getName]
-  }
-}
-
-# Note every net's pins and start the incremental router before any change
-# Nets whose pins change or move lose their wires and are routed again. The
-# router takes only nets made after its start, and 453 clock leaf nets that
-# the leaf balancing made before it were left open.
-set before [net_places]
-remove_fillers
-global_route -start_incremental
+# Start the repair with the incremental router
+start_routed_repair
 
 # Balance the clock leaves on the extracted wires
 # The tree was balanced on estimates, and its routed sinks spread wider.
@@ -82,10 +64,21 @@ repair_stage extracted
 # hold repair and then held again. Without it the hop from the first output
 # lane's divider, which is clocked early on purpose, missed shift hold by
 # 0.755 ns (run chip-route-7).
+# The SPI side's flops take spi_sck in the functional mode, so their hops
+# there are crossings between clocks: the hold repair left -1.364 ns on one
+# into the tracker and added 468 buffers around it (run chip-route-8). They
+# are left out of this repair, and the shift-mode repair below covers them.
+set spi_registers [lmap cell [all_registers] {
+  expr {[string match u_spine.u_control.u_spi.* [get_full_name $cell]] ? $cell : [continue]}
+}]
 unset_case_analysis [get_ports scan_en]
 unset_disable_timing -from CLK -to SCD [get_lib_cells */sg13g2_sdfrbpq_*]
+set_false_path -hold -from $spi_registers
+set_false_path -hold -to $spi_registers
 report_worst_slack -min
 repair_timing -hold -hold_margin $hold_margin
+unset_path_exceptions -hold -from $spi_registers
+unset_path_exceptions -hold -to $spi_registers
 set_case_analysis 0 [get_ports scan_en]
 set_disable_timing -from CLK -to SCD [get_lib_cells */sg13g2_sdfrbpq_*]
 
@@ -133,27 +126,13 @@ puts [format "chip: shift hold %.3f ns at the SPI side before its repair" [sta::
 repair_timing -hold -hold_margin $hold_margin
 puts [format "chip: shift hold %.3f ns at the SPI side after its repair" [sta::worst_slack -min]]
 
-set locked {}
-dict for {name master} $placed_masters {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL" && [$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getName] eq $master} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-puts "chip: [llength $locked] unchanged cells locked for legalization"
-detailed_placement -max_displacement {800 800}
-check_placement -verbose
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-set rerouted [destroy_changed_wires $before]
-puts "chip: $rerouted nets changed by repair"
-global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt -allow_congestion -verbose
+end_routed_repair eco
 
-# Fill the rows again and route the changed nets, with their antennas
-filler_placement $filler_cells
-check_placement
-global_connect
+# Route the changed nets, with their antennas
 route_in_detail eco
 save_chip 5_3_eco
+
+# Extract the wires for the second repair
+# The repair times each net that it changes with no wire (EST-0027), so its
+# own repeaters and resized drivers are judged only once extracted.
+extract_corners 5_3_eco

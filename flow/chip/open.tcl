@@ -292,6 +292,81 @@ proc antenna_pins {report} {
   return [lsort -unique $pins]
 }
 
+# Start a repair on a routed database
+# Each placed cell's master and every net's pins are noted, so that
+# legalization moves only the cells that repair adds or resizes and only the
+# nets whose pins change lose their wires. The incremental router starts
+# before any change, since it takes only nets made after its start: 453 clock
+# leaf nets that the leaf balancing made before it were left open.
+proc start_routed_repair {} {
+  global routed_masters routed_places
+  set routed_masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isFiller]} {
+      dict set routed_masters [$inst getName] [[$inst getMaster] getName]
+    }
+  }
+  set routed_places [net_places]
+  remove_fillers
+  global_route -start_incremental
+}
+
+# Legalize the repaired cells, route the changed nets globally and fill the rows again
+proc end_routed_repair {label} {
+  global routed_masters routed_places build_dir filler_cells
+  set block [ord::get_db_block]
+  set locked {}
+  dict for {name master} $routed_masters {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getName] eq $master} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  puts "chip: [llength $locked] unchanged cells locked for legalization"
+  detailed_placement -max_displacement {800 800}
+  check_placement -verbose
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  puts "chip: [destroy_changed_wires $routed_places] nets changed by repair"
+  global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_$label.rpt \
+    -allow_congestion -verbose
+  filler_placement $filler_cells
+  check_placement
+  global_connect
+}
+
+# Extract a routed stage's wires for the corners, as sign-off does
+# Extraction drops the router's patches, so the stage's database is written
+# before it. The cuts take sign-off's resistance, and the slow and fast
+# corners scale the capacitance by 1.12 and 0.88 as its extraction rules do.
+proc extract_corners {stage} {
+  global build_dir
+  foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  write_spef $build_dir/$stage.spef
+  set file [open $build_dir/$stage.spef]
+  set spef [read $file]
+  close $file
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set file [open $build_dir/${stage}_$corner.spef w]
+    puts -nonewline $file [regsub {\*C_UNIT 1 PF} $spef "*C_UNIT $scale PF"]
+    close $file
+  }
+}
+
+# Read a routed stage's extraction at each corner loaded
+proc read_corner_spefs {stage} {
+  global build_dir chip_corners
+  foreach corner $chip_corners {
+    read_spef -corner $corner $build_dir/${stage}_$corner.spef
+  }
+}
+
 # Route in detail, then give each gate that a route breaks a diode and route again
 # The kit's antenna repair reroutes through the global router, and on a routed
 # database its guides stopped the detailed router with DRT-0352. Here each
@@ -336,7 +411,7 @@ proc route_in_detail {label {max_rounds 3}} {
     detailed_placement -max_displacement {200 50}
     check_placement -verbose
     puts "chip: $label round $rounds, [llength $pins] diodes, [destroy_changed_wires $before] nets rerouted"
-    global_route -end_incremental -allow_congestion
+    global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/congestion_${label}_$rounds.rpt
     filler_placement $filler_cells
     global_connect
     detailed_route {*}$route_args

@@ -2,14 +2,14 @@
 
 source $::env(PROJECT_ROOT)/flow/chip/open.tcl
 source $::env(PROJECT_ROOT)/flow/chip/routing.tcl
-open_chip 5_3_eco
+open_chip 5_4_repair
 set block [ord::get_db_block]
 set_chip_routing
 
 # Find the signal nets of the router's last violations
 # The router can end the repair stage with a few violations left, such as a
 # short to a supply stripe. Those nets lose their wires and are routed again.
-set report $build_dir/reports/eco_drc.rpt
+set report $build_dir/reports/repair_drc.rpt
 if {![file exists $report]} {
   utl::error FLW 70 "no router report $report"
 }
@@ -72,9 +72,9 @@ if {[llength $nets] || [llength $unrouted]} {
     odb::dbNet_destroy $net
     $fresh rename $name
   }
-  global_route -end_incremental -allow_congestion
+  global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/congestion_route_fix.rpt
   filler_placement $filler_cells
   global_connect
   route_in_detail route_fix 1
 }
-save_chip 5_4_route_fix
+save_chip 5_5_route_fix
