@@ -64,21 +64,20 @@ repair_stage extracted
 # hold repair and then held again. Without it the hop from the first output
 # lane's divider, which is clocked early on purpose, missed shift hold by
 # 0.755 ns (run chip-route-7).
-# The SPI side's flops take spi_sck in the functional mode, so their hops
-# there are crossings between clocks: the hold repair left -1.364 ns on one
-# into the tracker and added 468 buffers around it (run chip-route-8). They
-# are left out of this repair, and the shift-mode repair below covers them.
-set spi_registers [lmap cell [all_registers] {
-  expr {[string match u_spine.u_control.u_spi.* [get_full_name $cell]] ? $cell : [continue]}
-}]
+# The repair takes only the hops between registers. The chains' inputs come
+# from the lane pads through the slices' scan feed-through, which the
+# functional constraints time as rx_clk inputs: repairing them left -1.360 ns
+# at the tracker's first chain input and added 460 buffers (run chip-route-8),
+# on paths that the shift mode's own input delays judge. The scan flops' data
+# pins are left out as well, since a free scan_en changes no functional path
+# that the repair above has not judged.
+set scan_data_pins [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_sdfrbpq_*" *] -filter "name == D"]
 unset_case_analysis [get_ports scan_en]
 unset_disable_timing -from CLK -to SCD [get_lib_cells */sg13g2_sdfrbpq_*]
-set_false_path -hold -from $spi_registers
-set_false_path -hold -to $spi_registers
+set_false_path -hold -from [all_inputs]
+set_false_path -hold -to $scan_data_pins
 report_worst_slack -min
 repair_timing -hold -hold_margin $hold_margin
-unset_path_exceptions -hold -from $spi_registers
-unset_path_exceptions -hold -to $spi_registers
 set_case_analysis 0 [get_ports scan_en]
 set_disable_timing -from CLK -to SCD [get_lib_cells */sg13g2_sdfrbpq_*]
 
@@ -120,7 +119,6 @@ set other_registers [lmap cell [all_registers] {
   expr {[string match u_spine.u_control.u_spi.* [get_full_name $cell]] ? [continue] : $cell}
 }]
 set_false_path -hold -from $other_registers -to $other_registers
-set_false_path -hold -from [all_inputs]
 set_false_path -hold -to [all_outputs]
 puts [format "chip: shift hold %.3f ns at the SPI side before its repair" [sta::worst_slack -min]]
 repair_timing -hold -hold_margin $hold_margin
