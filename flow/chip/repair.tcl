@@ -1,23 +1,129 @@
-# Chip repair on the wires of the first repair
+# Chip repair on the wires of the repair before
 # The first repair times each net that it changes with no wire (EST-0027), so
 # it leaves its own repeaters and resized drivers unjudged: a buf_1 that it
 # put on a net drove 0.88 pF into delay line 2's A_MEN, the worst setup path
 # (-6.917 ns, run chip-route-7), while its own estimate was -0.957 ns. This
 # stage reads the extraction of that repair's routes and repairs slew,
-# capacitance, setup and functional hold once more.
+# capacitance, setup and functional hold again, routes the changes, extracts
+# them and repeats. One such round on the database of run chip-route-7 took
+# setup from -6.917 to -1.096 ns, and the slew misses from 194 to 138 pins.
+#
+# Extraction drops the router's patches, so each round's routed database is
+# written first and extracted by this script in a process of its own, started
+# with CHIP_EXTRACT set to the stage's name.
 
 source $::env(PROJECT_ROOT)/flow/chip/open.tcl
+if {[info exists ::env(CHIP_EXTRACT)]} {
+  open_chip $::env(CHIP_EXTRACT)
+  extract_corners $::env(CHIP_EXTRACT)
+  exit
+}
 source $::env(PROJECT_ROOT)/flow/chip/routing.tcl
 open_chip 5_3_eco {slow fast}
 read_chip_constraints
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad*}
 set_chip_routing
 set_propagated_clock [all_clocks]
-read_corner_spefs 5_3_eco
-report_stage_timing eco
 
-start_routed_repair
-repair_stage extracted
-end_routed_repair repair
-route_in_detail repair
+
+# Pins over a limit, max_slew or max_capacitance, at any corner loaded
+proc limit_violators {check} {
+  sta::redirect_string_begin
+  report_check_types -$check -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# A pin by its flat name, whose instance's brackets are part of its name
+proc flat_pin {name} {
+  set split [string last / $name]
+  set instance [string map {[ \\[ ] \\]} [string range $name 0 [expr {$split - 1}]]]
+  return [get_pins -quiet $instance[string range $name $split end]]
+}
+
+# Mend the drivers and memory inputs that repair cannot
+# On the extracted wires repair_design neither buffers (makeBufferedNet
+# fails, RSZ-0075) nor resizes these: it found 55 slew and 41 capacitance
+# misses and changed none of them (database of run chip-route-7 after one
+# more round). Most are buffers of earlier repairs driving a pair of facing
+# delay lines' inputs, or a long net over their limit. Each such buffer over
+# its capacitance limit becomes a buf_16, and each memory input over its slew
+# limit gets a buf_4 at its pin, so that the long wire ends on a cell with a
+# 2.5 ns limit rather than on the memory's 0.595 ns one.
+proc mend_limits {label} {
+  global delay_line_master tracker_master
+  set resized 0
+  foreach name [limit_violators max_capacitance] {
+    set pin [flat_pin $name]
+    if {$pin eq "" || [get_property $pin direction] ne "output"} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {[regexp {^sg13g2_buf_(1|2|4|8)$} $master] && ![[[sta::sta_to_db_pin $pin] getNet] isDoNotTouch]} {
+      replace_cell $cell sg13g2_buf_16
+      incr resized
+    }
+  }
+  set repeaters 0
+  foreach name [limit_violators max_slew] {
+    set pin [flat_pin $name]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    if {[get_property [get_cells -of_objects $pin] ref_name] ni [list $delay_line_master $tracker_master]} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[$iterm getNet] isDoNotTouch] || [[$iterm getNet] getSigType] eq "CLOCK"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin \
+      -location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] - 3.0}]] \
+      -buffer_name ${label}_memory_repeater_[incr repeaters]
+  }
+  puts "chip: $label, $resized buffers over their capacitance limit made buf_16, $repeaters memory inputs given a repeater"
+}
+
+set source 5_3_eco
+set rounds 2
+for {set round 1} {$round <= $rounds} {incr round} {
+  read_corner_spefs $source
+  report_stage_timing ${source}_extracted
+  start_routed_repair
+
+  # Repair the nets that the constraints hold constant
+  # Repair leaves a constant net alone: the test_mode pad drove 21 pins
+  # across the die unbuffered, with a 4.056 ns edge at slow (run
+  # chip-route-7). The held ports are freed for a repair of slew and
+  # capacitance alone.
+  set_dont_use {sg13g2_buf_1}
+  unset_case_analysis [get_ports {test_mode scan_en}]
+  repair_design -max_wire_length $max_wire_length
+  set_case_analysis 0 [get_ports {test_mode scan_en}]
+
+  mend_limits repair_$round
+  repair_stage extracted
+  end_routed_repair repair_$round
+  route_in_detail repair_$round
+  set stage 5_4_repair_$round
+  save_chip $stage
+
+  # Extract the round's wires in a process of its own
+  set ::env(CHIP_EXTRACT) $stage
+  exec openroad -no_init -exit -threads [ord::thread_count] -log $build_dir/logs/extract_$stage.log \
+    $::env(PROJECT_ROOT)/flow/chip/repair.tcl >@ stdout 2>@ stderr
+  unset ::env(CHIP_EXTRACT)
+  set source $stage
+}
+read_corner_spefs $source
+report_stage_timing ${source}_extracted
+file copy -force $build_dir/reports/repair_${rounds}_drc.rpt $build_dir/reports/repair_drc.rpt
 save_chip 5_4_repair
