@@ -314,3 +314,12 @@ Figures are at the slow corner unless a column says otherwise.
      - 
      - 
      - capture skew 1.066 to 1.143 ns, core_clk skew 0.542 ns (slow), all pass
+   * - `repair-1 <repair-1.rst>`_
+     - chip
+     - one round of the second repair stage on run chip-route-7
+     - -1.096
+     - -236
+     - -0.108 (slow), -0.126 (fast)
+     - 0
+     - not run
+     - 

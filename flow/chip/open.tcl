@@ -330,8 +330,10 @@ proc end_routed_repair {label} {
     $inst setPlacementStatus PLACED
   }
   puts "chip: [destroy_changed_wires $routed_places] nets changed by repair"
-  global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_$label.rpt \
-    -allow_congestion -verbose
+  # No congestion report file here: with -end_incremental OpenROAD wrote the
+  # markers to a file with a garbage name, and stopped on ODB-0269 when that
+  # name held a slash.
+  global_route -end_incremental -allow_congestion -verbose
   filler_placement $filler_cells
   check_placement
   global_connect
@@ -411,7 +413,7 @@ proc route_in_detail {label {max_rounds 3}} {
     detailed_placement -max_displacement {200 50}
     check_placement -verbose
     puts "chip: $label round $rounds, [llength $pins] diodes, [destroy_changed_wires $before] nets rerouted"
-    global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/congestion_${label}_$rounds.rpt
+    global_route -end_incremental -allow_congestion
     filler_placement $filler_cells
     global_connect
     detailed_route {*}$route_args

@@ -72,7 +72,7 @@ if {[llength $nets] || [llength $unrouted]} {
     odb::dbNet_destroy $net
     $fresh rename $name
   }
-  global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/congestion_route_fix.rpt
+  global_route -end_incremental -allow_congestion
   filler_placement $filler_cells
   global_connect
   route_in_detail route_fix 1

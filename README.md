@@ -79,6 +79,14 @@ Open (each stands in `signoff/pending` with its figure, cause and attempts):
   (row `shift_views`, a tool limit). The hand-off's comparison of the shift
   views against flat timing stands in for it.
 
+Since run chip-route-7 the flow has a second repair stage (`5_4_repair`) that
+reads the extraction of the first repair's routes and repairs again in two
+rounds, and the scan-hop hold repair takes only hops between registers. One
+round of it on the database of run chip-route-7 took setup from -6.917 to
+-1.096 ns and slew misses from 194 to 138 pins (run repair-1, partial
+sign-off). No full build of the current flow has been signed off yet: the
+figures in the table are still those of run chip-route-7.
+
 ## Release
 
 Release 1.0 is the build of commit `8f90939` (repository files as of commit
