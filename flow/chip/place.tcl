@@ -54,12 +54,18 @@ keep_lane_nets
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
 estimate_parasitics -placement
-# Free the scan enable while repairing
-# The functional constraints hold scan_en low, and repair leaves a constant
-# net alone, so the scan enable would keep its fanout of some 4,900 flops.
-unset_case_analysis [get_ports scan_en]
+# Free the scan enable and test mode while repairing
+# The functional constraints hold scan_en and test_mode low, and repair leaves
+# a constant net alone, so the scan enable would keep its fanout of some 4,900
+# flops, and the test_mode pad its 21 pins unbuffered (a 4.056 ns edge in run
+# repair-1).
+# No buffer smaller than buf_2 from here on: with buf_1 allowed, this repair
+# built a chain of six buf_1 on the core reset's distribution into the Kalman
+# filter's registers (run repair-1).
+set_dont_use {sg13g2_buf_1}
+unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design -max_wire_length $max_wire_length
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 
 # Legalize, letting buffers that repair left over a slice move out to the spine
 detailed_placement -max_displacement {800 800}
@@ -68,7 +74,6 @@ report_worst_slack -max
 report_tns
 
 # Repair setup at the slow corner, with no buffer smaller than buf_2
-set_dont_use {sg13g2_buf_1}
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 remove_rebuffer_chains
 
