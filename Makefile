@@ -10,11 +10,12 @@ BUILD ?= build
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: help vectors vectors-check bench bench-slice bench-chip mutants mutants-chip mutants-slice coverage early test signoff clean
+.PHONY: help vectors vectors-check equiv bench bench-slice bench-chip mutants mutants-chip mutants-slice coverage early test signoff clean
 
 help:
 	@echo "make test        checks run at every landing (see README)"
 	@echo "make vectors     regenerate tests/cases from the reference model"
+	@echo "make equiv       RTL changes after the freeze proven equal to the frozen RTL"
 	@echo "make bench       testbench on the RTL at both levels"
 	@echo "make slice-place slice flow through placement"
 	@echo "make slice-views slice abstract and timing models for the chip"
@@ -35,6 +36,10 @@ vectors-check:
 	$(PYTHON) model/dbf_cases.py --out $(BUILD)/cases
 	diff -r --exclude=README.rst tests/cases $(BUILD)/cases
 	@echo "vectors: committed cases match the model"
+
+# RTL changes after the freeze, proven equal to the frozen RTL
+equiv:
+	EQUIV_OUT=$(BUILD)/equiv bash tests/equiv/run.sh
 
 # testbench on the RTL
 bench: bench-chip bench-slice
@@ -62,7 +67,7 @@ coverage:
 # checks at every landing
 early: early-slice early-chip
 
-test: vectors-check bench mutants coverage slice-place chip-place early
+test: vectors-check equiv bench mutants coverage slice-place chip-place early
 	@echo "test: all landing checks passed"
 
 include flow/slice/slice.mk

@@ -697,6 +697,17 @@ RTL change needs a reason from a report, a review finding or a failing test.
        and loaded the lane pad. The capture skew of those lanes was 1.470 and
        1.418 ns against 1.2 ns (run checks-2). The pad now drives only its
        slice pin.
+   * - The tracker's step forms each delay and phase with its rate and
+       without it, and ``run`` selects between them after the adders, in place
+       of masking the rate ahead of them; the function is unchanged (a SAT
+       proof of the old and new step against each other,
+       ``tests/equiv/tracker_step.ys``)
+     - ``run`` changes once per block, but as the mask on the rate it stood at
+       the head of every carry chain of the step. It started 375 of the 394
+       setup misses of run repair-1 (-1.096 ns at slow, into the beams'
+       ``read_base``, ``mu``, steering and Doppler registers). Synthesized
+       alone at slow, the path from ``run`` to ``read_base`` goes from 4.22 to
+       1.42 ns, and the step's slowest output from 4.36 to 3.30 ns.
 
 Beam count and cell counts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -105,9 +105,12 @@ chip-route-6.
 
 ## RTL freeze
 
-The RTL was frozen at commit `c736e19`. Since then two changes were made for
-reasons that reports gave: `psum_beam` was removed from the slice, and the
-slice passes its lane's bit 2 to the spine's scan chain (commit `3e9a162`). After freeze an
+The RTL was frozen at commit `c736e19`. Since then three changes were made for
+reasons that reports gave: `psum_beam` was removed from the slice, the
+slice passes its lane's bit 2 to the spine's scan chain (commit `3e9a162`),
+and the tracker's `run` selects the stepped or held outcome after the adders
+instead of masking the rate ahead of them (same function, proven; run repair-1
+found `run` at the head of 375 of 394 setup misses). After freeze an
 RTL change needs a reason from a report, a review finding or a failing test.
 The die outline frozen with it is 2771 x 2771 um, with a 2041.92 x 2044.98 um
 core (run chip-route-2).
@@ -175,7 +178,8 @@ NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`. Every output goes to `build/`.
 
     make test
 
-This regenerates the vectors and compares them with the committed ones, runs the
+This regenerates the vectors and compares them with the committed ones, proves
+the RTL changes made after the freeze equal to the frozen RTL, runs the
 testbench, mutants and coverage through `signoff` at both levels, builds the
 slice and the chip through placement with their floorplan and scan checks, and
 runs `signoff --early` on both placed levels. CI runs it at every landing.
