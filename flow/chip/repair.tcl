@@ -59,37 +59,73 @@ proc flat_pin {name} {
 proc mend_limits {label} {
   global delay_line_master tracker_master
   set resized 0
+  set driven 0
+  set repeaters 0
+  set drivers {}
   foreach name [limit_violators max_capacitance] {
     set pin [flat_pin $name]
-    if {$pin eq "" || [get_property $pin direction] ne "output"} {
+    if {$pin ne "" && [get_property $pin direction] eq "output"} {
+      lappend drivers $pin
+    }
+  }
+  foreach name [limit_violators max_slew] {
+    set pin [flat_pin $name]
+    if {$pin eq ""} {
+      continue
+    }
+    if {[get_property $pin direction] eq "output"} {
+      lappend drivers $pin
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isDoNotTouch] || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    if {[get_property [get_cells -of_objects $pin] ref_name] in [list $delay_line_master $tracker_master]} {
+      lassign [$iterm getAvgXY] found x y
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin \
+        -location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] - 3.0}]] \
+        -buffer_name ${label}_memory_repeater_[incr repeaters]
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      lappend drivers $driver
+    }
+  }
+  # A weak driver of a long net
+  # Repair left gates such as an xor2_1 driving 127 fF with a 1.640 ns edge
+  # into the beam adder's carry chain (-0.850 ns, run repair-1). A buffer
+  # driving the net is made a buf_16; any other standard cell gets a buf_8 at
+  # its output that takes all of its loads. Pads, macros, slices and clock
+  # nets stay as they are.
+  foreach pin [lsort -unique [lmap driver $drivers {get_full_name $driver}]] {
+    set pin [flat_pin $pin]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isDoNotTouch] || [$net getSigType] eq "CLOCK"} {
       continue
     }
     set cell [get_cells -of_objects $pin]
     set master [get_property $cell ref_name]
-    if {[regexp {^sg13g2_buf_(1|2|4|8)$} $master] && ![[[sta::sta_to_db_pin $pin] getNet] isDoNotTouch]} {
+    if {![string match sg13g2_* $master] || [string match sg13g2_IOPad* $master] \
+        || [string match sg13g2_*lgcp* $master] || [string match sg13g2_tie* $master]} {
+      continue
+    }
+    if {[regexp {^sg13g2_buf_(1|2|4|8)$} $master]} {
       replace_cell $cell sg13g2_buf_16
       incr resized
+    } elseif {![regexp {^sg13g2_buf_16$} $master]} {
+      lassign [$iterm getAvgXY] found x y
+      insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects $pin] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name ${label}_driver_repeater_[incr driven]
     }
   }
-  set repeaters 0
-  foreach name [limit_violators max_slew] {
-    set pin [flat_pin $name]
-    if {$pin eq "" || [get_property $pin direction] ne "input"} {
-      continue
-    }
-    if {[get_property [get_cells -of_objects $pin] ref_name] ni [list $delay_line_master $tracker_master]} {
-      continue
-    }
-    set iterm [sta::sta_to_db_pin $pin]
-    if {[[$iterm getNet] isDoNotTouch] || [[$iterm getNet] getSigType] eq "CLOCK"} {
-      continue
-    }
-    lassign [$iterm getAvgXY] found x y
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin \
-      -location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] - 3.0}]] \
-      -buffer_name ${label}_memory_repeater_[incr repeaters]
-  }
-  puts "chip: $label, $resized buffers over their capacitance limit made buf_16, $repeaters memory inputs given a repeater"
+  puts "chip: $label, $resized buffers over a limit made buf_16, $driven gates given a buf_8, $repeaters memory inputs given a repeater"
 }
 
 set source 5_3_eco
