@@ -323,3 +323,12 @@ Figures are at the slow corner unless a column says otherwise.
      - 0
      - not run
      - 
+   * - `tracker-1 <tracker-1.rst>`_
+     - chip
+     - start points of run repair-1's setup misses; the tracker's step alone
+     - -1.096 (375 of 394 endpoints from the tracker's ``run``)
+     - -236
+     - not judged
+     - not routed
+     - not run
+     - 
