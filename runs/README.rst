@@ -332,3 +332,12 @@ Figures are at the slow corner unless a column says otherwise.
      - not routed
      - not run
      - 
+   * - `clock-1 <clock-1.rst>`_
+     - chip
+     - leaf balancing on run chip-route-9's routed database, gate chains shortened
+     - not judged
+     - not judged
+     - not judged
+     - not routed
+     - not run
+     - 

@@ -199,6 +199,21 @@ proc leaf_delay_cells {net} {
   return $cells
 }
 
+# Delay cells ahead of the clock gate that a sink sits behind, from the gate up
+proc gate_delay_cells {pin} {
+  set gate [sink_gate $pin]
+  if {$gate eq ""} {
+    return {}
+  }
+  set cells {}
+  set driver [[[$gate findITerm CLK] getNet] getFirstOutput]
+  while {$driver ne "NULL" && [is_delay_cell [$driver getInst]]} {
+    lappend cells [[$driver getInst] getName]
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+  }
+  return $cells
+}
+
 # Tell a delay cell of the flow's chains
 proc is_delay_cell {inst} {
   global delay_cell
@@ -217,15 +232,48 @@ proc rebalance_leaves {parasitics label} {
   set leaves [clock_leaves]
   set means [dict map {net pins} $leaves {mean [pin_arrivals $pins]}]
   set chains [dict map {net pins} $leaves {leaf_delay_cells [[sta::sta_to_db_pin [lindex $pins 0]] getNet]}]
+  set gate_chains [dict map {net pins} $leaves {gate_delay_cells [lindex $pins 0]}]
   set free {}
   dict for {net chain} $chains {
-    if {![llength $chain]} {
+    if {![llength $chain] && ![llength [dict get $gate_chains $net]]} {
       lappend free [dict get $means $net]
     }
   }
+  if {![llength $free]} {
+    set free [dict values $means]
+  }
   set ceiling [tcl::mathfunc::max {*}$free]
   set bottom [expr {$ceiling - $leaf_band}]
+
+  # Shorten the chains ahead of clock gates whose leaves came late
+  # A gate's chain, built to balance its branch on estimated wires, is shared
+  # by all of the gate's leaves, so it loses what its latest leaf is over the
+  # ceiling. Once routed, the tracker's output gates' leaves were 0.5 ns over
+  # every other leaf behind chains of five to seven cells (run chip-route-9),
+  # and padding every other leaf up to them took insertion to 6.593 ns.
+  set gate_cuts {}
+  dict for {net leaf_mean} $means {
+    set gate_chain [dict get $gate_chains $net]
+    if {$leaf_mean > $ceiling && [llength $gate_chain] && ![llength [dict get $chains $net]]} {
+      set count [expr {min([llength $gate_chain], int(ceil(($leaf_mean - $ceiling) / $delay_step)))}]
+      set key [lindex $gate_chain 0]
+      if {![dict exists $gate_cuts $key] || [dict get $gate_cuts $key] < $count} {
+        dict set gate_cuts $key $count
+      }
+    }
+  }
   set removed {}
+  dict for {net gate_chain} $gate_chains {
+    set key [lindex $gate_chain 0]
+    if {[llength $gate_chain] && [dict exists $gate_cuts $key]} {
+      set count [dict get $gate_cuts $key]
+      dict set means $net [expr {[dict get $means $net] - $count * $delay_step}]
+      lappend removed {*}[lrange $gate_chain 0 [expr {$count - 1}]]
+    }
+  }
+  set removed [lsort -unique $removed]
+  set gate_removed [llength $removed]
+
   set added 0
   dict for {net leaf_mean} $means {
     set chain [dict get $chains $net]
@@ -245,8 +293,8 @@ proc rebalance_leaves {parasitics label} {
     estimate_parasitics -$parasitics
   }
   set means [dict map {net pins} [clock_leaves] {mean [pin_arrivals $pins]}]
-  puts [format "chip: %s, %d delay cells removed and %d added for the band %.3f to %.3f ns, leaves now %.3f to %.3f ns" \
-    $label [llength $removed] $added $bottom $ceiling \
+  puts [format "chip: %s, %d delay cells removed (%d ahead of %d clock gates) and %d added for the band %.3f to %.3f ns, leaves now %.3f to %.3f ns" \
+    $label [llength $removed] $gate_removed [dict size $gate_cuts] $added $bottom $ceiling \
     [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]]]
 }
 
