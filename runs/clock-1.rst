@@ -49,3 +49,28 @@ The incremental global router could not be started on this database in the
 test session (GRT-0703, no routing segment at a pin position), although the
 build's own first repair stage started it on the same file; the test
 therefore ran without it.
+
+Where the clock nets ran
+------------------------
+
+The wires of the same database, read per layer (``openroad -python`` over
+each net's wire paths): the 5,402 clock nets run 344,155 um against 277,178
+um of half-perimeter (1.24 times), but 85.9% of that length is on Metal2 and
+Metal3, whose resistance per um is 2.3 to 4 times that of Metal4 and Metal5.
+
+==========  ===========  ============
+Layer       clock nets   signal nets
+==========  ===========  ============
+Metal2      39.1%        30.9%
+Metal3      46.8%        40.4%
+Metal4      9.1%         17.7%
+Metal5      5.0%         10.2%
+TopMetal1   0.0%         0.9%
+==========  ===========  ============
+
+The longest detour is a slice clock net, ``slice_clock_net_1``: 3,049 um
+routed for 496 um of half-perimeter. The flow sets no routing layers for
+clock nets, so the router gives them the same lower layers as signals. Giving
+the clock nets Metal4 and Metal5, with an estimate on those layers' figures,
+is the next change to try for the tree's insertion; it changes the clock tree
+stage, so it needs a new build.
