@@ -341,3 +341,12 @@ Figures are at the slow corner unless a column says otherwise.
      - not routed
      - not run
      - 
+   * - `clock-2 <clock-2.rst>`_
+     - chip
+     - global routing of run chip-route-9's clock tree with clock nets on Metal4 and Metal5
+     - -4.398
+     - -488
+     - -0.511 (slow), -3.384 (fast), before repair
+     - 80
+     - not run
+     - 
