@@ -221,6 +221,9 @@ proc is_delay_cell {inst} {
 }
 
 # Bring every leaf into the band below the latest undelayed leaf
+# The chains that it adds are named as delay cells, so that a later balancing
+# can take them off again; before, the first repair stage's 8,106 cells (run
+# chip-route-9) were named outside that pattern and counted as free leaves.
 # Delay cells come off the leaves that their chains have made late, and more
 # go ahead of the leaves that are early. Arrivals are the latest of the
 # corners loaded, on the parasitics given.
@@ -282,7 +285,7 @@ proc rebalance_leaves {parasitics label} {
       lappend removed {*}[lrange $chain 0 [expr {$count - 1}]]
     } elseif {$leaf_mean < $bottom - 0.02} {
       set count [expr {max(1, int(round(($bottom + 0.05 - $leaf_mean) / $delay_step)))}]
-      delay_chain [dict get $leaves $net] $count ${label}_$added
+      delay_chain [dict get $leaves $net] $count ${label}_delay_$added
       incr added $count
     }
   }
