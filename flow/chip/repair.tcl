@@ -111,6 +111,15 @@ proc mend_limits {label} {
     }
     set cell [get_cells -of_objects $pin]
     set master [get_property $cell ref_name]
+    if {$master in [list $delay_line_master $tracker_master]} {
+      # A memory output over its 64 fF limit (A_DOUT[19] of delay line 5 drove
+      # 119.7 fF, run repair-1) gets a buf_8 below its pin
+      lassign [$iterm getAvgXY] found x y
+      insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects $pin] \
+        -location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] - 3.0}]] \
+        -buffer_name ${label}_memory_output_[incr driven]
+      continue
+    }
     if {![string match sg13g2_* $master] || [string match sg13g2_IOPad* $master] \
         || [string match sg13g2_*lgcp* $master] || [string match sg13g2_tie* $master]} {
       continue
