@@ -350,3 +350,12 @@ Figures are at the slow corner unless a column says otherwise.
      - 80
      - not run
      - 
+   * - `chip-route-9 <chip-route-9.rst>`_
+     - chip
+     - clean build with the tracker step changed, judged after the second repair stage's first round
+     - -4.559
+     - -710
+     - -0.102 (slow), -0.012 (fast); shift -0.699
+     - not read
+     - 2 markers left for the route fix
+     - 

@@ -81,11 +81,27 @@ Open (each stands in `signoff/pending` with its figure, cause and attempts):
 
 Since run chip-route-7 the flow has a second repair stage (`5_4_repair`) that
 reads the extraction of the first repair's routes and repairs again in two
-rounds, and the scan-hop hold repair takes only hops between registers. One
-round of it on the database of run chip-route-7 took setup from -6.917 to
--1.096 ns and slew misses from 194 to 138 pins (run repair-1, partial
-sign-off). No full build of the current flow has been signed off yet: the
-figures in the table are still those of run chip-route-7.
+rounds, buffering weak drivers, memory inputs and memory outputs over their
+limits, and the scan-hop hold repair takes only hops between registers. The
+tracker's step was changed so that `run` selects after the adders (run
+tracker-1: `run` had started 375 of the 394 setup misses of run repair-1).
+No full build of the current flow has been signed off: the figures in the
+table are still those of run chip-route-7. Partial sign-offs since then
+(slack, electrical, clocks and parasitics only):
+
+- run repair-1 (one round of the second repair stage on run chip-route-7's
+  database): setup -1.096 ns, 138 slew and 40 capacitance pins over;
+- run chip-route-9 (a clean build of commit `a81c648`, its second repair stage
+  at `4b64775`, judged after the first
+  round of the second repair stage; the build did not reach its final stage
+  in the session): setup -4.559 ns (558 endpoints: the beam adder's
+  `port_i[29]` driving 573.8 fF, and the tracker's head registers launched
+  at 7.274 ns behind their clock gates), 19 slew and 10 capacitance pins
+  over, and clock pin slew over its limit at typical. Its first repair stage
+  padded the clock leaves up to the tracker's late gated leaves with 8,106
+  delay cells (6.593 ns insertion as the flow timed it); the balancing now
+  shortens the chains ahead of late clock gates (run clock-1: 6.082 ns on the
+  same database, not yet routed).
 
 ## Release
 
@@ -191,8 +207,9 @@ the slice and then the chip, and then the project's own checks (`make checks`:
 flat timing, clock trees, capture skew, output lane skew, slice utilization,
 latency), the routed slice's floorplan and scan check (`make
 slice-final-check`) and simulations (`make sim`: scan shift, four-state reset).
-It takes about three hours (run chip-route-6: the chip's repair stage 33
-minutes, its detailed routing 26) and runs outside CI.
+It takes more than five hours (run chip-route-9: the chip's detailed routing
+59 minutes, its first repair stage 98, the first round of its second repair
+stage 71) and runs outside CI.
 
 `make handoff` collects the views of the sign-off databases (chip GDS,
 netlists and SPEF; slice LEF, GDS, netlist and Liberty models of both modes;
