@@ -11,7 +11,7 @@ from release 1.0's build, whose stamps matched its inputs; the slice's
 tree stage and the first repair stage ran with the leaf balancing of
 ``a81c648`` (before runs clock-1 and its naming fix).
 
-The build did not reach the final stage within the session: the second
+The build had not reached the final stage when this record was written: the second
 repair stage's first round ended after 71 minutes, and its second round was
 still running at the landing. Round 1's routed database (``5_4_repair_1``,
 two DRC markers left for the route fix) was judged by ``signoff run

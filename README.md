@@ -94,7 +94,7 @@ table are still those of run chip-route-7. Partial sign-offs since then
 - run chip-route-9 (a clean build of commit `a81c648`, its second repair stage
   at `4b64775`, judged after the first
   round of the second repair stage; the build did not reach its final stage
-  in the session): setup -4.559 ns (558 endpoints: the beam adder's
+  before this record): setup -4.559 ns (558 endpoints: the beam adder's
   `port_i[29]` driving 573.8 fF, and the tracker's head registers launched
   at 7.274 ns behind their clock gates), 19 slew and 10 capacitance pins
   over, and clock pin slew over its limit at typical. Its first repair stage
