@@ -352,9 +352,9 @@ Figures are at the slow corner unless a column says otherwise.
      - 
    * - `chip-route-9 <chip-route-9.rst>`_
      - chip
-     - clean build with the tracker step changed, judged after the second repair stage's first round
-     - -4.559
-     - -710
+     - clean build with the tracker step changed, judged after each round of the second repair stage
+     - -4.559 (round 1), -3.436 (round 2)
+     - -710 (round 1)
      - -0.102 (slow), -0.012 (fast); shift -0.699
      - not read
      - 2 markers left for the route fix

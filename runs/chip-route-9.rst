@@ -69,5 +69,30 @@ What the worst paths show:
 - The first repair stage's leaf balancing padded every leaf up to the
   tracker's late gated leaves (run clock-1).
 
-Not run: the second repair round's sign-off, the route fix, the final
-stage, GDS, DRC, LVS, the own checks and the simulations of this build.
+Round 2
+-------
+
+The second round's database (``5_4_repair_2``, the stage's output) was judged
+the same way when the round ended:
+
+================================  ====================  ====================
+Figure (slow unless noted)        round 1               round 2
+================================  ====================  ====================
+Setup, func                       -4.559 ns, 558 eps    -3.436 ns, 579 eps
+Worst setup path                  beam adder            tracker
+                                  ``port_i[29]``        ``g_head[1].rate[1]``
+                                                        into ``g_output[0]
+                                                        .doppler[14]``
+Hold, func (slow/typ/fast)        -0.102/-0.029/        -0.128/-0.075/
+                                  -0.012 ns             -0.033 ns (Farrow
+                                                        result into lane 1)
+Hold, shift (slow)                -0.699 ns, 62 eps     -0.720 ns, 67 eps
+Slew, capacitance pins over       19, 10                9, 4
+Clock pin slew at typical         172 ps, 20 pins       183 ps, 15 pins
+================================  ====================  ====================
+
+The beam adder's path is no longer the worst; the tracker's head registers,
+launched late behind their clock gates, are.
+
+Not run: the route fix, the final stage, GDS, DRC, LVS, the own checks and
+the simulations of this build.

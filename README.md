@@ -97,7 +97,9 @@ table are still those of run chip-route-7. Partial sign-offs since then
   before this record): setup -4.559 ns (558 endpoints: the beam adder's
   `port_i[29]` driving 573.8 fF, and the tracker's head registers launched
   at 7.274 ns behind their clock gates), 19 slew and 10 capacitance pins
-  over, and clock pin slew over its limit at typical. Its first repair stage
+  over, and clock pin slew over its limit at typical; after the second
+  round, setup -3.436 ns (579 endpoints, worst from the tracker's head
+  registers), 9 slew and 4 capacitance pins over. Its first repair stage
   padded the clock leaves up to the tracker's late gated leaves with 8,106
   delay cells (6.593 ns insertion as the flow timed it); the balancing now
   shortens the chains ahead of late clock gates (run clock-1: 6.082 ns on the
