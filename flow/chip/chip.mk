@@ -146,7 +146,7 @@ $(CHIP_BUILD)/5_3_eco.odb: $(CHIP_STAMPS)/5_3_eco.md5 | $(CHIP_BUILD)/5_2_route.
 	$(call chip_stage,eco)
 
 # Repair again on the extraction of the first repair's routes
-$(CHIP_STAMPS)/5_4_repair.md5: $(CHIP_FLOW)/repair.tcl $(CHIP_FLOW)/routing.tcl $(CHIP_COMMON) $(CHIP_STAMPS)/5_3_eco.md5
+$(CHIP_STAMPS)/5_4_repair.md5: $(CHIP_FLOW)/repair.tcl $(CHIP_FLOW)/routing.tcl $(CHIP_FLOW)/clock_procs.tcl $(CHIP_COMMON) $(CHIP_STAMPS)/5_3_eco.md5
 $(CHIP_BUILD)/5_4_repair.odb: $(CHIP_STAMPS)/5_4_repair.md5 | $(CHIP_BUILD)/5_3_eco.odb
 	$(call chip_stage,repair)
 

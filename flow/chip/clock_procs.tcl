@@ -215,9 +215,58 @@ proc gate_delay_cells {pin} {
 }
 
 # Tell a delay cell of the flow's chains
+# A chain's last cell may have been made stronger to drive its leaf's sinks.
 proc is_delay_cell {inst} {
-  global delay_cell
-  return [expr {[[$inst getMaster] getName] eq $delay_cell && [string match *_delay_* [$inst getName]]}]
+  global delay_cell leaf_drive_cells
+  return [expr {[lsearch -exact [list $delay_cell {*}$leaf_drive_cells] [[$inst getMaster] getName]] >= 0
+    && [string match *_delay_* [$inst getName]]}]
+}
+
+# Make stronger the buffers that drive a leaf's sinks with a slow clock edge
+# A chain that stands just ahead of a leaf's sinks drives their wire from its
+# last cell, a buf_2. At the lane-1 transport registers such a cell drove
+# 0.093 pF over 300 um, giving 0.306 ns at their clock pins at slow and
+# 183 ps at typical, against the clock slew limit of 150 ps at typical
+# (15 pins over, run chip-route-9). Typical slews there were 0.6 of the slow
+# ones, so a leaf whose clock pins see more than leaf_slew_slow at slow has
+# its buffer driver made a size stronger, up to buf_8. A clock gate driving
+# its sinks is left and listed.
+set leaf_drive_cells {sg13g2_buf_4 sg13g2_buf_8}
+set leaf_slew_slow 0.200
+proc strengthen_leaf_drivers {label} {
+  global leaf_slew_slow
+  set stronger {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8}
+  set resized 0
+  set worst_before [tcl::mathfunc::max {*}[lmap pin [spine_clock_pins] {get_property $pin slew_max}]]
+  # A size at a time, as long as a size helps
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set left {}
+    set changed 0
+    dict for {net pins} [clock_leaves] {
+      set worst [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
+      if {$worst <= $leaf_slew_slow} {
+        continue
+      }
+      set inst [[[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getFirstOutput] getInst]
+      set master [[$inst getMaster] getName]
+      if {[dict exists $stronger $master]} {
+        replace_cell [$inst getName] [dict get $stronger $master]
+        incr changed
+      } else {
+        lappend left [format "%s (%s, %.3f ns)" [$inst getName] $master $worst]
+      }
+    }
+    incr resized $changed
+    if {!$changed} {
+      break
+    }
+  }
+  set worst_after [tcl::mathfunc::max {*}[lmap pin [spine_clock_pins] {get_property $pin slew_max}]]
+  puts [format "chip: %s, %d leaf drivers made stronger for clock pin slews over %.3f ns; worst clock pin slew %.3f ns before, %.3f ns after" \
+    $label $resized $leaf_slew_slow $worst_before $worst_after]
+  foreach entry $left {
+    puts "chip: $label, leaf driver left as it is: $entry"
+  }
 }
 
 # Bring every leaf into the band below the latest undelayed leaf

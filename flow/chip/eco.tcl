@@ -27,6 +27,11 @@ start_routed_repair
 # The tree was balanced on estimates, and its routed sinks spread wider.
 rebalance_leaves extracted eco_leaf
 
+# Drive the leaves whose clock pins see a slow edge with stronger buffers
+# The chains added just above are timed with no wire until extracted, so the
+# repair stage does this again on their extraction.
+strengthen_leaf_drivers eco
+
 # Bring the slices' registers into the band as well
 # The tree stage balanced the slices' branch against the spine's leaves on
 # estimated wires. On the extracted wires the spine's leaves are balanced to

@@ -19,6 +19,7 @@ if {[info exists ::env(CHIP_EXTRACT)]} {
   exit
 }
 source $::env(PROJECT_ROOT)/flow/chip/routing.tcl
+source $::env(PROJECT_ROOT)/flow/chip/clock_procs.tcl
 open_chip 5_3_eco {slow fast}
 read_chip_constraints
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad*}
@@ -143,6 +144,10 @@ for {set round 1} {$round <= $rounds} {incr round} {
   read_corner_spefs $source
   report_stage_timing ${source}_extracted
   start_routed_repair
+
+  # Drive the leaves whose clock pins see a slow edge with stronger buffers,
+  # now that the chains of the stage before are extracted
+  strengthen_leaf_drivers repair_$round
 
   # Repair the nets that the constraints hold constant
   # Repair leaves a constant net alone: the test_mode pad drove 21 pins
