@@ -58,8 +58,9 @@ proc flat_pin {name} {
 # limit gets a buf_4 at its pin, so that the long wire ends on a cell with a
 # 2.5 ns limit rather than on the memory's 0.595 ns one.
 proc mend_limits {label} {
-  global delay_line_master tracker_master
+  global delay_line_master tracker_master slice_master
   set resized 0
+  set ports 0
   set driven 0
   set repeaters 0
   set drivers {}
@@ -98,8 +99,8 @@ proc mend_limits {label} {
   # Repair left gates such as an xor2_1 driving 127 fF with a 1.640 ns edge
   # into the beam adder's carry chain (-0.850 ns, run repair-1). A buffer
   # driving the net is made a buf_16; any other standard cell gets a buf_8 at
-  # its output that takes all of its loads. Pads, macros, slices and clock
-  # nets stay as they are.
+  # its output that takes all of its loads. Clock nets, tie cells and clock
+  # gates stay as they are; memories, slices and pads are buffered below.
   foreach pin [lsort -unique [lmap driver $drivers {get_full_name $driver}]] {
     set pin [flat_pin $pin]
     set iterm [sta::sta_to_db_pin $pin]
@@ -121,6 +122,18 @@ proc mend_limits {label} {
         -buffer_name ${label}_memory_output_[incr driven]
       continue
     }
+    # A slice output or a pad's core-side output over its limit gets a
+    # buf_16 at its pin, which legalization brings to the nearest row. The
+    # slice's stat_write_position[0] drove 558 fF into a repeater 137 um away,
+    # with a 3.613 ns edge there, and the rst_n pad 563.8 fF with a 1.554 ns
+    # edge (run chip-route-9); the slice's ports and pads cannot be resized.
+    if {$master eq $slice_master || ([string match sg13g2_IOPad* $master] && [[$iterm getMTerm] getName] eq "p2c")} {
+      lassign [$iterm getAvgXY] found x y
+      insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets -of_objects $pin] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name ${label}_port_repeater_[incr ports]
+      continue
+    }
     if {![string match sg13g2_* $master] || [string match sg13g2_IOPad* $master] \
         || [string match sg13g2_*lgcp* $master] || [string match sg13g2_tie* $master]} {
       continue
@@ -135,7 +148,7 @@ proc mend_limits {label} {
         -buffer_name ${label}_driver_repeater_[incr driven]
     }
   }
-  puts "chip: $label, $resized buffers over a limit made buf_16, $driven gates given a buf_8, $repeaters memory inputs given a repeater"
+  puts "chip: $label, $resized buffers over a limit made buf_16, $driven gates given a buf_8, $ports slice or pad outputs given a buf_16, $repeaters memory inputs given a repeater"
 }
 
 set source 5_3_eco
