@@ -352,10 +352,10 @@ Figures are at the slow corner unless a column says otherwise.
      - 
    * - `chip-route-9 <chip-route-9.rst>`_
      - chip
-     - clean build with the tracker step changed, judged after each round of the second repair stage
-     - -4.559 (round 1), -3.436 (round 2)
-     - -710 (round 1)
-     - -0.102 (slow), -0.012 (fast); shift -0.699
-     - not read
-     - 2 markers left for the route fix
-     - 
+     - clean build with the tracker step changed, to GDS and the full sign-off (SIGNOFF FAIL: routing, DRC, clocks; slack, electrical open)
+     - -4.559 (round 1), -3.436 (final)
+     - -597.1 (final)
+     - -0.128 (slow), -0.033 (fast); shift -0.720
+     - 26 edges
+     - 3 router spacing markers and 1 DRC marker (TM1.b) at one place; LVS clean; 0 antenna nets
+     - 9 slew and 4 capacitance pins over; 249.6 mW at typical

@@ -1,5 +1,5 @@
-Run chip-route-9: a clean build with the tracker step changed, to the first repair round
-========================================================================================
+Run chip-route-9: a clean build with the tracker step changed
+==============================================================
 
 Build: ``make signoff`` in a fresh clone of commit ``97c78ef``, carried to
 commit ``a81c648`` before the chip's synthesis began (the tracker step, and
@@ -11,12 +11,18 @@ from release 1.0's build, whose stamps matched its inputs; the slice's
 tree stage and the first repair stage ran with the leaf balancing of
 ``a81c648`` (before runs clock-1 and its naming fix).
 
-The build had not reached the final stage when this record was written: the second
-repair stage's first round ended after 71 minutes, and its second round was
-still running at the landing. Round 1's routed database (``5_4_repair_1``,
-two DRC markers left for the route fix) was judged by ``signoff run
-signoff/chip.toml --only slack,electrical,clocks,parasitics`` in a folder of
-its own. The layout picture is of that database.
+The build first stopped after the route fix, while its GDS was being
+written. Round 1's routed database (``5_4_repair_1``, two DRC markers left
+for the route fix) and round 2's were judged first by ``signoff run
+signoff/chip.toml --only slack,electrical,clocks,parasitics`` in folders of
+their own (below). The build was then carried on from its own stamps:
+``make chip-signoff`` wrote the GDS and ran the whole sign-off (section "Full
+sign-off"), and ``make -k slice-final-check checks sim`` ran the own checks
+and simulations on it. For that, the clone's ``clock_procs.tcl`` and
+``repair.tcl`` were set back to their content at ``a81c648``, the content
+that the build's stamps record, so that no stage ran again; the second
+repair stage had in fact run with ``repair.tcl`` of ``4b64775``. The
+layout picture is of the final database.
 
 Stage times: synthesis 18 s, placement 204 s, clock tree 730 s, global
 routing 589 s, detailed routing 3,518 s, first repair stage 5,861 s (8,106
@@ -94,5 +100,83 @@ Clock pin slew at typical         172 ps, 20 pins       183 ps, 15 pins
 The beam adder's path is no longer the worst; the tracker's head registers,
 launched late behind their clock gates, are.
 
-Not run: the route fix, the final stage, GDS, DRC, LVS, the own checks and
-the simulations of this build.
+Full sign-off
+-------------
+
+The route fix rerouted the nets of the second round's router markers
+(shorts to supply stripes on Metal5 and between signal nets on TopMetal1,
+beside delay lines 6 and 7) and ended with none (``DRT-0199 Number of violations = 0``). ``signoff run`` on the
+final database and GDS:
+
+::
+
+    SIGNOFF FAIL chip (not signed off): 25 passed; failed: routing, drc, clocks; open: slack, electrical
+
+- routing: ``rules/Metal_Spacing/TopMetal1: 3 ... net18419 and
+  u_spine.g_line[7].u_line.u_memory.macro_read_data[18] at 1434.280
+  1678.000 um``; DRC: ``TM1.b: Min. TopMetal1 space or notch: 1.64 um`` at
+  (1434.28, 1680.00), the same place. Both nets were among those that the
+  route fix rerouted, and the router's own last check found no violation
+  there; a jog of ``net18419`` on TopMetal1 runs 0.28 um from the other net's
+  TopMetal1 wire.
+- clocks: ``slew/func/typ_1p20V_25C 183.02 ps (at most 150),
+  u_spine.u_lane1.transport[8]$_SDFFE_PN0P_/CLK; 15 of 4847 pins over``.
+  The pins are the sinks of leaves driven by the last ``buf_2`` of a delay
+  chain: ``leaf_delay_1_311`` drives 93 fF over 300 um with a 0.306 ns edge
+  at slow.
+- slack: setup ``-3.4357 ns ... g_head[1].rate[1]$_DFF_PN0_/Q to
+  ...g_output[0].doppler[14]$_DFF_PN0_/D; 579 of 5725 endpoints miss, by
+  597.1 ns in all`` at slow; typical passes (+0.793 ns). Hold ``-0.12753 ns``
+  (slow), ``-0.075481`` (typical), ``-0.032523`` (fast), the Farrow result
+  into ``u_lane1.transport[8]``; shift hold ``-0.7204 ns`` at slow, from
+  ``u_output_feed.delayed_result[32]`` into the same register's scan input,
+  67 endpoints.
+- electrical: 9 slew and 4 capacitance pins over at slow: a slice output
+  (``u_slice2/stat_write_position[0]``, 558 fF, 3.613 ns edge at its load),
+  the ``rst_n`` pad's core-side output (563.8 fF), a repair ``buf_2`` driving
+  the ``A_DIN[0]`` pins of delay lines 0 to 3 (197 fF; 0.577 ns at typical
+  against 0.476), and delay-line read registers at 302 and 309.5 fF against
+  300.
+- Passed: LVS, antennas, parasitics, grid, macros, IR drop (VSS 1.953%, VDD
+  0.878%, at most 2%), power (249.6 mW at typical), gate simulation,
+  equivalence, RTL, mutants (26 of 30), crossings, constraints, goals and
+  levels (the slice's sign-off says PASS).
+
+In the clock tree, the worst setup path is launched at 6.311 ns and the
+worst shift hold path captured at 7.343 ns at slow: behind the lane-1 transport
+registers stand 13 delay cells (four of the clock tree stage, nine of the
+first repair stage's balancing), and the worst setup path passes a hold
+buffer (``hold29630``, ``dlygate4sd3_1``, 1.225 ns) on the head register's
+output.
+
+Own checks (``make -k slice-final-check checks sim``):
+
+=====================================  ==========================  ==========
+Check                                  Figure                      Result
+=====================================  ==========================  ==========
+Flat timing, setup inside the spine    -3.436 ns                   fail
+Flat setup across the slice boundary   +0.216 ns                   pass
+Flat hold, slow and fast               -0.128, -0.033 ns           fail
+Flat hold across the boundary          +0.132, +0.109 ns           pass
+``core_clk`` insertion (slow/typ/fast)  7.266, 4.768, 3.354 ns      fail at
+                                                                   slow
+``core_clk`` skew (slow/typ/fast)      1.431, 1.056, 0.833 ns      fail
+``rx_clk`` insertion, skew             within 3.5 and 0.5 ns       pass
+Capture skew, lanes 0 to 3             1.202, 1.154, 1.170,        fail on
+                                       1.113 ns                    lane 0
+Output lane skew, lanes 0 and 1        0.514, 0.590 ns             pass
+Slice starting utilization             55.79%                      pass
+Latency                                44 cycles                   pass
+Scan shift                             12 of 12 chains             pass
+Four-state reset                       control outputs known       pass
+=====================================  ==========================  ==========
+
+Global routing ended with 26 overflowed edges (Metal3 12, Metal5 10).
+
+Against run chip-route-7, this build halves setup (-3.436 against -6.917 ns)
+and leaves 9 and 4 pins over slew and capacitance (194 and 51). It loses
+the clock tree: insertion 7.266 ns and skew 1.431 ns at slow, against 5.723
+and 0.542 ns, which is the first repair stage's balancing padding every leaf
+up to the tracker's late gated leaves (run clock-1, fixed for the next
+build). Hold at slow, core_clk skew and capture skew on lane 0 follow from
+it.

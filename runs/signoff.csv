@@ -3,34 +3,34 @@ chip,bench_beam_msps,7.68
 chip,bench_cycles,21669
 chip,bench_latency_cycles,44
 chip,bench_output_msps,61.44
-chip,cell_area_um2,725056
+chip,cell_area_um2,809734
 chip,core_area_um2,4.17569e+06
 chip,die_area_um2,7.67844e+06
 chip,excepted_endpoints,1488
 chip,exceptions,24
-chip,hold_slack_ns,-0.754557
+chip,hold_slack_ns,-0.720396
 chip,max_delays_ns,54.4676
 chip,multicycles,3
 chip,period_ns,7.2338
-chip,power_mw,235.206
-chip,setup_slack_ns,-6.91664
-chip,synth_cells,22254
+chip,power_mw,249.646
+chip,setup_slack_ns,-3.43566
+chip,synth_cells,22706
 chip,timed_endpoints,19429
-chip,wire_length_um,2.83606e+06
+chip,wire_length_um,3.43855e+06
 slice,bench_beam_msps,7.68
 slice,bench_cycles,21669
 slice,bench_latency_cycles,44
 slice,bench_output_msps,61.44
-slice,cell_area_um2,197906
+slice,cell_area_um2,197884
 slice,core_area_um2,483773
 slice,die_area_um2,495767
 slice,excepted_endpoints,49
 slice,exceptions,17
-slice,hold_slack_ns,0.016476
+slice,hold_slack_ns,0.013038
 slice,max_delays_ns,7.2338
 slice,period_ns,7.2338
-slice,power_mw,20.303
-slice,setup_slack_ns,0.030523
+slice,power_mw,20.3
+slice,setup_slack_ns,0.019632
 slice,synth_cells,12113
 slice,timed_endpoints,4556
-slice,wire_length_um,472718
+slice,wire_length_um,472644

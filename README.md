@@ -9,7 +9,7 @@ line, interpolates the tracked fractional delay with a cubic Farrow filter and
 sends the beams out on two lanes. A tracker keeps four two-state Kalman filters
 per beam, stepped every sample and corrected once per slot over SPI.
 
-![Routed chip](runs/chip-route-7/layout.png)
+![Routed chip](runs/chip-route-9/layout.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), with the port and register
 behaviour in [doc/interface.rst](doc/interface.rst), the pad order in
@@ -24,86 +24,71 @@ recorded in [runs/](runs/README.rst), and the measured figures are in
 The design is **not signed off**. Release 1.0 is recorded below from the best
 routed chip of its build, with its open items.
 
-The latest chip (run chip-route-7) reuses the placement and clock tree of
-release 1.0, is routed again with less room kept on Metal2 and Metal3, and
-goes through the changed repair stage. Its database and sign-off are those of
-commit `2bddaf9`; the slice is that of run slice-route-6 and says SIGNOFF PASS
-in both modes. The chip is DRC and LVS clean, free of antenna violations and
-routing violations, and passes 27 of its sign-off checks. Its clocks check
-failed only on a pending row whose miss is now closed, and which is removed;
-it misses setup, some hold, slew and capacitance. The figures below come from runs
-chip-route-7 and checks-5 unless a row names another run.
+The latest chip (run chip-route-9) is a clean build of the current RTL and of
+the flow at commit `a81c648` (its second repair stage at `4b64775`), with the
+slice of the same build, which says SIGNOFF PASS in both modes. It went to GDS
+and the full sign-off, the own checks and the simulations. Its sign-off says
+SIGNOFF FAIL: 25 checks pass, routing, DRC and clocks fail, and slack and
+electrical are open. The figures below come from run chip-route-9 unless a
+row names another run.
 
 Closed:
 
-- `core_clk` skew passes at every corner (0.542 ns at slow, 1.234 ns before):
-  the repair stage now brings the slices' branch into the spine's band after
-  balancing the leaves. Insertion is 5.723 ns at slow.
-- Capture skew passes on all four lanes (1.066 to 1.143 ns, lane 0 at 1.220 ns
-  before).
-- Shift-mode port skew passes: delay cells ahead of the test input of the SPI
-  side's clock mux clock its flops with the core in shift mode, so the SPI
-  side's shift hold passes too.
-- Setup across the slice boundary passes in flat timing (+0.263 ns, -6.092 ns
-  before). The global router no longer sends the column's nets around the
-  slices' outlines (64 detoured nets, 127 before, no overflow), so the partial
-  sums into the beam adder have short wires.
-- Functional hold passes at slow and misses by at most 13 ps at fast.
+- Setup at slow is halved against run chip-route-7 (-3.436 ns, -6.917 ns
+  before), and setup passes at typical (+0.793 ns). The tracker's `run` starts
+  no failing path (run tracker-1 changed the step).
+- 9 slew and 4 capacitance pins over at slow (194 and 51 before): the repair
+  stage now works on the extraction of the first repair's routes and mends
+  weak drivers and memory pins.
+- Setup and hold across the slice boundary pass in flat timing (+0.216 ns;
+  +0.132 and +0.109 ns).
+- LVS, antennas, parasitics, grid, macros, power (249.6 mW at typical), IR
+  drop (VSS 1.953%, VDD 0.878% of the 2% chip share), gate simulation,
+  equivalence, the RTL and mutant checks, crossings and every constraint check
+  pass on the chip. Output setup and hold, recovery and removal, shift-mode
+  setup and port skew, `rx_clk` insertion and skew, output lane skew, latency,
+  scan shift through all 12 chains and the four-state reset pass.
 - The slice's timing views time every output at its pin on the extracted
   wire, and `make handoff` passes every check, its boundary comparison
   included (run views-3, on the release build).
-- DRC, LVS, routing, antennas, parasitics, grid, macros, power (235.2 mW at
-  typical), IR drop, gate simulation, equivalence, the RTL and mutant checks,
-  crossings and every constraint check pass on the chip, and the run renewed
-  the chip's figures in runs/signoff.csv.
 - Carried over from earlier runs: the `spi_cs_n` bound of 47.2338 ns, the scan
   feed-through in each slice, the slice's 35% metal fill, the reset test
-  matrix, scan shift through all 12 chains and the four-state reset (run
-  checks-4), and every own check seen to fail on a bad input (run
+  matrix, and every own check seen to fail on a bad input (run
   checks-fail-1).
 
 Open (each stands in `signoff/pending` with its figure, cause and attempts):
 
-- Chip setup -6.917 ns at slow (435 endpoints, -1.552 ns at typical), all
-  inside the spine. The worst are repeaters that the repair stage put on nets
-  it had changed: such a net loses its extracted parasitics and is timed with
-  no wire, so the repair picks the smallest buffer, and 194 slew and 51
-  capacitance misses remain. Estimating changed nets from placement stopped
-  the repair on a router error (GRT-0703).
-- Shift-mode hold -0.755 ns at slow on the scan hop from the first output
-  lane's divider into the tap aligner, which this run's shift repair left out.
-- Hold -0.007 and -0.013 ns at typical and fast in the tracker's shift between
-  entries.
+- Chip setup -3.436 ns at slow (579 endpoints), from the tracker's head
+  registers into its output registers. The head registers are launched late
+  behind their clock gates, the path runs through weak gates on long wires,
+  and a hold buffer (1.225 ns) sits on it.
+- `core_clk` insertion 7.266 ns and skew 1.431 ns at slow (5.723 and 0.542 ns
+  in run chip-route-7): the first repair stage's leaf balancing padded every
+  leaf up to the tracker's late gated leaves with 8,106 delay cells. The
+  balancing now shortens the chains ahead of late clock gates (run clock-1:
+  6.082 ns on the same routed database).
+- Capture skew on lane 0 is 1.202 ns against 1.2 ns (1.143 ns in run
+  chip-route-7); it moves with the routing of the lane nets from the pads.
+- Hold -0.128 ns at slow and -0.033 ns at fast, from the Farrow result into
+  the second output lane's transport register, whose clock comes through 13
+  delay cells; shift-mode hold -0.720 ns at slow into the same register.
+- Clock pin slew 183 ps at typical against 150 ps (15 pins): the last buf_2
+  of a delay chain drives a leaf's sinks. The flow now makes such drivers
+  stronger while a leaf's clock pins see more than 0.200 ns at slow.
+- One TopMetal1 spacing marker (TM1.b, and the router check's three) between
+  two nets that the route fix rerouted beside delay line 7.
+- The remaining slew and capacitance pins are a slice output, the `rst_n`
+  pad, a repair buffer on four delay lines' `A_DIN[0]`, and two read
+  registers at 302 and 309.5 fF against 300 fF. The repair stage now buffers
+  slice and pad outputs.
 - The chip's shift-mode sign-off reads the slice's func views, since the
   configuration gives a macro one Liberty file for each corner in every mode
   (row `shift_views`, a tool limit). The hand-off's comparison of the shift
   views against flat timing stands in for it.
 
-Since run chip-route-7 the flow has a second repair stage (`5_4_repair`) that
-reads the extraction of the first repair's routes and repairs again in two
-rounds, buffering weak drivers, memory inputs and memory outputs over their
-limits, and the scan-hop hold repair takes only hops between registers. The
-tracker's step was changed so that `run` selects after the adders (run
-tracker-1: `run` had started 375 of the 394 setup misses of run repair-1).
-No full build of the current flow has been signed off: the figures in the
-table are still those of run chip-route-7. Partial sign-offs since then
-(slack, electrical, clocks and parasitics only):
-
-- run repair-1 (one round of the second repair stage on run chip-route-7's
-  database): setup -1.096 ns, 138 slew and 40 capacitance pins over;
-- run chip-route-9 (a clean build of commit `a81c648`, its second repair stage
-  at `4b64775`, judged after the first
-  round of the second repair stage; the build did not reach its final stage
-  before this record): setup -4.559 ns (558 endpoints: the beam adder's
-  `port_i[29]` driving 573.8 fF, and the tracker's head registers launched
-  at 7.274 ns behind their clock gates), 19 slew and 10 capacitance pins
-  over, and clock pin slew over its limit at typical; after the second
-  round, setup -3.436 ns (579 endpoints, worst from the tracker's head
-  registers), 9 slew and 4 capacitance pins over. Its first repair stage
-  padded the clock leaves up to the tracker's late gated leaves with 8,106
-  delay cells (6.593 ns insertion as the flow timed it); the balancing now
-  shortens the chains ahead of late clock gates (run clock-1: 6.082 ns on the
-  same database, not yet routed).
+The changes made after run chip-route-9's build (the clock-gate chain
+shortening, the stronger leaf drivers, the buffering of slice and pad
+outputs) have not yet gone through a signed-off build.
 
 ## Release
 
@@ -137,12 +122,12 @@ core (run chip-route-2).
 
 Figures come from the runs named: the slice's of run slice-route-6 on commit
 `a01b2b7`, built by one `make signoff` from a clean checkout, and the chip's of
-runs chip-route-7 and checks-5 on commit `2bddaf9`, which reuse that build's
-chip placement and clock tree. Rows that name runs chip-route-6 or checks-4 are
-from release 1.0's build (commit `8f90939`). Timing is at the
-slow corner (1.08 V, 125 C) for setup and at slow and fast for hold, with 5%
-OCV and extracted parasitics unless the row says otherwise. Sign-off limits are
-in `signoff/*.limits.toml`.
+run chip-route-9 (a clean build of commit `a81c648`, its second repair stage
+at `4b64775`), with its own checks and simulations. Rows that name runs
+chip-route-6 or checks-4 are from release 1.0's build (commit `8f90939`).
+Timing is at the slow corner (1.08 V, 125 C) for setup and at slow and fast
+for hold, with 5% OCV and extracted parasitics unless the row says otherwise.
+Sign-off limits are in `signoff/*.limits.toml`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -161,28 +146,28 @@ in `signoff/*.limits.toml`.
 | Slice IR drop | at most 1.0% (slice share) | 0.096% | runs/slice-route-6, sign-off |
 | Slice starting, final utilization | 56% | 55.9%, 60.4% | runs/slice-place-1, runs/slice-route-3 |
 | Slice cells | plan 16,000, at most 32,000 | 14,040 placed (11,344 logic) | runs/slice-route-3 |
-| Chip sign-off | SIGNOFF PASS | FAIL: 27 checks pass; slack, electrical open; clocks failed on a stale pending row | runs/chip-route-7 |
-| Chip setup, `core_clk` | 0 | -6.917 ns (435 endpoints); -1.552 ns at typical | runs/chip-route-7, sign-off |
-| Chip hold (slow, fast; shift) | 0 | +0.005 / -0.013 ns; -0.755 ns | runs/chip-route-7, sign-off |
-| Chip slew, capacitance | no pin over | 194, 51 pins over at slow | runs/chip-route-7, sign-off |
-| Chip output setup, hold | 0 | +1.500 ns (spi_miso), +3.169 ns | runs/chip-route-7, sign-off |
-| Chip shift-mode port skew | at most 1.2 ns | passes | runs/chip-route-7, sign-off |
-| Chip global-route overflow | 0 | 0 edges | runs/chip-route-7 |
-| Chip routing, antennas | no violation | 0, 0 | runs/chip-route-7, sign-off |
-| Chip DRC, LVS | clean | clean, clean (the slice's inside passed by its own sign-off) | runs/chip-route-7, sign-off |
-| Chip IR drop, power | at most 2.0% (chip share) | 1.857% (VSS), 0.834% (VDD); 235.2 mW at typical | runs/chip-route-7, sign-off |
+| Chip sign-off | SIGNOFF PASS | FAIL: 25 checks pass; routing, DRC, clocks fail; slack, electrical open | runs/chip-route-9 |
+| Chip setup, `core_clk` | 0 | -3.436 ns (579 endpoints); +0.793 ns at typical | runs/chip-route-9, sign-off |
+| Chip hold (slow, fast; shift) | 0 | -0.128 / -0.033 ns; -0.720 ns | runs/chip-route-9, sign-off |
+| Chip slew, capacitance | no pin over | 9, 4 pins over at slow | runs/chip-route-9, sign-off |
+| Chip output setup, hold | 0 | +1.579 ns (spi_miso), +3.201 ns | runs/chip-route-9, sign-off |
+| Chip shift-mode port skew | at most 1.2 ns | 0.198 ns | runs/chip-route-9, sign-off |
+| Chip global-route overflow | 0 | 26 edges (Metal3 12, Metal5 10) | runs/chip-route-9 |
+| Chip routing, antennas | no violation | 3 TopMetal1 spacing markers at one place, 0 | runs/chip-route-9, sign-off |
+| Chip DRC, LVS | clean | 1 marker (TM1.b), clean (the slice's inside passed by its own sign-off) | runs/chip-route-9, sign-off |
+| Chip IR drop, power | at most 2.0% (chip share) | 1.953% (VSS), 0.878% (VDD); 249.6 mW at typical | runs/chip-route-9, sign-off |
 | Spine cells | plan 14,000, at most 28,000 | 20,798 at placement | runs/chip-place-1 |
-| Die, core | square, core-limited | 2771 x 2771 um, 2041.92 x 2044.98 um | runs/chip-route-7 |
+| Die, core | square, core-limited | 2771 x 2771 um, 2041.92 x 2044.98 um | runs/chip-route-9 |
 | Channel between slices | at most 40 um | 18.9 um | chip floorplan check |
-| Flat setup across the slice boundary | 0 | +0.263 ns (inside the spine -6.917 ns) | runs/checks-5 |
+| Flat setup across the slice boundary | 0 | +0.216 ns (inside the spine -3.436 ns) | runs/chip-route-9, own checks |
 | Slice views against flat timing | within 50 ps | within 36 ps (setup), 49 ps (hold), both modes | runs/views-3 |
-| Latency, own check | at most 60 cycles | 44 cycles | runs/checks-4 |
-| Capture skew per lane | at most 1.2 ns | 1.143, 1.094, 1.121, 1.066 ns (lanes 0 to 3) | runs/checks-5 |
-| Output lane skew | at most 1.0 ns | 0.521, 0.614 ns (lanes 0, 1) | runs/checks-5 |
-| `core_clk` insertion, skew | at most 6.0 ns, 0.8 ns | 5.723 ns, 0.542 ns (slow); 0.316 ns (typical), 0.208 ns (fast) | runs/checks-5 |
-| `rx_clk` insertion, skew | at most 3.5 ns, 0.5 ns | 1.729 ns, 0.130 ns (worst lane, slow) | runs/checks-5 |
-| Scan shift, 12 chains | all shift | 12 of 12 | runs/checks-4 |
-| Four-state reset | no unknown control output | pass | runs/checks-4 |
+| Latency, own check | at most 60 cycles | 44 cycles | runs/chip-route-9, own checks |
+| Capture skew per lane | at most 1.2 ns | 1.202, 1.154, 1.170, 1.113 ns (lanes 0 to 3) | runs/chip-route-9, own checks |
+| Output lane skew | at most 1.0 ns | 0.514, 0.590 ns (lanes 0, 1) | runs/chip-route-9, own checks |
+| `core_clk` insertion, skew | at most 6.0 ns, 0.8 ns | 7.266 ns, 1.431 ns (slow); 1.056 ns (typical), 0.833 ns (fast) | runs/chip-route-9, own checks |
+| `rx_clk` insertion, skew | at most 3.5 ns, 0.5 ns | 1.746 ns, 0.131 ns (worst lane, slow) | runs/chip-route-9, own checks |
+| Scan shift, 12 chains | all shift | 12 of 12 | runs/chip-route-9, simulation |
+| Four-state reset | no unknown control output | pass | runs/chip-route-9, simulation |
 
 ## Required tools
 
