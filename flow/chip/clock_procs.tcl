@@ -262,7 +262,7 @@ proc strengthen_leaf_drivers {label} {
     }
   }
   set worst_after [tcl::mathfunc::max {*}[lmap pin [spine_clock_pins] {get_property $pin slew_max}]]
-  puts [format "chip: %s, %d leaf drivers made stronger for clock pin slews over %.3f ns; worst clock pin slew %.3f ns before, %.3f ns after" \
+  puts [format "chip: %s, %d sizes added to leaf drivers for clock pin slews over %.3f ns; worst clock pin slew %.3f ns before, %.3f ns after" \
     $label $resized $leaf_slew_slow $worst_before $worst_after]
   foreach entry $left {
     puts "chip: $label, leaf driver left as it is: $entry"
