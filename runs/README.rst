@@ -359,3 +359,12 @@ Figures are at the slow corner unless a column says otherwise.
      - 26 edges
      - 3 router spacing markers and 1 DRC marker (TM1.b) at one place; LVS clean; 0 antenna nets
      - 9 slew and 4 capacitance pins over; 249.6 mW at typical
+   * - `repair-3 <repair-3.rst>`_
+     - chip
+     - a third repair round on run chip-route-9 with stronger leaf drivers and buffered slice and pad outputs
+     - -3.248
+     - -522.7
+     - -0.078 (slow), -0.124 (fast); shift -0.785
+     - not read
+     - not run
+     - clocks check passes (145.25 ps at typical); 2 slew and 1 capacitance pins over

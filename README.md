@@ -74,13 +74,16 @@ Open (each stands in `signoff/pending` with its figure, cause and attempts):
   delay cells; shift-mode hold -0.720 ns at slow into the same register.
 - Clock pin slew 183 ps at typical against 150 ps (15 pins): the last buf_2
   of a delay chain drives a leaf's sinks. The flow now makes such drivers
-  stronger while a leaf's clock pins see more than 0.200 ns at slow.
+  stronger while a leaf's clock pins see more than 0.200 ns at slow; a third
+  repair round with it on this run's database passed the clocks check
+  (145.25 ps, run repair-3).
 - One TopMetal1 spacing marker (TM1.b, and the router check's three) between
   two nets that the route fix rerouted beside delay line 7.
 - The remaining slew and capacitance pins are a slice output, the `rst_n`
   pad, a repair buffer on four delay lines' `A_DIN[0]`, and two read
   registers at 302 and 309.5 fF against 300 fF. The repair stage now buffers
-  slice and pad outputs.
+  slice and pad outputs (2 slew and 1 capacitance pins over after the third
+  round of run repair-3).
 - The chip's shift-mode sign-off reads the slice's func views, since the
   configuration gives a macro one Liberty file for each corner in every mode
   (row `shift_views`, a tool limit). The hand-off's comparison of the shift
