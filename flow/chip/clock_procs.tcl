@@ -214,6 +214,36 @@ proc gate_delay_cells {pin} {
   return $cells
 }
 
+# Take delay cells off the clock tree
+# remove_buffers merges a cell's two nets with their wires, and on the routed
+# database, with the incremental global router started, the first such merge
+# stopped the eco stage on GRT-0703 (run chip-route-10). Each cell's loads move
+# to its input net instead, and the cell and its output net are deleted. The
+# input net's pins have changed, so the repair window's end destroys its
+# wire and routes it again.
+proc remove_delay_cells {names} {
+  set block [ord::get_db_block]
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      utl::error FLW 80 "no delay cell $name"
+    }
+    set in_net [[$inst findITerm A] getNet]
+    set out_net [[$inst findITerm X] getNet]
+    foreach iterm [$out_net getITerms] {
+      if {[[$iterm getInst] getName] ne $name} {
+        $iterm disconnect
+        $iterm connect $in_net
+      }
+    }
+    if {[llength [$out_net getBTerms]]} {
+      utl::error FLW 81 "delay cell $name drives a port"
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out_net
+  }
+}
+
 # Tell a delay cell of the flow's chains
 # A chain's last cell may have been made stronger to drive its leaf's sinks.
 proc is_delay_cell {inst} {
@@ -339,7 +369,7 @@ proc rebalance_leaves {parasitics label} {
     }
   }
   if {[llength $removed]} {
-    remove_buffers {*}$removed
+    remove_delay_cells $removed
   }
   if {$parasitics ne "extracted"} {
     estimate_parasitics -$parasitics
