@@ -368,3 +368,12 @@ Figures are at the slow corner unless a column says otherwise.
      - not read
      - not run
      - clocks check passes (145.25 ps at typical); 2 slew and 1 capacitance pins over
+   * - `route-fix-1 <route-fix-1.rst>`_
+     - chip
+     - the route fix's nets made anew below TopMetal1, on run chip-route-9's repair-stage database
+     - not judged
+     - not judged
+     - not judged
+     - not read
+     - routing check passes (3 TopMetal1 spacing markers before); DRC not run
+     - 

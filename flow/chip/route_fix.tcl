@@ -47,17 +47,23 @@ puts "chip: [llength $unrouted] signal nets without wires: [join [lrange [lmap n
 
 # Route them again
 # The incremental router takes only nets made after its start, so a net
-# without wires is made anew under its own name.
+# without wires is made anew under its own name. The nets of the router's
+# violations are made anew too: with their wires destroyed alone they kept
+# their old guides, and the detailed router drew the same TopMetal1 jog again
+# 0.28 um from another net's wire (TM1.b, run chip-route-9). Their new guides
+# stay below TopMetal1; the detailed router then sees every layer, since the
+# other nets' guides use TopMetal1 (run route-fix-1).
 if {[llength $nets] || [llength $unrouted]} {
   remove_fillers
+  set_routing_layers -signal Metal2-Metal5
   global_route -start_incremental
-  foreach net $nets {
+  foreach net [concat $nets $unrouted] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
   }
-  foreach net $unrouted {
+  foreach net [concat $nets $unrouted] {
     set name [$net getName]
     set fresh [odb::dbNet_create $block "${name}_remade"]
     $fresh setSigType [$net getSigType]
@@ -73,6 +79,7 @@ if {[llength $nets] || [llength $unrouted]} {
     $fresh rename $name
   }
   global_route -end_incremental -allow_congestion
+  set_chip_routing
   filler_placement $filler_cells
   global_connect
   route_in_detail route_fix 1

@@ -1,0 +1,63 @@
+Run chip-route-10: a clean build with the clock-gate chains shortened
+=====================================================================
+
+Build: ``make signoff`` in a fresh clone of commit ``4508b29`` with an empty
+chip build folder (the slice's build and sign-off copied from run
+chip-route-9's build), on eight threads (cores 4 to 11). The slice's sign-off
+ran again and passed; its new extraction changed the slice's timing models'
+stamps, so the chip ran from synthesis. The clock tree stage ran with the
+leaf balancing of ``4508b29``: chains named as delay cells, and the chains
+ahead of late clock gates shortened (run clock-1). Before the eco stage
+began, the clone's ``clock_procs.tcl``, ``eco.tcl`` and ``repair.tcl`` were
+brought to commit ``d2d5e11`` (stronger leaf drivers, buffered slice and pad
+outputs; run repair-3).
+
+Stage times: synthesis 20 s, placement 242 s, clock tree 870 s, global
+routing 497 s (2 overflowed edges, 26 in run chip-route-9), detailed routing
+3,374 s (one antenna round of 187 diodes; no violation left).
+
+================================  ===================  ===================
+Clock tree, ``core_clk`` at slow   run chip-route-9     this run
+(as the flow times it)
+================================  ===================  ===================
+After the clock tree stage        not recorded here    spine 4.829 to 5.288
+(placement parasitics)                                 ns, skew 0.459 ns
+After detailed routing            not recorded here    spine 5.210 to 6.562
+(extracted)                                            ns, skew 1.352 ns
+================================  ===================  ===================
+
+The eco stage stopped
+---------------------
+
+The eco stage stopped at its leaf balancing:
+
+::
+
+    [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+    Error: eco.tcl, 28 GRT-0703
+
+A session on the routed database that took the balancing's delay cells off
+one at a time stopped at the first cell ahead of a clock gate
+(``gate_delay_10_0``, its output net with two loads). ``remove_buffers``
+merges a cell's two nets with their wires; with the incremental global
+router started, the merged wire reaches no pin of the removed net. Run
+chip-route-9's balancing took no cell off, since its chains were not
+recognized as delay cells (run clock-1), so it never met this.
+
+Fix (commit ``d5aa776``): ``remove_delay_cells`` moves a cell's loads to its
+input net and deletes the cell and its output net; the repair window's end
+destroys the changed net's wire and routes it again. On this build's routed
+database the balancing then took off 26 cells (22 ahead of 7 clock gates),
+added 1,548, brought the leaves to 5.474 to 6.034 ns, and the repair window
+closed without error:
+
+::
+
+    chip: eco_leaf, 26 delay cells removed (22 ahead of 7 clock gates) and 1548 added for the band 5.584 to 6.034 ns, leaves now 5.474 to 6.034 ns
+    chip: eco, 1 sizes added to leaf drivers for clock pin slews over 0.200 ns; worst clock pin slew 0.201 ns before, 0.166 ns after
+
+(The first repair stage of run chip-route-9 added 8,106 cells.)
+
+The build was carried on by hand from the eco stage with the stage commands
+of ``flow/chip/chip.mk`` (``make`` would have run the clock tree stage again,
+since its stamp holds ``clock_procs.tcl``), on ten threads (cores 2 to 11).
