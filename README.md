@@ -78,7 +78,10 @@ Open (each stands in `signoff/pending` with its figure, cause and attempts):
   repair round with it on this run's database passed the clocks check
   (145.25 ps, run repair-3).
 - One TopMetal1 spacing marker (TM1.b, and the router check's three) between
-  two nets that the route fix rerouted beside delay line 7.
+  two nets that the route fix rerouted beside delay line 7: they kept their
+  old guides. The route fix now makes such nets anew with guides below
+  TopMetal1, and on the same database the routing check then passes (run
+  route-fix-1; DRC not yet run on it).
 - The remaining slew and capacitance pins are a slice output, the `rst_n`
   pad, a repair buffer on four delay lines' `A_DIN[0]`, and two read
   registers at 302 and 309.5 fF against 300 fF. The repair stage now buffers
@@ -91,7 +94,8 @@ Open (each stands in `signoff/pending` with its figure, cause and attempts):
 
 The changes made after run chip-route-9's build (the clock-gate chain
 shortening, the stronger leaf drivers, the buffering of slice and pad
-outputs) have not yet gone through a signed-off build.
+outputs, delay cells taken off without merging routed nets, the route fix's
+nets made anew) have not yet gone through a full build.
 
 ## Release
 
