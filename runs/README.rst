@@ -377,3 +377,12 @@ Figures are at the slow corner unless a column says otherwise.
      - not read
      - routing check passes (3 TopMetal1 spacing markers before); DRC not run
      - 
+   * - `chip-route-10 <chip-route-10.rst>`_
+     - chip
+     - clean build with the clock-gate chains shortened; judged after the eco stage (partial sign-off)
+     - -3.227 (after eco)
+     - -148.2 (after eco)
+     - passes (func, every corner); shift -0.032 (fast)
+     - 2 edges
+     - not run
+     - core_clk 5.749 ns, skew 0.595 ns; clock pin slew 112.46 ps; 236 slew and 66 capacitance pins over before the second repair stage

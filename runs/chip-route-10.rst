@@ -7,10 +7,11 @@ chip-route-9's build), on eight threads (cores 4 to 11). The slice's sign-off
 ran again and passed; its new extraction changed the slice's timing models'
 stamps, so the chip ran from synthesis. The clock tree stage ran with the
 leaf balancing of ``4508b29``: chains named as delay cells, and the chains
-ahead of late clock gates shortened (run clock-1). Before the eco stage
-began, the clone's ``clock_procs.tcl``, ``eco.tcl`` and ``repair.tcl`` were
-brought to commit ``d2d5e11`` (stronger leaf drivers, buffered slice and pad
-outputs; run repair-3).
+ahead of late clock gates shortened (run clock-1). The eco stage ran with
+``clock_procs.tcl``, ``eco.tcl`` and ``repair.tcl`` of commit ``d5aa776``
+(stronger leaf drivers, buffered slice and pad outputs, run repair-3; delay
+cells taken off without merging routed nets, below), and the route fix with
+``route_fix.tcl`` of commit ``78d5c49`` (run route-fix-1).
 
 Stage times: synthesis 20 s, placement 242 s, clock tree 870 s, global
 routing 497 s (2 overflowed edges, 26 in run chip-route-9), detailed routing
@@ -61,3 +62,42 @@ closed without error:
 The build was carried on by hand from the eco stage with the stage commands
 of ``flow/chip/chip.mk`` (``make`` would have run the clock tree stage again,
 since its stamp holds ``clock_procs.tcl``), on ten threads (cores 2 to 11).
+
+After the eco stage
+-------------------
+
+The eco stage took 3,587 s (three antenna rounds of 57, 11 and 2 diodes).
+Its database (``5_3_eco``) was judged by ``signoff run signoff/chip.toml
+--only slack,electrical,clocks,parasitics`` in a folder of its own, and the
+own checks ``make clock-trees capture-skew`` ran on that sign-off's netlist
+and extraction:
+
+================================  ======================  ======================
+Figure (slow unless noted)        run chip-route-9,       this run, after the
+                                  final                   eco stage
+================================  ======================  ======================
+``core_clk`` insertion, skew      7.266, 1.431 ns         5.749, 0.595 ns (pass)
+(own check)                       (fail)
+``core_clk`` skew, typ and fast   1.056, 0.833 ns         0.339, 0.263 ns
+Clock pin slew at typical         183.02 ps, 15 pins      112.46 ps, 0 pins
+                                  over (fail)             over (pass)
+Setup, func                       -3.436 ns, 579 eps      -3.227 ns, 275 eps
+                                                          (-148.2 ns in all)
+Worst setup path                  tracker head into       beam adder
+                                  its outputs             ``port_i[28]`` into
+                                                          ``beam_sample[29]``
+Hold, func (slow/typ/fast)        -0.128/-0.075/-0.033    passes at every corner
+                                  ns
+Hold, shift                       -0.720 ns at slow, 67   -0.007 ns at typical,
+                                  eps                     -0.032 ns at fast,
+                                                          3 eps; passes at slow
+Slew, capacitance pins over       9, 4 (final)            236, 66 (before the
+                                                          second repair stage)
+Capture skew, lanes 0 to 3        1.202, 1.154, 1.170,    1.207, 1.123, 1.170,
+                                  1.113 ns                1.072 ns
+================================  ======================  ======================
+
+The clock tree now passes the own check at every corner, and the clocks
+sign-off check passes. The slew and capacitance misses are the eco stage's
+own repairs, timed without their wires; the second repair stage reads their
+extraction. Capture skew on lane 0 misses by 7 ps.

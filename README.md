@@ -92,6 +92,15 @@ Open (each stands in `signoff/pending` with its figure, cause and attempts):
   (row `shift_views`, a tool limit). The hand-off's comparison of the shift
   views against flat timing stands in for it.
 
+Run chip-route-10, a clean build with those changes, is under way. Judged
+after its eco stage by a partial sign-off (slack, electrical, clocks and
+parasitics) and the own clock-tree and capture-skew checks: `core_clk`
+insertion 5.749 ns and skew 0.595 ns at slow (pass), clock pin slew 112.46 ps
+at typical (pass), functional hold passes at every corner, shift hold
+-0.032 ns at fast, setup -3.227 ns (275 endpoints), capture skew on lane 0
+1.207 ns; the slew and capacitance misses of its eco stage (236 and 66 pins)
+are left for the second repair stage, which was running at this record.
+
 The changes made after run chip-route-9's build (the clock-gate chain
 shortening, the stronger leaf drivers, the buffering of slice and pad
 outputs, delay cells taken off without merging routed nets, the route fix's
