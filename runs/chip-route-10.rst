@@ -101,3 +101,40 @@ The clock tree now passes the own check at every corner, and the clocks
 sign-off check passes. The slew and capacitance misses are the eco stage's
 own repairs, timed without their wires; the second repair stage reads their
 extraction. Capture skew on lane 0 misses by 7 ps.
+
+After the first round of the second repair stage
+------------------------------------------------
+
+Round 1 (``5_4_repair_1``, about 27 minutes) was judged the same way:
+
+::
+
+    chip: repair_1, 2 sizes added to leaf drivers for clock pin slews over 0.200 ns; worst clock pin slew 0.580 ns before, 0.194 ns after
+    chip: repair_1, 17 buffers over a limit made buf_16, 64 gates given a buf_8, 15 slice or pad outputs given a buf_16, 58 memory inputs given a repeater
+
+================================  ======================  ======================
+Figure (slow unless noted)        after the eco stage     after round 1
+================================  ======================  ======================
+Setup, func                       -3.227 ns, 275 eps      -2.181 ns, 193 eps
+                                                          (-82.7 ns in all)
+Worst setup path                  beam adder              tracker
+                                  ``port_i[28]``          ``g_head[0].value[1]``
+                                                          into ``g_output[0]
+                                                          .read_base[5]``
+Hold, func                        passes                  -0.054 ns at fast, 1
+                                                          endpoint (delay line
+                                                          6's ``A_ADDR[3]``)
+Hold, shift (slow/typ/fast)       passes/-0.007/-0.032    -0.003/-0.028/-0.054
+                                  ns                      ns
+Slew, capacitance pins over       236, 66                 16, 4
+Clock pin slew at typical         112.46 ps (pass)        112.46 ps (pass)
+``core_clk`` insertion, skew      5.749, 0.595 ns         5.766, 0.601 ns
+(own check)
+Capture skew, lanes 0 to 3        1.207, 1.123, 1.170,    1.209, 1.154, 1.169,
+                                  1.072 ns                1.118 ns
+================================  ======================  ======================
+
+The remaining slew misses are the tracker's output registers' inputs
+(``g_output[3].read_base[5]/D`` at 2.974 ns against 2.507 ns); the
+capacitance misses are two repair buffers (``fanout22398`` and
+``wire22406``, 780.8 and 774.1 fF against 600 fF).

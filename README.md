@@ -99,7 +99,11 @@ insertion 5.749 ns and skew 0.595 ns at slow (pass), clock pin slew 112.46 ps
 at typical (pass), functional hold passes at every corner, shift hold
 -0.032 ns at fast, setup -3.227 ns (275 endpoints), capture skew on lane 0
 1.207 ns; the slew and capacitance misses of its eco stage (236 and 66 pins)
-are left for the second repair stage, which was running at this record.
+are left for the second repair stage. After that stage's first round:
+setup -2.181 ns (193 endpoints), functional hold -0.054 ns at fast on one
+endpoint, shift hold -0.054 ns at fast, 16 slew and 4 capacitance pins over,
+`core_clk` insertion 5.766 ns and skew 0.601 ns at slow, capture skew on lane
+0 1.209 ns.
 
 The changes made after run chip-route-9's build (the clock-gate chain
 shortening, the stronger leaf drivers, the buffering of slice and pad
