@@ -379,10 +379,10 @@ Figures are at the slow corner unless a column says otherwise.
      - 
    * - `chip-route-10 <chip-route-10.rst>`_
      - chip
-     - clean build with the clock-gate chains shortened; judged after the eco stage and after the second repair stage's first round (partial sign-offs)
-     - -3.227 (after eco), -2.181 (round 1)
-     - -148.2 (after eco), -82.7 (round 1)
-     - round 1: -0.054 (fast, 1 endpoint); shift -0.054 (fast)
+     - clean build with the clock-gate chains shortened; judged after the eco stage and after each round of the second repair stage (partial sign-offs)
+     - -3.227 (after eco), -2.181 (round 1), -1.462 (round 2)
+     - -148.2 (after eco), -82.7 (round 1), -84.5 (round 2)
+     - round 2: func passes at every corner; shift -0.041 (fast)
      - 2 edges
-     - not run
-     - round 1: core_clk 5.766 ns, skew 0.601 ns; clock pin slew 112.46 ps; 16 slew and 4 capacitance pins over
+     - route fix: no router violation
+     - round 1: core_clk 5.766 ns, skew 0.601 ns; clock pin slew 112.46 ps; round 2: 8 slew and 2 capacitance pins over

@@ -105,7 +105,7 @@ extraction. Capture skew on lane 0 misses by 7 ps.
 After the first round of the second repair stage
 ------------------------------------------------
 
-Round 1 (``5_4_repair_1``, about 27 minutes) was judged the same way:
+Round 1 (``5_4_repair_1``) was judged the same way:
 
 ::
 
@@ -138,3 +138,28 @@ The remaining slew misses are the tracker's output registers' inputs
 (``g_output[3].read_base[5]/D`` at 2.974 ns against 2.507 ns); the
 capacitance misses are two repair buffers (``fanout22398`` and
 ``wire22406``, 780.8 and 774.1 fF against 600 fF).
+
+After the second round
+----------------------
+
+The repair stage took 2,558 s for its two rounds. Round 2's database
+(``5_4_repair_2``, the stage's output) was judged the same way:
+
+================================  ======================  ======================
+Figure (slow unless noted)        after round 1           after round 2
+================================  ======================  ======================
+Setup, func                       -2.181 ns, 193 eps      -1.462 ns, 220 eps
+                                                          (-84.5 ns in all)
+Worst setup path                  tracker head into its   Kalman filter
+                                  outputs                 ``y_select[7]`` into
+                                                          ``k1[0]``
+Hold, func                        -0.054 ns at fast       passes at every corner
+Hold, shift (typ/fast)            -0.028/-0.054 ns        -0.024/-0.041 ns
+Slew, capacitance pins over       16, 4                   8, 2
+================================  ======================  ======================
+
+The slew misses are within 70 ps of 2.507 ns (``_30457_/A`` at 2.575 ns),
+and the capacitance misses a delay line's ``A_DOUT[2]`` at 67.48 fF against
+64 fF and a read register at 301.4 fF against 300 fF.
+
+The route fix found no router violation and no unrouted net (2 s).

@@ -103,7 +103,9 @@ are left for the second repair stage. After that stage's first round:
 setup -2.181 ns (193 endpoints), functional hold -0.054 ns at fast on one
 endpoint, shift hold -0.054 ns at fast, 16 slew and 4 capacitance pins over,
 `core_clk` insertion 5.766 ns and skew 0.601 ns at slow, capture skew on lane
-0 1.209 ns.
+0 1.209 ns. After the second round: setup -1.462 ns (220 endpoints),
+functional hold passing at every corner, shift hold -0.041 ns at fast, 8 slew
+and 2 capacitance pins over.
 
 The changes made after run chip-route-9's build (the clock-gate chain
 shortening, the stronger leaf drivers, the buffering of slice and pad
