@@ -386,3 +386,12 @@ Figures are at the slow corner unless a column says otherwise.
      - 2 edges
      - route fix: no router violation
      - round 1: core_clk 5.766 ns, skew 0.601 ns; clock pin slew 112.46 ps; round 2: 8 slew and 2 capacitance pins over
+   * - `views-4 <views-4.rst>`_
+     - chip
+     - the shift views in the chip's sign-off tried again with a mode variable in the slice's Liberty paths
+     - 
+     - 
+     - 
+     - 
+     - 
+     - the shift session still reads the func views (tool row stays)
