@@ -395,3 +395,21 @@ Figures are at the slow corner unless a column says otherwise.
      - 
      - 
      - the shift session still reads the func views (tool row stays)
+   * - `chip-route-11 <chip-route-11.rst>`_
+     - slice and chip
+     - clean build of both levels on a new machine; the slice signed off, the chip carried to its second repair stage
+     - slice: passes (sign-off); chip: not judged
+     - 
+     - slice: passes (sign-off)
+     - 2 edges
+     - slice: 0 markers
+     - slice SIGNOFF PASS (29 checks); the chip repeats run chip-route-10's figures up to detailed routing, 1.3 to 1.8 times slower
+   * - `kalman-1 <kalman-1.rst>`_
+     - chip
+     - the Kalman filter's worst setup paths read on run chip-route-11's routed database; a placement region for the filter tried
+     - -1.680 (k0, before the repair stages)
+     - 
+     - 
+     - 
+     - 
+     - launch clock 0.838 ns late behind the predict gate's delay chain; carry chain along the 785 um memory; the region stopped the placer (RSZ-2008) or left 244 of 548 cells outside (DPL-0017)

@@ -92,7 +92,9 @@ Open (each stands in `signoff/pending` with its figure, cause and attempts):
   (row `shift_views`, a tool limit). The hand-off's comparison of the shift
   views against flat timing stands in for it.
 
-Run chip-route-10, a clean build with those changes, is under way. Judged
+Run chip-route-10, a clean build with those changes (its machine was
+replaced before its GDS and full sign-off, and its databases went with it),
+was judged
 after its eco stage by a partial sign-off (slack, electrical, clocks and
 parasitics) and the own clock-tree and capture-skew checks: `core_clk`
 insertion 5.749 ns and skew 0.595 ns at slow (pass), clock pin slew 112.46 ps
@@ -110,7 +112,17 @@ and 2 capacitance pins over.
 The changes made after run chip-route-9's build (the clock-gate chain
 shortening, the stronger leaf drivers, the buffering of slice and pad
 outputs, delay cells taken off without merging routed nets, the route fix's
-nets made anew) have not yet gone through a full build.
+nets made anew) have not yet gone through a full build with its sign-off.
+
+Run chip-route-11 is a clean build of commit `e25a6c3` on the new machine.
+Its slice says SIGNOFF PASS (29 checks) and reproduces its committed
+figures; its chip repeats run chip-route-10's figures exactly up to
+detailed routing and its eco stage's leaf balancing, but each stage takes
+1.3 to 1.8 times as long here, and the build had not passed its second
+repair stage when its results were recorded, so the chip has no new
+sign-off. Run kalman-1 read the worst setup paths on its routed database:
+a launch clock made late by the Kalman filter's predict-gate delay chain,
+and a carry chain placed along the filter's 785 um wide memory.
 
 ## Release
 
