@@ -77,3 +77,9 @@ chip-route-10. A build and its sign-off then do not fit between the start of
 one working period and its hand-in; its stage databases are kept in the build
 folder, from which ``make`` redoes only the stages whose inputs changed, but
 that folder is lost when the machine is replaced.
+
+Change after this run: the chip's stages now take one thread for each core
+of ``CHIP_CPUS``, fourteen by default (``flow/chip/chip.mk``), since they run
+after the slice's and left seven cores idle for the rest of the build. The
+eco stage took 5,717 s on fourteen threads and printed the same figures as on
+ten in run chip-route-10. Not yet in a build from placement.
