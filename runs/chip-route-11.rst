@@ -60,7 +60,9 @@ lines as run chip-route-10's first round:
     chip: repair_1, 2 sizes added to leaf drivers for clock pin slews over 0.200 ns; worst clock pin slew 0.580 ns before, 0.194 ns after
     chip: repair_1, 17 buffers over a limit made buf_16, 64 gates given a buf_8, 15 slice or pad outputs given a buf_16, 58 memory inputs given a repeater
 
-The stage was still running when this record was written; the route fix,
+Its first round's antenna rounds added 19 and then 1 diode. The stage
+(its second round not yet started) was still running when this record was
+written; the route fix,
 the final database, the GDS, the chip's sign-off, the own checks and the
 simulations of this build were not reached. The chip's figures in the README
 stay those of run chip-route-9's full sign-off, with run chip-route-10's
