@@ -71,14 +71,14 @@ partial sign-offs beside them.
 Why the run did not reach sign-off
 ----------------------------------
 
-A full build from a clean checkout took about 5.5 hours to the start of the
-second repair stage on this machine (the slice and its views 40 minutes, the
-chip to detailed routing 2.6 hours, detailed routing alone 1.7 hours, the
-eco stage over an hour on fourteen threads), against 4.5 hours in run
-chip-route-10. A build and its sign-off then do not fit between the start of
-one working period and its hand-in; its stage databases are kept in the build
-folder, from which ``make`` redoes only the stages whose inputs changed, but
-that folder is lost when the machine is replaced.
+A full build from a clean checkout took 4.7 hours to the start of the
+second repair stage on this machine (the slice and its views 44 minutes, the
+chip to detailed routing 40 minutes, detailed routing 1.7 hours, the eco
+stage 1.6 hours on fourteen threads). With the second repair stage (43
+minutes in run chip-route-10, and longer here), the GDS and the sign-off
+(about half an hour in run chip-route-9), a build with its sign-off would
+take over six hours. Its stage databases are kept in the build folder, from
+which ``make`` redoes only the stages whose inputs changed, but that folder is lost when the machine is replaced.
 
 Change after this run: the chip's stages now take one thread for each core
 of ``CHIP_CPUS``, fourteen by default (``flow/chip/chip.mk``), since they run

@@ -75,7 +75,7 @@ thread, with the flow's global placement script and an INCLUSIVE region
        u_spine.u_control.u_kalman.rate_delta[16]$_DFFE_PN0N_``
    * - the same with the box moved clear of the memory's halo (y 1960 to
        2240 um)
-     - stopped by hand before it ended, for the time left in the session
+     - stopped by hand before it ended
        (not judged)
 
 No placement change was committed. What the reading leaves for the next

@@ -7,7 +7,7 @@ CHIP_STAGES = $(abspath $(CHIP_FLOW))
 # One thread for each core of CHIP_CPUS, pinned to them
 # The chip's stages run after the slice's, so they take fourteen cores. With
 # eight, detailed routing alone took 1.7 hours and a clean build with its
-# sign-off did not fit a working period (run chip-route-11). A run repeats
+# sign-off would take over six hours (run chip-route-11). A run repeats
 # exactly only at one thread count, so the count follows the pinned cores.
 CHIP_CPUS ?= 0-13
 CHIP_CORES := $(shell taskset -c $(CHIP_CPUS) nproc 2>/dev/null)
