@@ -175,7 +175,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
   mend_limits repair_$round
   repair_stage extracted
   end_routed_repair repair_$round
-  route_in_detail repair_$round
+  # Only the last round mends antennas: those of every stage before it, since
+  # the routing and eco stages leave theirs, are mended here at once
+  route_in_detail repair_$round [expr {$round == $rounds ? 4 : 0}]
   set stage 5_4_repair_$round
   save_chip $stage
 
