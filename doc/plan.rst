@@ -708,6 +708,18 @@ RTL change needs a reason from a report, a review finding or a failing test.
        ``read_base``, ``mu``, steering and Doppler registers). Synthesized
        alone at slow, the path from ``run`` to ``read_base`` goes from 4.22 to
        1.42 ns, and the step's slowest output from 4.36 to 3.30 ns.
+   * - The Kalman engine's adder (``alu_sum``) is written as a carry-select
+       adder of three 12-bit parts, each upper part added for both carries in
+       and selected by the carry out of the part below; the function is
+       unchanged (an equivalence proof of the old and new engine, register
+       by register, ``tests/equiv/kalman.ys``)
+     - Written as one 36-bit sum, the adder was mapped as a ripple carry
+       chain of about 40 gates, and with the placement buffers on it the path
+       from the operand select into the gain bits ``k0`` and ``k1`` took
+       7.69 ns against the 7.234 ns period, the worst setup path of the routed
+       chip (run kalman-1). At placement, with the chip's flow otherwise
+       unchanged, the engine's worst slack goes from -1.176 to -0.096 ns and
+       its accumulator's from -0.392 to +0.335 ns (run kalman-2).
 
 Beam count and cell counts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -413,3 +413,12 @@ Figures are at the slow corner unless a column says otherwise.
      - 
      - 
      - launch clock 0.838 ns late behind the predict gate's delay chain; carry chain along the 785 um memory; the region stopped the placer (RSZ-2008) or left 244 of 548 cells outside (DPL-0017)
+   * - `kalman-2 <kalman-2.rst>`_
+     - chip
+     - the Kalman engine's adder made a carry-select adder (proven equal); a placement region with the reset kept from repair tried; judged at placement
+     - Kalman -1.176 to -0.096 (placement estimate)
+     - 
+     - 
+     - 
+     - 
+     - the region stopped check_placement inside the tool, not taken; the adder taken

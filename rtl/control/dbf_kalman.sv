@@ -110,6 +110,13 @@ module dbf_kalman #(
   logic [35:0]      alu_x;
   logic [35:0]      alu_y;
   logic [35:0]      alu_sum;
+  logic [35:0]      alu_operand;
+  logic [12:0]      alu_low;
+  logic [12:0]      alu_middle_0;
+  logic [12:0]      alu_middle_1;
+  logic [12:0]      alu_middle;
+  logic [11:0]      alu_high_0;
+  logic [11:0]      alu_high_1;
   logic             quotient_bit;
   logic             alu_subtract;
   logic [35:0]      accumulator;
@@ -446,9 +453,19 @@ module dbf_kalman #(
   // Add, subtract or divide one bit
   // The division does not restore. A negative remainder adds the divisor in the next step
   // instead, which gives the same quotient bits without a mux after the carry chain.
-  // The carry-in enters as an extra low bit, so that the sum maps to one two-operand adder.
+  // The carry-in enters as an extra low bit, so that each part maps to one two-operand adder.
+  // The sum is a carry-select adder of three 12-bit parts: each upper part is added for both
+  // carries in, and the carry out of the part below selects. Mapped as one adder, the sum
+  // became a ripple carry chain of about 40 gates, the worst setup path of the routed chip.
   assign alu_subtract = divide_step ? ~accumulator[35] : alu_invert;
-  assign alu_sum = 36'(({alu_x, 1'b1} + {alu_y ^ {36{alu_subtract}}, alu_subtract}) >> 1);
+  assign alu_operand = alu_y ^ {36{alu_subtract}};
+  assign alu_low = 13'(({1'b0, alu_x[11:0], 1'b1} + {1'b0, alu_operand[11:0], alu_subtract}) >> 1);
+  assign alu_middle_0 = {1'b0, alu_x[23:12]} + {1'b0, alu_operand[23:12]};
+  assign alu_middle_1 = 13'(({1'b0, alu_x[23:12], 1'b1} + {1'b0, alu_operand[23:12], 1'b1}) >> 1);
+  assign alu_high_0 = alu_x[35:24] + alu_operand[35:24];
+  assign alu_high_1 = 12'(({alu_x[35:24], 1'b1} + {alu_operand[35:24], 1'b1}) >> 1);
+  assign alu_middle = alu_low[12] ? alu_middle_1 : alu_middle_0;
+  assign alu_sum = {alu_middle[12] ? alu_high_1 : alu_high_0, alu_middle[11:0], alu_low[11:0]};
   assign quotient_bit = ~alu_sum[35];
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
