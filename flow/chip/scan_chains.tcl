@@ -282,7 +282,8 @@ proc stitch {index flops input_slice output_pad} {
     set pad_net [[$gate findITerm A] getNet]
     set gate [[$pad_net getFirstOutput] getInst]
   }
-  if {[[$gate getMaster] getName] ne "sg13g2_nor2b_1"} {
+  # The placer's timing repair may have sized the gate up, which keeps its pins
+  if {![regexp {^sg13g2_nor2b_[0-9]+$} [[$gate getMaster] getName]]} {
     utl::error FLW 42 "$output_pad is driven by [[$gate getMaster] getName], not the expected nor2b"
   }
   set data [[$gate findITerm B_N] getNet]
