@@ -397,13 +397,13 @@ Figures are at the slow corner unless a column says otherwise.
      - the shift session still reads the func views (tool row stays)
    * - `chip-route-11 <chip-route-11.rst>`_
      - slice and chip
-     - clean build of both levels on a new machine; the slice signed off, the chip carried to its second repair stage
-     - slice: passes (sign-off); chip: not judged
-     - 
-     - slice: passes (sign-off)
+     - clean build of both levels on a new machine, the chip's second repair round carried on by hand; GDS and full sign-off of both levels (slice SIGNOFF PASS, 29 checks; chip SIGNOFF FAIL, slack and electrical open)
+     - slice: passes; chip: -1.515 (223 eps)
+     - chip: -86.49
+     - slice: passes; chip: func passes, shift -0.039 at fast
      - 2 edges
-     - slice: 0 markers
-     - slice SIGNOFF PASS (29 checks); the chip repeats run chip-route-10's figures up to detailed routing, 1.3 to 1.8 times slower
+     - 0 markers at both levels
+     - chip cells 726,388
    * - `kalman-1 <kalman-1.rst>`_
      - chip
      - the Kalman filter's worst setup paths read on run chip-route-11's routed database; a placement region for the filter tried
