@@ -422,3 +422,12 @@ Figures are at the slow corner unless a column says otherwise.
      - 
      - 
      - the region stopped check_placement inside the tool, not taken; the adder taken
+   * - `tracker-2 <tracker-2.rst>`_
+     - chip
+     - the tracker's output registers kept beside its step by a region during global placement; judged at placement
+     - tracker -0.778 (86 eps), against none failing without the region (placement estimate)
+     - 
+     - 
+     - 
+     - 
+     - not taken: the region crowded the step's logic
