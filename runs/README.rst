@@ -431,3 +431,12 @@ Figures are at the slow corner unless a column says otherwise.
      - 
      - 
      - not taken: the region crowded the step's logic
+   * - `tracker-3 <tracker-3.rst>`_
+     - chip
+     - a register for the tracker step's result ahead of the eight beams' output registers (bench 17 of 17); judged at placement and after the tree
+     - tracker -1.103 at placement; -1.872 after the tree (-0.575 without)
+     - -99.9 after the tree (-73.1 without)
+     - 
+     - 
+     - 
+     - not taken: the step's own paths got worse
