@@ -62,7 +62,9 @@ Open (each stands in `signoff/pending` with its figure, cause and attempts):
 - Chip setup -1.515 ns at slow (223 endpoints, -86.49 ns in all). 187 are in
   the tracker: the step's result reaches the eight beams' output registers
   over one net of 807 fF, since the placer put each beam's registers beside
-  its delay line, up to 700 um from the step. 11 are in the Kalman engine,
+  its delay line, up to 700 um from the step; a region holding them beside the
+  step and a register for the step's result were judged before routing and
+  not taken (runs tracker-2, tracker-3). 11 are in the Kalman engine,
   whose adder was mapped as a ripple carry chain; since this build the adder
   is a carry-select adder, proven equal to the frozen one (run kalman-2:
   -1.176 to -0.096 ns at placement). 12 are in the beam adder.
