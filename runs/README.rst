@@ -440,3 +440,12 @@ Figures are at the slow corner unless a column says otherwise.
      - 
      - 
      - not taken: the step's own paths got worse
+   * - `views-5 <views-5.rst>`_
+     - chip
+     - the shift views in the chip's sign-off tried with the session's SIGNOFF_MODE in the slice's Liberty paths
+     - 
+     - 
+     - 
+     - 
+     - 
+     - the variable is not expanded there and the check cannot run (tool row stays)
