@@ -449,3 +449,12 @@ Figures are at the slow corner unless a column says otherwise.
      - 
      - 
      - the variable is not expanded there and the check cannot run (tool row stays)
+   * - `slew-1 <slew-1.rst>`_
+     - chip
+     - the placement stage's repair given a slew margin of 50 and a capacitance margin of 20; judged after the tree
+     - -0.607 after the tree (-0.575 without)
+     - -92.3 after the tree (-73.1 without)
+     - 
+     - 
+     - 
+     - not taken
