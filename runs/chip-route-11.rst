@@ -68,8 +68,8 @@ the sign-off had not been reached then. They were reached later, as below.
 The second repair round, the GDS and the sign-off
 -------------------------------------------------
 
-The stop that ended the session also ended the repair stage after its first
-round had written its database (``5_4_repair_1``) and that database's
+The build was stopped during the repair stage, after its first round had
+written its database (``5_4_repair_1``) and that database's
 extraction. The stage's second round was run from there by a copy of
 ``flow/chip/repair.tcl`` that opens ``5_4_repair_1`` and starts its loop at
 round 2 (three changed lines, not committed), on twelve threads (cores 0 to

@@ -3,8 +3,9 @@ Run tracker-3: a register for the tracker step's result, judged at placement and
 
 Run chip-route-11's tracker misses (187 of 223 setup endpoints) end on the
 eight beams' output registers, which the placer put beside the logic that
-reads them, up to 700 um from the step (run tracker-2). The issue's remedy for
-a path that cannot close over such a distance is a pipeline register. This
+reads them, up to 700 um from the step (run tracker-2). A pipeline register is
+the usual remedy for a path that cannot close over such a distance in one
+cycle, and the latency budget has room for one (44 of 60 cycles). This
 run tried one, judged it at placement and after the clock tree, and did not
 take it.
 

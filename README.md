@@ -26,8 +26,7 @@ routed chip of its build, with its open items.
 
 The latest chip (run chip-route-11) is a clean build of commit `e25a6c3`,
 whose flow equals that of commit `56858c1` but for the chip's thread count;
-the stop that ended its session ended its repair stage after the first of two
-rounds, and the second round was run from that round's saved database by the
+the build was stopped in its repair stage after the first of two rounds, and the second round was run from that round's saved database by the
 same script started at round 2. The slice of the same build says SIGNOFF
 PASS in both modes. The chip went to GDS and the full sign-off, the own
 checks and the simulations. Its sign-off says SIGNOFF FAIL: 25 checks pass,
