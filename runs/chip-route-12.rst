@@ -1,0 +1,104 @@
+Run chip-route-12: the chip with the carry-select Kalman adder and antennas left to the last repair round
+========================================================================================================
+
+Build: ``make chip-signoff SLICE_VIEW_SOURCE=6_final SLICE_CPUS=0-10
+CHIP_CPUS=0-10 SIGNOFF_FLAGS="-j 11 --record"`` in a clone of commit
+``fa983cd`` (the carry-select Kalman adder of run kalman-2 and the antenna
+change of ``f74a307``), with the slice build of run chip-route-11 copied into
+its build folder. ``make`` wrote the slice's timing views again from that
+slice's sign-off extraction; they are byte for byte those of run
+chip-route-11, and the slice was not rebuilt. The chip ran from synthesis on
+eleven threads (cores 0 to 10).
+
+Stage times
+-----------
+
+========================  ==============  =====================================
+Stage                     this run (s)    run chip-route-11 (s)
+========================  ==============  =====================================
+synthesis                 50              (not listed)
+placement                 379             343 (eight threads)
+clock tree                1,162           1,127 (eight threads)
+global routing            1,295           755 (eight threads)
+detailed routing          4,480           6,071 (eight threads; with one
+                                          antenna round of 40 minutes)
+========================  ==============  =====================================
+
+Figures by stage
+----------------
+
+The stages' own reports (slow, ``core_clk`` group unless noted):
+
+==================================  ======================  ======================
+Figure                              run chip-route-11       this run
+==================================  ======================  ======================
+After placement (wns, tns; lane     -6.680, -81.055 ns      -4.053, -72.666 ns
+ports in)
+After the tree, ``core_clk``        -1.442 ns (Kalman       -0.575 ns (tracker
+worst endpoint                      ``k0[0]``)              ``g_output[4]``)
+After the tree (wns, tns)           -1.442, -81.040 ns      -0.791, -73.145 ns
+Global routing overflow             2 edges                 67 edges (Metal5 36,
+                                                            Metal3 14, Metal4 11)
+Routed, extracted, ``core_clk``     -2.456 ns (tap aligner) -5.470 ns (delay line
+worst endpoint                                              4's address gate)
+Routed, extracted (wns, tns)        -4.334, -199.267 ns     -5.470, -273.012 ns
+Eco stage's leaf balancing          26 removed, 1,548       3 removed, 6,127
+(delay cells)                       added; leaves 5.474 to  added; leaves 5.818 to
+                                    6.034 ns                6.322 ns
+Nets changed by the eco stage's     4,094                   10,009
+repair
+==================================  ======================  ======================
+
+The Kalman engine no longer holds the worst path after the tree. The routed
+database's worst path is new: ``_31671_`` (``nand3_1``) drives the enable of
+delay line 4's address clock gate over 601 fF, with an 8.09 ns edge, behind
+an ``inv_1`` driving 217 fF; both nets were left so by the stages before
+routing. The eco stage's leaf balancing could not pull the latest leaves in
+as run chip-route-11's did (3 delay cells removed against 26), so its band
+ends at 6.322 ns, over the 6.0 ns insertion limit, and it added four times
+as many delay cells, which made its routing longer.
+
+After the eco stage
+-------------------
+
+The eco stage took 3,916 s (no antenna rounds). Its database (``5_3_eco``)
+was judged by ``signoff run`` on a copy of ``signoff/chip.toml`` whose
+``files.odb`` names it (not committed), with ``--only
+slack,electrical,clocks,parasitics -j 4``, in a folder of its own, on cores
+11 to 14 while the repair stage ran on the others:
+
+::
+
+    PASS  parasitics   3 of 3 items passed, 134 s
+    FAIL  electrical   7 of 19 items passed, 134 s
+    FAIL  slack        29 of 36 items passed, 134 s
+    PASS  clocks       10 of 10 items passed, 232 s
+    fail setup/func/slow_1p08V_125C: -4.045 ns (at least 0), u_spine.u_beam_adder.port_q[0]$_DFF_P_/Q to u_spine.u_beam_adder.beam_sample[14]$_DFF_P_/D; 372 of 5725 endpoints miss, by 158.7 ns in all
+    fail hold/func/fast_1p32V_m40C: -0.51797 ns (at least 0), u_slice1/psum_i[9] to u_spine.u_beam_adder.port_i[29]$_DFF_P_/D; 50 of 5698 endpoints miss, by 2.368 ns in all
+    fail slew/func/slow_1p08V_125C: 193 pins over; worst _30218_/B 8.119 ns (at most 2.507)
+    fail capacitance/func/slow_1p08V_125C: 77 pins over; worst place6954/X 1175 fF (at most 600)
+
+================================  ======================  ======================
+Figure (slow unless noted)        run chip-route-10,      this run, after the
+                                  after the eco stage     eco stage
+================================  ======================  ======================
+Setup, func                       -3.227 ns, 275 eps      -4.045 ns, 372 eps
+                                  (-148.2 ns in all)      (-158.7 ns in all)
+Hold, func (worst corner)         passes                  -0.518 ns at fast, 50
+                                                          eps
+Hold, shift (worst corner)        -0.032 ns at fast       -0.518 ns at fast, 95
+                                                          eps
+Slew, capacitance pins over       236, 66                 193, 77
+Clock pin slew at typical         112.46 ps (pass)        126.16 ps (pass)
+``core_clk`` mean arrival         5.749 ns (own check,    5.803 ns (the
+                                  insertion)              sign-off's figure)
+================================  ======================  ======================
+
+The eco stage's own repairs are timed without their wires, so its slew and
+capacitance misses are left for the repair stage, as in the runs before. The
+setup and hold misses after this stage are larger than run chip-route-10's,
+with the four times larger leaf balancing and the unrepaired enable net
+above; the repair stage, which reads the extraction of these routes, was
+running when this record was written, and the route fix, the GDS and the
+full sign-off of this build were not reached. Its stage databases are kept
+in its build folder, from which ``make`` goes on with the repair stage.

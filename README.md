@@ -86,6 +86,17 @@ repair stage's last round (about an hour and a half of a build), and the
 chip's scan stitching accepts an output gate that the placer sized up. None
 of these has yet been through a full build with its sign-off.
 
+Run chip-route-12 builds the chip of commit `fa983cd` (the carry-select
+adder and the antenna change) on run chip-route-11's slice. After the clock
+tree its worst `core_clk` setup was -0.575 ns (-1.442 ns in run
+chip-route-11), but its global routing left 67 overflowed edges, a delay
+line's clock-gate enable came out of routing on a `nand3_1` driving 601 fF,
+and the eco stage's leaf balancing ended at 6.322 ns with 6,127 delay cells.
+A partial sign-off after the eco stage gives setup -4.045 ns (372
+endpoints), hold -0.518 ns at fast, and clocks passing. Its repair stage,
+GDS and full sign-off were not reached; the README's figures stay those of
+run chip-route-11.
+
 ## Release
 
 Release 1.0 is the build of commit `8f90939` (repository files as of commit
