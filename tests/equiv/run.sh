@@ -8,43 +8,42 @@ set -euo pipefail
 cd "$(dirname "$0")/../.."
 out=${EQUIV_OUT:-build/equiv}
 mkdir -p "$out"
+
+# Run a proof script with a source file in place of its placeholder
 prove() {
-  sed "s#@STEP_SV@#$1#" tests/equiv/tracker_step.ys > "$out/$2.ys"
-  yosys -q -l "$out/$2.log" "$out/$2.ys" > /dev/null 2>&1
+  local script=$1 placeholder=$2 source=$3 name=$4
+  sed "s#$placeholder#$source#" "$script" > "$out/$name.ys"
+  yosys -q -l "$out/$name.log" "$out/$name.ys" > /dev/null 2>&1
 }
-if ! prove rtl/control/dbf_tracker_step.sv tracker_step; then
-  echo "equiv: FAIL tracker step differs from its frozen form (see $out/tracker_step.log)"
-  exit 1
-fi
-grep -q "SUCCESS" "$out/tracker_step.log" || { echo "equiv: FAIL no proof result in $out/tracker_step.log"; exit 1; }
-sed 's/assign next_value\[p\] = run ? stepped : value\[p\];/assign next_value[p] = stepped;/' \
-  rtl/control/dbf_tracker_step.sv > "$out/tracker_step_bad.sv"
-if cmp -s rtl/control/dbf_tracker_step.sv "$out/tracker_step_bad.sv"; then
-  echo "equiv: FAIL the bad input could not be made"; exit 1
-fi
-if prove "$out/tracker_step_bad.sv" tracker_step_bad; then
-  echo "equiv: FAIL the proof passed on a step without run's select"; exit 1
-fi
-grep -q "model found: FAIL" "$out/tracker_step_bad.log" || { echo "equiv: FAIL bad input failed without a counterexample"; exit 1; }
-echo "equiv: PASS tracker step equals its frozen form, and the bad input fails"
+
+# Prove a block equal to its frozen form, then see the proof fail on a faulty copy
+# Arguments: what, proof script, placeholder, source, log name, text of a proof,
+# sed command that puts the fault in, the fault in words, text of a disproof.
+check() {
+  local what=$1 script=$2 placeholder=$3 source=$4 name=$5 proven=$6 fault=$7 words=$8 disproven=$9
+  if ! prove "$script" "$placeholder" "$source" "$name"; then
+    echo "equiv: FAIL $what differs from its frozen form (see $out/$name.log)"
+    exit 1
+  fi
+  grep -q "$proven" "$out/$name.log" || { echo "equiv: FAIL no proof result in $out/$name.log"; exit 1; }
+  sed "$fault" "$source" > "$out/${name}_bad.sv"
+  if cmp -s "$source" "$out/${name}_bad.sv"; then
+    echo "equiv: FAIL the $what's bad input could not be made"; exit 1
+  fi
+  if prove "$script" "$placeholder" "$out/${name}_bad.sv" "${name}_bad"; then
+    echo "equiv: FAIL the proof passed on a $what $words"; exit 1
+  fi
+  if ! grep -q "$disproven" "$out/${name}_bad.log" || grep -q "No SAT model" "$out/${name}_bad.log"; then
+    echo "equiv: FAIL the $what's bad input failed without a disproof"; exit 1
+  fi
+  echo "equiv: PASS $what equals its frozen form, and the bad input fails"
+}
+
+check "tracker step" tests/equiv/tracker_step.ys @STEP_SV@ rtl/control/dbf_tracker_step.sv tracker_step \
+  "SUCCESS" 's/assign next_value\[p\] = run ? stepped : value\[p\];/assign next_value[p] = stepped;/' \
+  "without run's select" "model found: FAIL"
 
 # The Kalman engine's adder, made a carry-select adder after the freeze
-prove_kalman() {
-  sed "s#@KALMAN_SV@#$1#" tests/equiv/kalman.ys > "$out/$2.ys"
-  yosys -q -l "$out/$2.log" "$out/$2.ys" > /dev/null 2>&1
-}
-if ! prove_kalman rtl/control/dbf_kalman.sv kalman; then
-  echo "equiv: FAIL Kalman engine differs from its frozen form (see $out/kalman.log)"
-  exit 1
-fi
-grep -q "Equivalence successfully proven" "$out/kalman.log" || { echo "equiv: FAIL no proof result in $out/kalman.log"; exit 1; }
-sed 's/alu_middle\[12\] ? alu_high_1 : alu_high_0/alu_middle[11] ? alu_high_1 : alu_high_0/' \
-  rtl/control/dbf_kalman.sv > "$out/kalman_bad.sv"
-if cmp -s rtl/control/dbf_kalman.sv "$out/kalman_bad.sv"; then
-  echo "equiv: FAIL the Kalman bad input could not be made"; exit 1
-fi
-if prove_kalman "$out/kalman_bad.sv" kalman_bad; then
-  echo "equiv: FAIL the proof passed on an engine whose upper part takes the wrong carry"; exit 1
-fi
-grep -q "Found [0-9]* unproven \$equiv cells in .equiv_status -assert" "$out/kalman_bad.log" && ! grep -q "No SAT model" "$out/kalman_bad.log" || { echo "equiv: FAIL Kalman bad input failed without unproven cells"; exit 1; }
-echo "equiv: PASS Kalman engine equals its frozen form, and the bad input fails"
+check "Kalman engine" tests/equiv/kalman.ys @KALMAN_SV@ rtl/control/dbf_kalman.sv kalman \
+  "Equivalence successfully proven" 's/alu_middle\[12\] ? alu_high_1 : alu_high_0/alu_middle[11] ? alu_high_1 : alu_high_0/' \
+  "whose upper part takes the wrong carry" 'Found [0-9]* unproven \$equiv cells in .equiv_status -assert'
