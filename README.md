@@ -26,8 +26,9 @@ routed chip of its build, with its open items.
 
 The latest chip (run chip-route-11) is a clean build of commit `e25a6c3`,
 whose flow equals that of commit `56858c1` but for the chip's thread count;
-the build was stopped in its repair stage after the first of two rounds, and the second round was run from that round's saved database by the
-same script started at round 2. The slice of the same build says SIGNOFF
+the build was stopped in its repair stage after the first of two rounds,
+and the second round was run from that round's saved database by the same
+script started at round 2. The slice of the same build says SIGNOFF
 PASS in both modes. The chip went to GDS and the full sign-off, the own
 checks and the simulations. Its sign-off says SIGNOFF FAIL: 25 checks pass,
 and routing, DRC and clocks fail only because their pending rows had nothing
@@ -38,7 +39,7 @@ Closed:
 
 - Routing (0 violations), DRC (0 markers), antennas and LVS are clean on the
   chip.
-- Clocks: clock pin slew 112.46 ps at typical (183 ps before), and the own
+- Clocks: clock pin slew 112.46 ps at typical (183 ps in run chip-route-9), and the own
   clock-tree check passes at every corner: `core_clk` insertion 5.760 ns and
   skew 0.603 ns at slow (7.266 and 1.431 ns in run chip-route-9).
 - Functional hold passes at every corner (+0.145, +0.098, +0.050 ns); flat
@@ -76,8 +77,8 @@ Open (each stands in `signoff/pending` with its figure, cause and attempts):
   of the lane nets from the pads.
 - The chip's shift-mode sign-off reads the slice's func views, since the
   configuration gives a macro one Liberty file for each corner in every mode
-  (row `shift_views`, a tool limit; signoff 1.6d, unchanged since run
-  views-4). The hand-off's comparison of the shift views against flat timing
+  (row `shift_views`, a tool limit; tried again with signoff 1.6d in runs
+  views-4 and views-5). The hand-off's comparison of the shift views against flat timing
   stands in for it.
 
 Since run chip-route-11's build, the Kalman engine's adder is a carry-select
