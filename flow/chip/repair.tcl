@@ -151,6 +151,113 @@ proc mend_limits {label} {
   puts "chip: $label, $resized buffers over a limit made buf_16, $driven gates given a buf_8, $ports slice or pad outputs given a buf_16, $repeaters memory inputs given a repeater"
 }
 
+# Length of a net's bounding box over its pins, in microns
+proc net_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      lappend xs [[$bpin getBBox] xMin]
+      lappend ys [[$bpin getBBox] yMin]
+    }
+  }
+  if {[llength $xs] < 2} {
+    return 0.0
+  }
+  return [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+# Length of a net's global route guides, in microns
+proc guide_length {net} {
+  set length 0
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    incr length [expr {max([$box dx], [$box dy])}]
+  }
+  return [ord::dbu_to_microns $length]
+}
+
+# Nets on paths under the setup margin, or holding a pin over the slew or capacitance limit
+proc critical_nets {} {
+  global setup_margin
+  set nets [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max $setup_margin] {
+    foreach point [get_property $path points] {
+      set net [get_nets -quiet -of_objects [get_property $point pin]]
+      if {$net ne ""} {
+        dict set nets [sta::sta_to_db_net $net] 1
+      }
+    }
+  }
+  foreach name [concat [limit_violators max_slew] [limit_violators max_capacitance]] {
+    set pin [flat_pin $name]
+    if {$pin ne ""} {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net ne ""} {
+        dict set nets [sta::sta_to_db_net $net] 1
+      }
+    }
+  }
+  return $nets
+}
+
+# Route again, on their shortest global routes, the critical nets whose routes detour
+# The incremental global routes of the eco stage sent nets of the column on
+# long detours around the full pair strips: on run chip-route-11's repaired
+# database 151 signal nets had guides over three times their pin span and 300
+# um, 440 mm in all, against 52 such nets after the first detailed route.
+# Their wires held the worst paths: the tracker step's result drove 789 fF of
+# wire to eight output banks, and a repeater 162 um from its load drove 3.9 mm
+# of wire (0.690 pF, a 1.503 ns edge). Each detoured net on a path under the
+# setup margin or with a pin over a limit loses its wires and is routed
+# globally alone, with no congestion iterations, so that its guides follow
+# its pins and the detailed router finds room for it near them. Routed so,
+# all 151 nets kept the detailed router at some 3,000 violations for its
+# first iterations; the 13 on failing paths did not (run detour-1).
+proc reroute_detours {label} {
+  set critical [critical_nets]
+  set nets {}
+  set before 0.0
+  set detoured 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+      continue
+    }
+    set guides [guide_length $net]
+    if {$guides <= 3 * [net_span $net] + 300} {
+      continue
+    }
+    incr detoured
+    if {[dict exists $critical $net]} {
+      lappend nets $net
+      set before [expr {$before + $guides}]
+    }
+  }
+  puts "chip: $label, $detoured detoured nets, [llength $nets] of them critical"
+  if {![llength $nets]} {
+    return
+  }
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    grt::add_net_to_route $net
+  }
+  global_route -allow_congestion -congestion_iterations 0 -verbose
+  set after [tcl::mathop::+ 0.0 {*}[lmap net $nets {guide_length $net}]]
+  puts [format "chip: %s, %d critical detoured nets routed again, guides %.0f um before and %.0f um after" \
+    $label [llength $nets] $before $after]
+}
+
 set source 5_3_eco
 set rounds 2
 for {set round 1} {$round <= $rounds} {incr round} {
@@ -175,6 +282,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   mend_limits repair_$round
   repair_stage extracted
   end_routed_repair repair_$round
+  reroute_detours repair_$round
   # Only the last round mends antennas: those of every stage before it, since
   # the routing and eco stages leave theirs, are mended here at once
   route_in_detail repair_$round [expr {$round == $rounds ? 4 : 0}]
@@ -191,4 +299,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
 read_corner_spefs $source
 report_stage_timing ${source}_extracted
 file copy -force $build_dir/reports/repair_${rounds}_drc.rpt $build_dir/reports/repair_drc.rpt
+# The shift stage after this one reads the last round's extraction
+foreach corner $chip_corners {
+  file copy -force $build_dir/${source}_$corner.spef $build_dir/5_4_repair_$corner.spef
+}
 save_chip 5_4_repair

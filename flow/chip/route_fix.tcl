@@ -2,14 +2,14 @@
 
 source $::env(PROJECT_ROOT)/flow/chip/open.tcl
 source $::env(PROJECT_ROOT)/flow/chip/routing.tcl
-open_chip 5_4_repair
+open_chip 5_4_shift
 set block [ord::get_db_block]
 set_chip_routing
 
 # Find the signal nets of the router's last violations
-# The router can end the repair stage with a few violations left, such as a
+# The router can end the repair stages with a few violations left, such as a
 # short to a supply stripe. Those nets lose their wires and are routed again.
-set report $build_dir/reports/repair_drc.rpt
+set report $build_dir/reports/shift_repair_drc.rpt
 if {![file exists $report]} {
   utl::error FLW 70 "no router report $report"
 }
