@@ -151,6 +151,51 @@ proc mend_limits {label} {
   puts "chip: $label, $resized buffers over a limit made buf_16, $driven gates given a buf_8, $ports slice or pad outputs given a buf_16, $repeaters memory inputs given a repeater"
 }
 
+# Give each gate that drives a slow edge on a path under the setup margin a buf_8
+# The kit's only XOR is xor2_1, which repair cannot size, and on the
+# extracted wires repair does not buffer a net (EST-0027). The beam adder's
+# worst path of run chip-route-11 (-1.515 ns) ran through two xor2_1 driving
+# 88.7 and 138.5 fF, 290 and 176 um away, with 1.164 and 1.824 ns edges: 3.1
+# ns of its 6.8 ns. Each logic gate or flop on such a path whose edge at a
+# load passes 0.6 ns gets a buf_8 beside it that takes all of its loads.
+# Buffers are sized by repair instead, and hold delay cells stay as they are.
+proc buffer_slow_gates {label} {
+  global setup_margin
+  set drivers [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max $setup_margin] {
+    set previous ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {$previous ne "" && [get_property $previous direction] eq "output" &&
+          [get_property $pin direction] eq "input" && [get_property $pin slew_max] > 0.6} {
+        dict set drivers [get_full_name $previous] $previous
+      }
+      set previous $pin
+    }
+  }
+  set added 0
+  dict for {name pin} $drivers {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isDoNotTouch] || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set master [[[$iterm getInst] getMaster] getName]
+    if {![string match sg13g2_* $master] || [regexp {^sg13g2_(buf|dly|IOPad|tie|lgcp|slgcp|antenna)} $master]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects $pin] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name ${label}_slow_gate_[incr added]
+    puts "chip: $label, $name ($master) given a buf_8"
+  }
+  puts "chip: $label, $added gates on paths under the setup margin given a buf_8 for a slow edge"
+}
+
 # Length of a net's bounding box over its pins, in microns
 proc net_span {net} {
   set xs {}
@@ -280,6 +325,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set_case_analysis 0 [get_ports {test_mode scan_en}]
 
   mend_limits repair_$round
+  buffer_slow_gates repair_$round
   repair_stage extracted
   end_routed_repair repair_$round
   reroute_detours repair_$round
