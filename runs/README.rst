@@ -449,6 +449,15 @@ Figures are at the slow corner unless a column says otherwise.
      - 
      - 
      - the variable is not expanded there and the check cannot run (tool row stays)
+   * - `views-6 <views-6.rst>`_
+     - chip
+     - the try of run views-4 run again with the same sign-off version
+     - 
+     - 
+     - 
+     - 
+     - 
+     - the shift session still reads the func view (tool row stays)
    * - `slew-1 <slew-1.rst>`_
      - chip
      - the placement stage's repair given a slew margin of 50 and a capacitance margin of 20; judged after the tree
@@ -467,3 +476,12 @@ Figures are at the slow corner unless a column says otherwise.
      - 67 edges
      - not run
      - 
+   * - `detour-1 <detour-1.rst>`_
+     - chip
+     - the slow stages of run chip-route-11's worst paths read: nets detoured by the eco stage's incremental global route, and weak gates; tries on its repaired database
+     - -1.506 (13 critical detoured nets routed again); -1.481 (control round)
+     - -83.5; -77.1 (control round)
+     - shift: 134 hold buffers routed clean (new shift stage)
+     - 
+     - 0 violations
+     - taken: critical detours routed again, slow gates buffered, shift hold repaired on routed wires
