@@ -9,7 +9,7 @@ set_chip_routing
 # Find the signal nets of the router's last violations
 # The router can end the repair stages with a few violations left, such as a
 # short to a supply stripe. Those nets lose their wires and are routed again.
-set report $build_dir/reports/shift_repair_drc.rpt
+set report $build_dir/reports/shift_hold_drc.rpt
 if {![file exists $report]} {
   utl::error FLW 70 "no router report $report"
 }
