@@ -479,9 +479,9 @@ Figures are at the slow corner unless a column says otherwise.
    * - `detour-1 <detour-1.rst>`_
      - chip
      - the slow stages of run chip-route-11's worst paths read: nets detoured by the eco stage's incremental global route, and weak gates; tries on its repaired database
-     - -1.506 (13 critical detoured nets routed again); -1.481 (control round)
-     - -83.5; -77.1 (control round)
-     - shift: 134 hold buffers routed clean (new shift stage)
+     - -1.163 (a round with both new passes); -1.506 (13 critical detoured nets routed again alone); -1.481 (control round)
+     - -50.7; -83.5; -77.1
+     - -0.179 at slow after the round with both passes (+0.144 control); shift: 134 hold buffers routed clean
      - 
      - 0 violations
-     - taken: critical detours routed again, slow gates buffered, shift hold repaired on routed wires
+     - taken: critical detours routed again, slow gates buffered, functional and shift hold repaired on the last extraction

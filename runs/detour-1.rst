@@ -88,6 +88,35 @@ detoured net. A pass that gives a buf_8 to each logic gate or flop driving
 an edge over 0.6 ns on a path under the setup margin found 13 gates on the
 same database, the two ``xor2_1`` among them.
 
+One round of the repair stage with both passes
+----------------------------------------------
+
+The committed repair stage with both passes (the buf_8 for slow gates before
+its repair, the rerouting of critical detoured nets after it), run as one
+more round on the same database on four threads: 15 gates were given a
+buf_8, 148 nets were detoured and 14 of them critical, and their guides went
+from 46.9 to 9.0 mm. The detailed router needed 46 minutes to reach 2
+violations (1,140 after its first iteration); the round's antenna repair then
+stopped on a name that the earlier repair round of this database had already
+given a diode (the round ran under that round's label, which a build never
+does), so the routed database before the antenna repair was extracted and
+timed by hand with the stage's own procedures.
+
+====================================  ======================  ======================  ======================
+Figure (the stage's own extraction)   before                  control round           round with both passes
+====================================  ======================  ======================  ======================
+Setup at slow (wns, tns)              -1.515, -98.915 ns      -1.481, -77.057 ns      -1.163, -50.715 ns
+Worst ``core_clk`` endpoint           beam adder              Kalman ``k1[0]``        Kalman ``k1[0]``
+                                      ``beam_sample[29]``
+Hold at slow, fast                    +0.145, +0.050 ns       +0.144, +0.047 ns       -0.179, -0.088 ns
+====================================  ======================  ======================  ======================
+
+Setup gained 0.35 ns and half its total, and the beam adder left the worst
+paths. Hold broke: the worst, sequencer into delay line 1's ``A_ADDR[6]``
+at slow (-0.179 ns), runs through nets that the round routed again after its
+hold repair, and they got faster. So the stage after the repair stage repairs
+functional hold on the last round's extraction as well as shift hold.
+
 Taken
 -----
 
@@ -95,9 +124,10 @@ Taken
   legalization and incremental global route, routes again on its shortest
   global route each detoured net that lies on a path under the setup margin
   or holds a pin over a limit.
-- A stage after the repair stage repairs hold in shift mode on the repair
-  stage's last extraction and routes its buffers. On the control's database
-  it found 127 endpoints under the 0.05 ns margin (worst -0.039 ns at fast),
+- A stage after the repair stage repairs functional hold and then shift hold
+  on the repair stage's last extraction, routing each mode's buffers. The
+  shift pass, run alone on the control's database,
+  found 127 endpoints under the 0.05 ns margin (worst -0.039 ns at fast),
   inserted 134 hold buffers, and routed them to 0 violations from 168 with no
   antenna repair, in about ten minutes.
 
