@@ -290,15 +290,37 @@ proc reroute_detours {label} {
   if {![llength $nets]} {
     return
   }
+  # The incremental router takes only nets made after its start, so each net
+  # is made anew under its own name, as in the routing repair stage. A global
+  # route of the listed nets alone, outside the incremental router, left the
+  # router's net table holding only them, and the next round's repair stopped
+  # with a segmentation fault in GlobalRouter::addDirtyNet (run
+  # chip-route-12).
+  set block [ord::get_db_block]
+  global_route -start_incremental
+  set remade {}
   foreach net $nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
-    grt::add_net_to_route $net
+    set name [$net getName]
+    set fresh [odb::dbNet_create $block "${name}_remade"]
+    $fresh setSigType [$net getSigType]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $fresh
+    }
+    foreach bterm [$net getBTerms] {
+      $bterm disconnect
+      $bterm connect $fresh
+    }
+    odb::dbNet_destroy $net
+    $fresh rename $name
+    lappend remade $fresh
   }
-  global_route -allow_congestion -congestion_iterations 0 -verbose
-  set after [tcl::mathop::+ 0.0 {*}[lmap net $nets {guide_length $net}]]
+  global_route -end_incremental -allow_congestion -congestion_iterations 0
+  set after [tcl::mathop::+ 0.0 {*}[lmap net $remade {guide_length $net}]]
   puts [format "chip: %s, %d critical detoured nets routed again, guides %.0f um before and %.0f um after" \
     $label [llength $nets] $before $after]
 }
