@@ -102,3 +102,53 @@ above; the repair stage, which reads the extraction of these routes, was
 running when this record was written, and the route fix, the GDS and the
 full sign-off of this build were not reached. Its stage databases are kept
 in its build folder, from which ``make`` goes on with the repair stage.
+
+The repair stage with the new passes
+------------------------------------
+
+The repair stage was started again at commit ``9bebca0`` of its clone
+(``fa983cd`` with the repair-stage changes of ``05f5446`` and ``a01b0e0``;
+run detour-1), on the same eleven threads, from the eco stage's database.
+
+================================  ======================  ======================
+Figure (the stage's own           after the eco stage     after round 1
+extraction, slow)
+================================  ======================  ======================
+Setup (wns, tns; lane ports       -5.063, -331.487 ns     -3.628, -108.665 ns
+out)
+Worst ``core_clk`` endpoint       beam adder              delay line 2's
+                                  ``beam_sample[14]``     ``A_WEN``
+                                  (-4.045 ns)
+Hold at slow, fast                -0.623, -3.734 ns       -0.124, -0.086 ns
+                                  (lane ports in)
+================================  ======================  ======================
+
+Round 1 made 18 buffers over a limit ``buf_16``, gave 80 gates and 51 slow
+gates a ``buf_8``, 3 slice or pad outputs a ``buf_16`` and 23 memory inputs a
+repeater; 1,305 nets changed, and 25 of the 148 detoured nets were critical
+and routed again (guides 73.8 mm to 16.3 mm). Its detailed routing took 61
+minutes to reach 0 violations (7,551 after the first iteration). The worst
+path after it runs from the write enable register of delay line 2 through a
+hold delay cell that drives 977 fF with a 6.13 ns edge, behind a ``buf_8``
+of the round driving 865 fF: nets of the round's own changes, routed anew by
+the incremental router.
+
+Round 2 stopped at its first repair on a segmentation fault in
+``GlobalRouter::addDirtyNet``: round 1 had routed the detoured nets by a
+global route of those nets alone, outside the incremental router, which left
+the router's net table holding only them. Commit ``6a9a7f7`` routes them
+through the incremental router instead (in the clone, ``5b7fc0f``). Round 2
+was then run by hand from round 1's saved database and extraction, by the
+stage's script started at round 2, on the same eleven threads (the stage's
+stamp was written for the new script by hand, so that ``make`` goes on from
+the stage after it). It gave 2 buffers ``buf_16``, 1 gate and 5 slow gates a
+``buf_8``, 2 slice or pad outputs a ``buf_16``; 342 nets changed, and 1 of
+116 detoured nets was critical (guides 6.2 to 1.1 mm, now by the incremental
+router with no congestion iterations). Its detailed routing reached 0
+violations in minutes; its antenna round then put 209 diodes in for the
+antennas of every stage before it and rerouted 229 nets, and the detailed
+router went from 14,407 violations to 145 in 80 minutes, when the build was
+stopped to give its cores to run chip-eco-1. Round 2's database before its
+antenna round (``repair_2_detailed``) and round 1's database and extraction
+are kept in the build folder; the hold stage, the GDS and the sign-off of
+this build were not reached, and its figures decide nothing yet.

@@ -84,8 +84,23 @@ Open (each stands in `signoff/pending` with its figure, cause and attempts):
 Since run chip-route-11's build, the Kalman engine's adder is a carry-select
 adder (run kalman-2), the routing and eco stages leave every antenna to the
 repair stage's last round (about an hour and a half of a build), and the
-chip's scan stitching accepts an output gate that the placer sized up. None
-of these has yet been through a full build with its sign-off.
+chip's scan stitching accepts an output gate that the placer sized up.
+
+Run detour-1 read where run chip-route-11's slow edges come from: the eco
+stage's incremental global route left 151 nets on detours of up to 5 mm
+(52 after the first detailed route), among them the tracker's 807 fF net
+(4.3 mm of wire for pins 926 um apart) and a repeater 181 um from its load
+driving 3.9 mm; and the beam adder's two `xor2_1`, which repair can neither
+size nor buffer on extracted wires, drive their long wires alone. Each round
+of the repair stage now gives gates with slow edges on paths under the setup
+margin a `buf_8`, and routes the detoured nets on such paths again through
+the incremental router with no congestion iterations; a new stage after it
+repairs functional and then shift-mode hold on the last extraction. One such
+round on run chip-route-11's repaired database took setup from -1.515 to
+-1.163 ns (-98.9 to -50.7 ns in all), against -1.481 ns for one more round
+of the old stage, and broke hold at slow (-0.179 ns), which the new hold
+stage repairs. None of this has yet been through a full build with its
+sign-off.
 
 Run chip-route-12 builds the chip of commit `fa983cd` (the carry-select
 adder and the antenna change) on run chip-route-11's slice. After the clock
@@ -94,9 +109,13 @@ chip-route-11), but its global routing left 67 overflowed edges, a delay
 line's clock-gate enable came out of routing on a `nand3_1` driving 601 fF,
 and the eco stage's leaf balancing ended at 6.322 ns with 6,127 delay cells.
 A partial sign-off after the eco stage gives setup -4.045 ns (372
-endpoints), hold -0.518 ns at fast, and clocks passing. Its repair stage,
-GDS and full sign-off were not reached; the README's figures stay those of
-run chip-route-11.
+endpoints), hold -0.518 ns at fast, and clocks passing. Its repair stage
+was run again with the new passes: after round 1, setup -3.628 ns (-108.7
+ns in all), on a delay line's write enable behind a hold delay cell driving
+977 fF. Round 2 was stopped in its antenna round's detailed routing (209
+diodes; 145 violations left after 80 minutes); its hold stage, GDS and full
+sign-off were not reached, and the README's figures stay those of run
+chip-route-11.
 
 ## Release
 
