@@ -67,9 +67,14 @@ Open (each stands in `signoff/pending` with its figure, cause and attempts):
   not taken (runs tracker-2, tracker-3). 11 are in the Kalman engine,
   whose adder was mapped as a ripple carry chain; since this build the adder
   is a carry-select adder, proven equal to the frozen one (run kalman-2:
-  -1.176 to -0.096 ns at placement). 12 are in the beam adder.
+  -1.176 to -0.096 ns at placement). 12 are in the beam adder. Run
+  detour-1 traced the tracker's net and the slowest repeaters to detours
+  left by the eco stage's incremental global route, and the beam adder's
+  misses to two `xor2_1` driving long wires; the repair stage's new passes
+  took setup to -1.163 ns in one round on this build's database.
 - Shift-mode hold -0.023 and -0.039 ns at typical and fast on 2 and 4 scan
-  inputs.
+  inputs. The flow now repairs shift hold on the routed wires in a stage of
+  its own (run detour-1), not yet through a build with its sign-off.
 - 12 slew pins (worst 2.794 ns against 2.507 ns) and 2 capacitance pins
   (730.3 fF against 600 fF at a repair buffer; 314.2 fF against 300 fF at a
   delay line's read register) at slow.
