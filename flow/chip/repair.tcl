@@ -48,6 +48,20 @@ proc flat_pin {name} {
   return [get_pins -quiet $instance[string range $name $split end]]
 }
 
+# A driver's database pin, or NULL where it has none, or its net is absent,
+# kept from repair or a clock
+proc repairable_driver {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL"} {
+    return NULL
+  }
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net isDoNotTouch] || [$net getSigType] eq "CLOCK"} {
+    return NULL
+  }
+  return $iterm
+}
+
 # Mend the drivers and memory inputs that repair cannot
 # On the extracted wires repair_design neither buffers (makeBufferedNet
 # fails, RSZ-0075) nor resizes these: it found 55 slew and 41 capacitance
@@ -103,12 +117,8 @@ proc mend_limits {label} {
   # gates stay as they are; memories, slices and pads are buffered below.
   foreach pin [lsort -unique [lmap driver $drivers {get_full_name $driver}]] {
     set pin [flat_pin $pin]
-    set iterm [sta::sta_to_db_pin $pin]
+    set iterm [repairable_driver $pin]
     if {$iterm eq "NULL"} {
-      continue
-    }
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isDoNotTouch] || [$net getSigType] eq "CLOCK"} {
       continue
     }
     set cell [get_cells -of_objects $pin]
@@ -175,12 +185,8 @@ proc buffer_slow_gates {label} {
   }
   set added 0
   dict for {name pin} $drivers {
-    set iterm [sta::sta_to_db_pin $pin]
+    set iterm [repairable_driver $pin]
     if {$iterm eq "NULL"} {
-      continue
-    }
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isDoNotTouch] || [$net getSigType] eq "CLOCK"} {
       continue
     }
     set master [[[$iterm getInst] getMaster] getName]
@@ -296,7 +302,6 @@ proc reroute_detours {label} {
   # router's net table holding only them, and the next round's repair stopped
   # with a segmentation fault in GlobalRouter::addDirtyNet (run
   # chip-route-12).
-  set block [ord::get_db_block]
   global_route -start_incremental
   set remade {}
   foreach net $nets {
@@ -304,20 +309,7 @@ proc reroute_detours {label} {
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
-    set name [$net getName]
-    set fresh [odb::dbNet_create $block "${name}_remade"]
-    $fresh setSigType [$net getSigType]
-    foreach iterm [$net getITerms] {
-      $iterm disconnect
-      $iterm connect $fresh
-    }
-    foreach bterm [$net getBTerms] {
-      $bterm disconnect
-      $bterm connect $fresh
-    }
-    odb::dbNet_destroy $net
-    $fresh rename $name
-    lappend remade $fresh
+    lappend remade [remake_net $net]
   }
   global_route -end_incremental -allow_congestion -congestion_iterations 0
   set after [tcl::mathop::+ 0.0 {*}[lmap net $remade {guide_length $net}]]

@@ -64,19 +64,7 @@ if {[llength $nets] || [llength $unrouted]} {
     }
   }
   foreach net [concat $nets $unrouted] {
-    set name [$net getName]
-    set fresh [odb::dbNet_create $block "${name}_remade"]
-    $fresh setSigType [$net getSigType]
-    foreach iterm [$net getITerms] {
-      $iterm disconnect
-      $iterm connect $fresh
-    }
-    foreach bterm [$net getBTerms] {
-      $bterm disconnect
-      $bterm connect $fresh
-    }
-    odb::dbNet_destroy $net
-    $fresh rename $name
+    remake_net $net
   }
   global_route -end_incremental -allow_congestion
   set_chip_routing

@@ -21,3 +21,23 @@ proc set_chip_routing {} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
 }
+
+# Make a net anew under its own name, with its pins, and return it
+# The incremental global router takes only nets made after its start, so a
+# net that must be routed again without a change to its pins is made anew.
+proc remake_net {net} {
+  set name [$net getName]
+  set fresh [odb::dbNet_create [ord::get_db_block] "${name}_remade"]
+  $fresh setSigType [$net getSigType]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $fresh
+  }
+  foreach bterm [$net getBTerms] {
+    $bterm disconnect
+    $bterm connect $fresh
+  }
+  odb::dbNet_destroy $net
+  $fresh rename $name
+  return $fresh
+}
