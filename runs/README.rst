@@ -469,9 +469,9 @@ Figures are at the slow corner unless a column says otherwise.
      - not taken
    * - `chip-route-12 <chip-route-12.rst>`_
      - chip
-     - the chip with the carry-select Kalman adder and antennas left to the last repair round, on run chip-route-11's slice; judged after the eco stage by a partial sign-off
-     - -4.045 after the eco stage (372 eps)
-     - -158.7
+     - the chip with the carry-select Kalman adder and antennas left to the last repair round, on run chip-route-11's slice; judged after the eco stage by a partial sign-off, then its repair stage run again with the passes of run detour-1 (stopped in round 2's antenna routing)
+     - -4.045 after the eco stage (372 eps); -3.628 after repair round 1 (the stage's own extraction)
+     - -158.7; -108.7 after repair round 1
      - func -0.518 at fast; shift -0.518 at fast
      - 67 edges
      - not run
