@@ -485,3 +485,12 @@ Figures are at the slow corner unless a column says otherwise.
      - 
      - 0 violations
      - taken: critical detours routed again, slow gates buffered, functional and shift hold repaired on the last extraction
+   * - `chip-eco-1 <chip-eco-1.rst>`_
+     - chip
+     - run chip-route-11's routed chip through one round of the new repair stage, the hold stage, routing repair, GDS and sign-off, each started by hand
+     - -1.163 (162 eps)
+     - -48.56
+     - passes in both modes at every corner (shift +0.044 at fast)
+     - 
+     - see the record
+     - best chip figures so far; slew 0 pins, capacitance 1 pin

@@ -71,13 +71,16 @@ Open (each stands in `signoff/pending` with its figure, cause and attempts):
   detour-1 traced the tracker's net and the slowest repeaters to detours
   left by the eco stage's incremental global route, and the beam adder's
   misses to two `xor2_1` driving long wires; the repair stage's new passes
-  took setup to -1.163 ns in one round on this build's database.
+  took setup to -1.163 ns in one round on this build's database (run
+  chip-eco-1, signed off with the beam adder off the worst paths).
 - Shift-mode hold -0.023 and -0.039 ns at typical and fast on 2 and 4 scan
   inputs. The flow now repairs shift hold on the routed wires in a stage of
-  its own (run detour-1), not yet through a build with its sign-off.
+  its own, and in run chip-eco-1 shift hold passes at every corner (+0.044
+  ns at fast).
 - 12 slew pins (worst 2.794 ns against 2.507 ns) and 2 capacitance pins
   (730.3 fF against 600 fF at a repair buffer; 314.2 fF against 300 fF at a
-  delay line's read register) at slow.
+  delay line's read register) at slow. In run chip-eco-1: no slew pin and
+  one capacitance pin over (71.21 fF against 64 fF at a delay line's output).
 - Capture skew on lane 0 is 1.209 ns against 1.2 ns; it moves with the routing
   of the lane nets from the pads.
 - The chip's shift-mode sign-off reads the slice's func views, since the
@@ -104,8 +107,20 @@ repairs functional and then shift-mode hold on the last extraction. One such
 round on run chip-route-11's repaired database took setup from -1.515 to
 -1.163 ns (-98.9 to -50.7 ns in all), against -1.481 ns for one more round
 of the old stage, and broke hold at slow (-0.179 ns), which the new hold
-stage repairs. None of this has yet been through a full build with its
-sign-off.
+stage repairs.
+
+Run chip-eco-1 took run chip-route-11's routed chip (commit `e25a6c3`'s
+netlist) through one round of the new repair stage, the new hold stage, the
+routing repair, final and GDS stages, and `signoff run`, each started by
+hand on the database before it. Its sign-off gives setup -1.163 ns at slow on
+162 endpoints (-48.56 ns in all; -1.515 ns, 223 and -86.49 ns in run
+chip-route-11), worst in the Kalman engine's ripple carry chain that commit
+`fa983cd` has since replaced; hold passing in both modes at every corner
+(shift +0.044 ns at fast); no slew pin over its limit (12 before); and one
+capacitance pin over (delay line 7's `A_DOUT[7]`, 71.21 fF against 64 fF).
+These are the best chip figures so far; the table below keeps run
+chip-route-11's, whose own checks and simulations were run in full. The
+new passes have not yet been through a clean build.
 
 Run chip-route-12 builds the chip of commit `fa983cd` (the carry-select
 adder and the antenna change) on run chip-route-11's slice. After the clock
