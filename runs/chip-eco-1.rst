@@ -90,3 +90,33 @@ each mode and corner.) Shift-mode hold and slew close, and setup improves
 by 0.35 ns and 38 ns in all. The worst path is now the Kalman engine's ripple
 carry chain, which main's RTL has replaced since (run kalman-2); this run
 keeps run chip-route-11's netlist.
+
+Own checks
+----------
+
+``make -k checks`` in the clone of ``e25a6c3``, with ``CHECKS_CHIP_RUN`` set
+to this run's sign-off folder and run chip-route-11's slice sign-off, on one
+core:
+
+::
+
+    flat_timing: FAIL setup WNS at slow_1p08V_125C -1.163 ns (limit >= 0.0 ns)
+    flat_timing: PASS setup WNS across the slice boundary at slow_1p08V_125C 0.481 ns (limit >= 0.0 ns)
+    flat_timing: PASS hold WNS at slow_1p08V_125C 0.140 ns (limit >= 0.0 ns)
+    flat_timing: PASS hold WNS at fast_1p32V_m40C 0.044 ns (limit >= 0.0 ns)
+    clock_trees: PASS core_clk insertion at slow_1p08V_125C 5.754 ns (limit <= 6.0 ns)
+    clock_trees: PASS core_clk skew at slow_1p08V_125C 0.593 ns (limit <= 0.8 ns)
+    capture_skew: PASS lane0 spread 1.161 ns over 108 times (limit <= 1.2 ns)
+    capture_skew: PASS lane1 spread 1.154 ns over 108 times (limit <= 1.2 ns)
+    capture_skew: PASS lane2 spread 1.170 ns over 108 times (limit <= 1.2 ns)
+    capture_skew: PASS lane3 spread 1.118 ns over 108 times (limit <= 1.2 ns)
+    output_lane_skew: PASS lane0 spread 0.529 ns over 81 times (limit <= 1.0 ns)
+    output_lane_skew: PASS lane1 spread 0.579 ns over 81 times (limit <= 1.0 ns)
+    latency: PASS alignment-buffer read to output pins 44 core_clk cycles (limit <= 60)
+
+Every own check passes but flat timing, whose only miss is the setup miss
+above, inside the spine. Capture skew on lane 0 passes (1.161 ns, against
+1.209 ns in run chip-route-11); the lane nets were not changed by this run,
+so the gain comes from their neighbours' wires and is not a fix of its cause.
+The simulations of ``make sim`` were not run on this run; the sign-off's gate
+simulation passed.

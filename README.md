@@ -82,7 +82,8 @@ Open (each stands in `signoff/pending` with its figure, cause and attempts):
   delay line's read register) at slow. In run chip-eco-1: no slew pin and
   one capacitance pin over (71.21 fF against 64 fF at a delay line's output).
 - Capture skew on lane 0 is 1.209 ns against 1.2 ns; it moves with the routing
-  of the lane nets from the pads.
+  of the lane nets from the pads. In run chip-eco-1 every lane passes (lane 0
+  1.161 ns), with the lane nets unchanged.
 - The chip's shift-mode sign-off reads the slice's func views, since the
   configuration gives a macro one Liberty file for each corner in every mode
   (row `shift_views`, a tool limit; tried again with signoff 1.6d in runs
@@ -118,6 +119,8 @@ chip-route-11), worst in the Kalman engine's ripple carry chain that commit
 `fa983cd` has since replaced; hold passing in both modes at every corner
 (shift +0.044 ns at fast); no slew pin over its limit (12 before); and one
 capacitance pin over (delay line 7's `A_DOUT[7]`, 71.21 fF against 64 fF).
+Its own checks all pass but flat timing, whose miss is that setup miss;
+capture skew passes on every lane (lane 0 1.161 ns).
 These are the best chip figures so far; the table below keeps run
 chip-route-11's, whose own checks and simulations were run in full. The
 new passes have not yet been through a clean build.
