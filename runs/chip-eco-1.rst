@@ -91,6 +91,27 @@ by 0.35 ns and 38 ns in all. The worst path is now the Kalman engine's ripple
 carry chain, which main's RTL has replaced since (run kalman-2); this run
 keeps run chip-route-11's netlist.
 
+The rest of the sign-off, and its verdict in that clone:
+
+::
+
+    PASS  gatesim      18 of 18 items passed, 416 s
+    PASS  power        8 of 8 items passed, 450 s
+    FAIL  routing      4 of 5 items passed, 552 s
+            fail pending/*: nothing fails under the pending row chip:routing: remove the row
+    PASS  mutants      2 of 2 items passed, 656 s
+    PASS  ir           2 of 2 items passed, 702 s
+    PASS  rtl          6 of 6 items passed, 943 s
+    PASS  lvs          24 of 24 items passed, 1515 s
+    FAIL  drc          3 of 4 items passed, 2462 s
+            fail pending/*: nothing fails under the pending row chip:drc: remove the row
+    SIGNOFF FAIL chip (not signed off): 25 passed; failed: routing, drc, clocks; open: slack, electrical; not applicable: frozen, rebuilt, faults, record
+    figures: ... cell_area_um2=7.2907e+05 wire_length_um=3.052e+06 power_mw=232.39 period_ns=7.2338 setup_slack_ns=-1.163 hold_slack_ns=0.043761 ...
+
+Routing, DRC and clocks fail only on rows of that clone's older pending list
+that no longer cover any miss (main removed them after run chip-route-11):
+routing, DRC, antennas and LVS are clean. Slack and electrical stay open.
+
 Own checks
 ----------
 

@@ -119,8 +119,9 @@ chip-route-11), worst in the Kalman engine's ripple carry chain that commit
 `fa983cd` has since replaced; hold passing in both modes at every corner
 (shift +0.044 ns at fast); no slew pin over its limit (12 before); and one
 capacitance pin over (delay line 7's `A_DOUT[7]`, 71.21 fF against 64 fF).
-Its own checks all pass but flat timing, whose miss is that setup miss;
-capture skew passes on every lane (lane 0 1.161 ns).
+Routing, DRC, antennas and LVS are clean, and power is 232.4 mW. Its own
+checks all pass but flat timing, whose miss is that setup miss; capture skew
+passes on every lane (lane 0 1.161 ns).
 These are the best chip figures so far; the table below keeps run
 chip-route-11's, whose own checks and simulations were run in full. The
 new passes have not yet been through a clean build.
