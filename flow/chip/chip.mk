@@ -153,12 +153,12 @@ $(CHIP_BUILD)/5_3_eco.odb: $(CHIP_STAMPS)/5_3_eco.md5 | $(CHIP_BUILD)/5_2_route.
 	$(call chip_stage,eco)
 
 # Repair again on the extraction of the first repair's routes
-$(CHIP_STAMPS)/5_4_repair.md5: $(CHIP_FLOW)/repair.tcl $(CHIP_FLOW)/routing.tcl $(CHIP_FLOW)/clock_procs.tcl $(CHIP_COMMON) $(CHIP_STAMPS)/5_3_eco.md5
+$(CHIP_STAMPS)/5_4_repair.md5: $(CHIP_FLOW)/repair.tcl $(CHIP_FLOW)/detours.tcl $(CHIP_FLOW)/routing.tcl $(CHIP_FLOW)/clock_procs.tcl $(CHIP_COMMON) $(CHIP_STAMPS)/5_3_eco.md5
 $(CHIP_BUILD)/5_4_repair.odb: $(CHIP_STAMPS)/5_4_repair.md5 | $(CHIP_BUILD)/5_3_eco.odb
 	$(call chip_stage,repair)
 
 # Repair hold in functional and then shift mode on the repair stage's last extraction
-$(CHIP_STAMPS)/5_4_shift.md5: $(CHIP_FLOW)/shift_repair.tcl constraints/chip_shift.sdc $(CHIP_FLOW)/routing.tcl $(CHIP_COMMON) $(CHIP_STAMPS)/5_4_repair.md5
+$(CHIP_STAMPS)/5_4_shift.md5: $(CHIP_FLOW)/shift_repair.tcl $(CHIP_FLOW)/detours.tcl constraints/chip_shift.sdc $(CHIP_FLOW)/routing.tcl $(CHIP_COMMON) $(CHIP_STAMPS)/5_4_repair.md5
 $(CHIP_BUILD)/5_4_shift.odb: $(CHIP_STAMPS)/5_4_shift.md5 | $(CHIP_BUILD)/5_4_repair.odb
 	$(call chip_stage,shift_repair)
 

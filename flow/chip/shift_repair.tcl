@@ -14,6 +14,7 @@
 
 source $::env(PROJECT_ROOT)/flow/chip/open.tcl
 source $::env(PROJECT_ROOT)/flow/chip/routing.tcl
+source $::env(PROJECT_ROOT)/flow/chip/detours.tcl
 if {[info exists ::env(CHIP_HOLD_MODE)]} {
   set mode shift
   set source 5_4_hold_func
@@ -45,6 +46,10 @@ if {[sta::worst_slack -min] >= $hold_margin} {
   keep_lane_nets
   repair_timing -hold -hold_margin $hold_margin
   end_routed_repair ${mode}_hold
+  # The delay cells' nets are timed with no wire, so those that the
+  # incremental router sends on detours are routed again on their shortest
+  # routes, as in the repair stage
+  reroute_detours ${mode}_hold
   route_in_detail ${mode}_hold 4
 }
 

@@ -1,0 +1,161 @@
+# Detoured nets on critical paths, routed again on their shortest routes
+# Sourced by the repair stage and the hold stage, after routing.tcl. The
+# incremental global router sends nets that a repair changes in the column on
+# long detours around the full pair strips, and a net that a repair changes is
+# timed with no wire until it is extracted (EST-0027), so no path through it
+# can be seen to fail in the round that made it.
+
+# Pins over a limit, max_slew or max_capacitance, at any corner loaded
+proc limit_violators {check} {
+  sta::redirect_string_begin
+  report_check_types -$check -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# A pin by its flat name, whose instance's brackets are part of its name
+proc flat_pin {name} {
+  set split [string last / $name]
+  set instance [string map {[ \\[ ] \\]} [string range $name 0 [expr {$split - 1}]]]
+  return [get_pins -quiet $instance[string range $name $split end]]
+}
+
+# Length of a net's bounding box over its pins, in microns
+proc net_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      lappend xs [[$bpin getBBox] xMin]
+      lappend ys [[$bpin getBBox] yMin]
+    }
+  }
+  if {[llength $xs] < 2} {
+    return 0.0
+  }
+  return [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+# Length of a net's global route guides, in microns
+proc guide_length {net} {
+  set length 0
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    incr length [expr {max([$box dx], [$box dy])}]
+  }
+  return [ord::dbu_to_microns $length]
+}
+
+# Nets on paths under the setup margin, or holding a pin over the slew or capacitance limit
+proc critical_nets {} {
+  global setup_margin
+  set nets [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max $setup_margin] {
+    foreach point [get_property $path points] {
+      set net [get_nets -quiet -of_objects [get_property $point pin]]
+      if {$net ne ""} {
+        dict set nets [sta::sta_to_db_net $net] 1
+      }
+    }
+  }
+  foreach name [concat [limit_violators max_slew] [limit_violators max_capacitance]] {
+    set pin [flat_pin $name]
+    if {$pin ne ""} {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net ne ""} {
+        dict set nets [sta::sta_to_db_net $net] 1
+      }
+    }
+  }
+  return $nets
+}
+
+# Names of the nets whose pins changed since start_routed_repair
+# Such a net is timed with no wire until it is extracted.
+proc changed_net_names {} {
+  global routed_places
+  set names [dict create]
+  dict for {name pins} [net_places] {
+    if {![dict exists $routed_places $name] || [dict get $routed_places $name] ne $pins} {
+      dict set names $name 1
+    }
+  }
+  return $names
+}
+
+# Route again, on their shortest global routes, the critical nets whose routes detour
+# The incremental global routes of the eco stage sent nets of the column on
+# long detours around the full pair strips: on run chip-route-11's repaired
+# database 151 signal nets had guides over three times their pin span and 300
+# um, 440 mm in all, against 52 such nets after the first detailed route.
+# Their wires held the worst paths: the tracker step's result drove 789 fF of
+# wire to eight output banks, and a repeater 162 um from its load drove 3.9 mm
+# of wire (0.690 pF, a 1.503 ns edge). Each detoured net on a path under the
+# setup margin or with a pin over a limit loses its wires and is routed
+# globally alone, with no congestion iterations, so that its guides follow
+# its pins and the detailed router finds room for it near them. Routed so,
+# all 151 nets kept the detailed router at some 3,000 violations for its
+# first iterations; the 13 on failing paths did not (run detour-1).
+# The nets that the round changed count as critical too, since they are timed
+# with no wire: in run chip-route-12 the first round's buf_8 on delay line 2's
+# write enable and the hold delay cell behind it drove 5.2 and 5.6 mm of
+# guides for pins 0.7 and 0.6 mm apart (865 and 977 fF, -3.628 ns at A_WEN),
+# which no round judged before they were routed.
+proc reroute_detours {label} {
+  set critical [critical_nets]
+  set changed [changed_net_names]
+  set nets {}
+  set before 0.0
+  set detoured 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+      continue
+    }
+    set guides [guide_length $net]
+    if {$guides <= 3 * [net_span $net] + 300} {
+      continue
+    }
+    incr detoured
+    if {[dict exists $critical $net] || [dict exists $changed [$net getName]]} {
+      lappend nets $net
+      set before [expr {$before + $guides}]
+    }
+  }
+  puts "chip: $label, $detoured detoured nets, [llength $nets] of them critical or changed"
+  if {![llength $nets]} {
+    return
+  }
+  # The incremental router takes only nets made after its start, so each net
+  # is made anew under its own name, as in the routing repair stage. A global
+  # route of the listed nets alone, outside the incremental router, left the
+  # router's net table holding only them, and the next round's repair stopped
+  # with a segmentation fault in GlobalRouter::addDirtyNet (run
+  # chip-route-12).
+  global_route -start_incremental
+  set remade {}
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    lappend remade [remake_net $net]
+  }
+  global_route -end_incremental -allow_congestion -congestion_iterations 0
+  set after [tcl::mathop::+ 0.0 {*}[lmap net $remade {guide_length $net}]]
+  puts [format "chip: %s, %d critical detoured nets routed again, guides %.0f um before and %.0f um after" \
+    $label [llength $nets] $before $after]
+}
