@@ -494,3 +494,21 @@ Figures are at the slow corner unless a column says otherwise.
      - 
      - see the record
      - best chip figures so far; slew 0 pins, capacitance 1 pin
+   * - `clock-3 <clock-3.rst>`_
+     - chip
+     - tree and global routing of run chip-route-12's placement with clock nets on Metal4 and Metal5 and the tree built on their estimate
+     - -6.416 on the global routes
+     - -591.5
+     - -0.239 (slow), before repair
+     - 105
+     - not run
+     - not taken: insertion unchanged after the tree, 57 overflowed Metal4 edges
+   * - `clock-4 <clock-4.rst>`_
+     - chip
+     - tree and global routing of run chip-route-12's placement with the spine's clock pins in eight groups fed from the pad
+     - -0.459 core_clk after the tree; -6.164 on the global routes
+     - -442.8 on the global routes
+     - -0.379 (slow) on the global routes
+     - 51
+     - not run
+     - insertion 4.404 ns after the tree (5.313); not taken yet: a tail of the tracker's gated output registers on the global routes (code in the flow, off)

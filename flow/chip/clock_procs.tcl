@@ -461,3 +461,119 @@ proc report_clock_trees {} {
       [tcl::mathfunc::max {*}$arrivals] [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
   }
 }
+
+# Join some clock pins to the pad's net by a branch of repeaters
+# The branch runs straight from the pad's driver to the pins' centre, with a
+# repeater every step, and its last repeater drives the pins. Gives the
+# branch's first and last repeaters.
+proc clock_branch {name pins step} {
+  global pad_net slice_root_cell
+  set block [ord::get_db_block]
+  set x 0
+  set y 0
+  foreach iterm $pins {
+    lassign [pin_place $iterm] pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+  }
+  set x [expr {$x / [llength $pins]}]
+  set y [expr {$y / [llength $pins]}]
+  lassign [[[$pad_net getFirstOutput] getInst] getLocation] start_x start_y
+  set stages [expr {max(1, int(ceil(hypot($x - $start_x, $y - $start_y) / [ord::microns_to_dbu $step])))}]
+  set net $pad_net
+  set first ""
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $slice_root_cell] ${name}_$stage]
+    $buffer setLocation [expr {$start_x + ($x - $start_x) * $stage / $stages}] [expr {$start_y + ($y - $start_y) * $stage / $stages}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    if {$first eq ""} {
+      set first $buffer
+    }
+    set net [odb::dbNet_create $block ${name}_net_$stage]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+  }
+  foreach iterm $pins {
+    if {[$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+    }
+    $iterm connect $net
+  }
+  puts "chip: clock branch $name, $stages buffers to [llength $pins] pins"
+  return [list $first $buffer]
+}
+
+# Split points into groups by place: k-means on Manhattan distance, seeded by
+# the point nearest the mean and then each point farthest from the seeds.
+# Gives each point's group index.
+proc kmeans_groups {points k iterations} {
+  set n [llength $points]
+  set sx 0.0
+  set sy 0.0
+  foreach p $points {
+    set sx [expr {$sx + [lindex $p 0]}]
+    set sy [expr {$sy + [lindex $p 1]}]
+  }
+  set mx [expr {$sx / $n}]
+  set my [expr {$sy / $n}]
+  set best 0
+  set best_distance 1e30
+  for {set i 0} {$i < $n} {incr i} {
+    lassign [lindex $points $i] x y
+    set d [expr {abs($x - $mx) + abs($y - $my)}]
+    if {$d < $best_distance} {
+      set best_distance $d
+      set best $i
+    }
+  }
+  set centers [list [lindex $points $best]]
+  while {[llength $centers] < $k} {
+    set far 0
+    set far_distance -1
+    for {set i 0} {$i < $n} {incr i} {
+      lassign [lindex $points $i] x y
+      set nearest 1e30
+      foreach c $centers {
+        set nearest [expr {min($nearest, abs($x - [lindex $c 0]) + abs($y - [lindex $c 1]))}]
+      }
+      if {$nearest > $far_distance} {
+        set far_distance $nearest
+        set far $i
+      }
+    }
+    lappend centers [lindex $points $far]
+  }
+  for {set iteration 0} {$iteration < $iterations} {incr iteration} {
+    set assign {}
+    foreach p $points {
+      lassign $p x y
+      set nearest 0
+      set nearest_distance 1e30
+      for {set c 0} {$c < $k} {incr c} {
+        set d [expr {abs($x - [lindex $centers $c 0]) + abs($y - [lindex $centers $c 1])}]
+        if {$d < $nearest_distance} {
+          set nearest_distance $d
+          set nearest $c
+        }
+      }
+      lappend assign $nearest
+    }
+    set moved {}
+    for {set c 0} {$c < $k} {incr c} {
+      set cx 0.0
+      set cy 0.0
+      set count 0
+      foreach p $points a $assign {
+        if {$a == $c} {
+          set cx [expr {$cx + [lindex $p 0]}]
+          set cy [expr {$cy + [lindex $p 1]}]
+          incr count
+        }
+      }
+      lappend moved [expr {$count ? [list [expr {$cx / $count}] [expr {$cy / $count}]] : [lindex $centers $c]}]
+    }
+    set centers $moved
+  }
+  return $assign
+}

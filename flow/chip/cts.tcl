@@ -33,6 +33,44 @@ foreach iterm $divider_pins {
 # Clone clock inverters next to their loads
 repair_clock_inverters
 
+# Split the spine's clock pins into regional groups, each fed from the pad by a branch
+# Only where the settings give groups (clock_groups).
+# The tree builder roots one H-tree for all of the spine's registers at the
+# centre of their outline, which spans the column and the north band: a
+# delay line's read register at the column's south end was reached through
+# 30 buffers by way of the north band's east half (5.18 ns before any
+# balancing, run chip-route-12's placement). The clock pins on the pad's net
+# (registers, clock gates, memories and clock inverters) are split into
+# groups by place, each group gets a branch of repeaters that runs from the
+# pad straight to its centre, and the tree builder builds a tree under each
+# branch's end. The tree builder takes the branches' first repeaters as the
+# sinks of a root tree of its own; once the trees stand, the repeaters move
+# to the pad's buffer and that root tree goes.
+set group_roots {}
+if {$clock_groups > 0} {
+  set group_pins {}
+  set group_points {}
+  foreach iterm [$pad_net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lappend group_pins $iterm
+    lappend group_points [pin_place $iterm]
+  }
+  set assign [kmeans_groups $group_points $clock_groups 30]
+  for {set c 0} {$c < $clock_groups} {incr c} {
+    set pins {}
+    foreach iterm $group_pins a $assign {
+      if {$a == $c} {
+        lappend pins $iterm
+      }
+    }
+    if {[llength $pins]} {
+      lappend group_roots [lindex [clock_branch clock_group_$c $pins $group_step] 0]
+    }
+  }
+}
+
 # Build the spine's trees
 # The kit's fanout limit of 8 binds the leaves, and the root needs buffers
 # along its long wires.
@@ -55,6 +93,30 @@ foreach iterm [[[[$block findInst pad_core_clk] findITerm p2c] getNet] getITerms
     set pad_net [[[$iterm getInst] findITerm X] getNet]
   }
 }
+
+# Join the clock groups' branches to the pad's buffer
+# Each branch's first repeater moves from the tree builder's root tree to the
+# pad's buffer, and the root tree's buffers left without loads go.
+set pruned 0
+foreach buffer $group_roots {
+  set input [$buffer findITerm A]
+  set net [$input getNet]
+  $input disconnect
+  $input connect $pad_net
+  while {$net ne "NULL" && $net ne $pad_net && ![llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set inst [$driver getInst]
+    set up [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr pruned
+    set net $up
+  }
+}
+puts "chip: [llength $group_roots] clock groups joined to the pad's buffer, $pruned root tree buffers removed"
 estimate_parasitics -placement
 
 # Buffer the tree's far loads
@@ -65,52 +127,49 @@ foreach net [core_clock_nets $pad_net] {
 puts "chip: $far_buffers buffers ahead of far clock loads"
 estimate_parasitics -placement
 
-# Join a group of clock pins to the tree's root net by a branch of repeaters
-# The branch runs straight from the pad's buffer to the pins' centre, with a
-# repeater every branch step, and ends in a buffer that drives the pins.
-proc clock_branch {name pins} {
-  global pad_net branch_step slice_root_cell
-  set block [ord::get_db_block]
-  set x 0
-  set y 0
-  foreach iterm $pins {
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    incr x $pin_x
-    incr y $pin_y
-  }
-  set x [expr {$x / [llength $pins]}]
-  set y [expr {$y / [llength $pins]}]
-  lassign [[[$pad_net getFirstOutput] getInst] getLocation] start_x start_y
-  set step [ord::microns_to_dbu $branch_step]
-  set stages [expr {max(1, int(ceil(hypot($x - $start_x, $y - $start_y) / $step)))}]
-  set net $pad_net
-  for {set stage 1} {$stage <= $stages} {incr stage} {
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $slice_root_cell] ${name}_$stage]
-    $buffer setLocation [expr {$start_x + ($x - $start_x) * $stage / $stages}] [expr {$start_y + ($y - $start_y) * $stage / $stages}]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block ${name}_net_$stage]
-    $net setSigType CLOCK
-    [$buffer findITerm X] connect $net
-  }
-  foreach iterm $pins {
-    $iterm connect $net
-  }
-  puts "chip: clock branch $name, $stages buffers to [llength $pins] pins"
-  return $buffer
-}
-
 set branches [dict create slice_clock [list $slice_pins [lmap name [instances_of $slice_master] {string cat $name /core_clk}]]]
 foreach lane {0 1} iterm $divider_pins {
   set registers [lmap pin [all_registers -clock_pins -edge_triggered -rise_clock [get_clocks tx_clk${lane}_lane]] {get_full_name $pin}]
   dict set branches lane${lane}_clock [list [list $iterm] $registers]
 }
 dict for {name branch} $branches {
-  dict set branches $name [concat $branch [clock_branch $name [lindex $branch 0]]]
+  dict set branches $name [concat $branch [lindex [clock_branch $name [lindex $branch 0] $branch_step] 1]]
 }
 global_connect
 detailed_placement -max_displacement {800 800}
 estimate_parasitics -placement
+
+# Delay each early clock group as a whole, on its branch
+# The groups' branches differ in length by up to 2 mm, so whole groups come
+# early. A chain of delay cells ahead of a branch's first repeater brings its
+# latest leaf to the latest group's, so that the leaves below need fewer cells.
+if {[llength $group_roots]} {
+  estimate_parasitics -placement
+  set group_leaves [clock_leaves]
+  set group_latest [dict create]
+  foreach root $group_roots {
+    set nets [core_clock_nets [[$root findITerm X] getNet]]
+    set latest 0.0
+    foreach net $nets {
+      if {[dict exists $group_leaves [$net getName]]} {
+        set latest [expr {max($latest, [tcl::mathfunc::max {*}[pin_arrivals [dict get $group_leaves [$net getName]]]])}]
+      }
+    }
+    dict set group_latest [$root getName] $latest
+  }
+  set groups_latest [tcl::mathfunc::max {*}[dict values $group_latest]]
+  set group_cells 0
+  foreach root $group_roots {
+    set count [expr {int(floor(($groups_latest - [dict get $group_latest [$root getName]]) / $delay_step))}]
+    puts [format "chip: clock group %s, latest leaf %.3f ns, %d delay cells" [$root getName] [dict get $group_latest [$root getName]] $count]
+    if {$count > 0} {
+      delay_chain [get_pins [$root getName]/A] $count [$root getName]_delay
+      incr group_cells $count
+    }
+  }
+  estimate_parasitics -placement
+  puts "chip: $group_cells delay cells ahead of [llength $group_roots] clock groups"
+}
 
 # Balance the leaves of the spine's tree
 # The tree builder puts the memories and the clock gates on a tree of their
