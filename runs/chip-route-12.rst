@@ -150,5 +150,68 @@ antennas of every stage before it and rerouted 229 nets, and the detailed
 router went from 14,407 violations to 145 in 80 minutes, when the build was
 stopped to give its cores to run chip-eco-1. Round 2's database before its
 antenna round (``repair_2_detailed``) and round 1's database and extraction
-are kept in the build folder; the hold stage, the GDS and the sign-off of
-this build were not reached, and its figures decide nothing yet.
+are kept in the build folder; the build was carried on from there, as
+below.
+
+Round 2's antennas, the hold stage and the sign-off
+---------------------------------------------------
+
+The build was carried on by hand from round 2's routed database before its
+antenna rounds (``repair_2_detailed``), on eleven threads (cores 0 to 10):
+
+1. the antenna rounds of ``route_in_detail`` with round 2's label, as the
+   repair stage runs them (209 diodes and 229 nets routed again, then 9 and
+   16; 3,697 s with the extraction), and the repair stage's tail unchanged;
+2. the hold stage, routing repair and final stages of commit ``08f0c34``
+   (whose hold stage also routes again the detoured nets that it changes),
+   the GDS by the commands of ``make``'s GDS stage, and ``signoff run
+   signoff/chip.toml`` in a clone of ``08f0c34`` (the RTL and constraints of
+   ``fa983cd``) with ``chip_build`` set to the build folder, ``-j 11``.
+
+The repair stage's own extraction after round 2 gives setup -4.481 ns in
+all groups, of which ``core_clk`` -1.285 ns (delay line 0's ``A_ADDR[1]``:
+its ``line_write`` register, an ``sdfrbpq_1``, drives 895 fF with a 5.6 ns
+edge); the others are the output lanes' ports and the lane registers'
+recovery in the flow's own session, which mixes the corners' divided-clock
+latency (sign-off passes them). The hold stage's functional pass found 7
+endpoints under the margin at fast, inserted 1 buffer and routed 21 detoured
+nets again (guides 92.6 to 46.7 mm); its shift pass found 259 and inserted
+37 buffers, and routed 5 again. Times: the hold stage 2,907 s, routing
+repair 5 s (no violations, no open nets), final 15 s, GDS 641 s, sign-off
+2,765 s.
+
+::
+
+    SIGNOFF FAIL chip (not signed off): 27 passed; failed: levels, record; open: slack, electrical; not applicable: frozen, rebuilt, faults
+    fail setup/func/slow_1p08V_125C: -0.69507 ns (at least 0), u_spine.u_control.u_tracker.g_head[0].rate[1]$_DFF_PN0_/Q to u_spine.u_control.u_tracker.g_output[6].read_base[0]$_DFF_PN0_/D; 332 of 5725 endpoints miss, by 86.91 ns in all
+    fail hold/func/slow_1p08V_125C: -0.024568 ns (at least 0), u_spine.u_sequencer.line_write_address[6]$_DFFE_PN0P_/Q to u_spine.g_line[2].u_line.u_memory.u_macro/A_ADDR[6]; 1 of 5698 endpoints miss
+    fail hold/func/fast_1p32V_m40C: -0.10355 ns (at least 0), ... to u_spine.g_line[2].u_line.u_memory.u_macro/A_ADDR[6]; 2 of 5698 endpoints miss, by 0.1142 ns in all
+    fail slew/func/slow_1p08V_125C: 5 pins over; worst u_spine.g_line[2].u_line.u_memory.u_macro/A_MEN 0.8933 ns (at most 0.5952), u_spine.g_line[3].u_line.u_memory.u_macro/A_MEN 0.7807 ns (at most 0.5952)
+    fail capacitance/func/slow_1p08V_125C: 2 pins over; worst place7608/X 626.7 fF (at most 600), u_spine.g_line[6].u_line.u_memory.read_data[22]$_DFF_P_/Q 307.6 fF (at most 300)
+    fail dbf_slice: .../signoff/slice/report.json says PASS, but changed since: rtl/control/dbf_kalman.sv
+
+The shift mode's hold misses are the same path (-0.025, -0.085 and -0.104
+ns at slow, typical and fast). Routing, DRC, antennas, LVS, clocks, IR drop
+and power (242.17 mW) pass. ``levels`` fails because the slice's sign-off
+was that of run chip-route-11, from before the Kalman engine's change, which
+lies outside the slice; ``record`` fails because the run was not recorded.
+The own checks were not run on this build.
+
+================================  ======================  ======================
+Figure (sign-off, slow unless     run chip-eco-1          this run
+noted)
+================================  ======================  ======================
+Setup, func                       -1.163 ns, 162 eps      -0.695 ns, 332 eps
+                                  (-48.56 ns in all)      (-86.91 ns in all)
+Hold, func and shift              passes                  -0.104 ns at fast, 2
+                                                          eps (a delay line's
+                                                          address)
+Slew, capacitance pins over       0, 1                    5, 2
+Power at typical                  232.39 mW               242.17 mW
+================================  ======================  ======================
+
+The worst setup path no longer runs through the Kalman engine: the tracker's
+step into the beams' output registers (``read_base``) holds it, as it held
+most misses of run chip-route-11. The slew misses are delay lines' ``A_MEN``
+pins, whose enable nets the repair rounds left to long wires. The layout
+picture of the final database is ``chip-route-12/layout.png``.
