@@ -127,19 +127,26 @@ chip-route-11's, whose own checks and simulations were run in full. The
 new passes have not yet been through a clean build.
 
 Run chip-route-12 builds the chip of commit `fa983cd` (the carry-select
-adder and the antenna change) on run chip-route-11's slice. After the clock
-tree its worst `core_clk` setup was -0.575 ns (-1.442 ns in run
-chip-route-11), but its global routing left 67 overflowed edges, a delay
-line's clock-gate enable came out of routing on a `nand3_1` driving 601 fF,
-and the eco stage's leaf balancing ended at 6.322 ns with 6,127 delay cells.
-A partial sign-off after the eco stage gives setup -4.045 ns (372
-endpoints), hold -0.518 ns at fast, and clocks passing. Its repair stage
-was run again with the new passes: after round 1, setup -3.628 ns (-108.7
-ns in all), on a delay line's write enable behind a hold delay cell driving
-977 fF. Round 2 was stopped in its antenna round's detailed routing (209
-diodes; 145 violations left after 80 minutes); its hold stage, GDS and full
-sign-off were not reached, and the README's figures stay those of run
-chip-route-11.
+adder and the antenna change) on run chip-route-11's slice. Its repair stage
+ran again with the new passes, and the build was carried on by hand through
+round 2's antenna rounds, the hold stage of commit `08f0c34` (which also
+routes again the detoured nets that a round changes), the routing repair,
+final and GDS stages, and `signoff run`. Its sign-off gives setup -0.695 ns
+at slow on 332 endpoints (-86.91 ns in all), worst in the tracker's step into
+a beam's output register; hold -0.104 ns at fast in both modes on one path
+into delay line 2's address; 5 slew pins (delay lines' `A_MEN`) and 2
+capacitance pins; routing, DRC, antennas and LVS clean; power 242.2 mW. Its
+`levels` check fails only because the slice's sign-off predates the Kalman
+change, and its own checks were not run. It is the best setup figure on the
+current RTL; the README's table keeps run chip-route-11's figures.
+
+Run clock-4 traced the clock tree's 5.2 ns insertion to one H-tree rooted in
+the middle of the spine, whose latest leaf is reached through 30 buffers by
+way of the north band. Splitting the spine's clock pins into eight groups,
+each fed by its own branch from the pad, lowered the insertion after the
+tree stage to 4.40 ns and global routing's overflow from 67 to 51 edges, but
+left a tail of the tracker's gated output registers late on the global
+routes; the option is in the flow and off (`clock_groups`).
 
 ## Release
 
