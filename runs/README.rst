@@ -470,12 +470,12 @@ Figures are at the slow corner unless a column says otherwise.
    * - `chip-route-12 <chip-route-12.rst>`_
      - chip
      - the chip with the carry-select Kalman adder and antennas left to the last repair round, on run chip-route-11's slice; its repair stage run again with the passes of run detour-1, then carried on by hand through round 2's antennas, the hold stage, GDS and sign-off
-     - -4.045 after the eco stage (372 eps); -3.628 after repair round 1 (the stage's own extraction); -0.695 at sign-off (332 eps)
-     - -158.7; -108.7 after repair round 1; -86.91 at sign-off
-     - func -0.518 at fast after the eco stage; at sign-off -0.104 at fast in both modes (2 eps, a delay line's address)
+     - -4.045 after the eco stage (372 eps); -3.628 after repair round 1 (the stage's own extraction); -0.695 at sign-off (332 eps); -0.589 with a third round (276 eps)
+     - -158.7; -108.7 after repair round 1; -86.91 at sign-off; -56.53 with a third round
+     - func -0.518 at fast after the eco stage; at sign-off -0.104 at fast in both modes (2 eps, a delay line's address); passes with a third round
      - 67 edges
-     - 0 markers; LVS clean
-     - slew 5 pins, capacitance 2; power 242.17 mW
+     - 0 markers; LVS clean (two rounds)
+     - taken: three repair rounds; slew 5 pins and capacitance 2 with two rounds, 1 and 0 with three; power 242.17 mW
    * - `detour-1 <detour-1.rst>`_
      - chip
      - the slow stages of run chip-route-11's worst paths read: nets detoured by the eco stage's incremental global route, and weak gates; tries on its repaired database

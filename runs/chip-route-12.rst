@@ -215,3 +215,47 @@ step into the beams' output registers (``read_base``) holds it, as it held
 most misses of run chip-route-11. The slew misses are delay lines' ``A_MEN``
 pins, whose enable nets the repair rounds left to long wires. The layout
 picture of the final database is ``chip-route-12/layout.png``.
+
+A third repair round
+--------------------
+
+In a copy of the build folder, the repair stage's round was run a third
+time, by the stage's script of commit ``08f0c34`` started at round 3 from
+round 2's database and extraction (``5_4_repair_2``), on four threads (cores
+11 to 14); then the hold stage, routing repair and final stages of the same
+commit on fourteen threads, and ``signoff run ... --only
+slack,electrical,clocks,parasitics``, as a flow with three rounds would run
+them. The round gave 4 buffers over a limit a ``buf_16``, 11 gates and 2
+slow gates a ``buf_8``, and 4 memory inputs a repeater; 304 nets changed, and
+9 of 143 detoured nets, critical or changed, were routed again (guides 26.0
+to 11.8 mm). Its one antenna round put in 6 diodes. The round took 4,251 s
+with its extraction; the hold stage's functional pass inserted 3 hold
+buffers and its shift pass 32.
+
+The round's own extraction (slow): ``core_clk`` setup -0.592 ns, hold -0.275
+ns before the hold stage. The sign-off of the final database:
+
+::
+
+    OPEN  slack        35 of 36 items passed, 87 s
+    OPEN  electrical   13 of 19 items passed, 87 s
+    PASS  clocks       10 of 10 items passed, 168 s
+    PASS  parasitics   3 of 3 items passed, 86 s
+    fail setup/func/slow_1p08V_125C: -0.58876 ns (at least 0), u_spine.u_control.u_tracker.g_head[0].rate[1]$_DFF_PN0_/Q to u_spine.u_control.u_tracker.g_output[6].read_base[0]$_DFF_PN0_/D; 276 of 5725 endpoints miss, by 56.53 ns in all
+    fail slew/func/slow_1p08V_125C: 1 pins over; worst u_spine.g_line[3].u_line.u_memory.u_macro/A_MEN 1.033 ns (at most 0.5952)
+
+The slew miss stands at every corner in both modes (0.641 ns against 0.476
+at typical, 0.418 against 0.38 at fast). Hold passes in both modes at every
+corner, and no pin is over capacitance.
+
+================================  ======================  ======================
+Figure (sign-off, slow unless     two rounds              three rounds
+noted)
+================================  ======================  ======================
+Setup, func                       -0.695 ns, 332 eps      -0.589 ns, 276 eps
+                                  (-86.91 ns in all)      (-56.53 ns in all)
+Hold, func and shift              -0.104 ns at fast       passes
+Slew, capacitance pins over       5, 2                    1, 0
+================================  ======================  ======================
+
+The repair stage now runs three rounds (``flow/chip/repair.tcl``).

@@ -182,7 +182,11 @@ proc buffer_slow_gates {label} {
 }
 
 set source 5_3_eco
-set rounds 2
+# Three rounds: on run chip-route-12 a third round, with the hold stage after
+# it, took sign-off setup from -0.695 to -0.589 ns (332 to 276 endpoints),
+# slew pins from 5 to 1 and capacitance pins from 2 to 0, and hold passed in
+# both modes; it took 71 minutes on four threads.
+set rounds 3
 for {set round 1} {$round <= $rounds} {incr round} {
   read_corner_spefs $source
   report_stage_timing ${source}_extracted

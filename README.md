@@ -137,8 +137,13 @@ a beam's output register; hold -0.104 ns at fast in both modes on one path
 into delay line 2's address; 5 slew pins (delay lines' `A_MEN`) and 2
 capacitance pins; routing, DRC, antennas and LVS clean; power 242.2 mW. Its
 `levels` check fails only because the slice's sign-off predates the Kalman
-change, and its own checks were not run. It is the best setup figure on the
-current RTL; the README's table keeps run chip-route-11's figures.
+change, and its own checks were not run. A third repair round on the same
+build, with the hold stage after it, took setup to -0.589 ns (276
+endpoints, -56.53 ns in all), hold to passing in both modes, and the limits
+to one slew pin (delay line 3's `A_MEN`) and no capacitance pin, in a
+sign-off of timing and limits; the repair stage now runs three rounds. These
+are the best figures on the current RTL; the README's table keeps run
+chip-route-11's, a clean build whose own checks were run.
 
 Run clock-4 traced the clock tree's 5.2 ns insertion to one H-tree rooted in
 the middle of the spine, whose latest leaf is reached through 30 buffers by
