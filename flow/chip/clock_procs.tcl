@@ -67,6 +67,18 @@ proc delay_chain {pins count label} {
   }
 }
 
+# Mean place of some pins in database units
+proc pins_centre {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [pin_place $iterm] pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+  }
+  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
 # Nets of the core_clk tree, from the pad through buffers, inverters and clock gates
 proc core_clock_nets {root} {
   set nets [list $root]
@@ -123,15 +135,7 @@ proc buffer_far_loads {net label} {
   }
   set added 0
   dict for {key iterms} $groups {
-    set x 0
-    set y 0
-    foreach iterm $iterms {
-      lassign [pin_place $iterm] load_x load_y
-      incr x $load_x
-      incr y $load_y
-    }
-    set x [expr {$x / [llength $iterms]}]
-    set y [expr {$y / [llength $iterms]}]
+    lassign [pins_centre $iterms] x y
     set pins [lmap iterm $iterms {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
     set stages [expr {max(1, int(ceil((abs($x - $driver_x) + abs($y - $driver_y)) / double([ord::microns_to_dbu $clock_repeater_step]))))}]
     for {set stage $stages} {$stage >= 1} {incr stage -1} {
@@ -469,15 +473,7 @@ proc report_clock_trees {} {
 proc clock_branch {name pins step} {
   global pad_net slice_root_cell
   set block [ord::get_db_block]
-  set x 0
-  set y 0
-  foreach iterm $pins {
-    lassign [pin_place $iterm] pin_x pin_y
-    incr x $pin_x
-    incr y $pin_y
-  }
-  set x [expr {$x / [llength $pins]}]
-  set y [expr {$y / [llength $pins]}]
+  lassign [pins_centre $pins] x y
   lassign [[[$pad_net getFirstOutput] getInst] getLocation] start_x start_y
   set stages [expr {max(1, int(ceil(hypot($x - $start_x, $y - $start_y) / [ord::microns_to_dbu $step])))}]
   set net $pad_net
