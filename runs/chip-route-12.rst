@@ -259,3 +259,12 @@ Slew, capacitance pins over       5, 2                    1, 0
 ================================  ======================  ======================
 
 The repair stage now runs three rounds (``flow/chip/repair.tcl``).
+
+The full sign-off of the three-round database followed (GDS by ``make``'s
+GDS commands, ``signoff run signoff/chip.toml`` with ``-j 11``)::
+
+    SIGNOFF FAIL chip (not signed off): 27 passed; failed: levels, record; open: slack, electrical; not applicable: frozen, rebuilt, faults
+
+Its slack and electrical lines are those above; routing, DRC (2,429 s),
+antennas, LVS, clocks, IR drop and power (242.2 mW) pass. ``levels`` and
+``record`` fail for the reasons given for the two-round sign-off.

@@ -140,8 +140,8 @@ capacitance pins; routing, DRC, antennas and LVS clean; power 242.2 mW. Its
 change, and its own checks were not run. A third repair round on the same
 build, with the hold stage after it, took setup to -0.589 ns (276
 endpoints, -56.53 ns in all), hold to passing in both modes, and the limits
-to one slew pin (delay line 3's `A_MEN`) and no capacitance pin, in a
-sign-off of timing and limits; the repair stage now runs three rounds. These
+to one slew pin (delay line 3's `A_MEN`) and no capacitance pin; its full
+sign-off has routing, DRC, antennas and LVS clean; the repair stage now runs three rounds. These
 are the best figures on the current RTL; the README's table keeps run
 chip-route-11's, a clean build whose own checks were run.
 
