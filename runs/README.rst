@@ -458,6 +458,15 @@ Figures are at the slow corner unless a column says otherwise.
      - 
      - 
      - the shift session still reads the func view (tool row stays)
+   * - `views-7 <views-7.rst>`_
+     - chip
+     - the try of run views-4 run again with the same sign-off version, on run chip-route-12's database
+     - 
+     - 
+     - 
+     - 
+     - 
+     - all three shift sessions still read the func views (tool row stays)
    * - `slew-1 <slew-1.rst>`_
      - chip
      - the placement stage's repair given a slew margin of 50 and a capacitance margin of 20; judged after the tree

@@ -87,7 +87,7 @@ Open (each stands in `signoff/pending` with its figure, cause and attempts):
 - The chip's shift-mode sign-off reads the slice's func views, since the
   configuration gives a macro one Liberty file for each corner in every mode
   (row `shift_views`, a tool limit; tried again with signoff 1.6d in runs
-  views-4, views-5 and views-6). The hand-off's comparison of the shift views against flat timing
+  views-4 to views-7). The hand-off's comparison of the shift views against flat timing
   stands in for it.
 
 Since run chip-route-11's build, the Kalman engine's adder is a carry-select
