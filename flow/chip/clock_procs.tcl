@@ -573,3 +573,96 @@ proc kmeans_groups {points k iterations} {
   }
   return $assign
 }
+
+# Give each clock gate a clone beside each far group of its registers
+# A gate's registers can lie far apart: the tracker's output gates clock the
+# read_base registers beside their delay lines in the column and the steering
+# registers in the north band, up to 1 mm apart, so that the tree under one
+# gate holds far-load chains and sets the tree's latest leaves (run clock-4).
+# The gate's sinks are split by k-means into the fewest groups (at most
+# max_groups) whose pins lie within the radius of their centre. The group
+# nearest the gate stays on it; every other group whose centre lies farther
+# than the reach gets a clone of the gate at that centre, on the same clock,
+# enable and test-enable nets. A clone leaves the logic as it was: its
+# registers see the same clock and the same enable. Gives the count of clones.
+proc clone_far_gates {reach radius max_groups} {
+  set block [ord::get_db_block]
+  set reach [ord::microns_to_dbu $reach]
+  set radius [ord::microns_to_dbu $radius]
+  set clones 0
+  set gates [lmap inst [$block getInsts] {expr {[$inst findITerm GATE] ne "NULL" && [$inst findITerm GCLK] ne "NULL" ? $inst : [continue]}}]
+  foreach gate $gates {
+    set out_net [[$gate findITerm GCLK] getNet]
+    if {$out_net eq "NULL"} {
+      continue
+    }
+    set sinks [lmap iterm [$out_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $sinks] < 2} {
+      continue
+    }
+    set points [lmap iterm $sinks {pin_place $iterm}]
+    for {set k 1} {$k <= min($max_groups, [llength $sinks])} {incr k} {
+      set assign [kmeans_groups $points $k 20]
+      set groups [dict create]
+      set centres [dict create]
+      foreach iterm $sinks point $points group $assign {
+        dict lappend groups $group [list $iterm {*}$point]
+      }
+      set widest 0
+      dict for {group members} $groups {
+        lassign [pins_centre [lmap member $members {lindex $member 0}]] cx cy
+        dict set centres $group [list $cx $cy]
+        foreach member $members {
+          lassign $member iterm x y
+          set widest [expr {max($widest, abs($x - $cx) + abs($y - $cy))}]
+        }
+      }
+      if {$widest <= $radius} {
+        break
+      }
+    }
+    lassign [pin_place [$gate findITerm GCLK]] gate_x gate_y
+    set home ""
+    set home_distance 1e30
+    dict for {group members} $groups {
+      lassign [dict get $centres $group] cx cy
+      set distance [expr {abs($cx - $gate_x) + abs($cy - $gate_y)}]
+      if {$distance < $home_distance} {
+        set home $group
+        set home_distance $distance
+      }
+    }
+    dict for {group members} $groups {
+      lassign [dict get $centres $group] cx cy
+      if {$group eq $home || abs($cx - $gate_x) + abs($cy - $gate_y) <= $reach} {
+        continue
+      }
+      set name clock_gate_clone_$clones
+      set clone [odb::dbInst_create $block [$gate getMaster] $name]
+      foreach mterm [[$gate getMaster] getMTerms] {
+        set pin [$mterm getName]
+        if {$pin eq "GCLK"} {
+          continue
+        }
+        set net [[$gate findITerm $pin] getNet]
+        if {$net ne "NULL"} {
+          [$clone findITerm $pin] connect $net
+        }
+      }
+      set net [odb::dbNet_create $block ${name}_clk]
+      [$clone findITerm GCLK] connect $net
+      foreach member $members {
+        set iterm [lindex $member 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      $clone setOrient [$gate getOrient]
+      $clone setLocation [expr {int($cx)}] [expr {int($cy)}]
+      $clone setPlacementStatus PLACED
+      puts [format "chip: %s clones %s for %d of its %d registers, %.0f um from it" $name [$gate getName] \
+        [llength $members] [llength $sinks] [ord::dbu_to_microns [expr {int(abs($cx - $gate_x) + abs($cy - $gate_y))}]]]
+      incr clones
+    }
+  }
+  return $clones
+}

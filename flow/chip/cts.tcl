@@ -33,6 +33,17 @@ foreach iterm $divider_pins {
 # Clone clock inverters next to their loads
 repair_clock_inverters
 
+# Clone clock gates next to their far registers
+# A gate's registers farther than gate_reach (um) get a clone of the gate, in
+# groups whose pins lie within gate_radius of their centre, at most
+# gate_groups groups a gate.
+set gate_reach 250
+set gate_radius 150
+set gate_groups 6
+if {$gate_reach > 0} {
+  puts "chip: [clone_far_gates $gate_reach $gate_radius $gate_groups] clock gate clones"
+}
+
 # Split the spine's clock pins into regional groups, each fed from the pad by a branch
 # Only where the settings give groups (clock_groups).
 # The tree builder roots one H-tree for all of the spine's registers at the

@@ -156,15 +156,17 @@ set branch_step 400
 set leaf_band 0.45
 
 # The spine's clock pins in groups by place, each with a branch from the pad
-# None for now: eight groups, with a clock reach of 400 um, lowered the
-# tree's insertion from 5.31 to 4.40 ns and global routing's overflow from 67
-# to 51 edges, but left a tail of late gated leaves on the global routes that
-# would lift the routed insertion (run clock-4).
-set clock_groups 0
+# Eight groups, with the clock gates cloned beside their far registers (the
+# tree stage) and a clock reach of 400 um, so that the branches' 280 um hops
+# get no repeater of their own: the tree's insertion after the tree stage fell
+# from 5.31 to 3.42 ns and global routing's overflow from 67 edges to none on
+# run chip-route-12's placement (run clock-5). Without the clones the groups
+# left a tail of late gated leaves on the global routes (run clock-4).
+set clock_groups 8
 set group_step 280
 
 # Clock loads farther than the reach from their driver get a buffer of their own
-set clock_reach 150
+set clock_reach 400
 set clock_group 100
 set clock_repeater_step 300
 set clock_leaf_cell sg13g2_buf_8
