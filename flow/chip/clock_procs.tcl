@@ -581,15 +581,19 @@ proc kmeans_groups {points k iterations} {
 # gate holds far-load chains and sets the tree's latest leaves (run clock-4).
 # The gate's sinks are split by k-means into the fewest groups (at most
 # max_groups) whose pins lie within the radius of their centre. The group
-# nearest the gate stays on it; every other group whose centre lies farther
-# than the reach gets a clone of the gate at that centre, on the same clock,
-# enable and test-enable nets. A clone leaves the logic as it was: its
-# registers see the same clock and the same enable. Gives the count of clones.
+# nearest the gate stays on it, and the gate moves to that group's centre if
+# it lies farther than the reach: a delay line's address gate stood 874 um
+# from all eight of its registers (run clock-5). Every other group whose
+# centre lies farther than the reach gets a clone of the gate at that centre,
+# on the same clock, enable and test-enable nets. A clone leaves the logic as
+# it was: its registers see the same clock and the same enable. Gives the
+# count of clones.
 proc clone_far_gates {reach radius max_groups} {
   set block [ord::get_db_block]
   set reach [ord::microns_to_dbu $reach]
   set radius [ord::microns_to_dbu $radius]
   set clones 0
+  set moves 0
   set gates [lmap inst [$block getInsts] {expr {[$inst findITerm GATE] ne "NULL" && [$inst findITerm GCLK] ne "NULL" ? $inst : [continue]}}]
   foreach gate $gates {
     set out_net [[$gate findITerm GCLK] getNet]
@@ -632,6 +636,15 @@ proc clone_far_gates {reach radius max_groups} {
         set home_distance $distance
       }
     }
+    if {$home_distance > $reach} {
+      lassign [dict get $centres $home] cx cy
+      lassign [pin_place [$gate findITerm GCLK]] pin_x pin_y
+      lassign [$gate getLocation] x y
+      $gate setLocation [expr {int($x + $cx - $pin_x)}] [expr {int($y + $cy - $pin_y)}]
+      puts [format "chip: %s moved %.0f um to the centre of %d of its %d registers" [$gate getName] \
+        [ord::dbu_to_microns [expr {int($home_distance)}]] [llength [dict get $groups $home]] [llength $sinks]]
+      incr moves
+    }
     dict for {group members} $groups {
       lassign [dict get $centres $group] cx cy
       if {$group eq $home || abs($cx - $gate_x) + abs($cy - $gate_y) <= $reach} {
@@ -664,5 +677,6 @@ proc clone_far_gates {reach radius max_groups} {
       incr clones
     }
   }
+  puts "chip: $moves clock gates moved to their registers"
   return $clones
 }
