@@ -520,4 +520,13 @@ Figures are at the slow corner unless a column says otherwise.
      - -0.379 (slow) on the global routes
      - 51
      - not run
-     - insertion 4.404 ns after the tree (5.313); not taken yet: a tail of the tracker's gated output registers on the global routes (code in the flow, off)
+     - insertion 4.404 ns after the tree (5.313); not taken alone: a tail of the tracker's gated output registers on the global routes; taken with the clock gate clones of run clock-5
+   * - `clock-5 <clock-5.rst>`_
+     - chip
+     - tree and global routing of run chip-route-12's placement with clock gates cloned beside their far registers, far gates moved, and the eight clock groups
+     - -0.324 after the tree; -3.913 on the global routes
+     - -15.1 after the tree; -354.1 on the global routes
+     - -0.392 (slow) on the global routes
+     - 0
+     - not run
+     - insertion 3.413 ns after the tree and 4.337 ns on the global routes (5.313 and 7.259); taken
