@@ -11,6 +11,14 @@
 # Extraction drops the router's patches, so each round's routed database is
 # written first and extracted by this script in a process of its own, started
 # with CHIP_EXTRACT set to the stage's name.
+#
+# Each round runs in a process of its own too, started with CHIP_REPAIR_ROUND
+# set to its number, on the database and extraction of the round before. A
+# round that ends is marked with the stage's input stamp, and a stage started
+# again on the same inputs goes on after the last marked round. A round takes
+# over an hour on eleven threads, and a build stopped in this stage started
+# again at round 1; runs chip-route-11 and chip-route-12 were carried on by
+# hand from the saved database of the round before, as each round now is.
 
 source $::env(PROJECT_ROOT)/flow/chip/open.tcl
 if {[info exists ::env(CHIP_EXTRACT)]} {
@@ -18,10 +26,85 @@ if {[info exists ::env(CHIP_EXTRACT)]} {
   extract_corners $::env(CHIP_EXTRACT)
   exit
 }
+
+# Three rounds: on run chip-route-12 a third round, with the hold stage after
+# it, took sign-off setup from -0.695 to -0.589 ns (332 to 276 endpoints),
+# slew pins from 5 to 1 and capacitance pins from 2 to 0, and hold passed in
+# both modes; it took 71 minutes on four threads.
+set rounds 3
+
+# Run the rounds, each in a process of its own, after the last one that ended on these inputs
+if {![info exists ::env(CHIP_REPAIR_ROUND)]} {
+  # The stamp that make wrote for this stage; a stage run by hand has none
+  # and starts at round 1
+  set inputs ""
+  set stamp $build_dir/stamps/5_4_repair.md5
+  if {[file readable $stamp]} {
+    set stream [open $stamp]
+    set inputs [string trim [read $stream]]
+    close $stream
+  }
+  set source 5_3_eco
+  set first 1
+  for {set round $rounds} {$round >= 1 && $inputs ne ""} {incr round -1} {
+    set mark $build_dir/5_4_repair_$round.done
+    if {![file readable $mark]} {
+      continue
+    }
+    set stream [open $mark]
+    set marked [string trim [read $stream]]
+    close $stream
+    if {$marked eq $inputs} {
+      set source 5_4_repair_$round
+      set first [expr {$round + 1}]
+      puts "chip: repair round $round ended earlier on these inputs, going on from $source"
+      break
+    }
+  }
+  for {set round $first} {$round <= $rounds} {incr round} {
+    set stage 5_4_repair_$round
+    file delete -force $build_dir/$stage.done
+    set ::env(CHIP_REPAIR_ROUND) $round
+    set ::env(CHIP_REPAIR_SOURCE) $source
+    exec openroad -no_init -exit -threads [ord::thread_count] -log $build_dir/logs/repair_round_$round.log \
+      $::env(PROJECT_ROOT)/flow/chip/repair.tcl >@ stdout 2>@ stderr
+    unset ::env(CHIP_REPAIR_ROUND) ::env(CHIP_REPAIR_SOURCE)
+    # Extract the round's wires in a process of its own
+    set ::env(CHIP_EXTRACT) $stage
+    exec openroad -no_init -exit -threads [ord::thread_count] -log $build_dir/logs/extract_$stage.log \
+      $::env(PROJECT_ROOT)/flow/chip/repair.tcl >@ stdout 2>@ stderr
+    unset ::env(CHIP_EXTRACT)
+    if {$inputs ne ""} {
+      set stream [open $build_dir/$stage.done w]
+      puts $stream $inputs
+      close $stream
+    }
+    set source $stage
+  }
+
+  # Report the last round on its extraction, as a round opens it
+  source $::env(PROJECT_ROOT)/flow/chip/routing.tcl
+  open_chip $source {slow fast}
+  read_chip_constraints
+  set_chip_routing
+  set_propagated_clock [all_clocks]
+  read_corner_spefs $source
+  report_stage_timing ${source}_extracted
+  file copy -force $build_dir/reports/repair_${rounds}_drc.rpt $build_dir/reports/repair_drc.rpt
+  # The shift stage after this one reads the last round's extraction
+  foreach corner $chip_corners {
+    file copy -force $build_dir/${source}_$corner.spef $build_dir/5_4_repair_$corner.spef
+  }
+  save_chip 5_4_repair
+  exit
+}
+
 source $::env(PROJECT_ROOT)/flow/chip/routing.tcl
 source $::env(PROJECT_ROOT)/flow/chip/clock_procs.tcl
 source $::env(PROJECT_ROOT)/flow/chip/detours.tcl
-open_chip 5_3_eco {slow fast}
+set source $::env(CHIP_REPAIR_SOURCE)
+set round $::env(CHIP_REPAIR_ROUND)
+open_chip $source {slow fast}
 read_chip_constraints
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad*}
 set_chip_routing
@@ -181,54 +264,31 @@ proc buffer_slow_gates {label} {
   puts "chip: $label, $added gates on paths under the setup margin given a buf_8 for a slow edge"
 }
 
-set source 5_3_eco
-# Three rounds: on run chip-route-12 a third round, with the hold stage after
-# it, took sign-off setup from -0.695 to -0.589 ns (332 to 276 endpoints),
-# slew pins from 5 to 1 and capacitance pins from 2 to 0, and hold passed in
-# both modes; it took 71 minutes on four threads.
-set rounds 3
-for {set round 1} {$round <= $rounds} {incr round} {
-  read_corner_spefs $source
-  report_stage_timing ${source}_extracted
-  start_routed_repair
-
-  # Drive the leaves whose clock pins see a slow edge with stronger buffers,
-  # now that the chains of the stage before are extracted
-  strengthen_leaf_drivers repair_$round
-
-  # Repair the nets that the constraints hold constant
-  # Repair leaves a constant net alone: the test_mode pad drove 21 pins
-  # across the die unbuffered, with a 4.056 ns edge at slow (run
-  # chip-route-7). The held ports are freed for a repair of slew and
-  # capacitance alone.
-  set_dont_use {sg13g2_buf_1}
-  unset_case_analysis [get_ports {test_mode scan_en}]
-  repair_design -max_wire_length $max_wire_length
-  set_case_analysis 0 [get_ports {test_mode scan_en}]
-
-  mend_limits repair_$round
-  buffer_slow_gates repair_$round
-  repair_stage extracted
-  end_routed_repair repair_$round
-  reroute_detours repair_$round
-  # Only the last round mends antennas: those of every stage before it, since
-  # the routing and eco stages leave theirs, are mended here at once
-  route_in_detail repair_$round [expr {$round == $rounds ? 4 : 0}]
-  set stage 5_4_repair_$round
-  save_chip $stage
-
-  # Extract the round's wires in a process of its own
-  set ::env(CHIP_EXTRACT) $stage
-  exec openroad -no_init -exit -threads [ord::thread_count] -log $build_dir/logs/extract_$stage.log \
-    $::env(PROJECT_ROOT)/flow/chip/repair.tcl >@ stdout 2>@ stderr
-  unset ::env(CHIP_EXTRACT)
-  set source $stage
-}
+# One round
 read_corner_spefs $source
 report_stage_timing ${source}_extracted
-file copy -force $build_dir/reports/repair_${rounds}_drc.rpt $build_dir/reports/repair_drc.rpt
-# The shift stage after this one reads the last round's extraction
-foreach corner $chip_corners {
-  file copy -force $build_dir/${source}_$corner.spef $build_dir/5_4_repair_$corner.spef
-}
-save_chip 5_4_repair
+start_routed_repair
+
+# Drive the leaves whose clock pins see a slow edge with stronger buffers,
+# now that the chains of the stage before are extracted
+strengthen_leaf_drivers repair_$round
+
+# Repair the nets that the constraints hold constant
+# Repair leaves a constant net alone: the test_mode pad drove 21 pins
+# across the die unbuffered, with a 4.056 ns edge at slow (run
+# chip-route-7). The held ports are freed for a repair of slew and
+# capacitance alone.
+set_dont_use {sg13g2_buf_1}
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_design -max_wire_length $max_wire_length
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+
+mend_limits repair_$round
+buffer_slow_gates repair_$round
+repair_stage extracted
+end_routed_repair repair_$round
+reroute_detours repair_$round
+# Only the last round mends antennas: those of every stage before it, since
+# the routing and eco stages leave theirs, are mended here at once
+route_in_detail repair_$round [expr {$round == $rounds ? 4 : 0}]
+save_chip 5_4_repair_$round
