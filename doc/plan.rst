@@ -650,6 +650,15 @@ Clock trees
 The chip tree is balanced to the latency that the slice's timing views give.
 Each output lane is matched within 1.0 ns across its pins.
 
+The spine's tree is built in eight regional groups of clock pins, each fed
+from the clock pad's buffer by a branch of its own, so that no register is
+reached through a tree rooted in the middle of the spine (run clock-4). A
+clock gate whose registers lie far apart gets a clone beside each far group
+of them, on the same clock and enable, and a gate that stands far from all of
+its registers moves to them (run clock-5). The memories' clock pins are in
+the groups; the slices and the output lanes' dividers take branches of their
+own from the pad's buffer, delayed so that they meet the spine's leaves.
+
 Static IR drop
 ~~~~~~~~~~~~~~
 

@@ -149,9 +149,16 @@ Run clock-4 traced the clock tree's 5.2 ns insertion to one H-tree rooted in
 the middle of the spine, whose latest leaf is reached through 30 buffers by
 way of the north band. Splitting the spine's clock pins into eight groups,
 each fed by its own branch from the pad, lowered the insertion after the
-tree stage to 4.40 ns and global routing's overflow from 67 to 51 edges, but
-left a tail of the tracker's gated output registers late on the global
-routes; the option is in the flow and off (`clock_groups`).
+tree stage to 4.40 ns, but left the tracker's gated output registers late on
+the global routes, 900 um from their clock gate. Run clock-5 gives each clock
+gate a clone beside each far group of its registers (80 clones) and moves a
+gate that stands far from all of its registers (4 gates). With the groups,
+on run chip-route-12's placement, the insertion after the tree stage is
+3.413 ns (5.313 ns before) with a quarter of the balancing cells, setup after
+the tree -0.324 ns (-0.575 ns), and on the global routes the insertion is
+4.337 ns (7.259 ns), the skew 1.220 ns (1.605 ns) and the overflow none (67
+edges). The
+flow now builds the tree so.
 
 ## Release
 
