@@ -532,10 +532,10 @@ Figures are at the slow corner unless a column says otherwise.
      - insertion 3.413 ns after the tree and 4.337 ns on the global routes (5.313 and 7.259); taken
    * - `chip-route-13 <chip-route-13.rst>`_
      - chip
-     - a clean build with the clock tree in groups and clock gate clones; reached the repair stage's first round when recorded
+     - a clean build with the clock tree in groups and clock gate clones, to the repair stage's first round
      - -2.446 core_clk routed; -0.910 core_clk after the eco stage (the stage's own extraction)
      - -124.6 after the eco stage (all groups)
      - not read at sign-off
      - none
      - 0 router violations after detailed routing and the eco stage
-     - in progress: repair, hold, GDS and sign-off not run
+     - stopped in repair round 1, whose detailed routing held 400 violations on Metal4 to TopMetal1 at iteration 22; repair, hold, GDS and sign-off not run

@@ -13,8 +13,9 @@ detailed routing. Each stage's stamp holds the md5 of its inputs, and every
 stage that ran did so on the inputs of commit ``e3d6e42``, so the build is
 that of a clean checkout of it.
 
-The build was still in its repair stage when this record was written; the
-sections below give what it reached.
+The build was stopped in the repair stage's first round, whose detailed
+routing had not converged (see the last section); the sections below give
+what it reached.
 
 Slice
 -----
@@ -78,3 +79,25 @@ Detailed routing ended with no violation, and so did the eco stage's routing.
 The routed ``core_clk`` insertion is 3.982 ns against the 6.0 ns limit
 (6.322 ns in run chip-route-12 after its eco stage), with skew 0.533 ns after
 the eco stage's balancing.
+
+The repair stage's first round
+------------------------------
+
+The round gave 17 gates a ``buf_8`` for a slow edge, changed 569 nets, and
+routed 70 detoured nets again (101 detoured, 70 of them critical or changed;
+guides 198,497 um before and 71,914 um after; 25 nets in run
+chip-route-12's first round). Its incremental global routing left 2
+overflowed edges. The detailed router's violations by iteration were:
+
+::
+
+    3728 854 714 384 348 308 286 283 269 269 252 237 219 214 214 214 214
+    549 528 527 417 403 400
+
+all of them on Metal4, Metal5 and TopMetal1 (at iteration 22: Metal4 30
+spacing and 114 shorts, Metal5 55 and 57, TopMetal1 98 and 44), with each
+iteration taking two to four minutes. Run chip-route-12's first round was
+down to 52 violations at iteration 16 and to none at iteration 41. At the
+rate of its last iterations the round could have needed three more hours
+(the router stops at iteration 64), so the build was stopped there, about an
+hour and a half into the round.

@@ -147,14 +147,15 @@ chip-route-11's, a clean build whose own checks were run.
 
 Run chip-route-13 is a clean `make signoff` with the clock tree of run
 clock-5 (commit `e3d6e42`'s inputs at every stage). Its slice says SIGNOFF
-PASS in both modes on the current RTL. The chip had reached the repair
-stage's first round when the figures here were taken: global routing with no
+PASS in both modes on the current RTL. The chip gives global routing with no
 overflow (67 edges in run chip-route-12), detailed routing with no violation
 in 1,937 s (4,480 s), the routed `core_clk` insertion 3.982 ns (6.474 ns),
 and `core_clk` setup after the eco stage -0.910 ns on the stage's own
 extraction (-4.045 ns in run chip-route-12, which its three repair rounds
-took to -0.589 ns at sign-off). Its repair, hold, GDS and sign-off stages
-have not run yet, so none of its figures is a sign-off figure.
+took to -0.589 ns at sign-off). The build was stopped in the repair stage's
+first round, whose detailed routing still held 400 violations on Metal4 to
+TopMetal1 at its 22nd iteration; its repair, hold, GDS and sign-off stages
+have not run, so none of its figures is a sign-off figure.
 
 Run clock-4 traced the clock tree's 5.2 ns insertion to one H-tree rooted in
 the middle of the spine, whose latest leaf is reached through 30 buffers by
