@@ -101,3 +101,24 @@ down to 52 violations at iteration 16 and to none at iteration 41. At the
 rate of its last iterations the round could have needed three more hours
 (the router stops at iteration 64), so the build was stopped there, about an
 hour and a half into the round.
+
+Where the violations lie
+------------------------
+
+A probe ran the first round again from the eco stage's database on the same
+eleven threads, with the detailed router stopped after iteration 6; it gave
+the same counts (3728, 854, 714, 384, ...) and 286 violations at the end:
+144 shorts on Metal4, 73 and 35 spacing violations on Metal5 and Metal4, 23
+on TopMetal1, and a few more shorts. 212 of them are against ``VDD`` or
+``VSS``, and 256 lie in the 400 by 200 um window at x 1,200 to 1,600 um, y
+1,500 to 1,700 um, over delay line 7's macro and the channel south of it.
+Every one of the 39 signal nets in them has pins on both sides of a delay
+line's macro, within its width: mostly delay line 7's read data, whose
+macro (R0, y 1,595 to 1,714 um) has its pins on its south edge while the
+placer put its read registers north of it (``read_data[12]`` at y 1,730 um).
+The round's limit mending put 26 ``buf_8`` below such memory outputs (3 um
+under the pin, legalized into the channel at y 1,546 to 1,580 um), so each
+of those nets now runs from the channel over the macro to its register, on
+the layers where the macro's supply pins and its Metal5 grid lie. The
+memory-output buffers and the placement of the delay lines' read registers
+on the far side of their macros are where the next change goes.
