@@ -119,6 +119,13 @@ placer put its read registers north of it (``read_data[12]`` at y 1,730 um).
 The round's limit mending put 26 ``buf_8`` below such memory outputs (3 um
 under the pin, legalized into the channel at y 1,546 to 1,580 um), so each
 of those nets now runs from the channel over the macro to its register, on
-the layers where the macro's supply pins and its Metal5 grid lie. The
-memory-output buffers and the placement of the delay lines' read registers
-on the far side of their macros are where the next change goes.
+the layers where the macro's supply pins and its Metal5 grid lie.
+
+A second probe ran the same round with each memory output's buffer put just
+outside the macro's edge on the side of its loads' centre (north of delay
+line 7), instead of under the pin. Its router's violations by iteration were
+3630 779 657 328 308 263 258 257 253 253 253 252 229 (229 at iteration 12
+against 237 before), still mostly Metal4 shorts; the change alone does not
+let the round converge and was not taken. The nets that cross a delay
+line's macro, and the placement of the delay lines' read registers on the
+far side of their macros' pins, are where the next change goes.
