@@ -60,6 +60,51 @@ proc guide_length {net} {
   return [ord::dbu_to_microns $length]
 }
 
+# The outlines of the memories, delay lines and tracker, as database boxes
+proc memory_boxes {} {
+  global delay_line_master tracker_master
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] in [list $delay_line_master $tracker_master]} {
+      lappend boxes [$inst getBBox]
+    }
+  }
+  return $boxes
+}
+
+# Whether a net has pins on two opposite sides of one of the boxes, facing
+# each other across it
+proc crosses_memory {net boxes} {
+  set points {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend points $x $y
+    }
+  }
+  set margin [ord::microns_to_dbu 2.0]
+  foreach box $boxes {
+    set south 0
+    set north 0
+    set west 0
+    set east 0
+    foreach {x y} $points {
+      if {$x >= [$box xMin] && $x <= [$box xMax]} {
+        if {$y <= [$box yMin] + $margin} {set south 1}
+        if {$y >= [$box yMax] - $margin} {set north 1}
+      }
+      if {$y >= [$box yMin] && $y <= [$box yMax]} {
+        if {$x <= [$box xMin] + $margin} {set west 1}
+        if {$x >= [$box xMax] - $margin} {set east 1}
+      }
+    }
+    if {($south && $north) || ($west && $east)} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Nets on paths under the setup margin, or holding a pin over the slew or capacitance limit
 proc critical_nets {} {
   global setup_margin
@@ -115,12 +160,26 @@ proc changed_net_names {} {
 # write enable and the hold delay cell behind it drove 5.2 and 5.6 mm of
 # guides for pins 0.7 and 0.6 mm apart (865 and 977 fF, -3.628 ns at A_WEN),
 # which no round judged before they were routed.
+#
+# A net with pins on both sides of a memory, within its width or height,
+# keeps the route of the incremental router, which weighs congestion. Routed
+# alone with no congestion iterations, such a net's guides run straight over
+# the memory, where the upper layers hold its supply pins and the memories'
+# Metal5 grid: run chip-route-13's first round sent 70 nets so, and its
+# detailed router held 214 to 549 violations for 22 iterations, 256 of the
+# 286 at iteration 6 over delay line 7 and the channel south of it, on nets
+# from buffers below its output pins to registers north of it. The test
+# takes any pin beyond the memory's edge, near or far, so it keeps most of
+# the column's detoured nets: 94 of 101 in the same round run again, whose
+# router then ended with no violation at iteration 30 (run chip-route-13).
 proc reroute_detours {label} {
+  set memories [memory_boxes]
   set critical [critical_nets]
   set changed [changed_net_names]
   set nets {}
   set before 0.0
   set detoured 0
+  set across 0
   foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
       continue
@@ -130,12 +189,16 @@ proc reroute_detours {label} {
       continue
     }
     incr detoured
+    if {[crosses_memory $net $memories]} {
+      incr across
+      continue
+    }
     if {[dict exists $critical $net] || [dict exists $changed [$net getName]]} {
       lappend nets $net
       set before [expr {$before + $guides}]
     }
   }
-  puts "chip: $label, $detoured detoured nets, [llength $nets] of them critical or changed"
+  puts "chip: $label, $detoured detoured nets, $across of them across a memory and kept, [llength $nets] others critical or changed"
   if {![llength $nets]} {
     return
   }
