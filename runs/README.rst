@@ -539,3 +539,12 @@ Figures are at the slow corner unless a column says otherwise.
      - none
      - 0 router violations after detailed routing and the eco stage
      - stopped in repair round 1, whose detailed routing held 400 violations on Metal4 to TopMetal1 at iteration 22; repair, hold, GDS and sign-off not run
+   * - `read-registers-1 <read-registers-1.rst>`_
+     - chip
+     - tree and global routing of run chip-route-13's placement with each delay line's read registers moved beside its output pins (four threads)
+     - -0.576 after the tree; -4.913 on the global routes
+     - -16.4 after the tree; -349.6 on the global routes
+     - -0.577 (slow) on the global routes
+     - 0
+     - not run
+     - insertion 5.040 ns on the global routes (4.337 ns in run chip-route-13); not taken
