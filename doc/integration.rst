@@ -6,9 +6,10 @@ copy beside each receive lane. Its outline is 712.80 x 695.52 um. The lane pins
 lie on its west edge and the pins to the spine on its east edge. Its supply
 pins are TopMetal1 straps, and it routes on Metal1 to Metal5.
 
-Unless a row names another run, the figures come from run slice-route-5 (the
-routed slice in the slice build ``slice6``) and from the views written from
-that database, which are kept in ``build/views-s6``.
+Unless a row names another run, the figures come from run chip-route-13, a
+clean ``make signoff``. They were read from its routed slice (slice build
+``build/slice``), from the slice's sign-off, and from the views written from
+that database into ``build/slice/views``.
 
 Views
 -----
@@ -29,17 +30,18 @@ Views
      - the same from the shift constraints, with ``rx_clk`` held low as the chip holds it in shift
    * - ``dbf_slice_slow.sdc``, ``_typ.sdc``, ``_fast.sdc``
      - the functional constraints that each model was written with, without
-       the driving cells
+       the driving cells (``dbf_slice_shift_slow.sdc`` and the others hold the
+       shift constraints of the shift models)
    * - ``dbf_slice.gds``
      - the slice's final layout with its metal fill, copied only when the
        views come from the routed slice
 
 ``SLICE_VIEW_SOURCE`` selects the database. CI writes the views from the placed
 slice (``3_place``), whose clocks are ideal, so its models carry no clock
-latency. ``make signoff`` writes them from the routed slice (``6_final``) and its
-extraction. Pass ``SLICE_VIEW_SOURCE=6_final`` to every chip target that should
-read the routed views, because with the default, make rewrites them from the
-placed slice.
+latency. ``make signoff`` writes them from the routed slice (``6_final``) and
+the corner extraction of the slice's sign-off run. Pass
+``SLICE_VIEW_SOURCE=6_final`` to every chip target that should read the routed
+views, because with the default, make rewrites them from the placed slice.
 
 To write the views of a finished slice build without running its flow, name
 the build, its sign-off run and a folder of your own, and set
@@ -92,9 +94,9 @@ all four groups of spine pins around the die centre.
      - 1692.00, 1077.30
      - east, lane 3
 
-The corners are those of the chip build ``chip8`` (run chip-grt-5). The channel
-between the two slices of one side is 18.90 um, against the limit of
-40 um.
+The corners are those of the chip's macro placement in run chip-route-13. The
+channel between the two slices of one side is 18.90 um, against the
+specification's limit of 40 um.
 
 Pins
 ----
@@ -157,8 +159,9 @@ chip's own TopMetal1 off the slices. The chip flow cuts its TopMetal1 straps
 The chip places no cells in the channel between the two slices of one side. It
 puts a placement blockage there and removes the rows. The slice's GDS carries
 its own metal fill on Metal1 to Metal5, drawn up to 35% in every 40 um tile and
-at least 1 um inside the outline, so the chip's density windows over a slice
-pass with no chip fill inside it. Keep the chip's fill out of the slices.
+at least 1 um inside the outline. With this fill, the chip's density windows
+over a slice were estimated in run slice-route-5 to pass with no chip fill
+inside the slice. Keep the chip's fill out of the slices.
 
 Power
 -----
@@ -183,11 +186,11 @@ the slice 1.0% inside.
    * - slice IR drop, ``VDD``
      - 1.0%
      - 0.096% (1.16 mV)
-     - slice-route-5, sign-off
+     - chip-route-13, sign-off
    * - slice IR drop, ``VSS``
      - 1.0%
      - 0.078% (0.93 mV)
-     - slice-route-5, sign-off
+     - chip-route-13, sign-off
    * - chip IR drop, ``VDD`` and ``VSS``
      - 2.0%
      - 0.34% and 0.62%
@@ -195,7 +198,7 @@ the slice 1.0% inside.
    * - slice power at typical, workload
      -
      - 20.3 mW
-     - slice-route-5, sign-off
+     - chip-route-13, sign-off
 
 The slice's figure takes ideal supplies at its TopMetal1 pins. The chip's
 figure comes from run chip-route-3, which held the slice of run slice-route-4.
@@ -210,7 +213,7 @@ these figures at the transition that it delivers to the pin, so that the
 slice's registers are clocked with the spine's. The table below gives the
 latency at the smallest transition of the tables.
 
-.. list-table:: Clock latency in the views of run slice-route-5 (ns, earliest to latest register)
+.. list-table:: Clock latency in the views of run chip-route-13 (ns, earliest to latest register)
    :header-rows: 1
 
    * - Pin edge
@@ -220,31 +223,31 @@ latency at the smallest transition of the tables.
      - Fast
    * - ``core_clk`` rising
      - every ``core_clk`` register
-     - 1.220 to 1.459
-     - 0.804 to 0.957
-     - 0.562 to 0.677
+     - 1.256 to 1.489
+     - 0.820 to 0.972
+     - 0.563 to 0.681
    * - ``rx_clk`` rising
      - rising-edge lane registers
-     - 1.126 to 1.199
-     - 0.720 to 0.765
-     - 0.483 to 0.516
+     - 1.161 to 1.238
+     - 0.727 to 0.772
+     - 0.482 to 0.508
    * - ``rx_clk`` falling
      - falling-edge capture flops
-     - 0.456 to 0.486
-     - 0.289 to 0.309
-     - 0.187 to 0.201
+     - 0.479 to 0.511
+     - 0.297 to 0.317
+     - 0.189 to 0.203
 
 The rising-edge capture flops are delayed by the clock pad's edge difference,
 which is why the two ``rx_clk`` rows lie about 0.7 ns apart at the slow corner.
 The lane inputs are timed against the pin, so the chip need not balance
-``rx_clk`` to the slice. The latency counts towards the insertion limit of
-3.5 ns from the pad.
+``rx_clk`` to the slice. The latency counts towards the specification's
+insertion limit of 3.5 ns from the pad.
 
-The views are written with an ideal clock transition at the pin and the flow's
-own extraction. The slice's sign-off drives every pin from an
-``sg13g2_buf_4`` and applies 5% OCV, and it finds the ``core_clk`` port
-registers later than the views do, at a mean of 1.597 ns at slow, 1.013 ns at
-typical and 0.684 ns at fast.
+The latency arcs are written from the sign-off's extraction, at the clock
+transitions of the tables and without the OCV derates. The slice's sign-off
+drives every pin from an ``sg13g2_buf_4`` and applies 5% OCV, and it finds the
+``core_clk`` port registers later than the views do, at a mean of 1.598 ns at
+slow, 1.013 ns at typical and 0.685 ns at fast.
 
 Timing at the boundary
 ----------------------
@@ -290,8 +293,9 @@ in its shift mode too, these pins stay untimed there:
   only
 
 These paths are timed in the slice's own shift mode. Its sign-off in run
-slice-route-5 gives +0.611 ns of setup at ``scan_through`` at slow (1.17 ns from
-``rx_data[2]``) and +0.047 ns of hold at fast, the worst of the shift mode.
+chip-route-13 gives +0.702 ns of setup at ``scan_through`` at slow (1.10 ns
+from ``rx_data[2]``) and +0.045 ns of hold at fast, the worst of the shift
+mode.
 
 Test
 ----
@@ -315,15 +319,16 @@ Checks on the slice at the chip level
 
 The chip's sign-off (``signoff/chip.toml``) takes the slice as a hardened block
 with its LEF, GDS and three timing models, and reads the slice's own sign-off
-report. The last results are those of the chip's sign-off in run chip-route-3,
-which held the slice of run slice-route-4.
+report. Run chip-route-13 stopped in the chip's repair stage and did not reach
+the chip's sign-off, so the results below are those of the chip's sign-off in
+run chip-route-3, which held the slice of run slice-route-4.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - What it holds the slice to
-     - Last result
+     - Result
    * - ``macros``
      - inside the die, on the manufacturing grid, overlapping nothing, supply
        pins reached by the grid, the LEF that the chip's layout was made with,
@@ -347,15 +352,17 @@ which held the slice of run slice-route-4.
 
 The project's own checks (``make checks``, ``flow/checks.mk``) read the final
 netlists and extracted parasitics of both levels' sign-off runs flat, so they
-see what the models leave out. The last results are those of run checks-2, on
-the chip of run chip-route-3 and the slice of run slice-route-4.
+see what the models leave out. Run chip-route-13 did not reach these checks.
+The results below are those of run checks-2, on the chip of run chip-route-3
+and the slice of run slice-route-4, except the slice's utilization, which was
+read from the slice of run chip-route-13 with the check's own script.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - What it measures
-     - Last result
+     - Result
    * - ``flat-timing``
      - setup at slow and hold at slow and fast, over all paths and over the
        paths that cross the slice's pins
@@ -373,7 +380,7 @@ the chip of run chip-route-3 and the slice of run slice-route-4.
        1.2 ns limit
    * - ``slice-utilization``
      - the slice's starting utilization, read from its database, against 56%
-     - 55.95%
+     - 55.79%
 
 The chip floorplan check also holds each slice to its orientation, quadrant
 and core edge, the channel to at most 40 um, the chip's TopMetal1 off the
@@ -384,3 +391,4 @@ of every slice inside the chip netlist, 12 of 12 chains in run sim-2.
 These checks ran on the chips of runs chip-route-5 (on the slice of run
 slice-route-5) and chip-route-6 (on the slice of run slice-route-6, which differs
 only in its lane data nets) with the results in runs checks-3 and checks-4.
+The build of run chip-route-13 holds no result of either check.
