@@ -14,8 +14,13 @@ stage that ran did so on the inputs of commit ``e3d6e42``, so the build is
 that of a clean checkout of it.
 
 The build was stopped in the repair stage's first round, whose detailed
-routing had not converged (see the last section); the sections below give
-what it reached.
+routing had not converged (see "The repair stage's first round"). Commit
+``010f2b9`` keeps the incremental route of detoured nets that cross a
+memory; the first round was run again with it (see "The repair stage with
+memory-crossing nets kept"), and ``make signoff`` went on from the second
+round in the same checkout, brought forward to ``010f2b9``. That commit
+changes only the repair and hold stages' inputs, so every stage ran on the
+inputs of ``010f2b9``.
 
 Slice
 -----
@@ -129,3 +134,70 @@ against 237 before), still mostly Metal4 shorts; the change alone does not
 let the round converge and was not taken. The nets that cross a delay
 line's macro, and the placement of the delay lines' read registers on the
 far side of their macros' pins, are where the next change goes.
+
+The repair stage with memory-crossing nets kept
+-----------------------------------------------
+
+Commit ``010f2b9`` leaves out of the detour routing every net with pins on
+two opposite sides of a delay line's or the tracker's macro, within its
+width or height. Such a net keeps the route that the incremental router gave
+it. The first round was run again with it from the eco stage's database, by
+the stage's script started at round 1, on the same eleven threads (cores 0
+to 10), and then extracted by the same script. The round and its extraction
+were taken into the build folder and marked with the stage's input stamp,
+which ``md5sum`` of the stage's inputs in the checkout gave, so ``make``
+went on from round 2 as a build stopped after round 1 does.
+
+::
+
+    chip: repair_1, 13 buffers over a limit made buf_16, 54 gates given a buf_8, 0 slice or pad outputs given a buf_16, 21 memory inputs given a repeater
+    chip: repair_1, 17 gates on paths under the setup margin given a buf_8 for a slow edge
+    chip: repair_1, 101 detoured nets, 94 of them across a memory and kept, 5 others critical or changed
+    chip: repair_1, 5 critical detoured nets routed again, guides 13932 um before and 1246 um after
+
+The test also takes nets whose pins lie far beyond the memory, so it keeps
+most of the column's detoured nets. The detailed router's violations by
+iteration were
+
+::
+
+    4483 602 510 160 111 98 80 74 74 61 61 53 53 53 53 53 105 46 27 27
+    8 8 8 11 8 8 5 5 5 5 0
+
+and the round took 34 minutes (the stopped round had run 90 minutes to
+iteration 22). Rounds 2 and 3 ran in the build itself:
+
+==========================  ================  ================  ================
+Round                       1                 2                 3
+==========================  ================  ================  ================
+Buffers made ``buf_16``     13                3                 0
+Gates given a ``buf_8``     54 and 17 slow    3 and 3 slow      1 and 3 slow
+Memory inputs given a       21                5                 1
+repeater
+Nets changed                569               207               188
+Detoured nets (kept as      101 (94)          88 (86)           87 (85)
+crossing a memory)
+Detailed routing            30 iterations,    8 iterations,     5 iterations,
+                            0 violations      0 violations      0 violations
+``core_clk`` worst on the   -1.270 ns (delay  -0.505 ns (beam
+round's extraction          line 4's          adder
+                            ``read_data[3]``) ``beam_sample
+                                              [31]``)
+==========================  ================  ================  ================
+
+After round 1 the worst path runs from delay line 4's ``A_DOUT[3]`` through
+a ``buf_8`` that drives 831 fF to a ``buf_16``: a read bit whose register
+lies beyond the macro, on a net that keeps its detour. Round 2's repair
+took it off the worst paths. The other groups' worst figures in these
+reports (the output lanes' pins at -2.8 ns) are those of the corner mixing
+described above.
+
+The last round's antenna repair put in 239 diodes and routed 238 nets
+again; the detailed router then went from 11,015 violations to 5 at
+iteration 37 and stayed there to iteration 64. The 5 are shorts to ``VSS``
+on Metal5 at delay line 7's south edge (y 1,598 to 1,617 um), on nets that
+cross the macro (the tap aligner's ``newest_word[18]``, a hold cell's net,
+delay line 0's address gate enable, delay line 7's ``read_data[23]``). The
+stage's next antenna round put in 10 diodes and routed 18 nets again, and
+its router went from 1,192 violations to 35 by iteration 7 and held them
+there.

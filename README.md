@@ -168,12 +168,14 @@ the slice and then the chip, and then the project's own checks (`make checks`:
 flat timing, clock trees, capture skew, output lane skew, slice utilization,
 latency), the routed slice's floorplan and scan check (`make
 slice-final-check`) and simulations (`make sim`: scan shift, four-state reset).
-It took over six hours with its sign-off in run chip-route-11 (the slice and
-its views 44 minutes, the chip's detailed routing 1.7 hours on eight threads,
-its eco stage 1.6 hours, its second repair stage about an hour, the GDS 10
-minutes and the chip's sign-off 45 minutes) and runs outside CI. The chip's
-stages now take fourteen threads, and the antennas are left to the last
-repair round; no full build has yet been timed with both.
+It runs outside CI. In run chip-route-13, on eleven threads, the slice with
+its sign-off and views took about 40 minutes, and the chip's stages through
+the eco stage 1.5 hours (placement 6 minutes, clock tree 11, global routing 13,
+detailed routing 32, eco 22). Each repair round took 12 to 35 minutes before
+its antenna repair, and each antenna round of the last repair round runs up
+to 64 router iterations (about 40 minutes) while the router holds a few
+shorts. The chip's sign-off took 46 minutes in run chip-route-12, most of it
+DRC.
 
 `make handoff` collects the views of the sign-off databases (chip GDS,
 netlists and SPEF; slice LEF, GDS, netlist and Liberty models of both modes;
