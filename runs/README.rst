@@ -532,13 +532,13 @@ Figures are at the slow corner unless a column says otherwise.
      - insertion 3.413 ns after the tree and 4.337 ns on the global routes (5.313 and 7.259); taken
    * - `chip-route-13 <chip-route-13.rst>`_
      - chip
-     - a clean build with the clock tree in groups and clock gate clones, to the repair stage's first round
-     - -2.446 core_clk routed; -0.910 core_clk after the eco stage (the stage's own extraction)
-     - -124.6 after the eco stage (all groups)
-     - not read at sign-off
+     - a clean build with the clock tree in groups and clock gate clones, through three repair rounds into the hold stage; round 3's database before its antenna rounds taken through GDS and sign-off by hand
+     - -0.377 core_clk at sign-off (round 3 before its antennas); -0.409 on the repair stage's own extraction after round 3
+     - -17.48 (146 endpoints) at sign-off
+     - +0.139 / +0.049 func (slow, fast); shift -0.045 at fast, 2 endpoints
      - none
-     - 0 router violations after detailed routing and the eco stage
-     - stopped in repair round 1, whose detailed routing held 400 violations on Metal4 to TopMetal1 at iteration 22; repair, hold, GDS and sign-off not run
+     - 0 markers at sign-off; 0 router violations in rounds 1 to 3 before their antennas
+     - cell area 689,800 (sign-off record)
    * - `read-registers-1 <read-registers-1.rst>`_
      - chip
      - tree and global routing of run chip-route-13's placement with each delay line's read registers moved beside its output pins (four threads)

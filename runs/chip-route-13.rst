@@ -199,5 +199,58 @@ on Metal5 at delay line 7's south edge (y 1,598 to 1,617 um), on nets that
 cross the macro (the tap aligner's ``newest_word[18]``, a hold cell's net,
 delay line 0's address gate enable, delay line 7's ``read_data[23]``). The
 stage's next antenna round put in 10 diodes and routed 18 nets again, and
-its router went from 1,192 violations to 35 by iteration 7 and held them
-there.
+its router ended at iteration 64 too. No antenna was left after it. The
+stage took 9,059 s in this invocation (rounds 2 and 3 with their
+extractions). Its own extraction after round 3 puts ``core_clk`` at -0.409
+ns (the beam adder's ``beam_sample[31]``) and hold at slow at +0.099 ns.
+
+The hold stage followed. Its functional pass found hold at fast at -0.016
+ns, changed 30 nets, kept 66 of 68 detoured nets as crossing a memory, and
+its router reached 2 violations at iteration 5 and held them past iteration
+40, when the figures below were taken. The build was still in that stage.
+
+The third round signed off by hand
+----------------------------------
+
+Round 3's routed database before its antenna rounds
+(``repair_3_detailed``, no router violation) was taken, in a folder of its
+own, through the final stage, the GDS by the commands of ``make``'s GDS
+stage (547 s), and ``signoff run signoff/chip.toml`` with ``-j 4`` on cores
+11 to 14, with the slice views and slice sign-off of this build. It has no
+antenna repair and no hold stage, so its antenna and shift-mode hold misses
+are expected; the rest is a sign-off of this build's repair::
+
+    SIGNOFF FAIL chip (not signed off): 27 passed; failed: antenna, record; open: slack, electrical; not applicable: frozen, rebuilt, faults
+    slack setup/func/slow_1p08V_125C fail -0.37719 ns (at least 0), u_spine.u_beam_adder.port_i[23]$_DFF_P_/Q to u_spine.u_beam_adder.beam_sample[31]$_DFF_P_/D; 146 of 5805 endpoints miss, by 17.48 ns in all
+    slack hold/shift/fast_1p32V_m40C fail -0.045229 ns (at least 0), u_spine.g_line[4].u_line.read_address[2]$_DFF_P_/Q to u_spine.g_line[2].u_line.u_memory.read_data[17]$_DFF_P_/SCD; 2 of 10608 endpoints miss, by 0.06954 ns in all
+    electrical fanout/func/slow_1p08V_125C fail 1 pins over; worst core_clock_pad_buffer12871/X 11 (at most 8)
+    antenna nets fail 213 nets break an antenna rule
+
+DRC (2,421 s), LVS, routing, clocks, IR drop and power pass. The fanout
+miss is new with the clock groups: the ``buf_16`` behind the ``core_clk``
+pad drives the eight groups' first buffers, both output lanes' dividers and
+the slices' branch, 11 loads against the Liberty limit of 8, at every corner
+in both modes. ``record`` fails because the run was not recorded.
+
+================================  ======================  ======================
+Figure (sign-off, slow unless     run chip-route-12,      this run, round 3
+noted)                            three rounds            before its antennas
+================================  ======================  ======================
+Setup, func                       -0.589 ns, 276 eps      -0.377 ns, 146 eps
+                                  (-56.53 ns in all)      (-17.48 ns in all)
+Setup at typical, fast            +0.807, +0.992 ns       +0.813, +0.994 ns
+Hold, func (slow, fast)           +0.080, +0.049 ns       +0.139, +0.049 ns
+Hold, shift (fast)                +0.030 ns               -0.045 ns, 2 eps
+Slew, capacitance pins over       1, 0                    0, 0
+Fanout pins over                  0                       1 (the clock pad's
+                                                          buffer)
+Antennas                          pass                    213 nets
+IR drop, power at typical         1.911%, 242.2 mW        1.800%, 223.3 mW
+================================  ======================  ======================
+
+The worst path is the beam adder's carry logic, from the port register
+``port_i[23]`` through its ``xor2_1`` and ``xnor2_1`` gates into
+``beam_sample[31]``. The tracker's output registers (``read_base``,
+``steer_x``), which held run chip-route-12's worst path, are among the other
+misses.
+The layout picture of this final database is ``chip-route-13/layout.png``.
