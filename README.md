@@ -9,7 +9,7 @@ line, interpolates the tracked fractional delay with a cubic Farrow filter and
 sends the beams out on two lanes. A tracker keeps four two-state Kalman filters
 per beam, stepped every sample and corrected once per slot over SPI.
 
-![Routed chip](runs/chip-route-12/layout.png)
+![Routed chip](runs/chip-route-13/layout.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), with the port and register
 behaviour in [doc/interface.rst](doc/interface.rst), the pad order in
@@ -22,50 +22,57 @@ recorded in [runs/](runs/README.rst), and the measured figures are in
 ## Status
 
 The design is **not signed off**. The slice says SIGNOFF PASS in both modes,
-with the release bars too. The chip misses setup by 0.589 ns at slow and has
-one pin over its slew limit, and both misses stand in `signoff/pending` with
-their causes and the attempts made on them. Every other sign-off check of
-the chip passes on its best database (run chip-route-12).
+with the release bars too. The chip misses setup at slow, and its latest
+sign-off has one pin over the fanout limit at the `core_clk` pad's buffer.
+Both misses stand in `signoff/pending` with their causes and the attempts
+made on them.
 
 | Level | Run | Commit | Sign-off |
 |---|---|---|---|
 | Slice | chip-route-13 | `010f2b9` | SIGNOFF PASS, both modes; 30 checks pass with the release bars |
-| Chip, best figures | chip-route-12, three repair rounds | `8d82b45` (flow), RTL of `fa983cd` | SIGNOFF FAIL: 27 pass; slack and electrical open; `levels` and `record` fail because the slice's sign-off predated the Kalman adder change and the run was not recorded |
-| Chip, latest build | chip-route-13 | `010f2b9` | not reached; the build is in its repair stage's last round |
+| Chip, best setup | chip-route-13 round 3: the third repair round's database before its antenna rounds, taken through GDS and sign-off by hand | `010f2b9` | SIGNOFF FAIL: 27 pass; slack and electrical open; antenna fails (no antenna repair), `record` fails (not recorded) |
+| Chip, last full flow | chip-route-12, three repair rounds | `8d82b45` (flow), RTL of `fa983cd` | SIGNOFF FAIL: 27 pass; slack and electrical open; `levels` and `record` fail (the slice's sign-off predated the Kalman adder change; not recorded) |
 
-Closed on the chip (run chip-route-12 unless noted):
+Run chip-route-13 is a clean `make signoff` with the clock tree built in
+eight groups from the pad and clock gates cloned beside far registers (run
+clock-5). It went through all three repair rounds and was stopped in the
+hold stage, whose detailed routing held two violations. Its third round's
+database before the antenna rounds gives the best chip so far:
 
-- Routing, DRC, antennas and LVS are clean, and so are the clock, IR drop
-  and power checks (242.2 mW at typical).
-- Hold passes in both modes at every corner, and no pin is over its
-  capacitance limit.
-- Global routing has no overflow with the clock tree built in eight groups
-  from the pad and clock gates cloned beside far registers (runs clock-5,
-  chip-route-13). That tree lowered the routed `core_clk` insertion from
-  6.474 to 3.982 ns, and `core_clk` setup after the eco stage from -4.045
-  to -0.910 ns on the stage's own extraction (run chip-route-13).
+- Setup -0.377 ns at slow on 146 endpoints (-17.48 ns in all), against
+  -0.589 ns on 276 endpoints in run chip-route-12. The worst path is the
+  beam adder's carry logic; typical and fast pass.
+- Functional hold passes (+0.139 and +0.049 ns at slow and fast). Shift-mode
+  hold misses by 0.045 ns at fast on 2 endpoints, which the skipped hold
+  stage repairs.
+- No pin is over the slew or capacitance limit. The `core_clk` pad's
+  `buf_16` drives 11 loads against the Liberty limit of 8 (the eight clock
+  groups, both output lane dividers and the slices' branch).
+- DRC, LVS, routing, clocks, IR drop (1.800%) and power (223.3 mW at
+  typical) pass. Antennas fail because this database precedes their repair
+  (213 nets).
+- The own checks on it pass, except flat timing's setup inside the spine,
+  which is the same miss: capture skew (lane 0 1.161 ns), output lane skew,
+  clock trees (`core_clk` 3.915 ns insertion and 0.626 ns skew at slow),
+  latency (44 cycles), slice utilization, and flat timing across the slice
+  boundary (+0.486 ns setup).
 
 Open (each stands in `signoff/pending`):
 
-- `chip:slack`: setup -0.589 ns at slow on 276 endpoints (-56.53 ns in all),
-  worst in the tracker's step into a beam's output register.
-- `chip:electrical`: delay line 3's `A_MEN` at 1.033 ns against its 0.595 ns
-  slew limit at slow.
-- `flat_timing` and `capture_skew`: the own checks were not run on run
-  chip-route-12's database.
+- `chip:slack`: setup -0.377 ns at slow, as above.
+- `chip:electrical`: the fanout miss above. Run chip-route-12's full flow
+  had one slew pin (delay line 3's `A_MEN`) and no fanout miss.
+- `flat_timing`: the setup miss inside the spine.
 - `shift_views`: the chip's shift-mode sign-off reads the slice's func views,
   since `signoff` gives a macro one Liberty file per corner in every mode (a
   tool limit). The hand-off's comparison of the shift views against flat
   timing stands in for it.
 
-Run chip-route-13 is the clean build that should replace these figures. Its
-first repair round did not converge in detailed routing (nets across delay
-line 7 routed alone over the macro's supply grid), so detoured nets that
-cross a memory now keep their incremental routes, and the round then ended
-clean at iteration 30. After its second round the repair stage's own
-extraction puts `core_clk` at -0.505 ns (the beam adder). The last round's
-antenna repair leaves five shorts to `VSS` on Metal5 over delay line 7, so
-each of its detailed routes runs all 64 iterations. The record is
+Next in the flow: a second buffer at the `core_clk` pad for the fanout miss,
+and detailed routing that stops once its violations stop falling, leaving
+the last few to the routing repair stage. The repair and hold stages' routes
+now hold two to five shorts to `VSS` on Metal5 at delay line 7's edge for all
+64 router iterations, some 40 minutes a route. The record is
 [runs/chip-route-13.rst](runs/chip-route-13.rst).
 
 ## Release
@@ -94,14 +101,14 @@ core (run chip-route-2).
 ## Targets and results
 
 Figures come from the runs named. The slice's are those of run chip-route-13
-(a clean `make signoff` of commit `010f2b9`). The chip's sign-off figures are
-those of run chip-route-12 with three repair rounds (the flow of commit
-`8d82b45` on the RTL of `fa983cd`), the best chip so far; rows that name run
-chip-route-11 (a clean build of commit `e25a6c3`) come from the last chip
-on which the own checks and simulations ran. Timing is at the slow corner
-(1.08 V, 125 C) for setup and at slow and fast for hold, with 5% OCV and
-extracted parasitics unless the row says otherwise. Sign-off limits are in
-`signoff/*.limits.toml`.
+(a clean `make signoff` of commit `010f2b9`). The chip's come from run
+chip-route-13 round 3 (that build's third repair round before its antenna
+rounds, taken through GDS, sign-off and the own checks by hand), except
+where a row names run chip-route-12 (the last chip through the whole flow,
+with three repair rounds) or chip-route-11 (the last chip whose simulations
+ran). Timing is at the slow corner (1.08 V, 125 C) for setup and at slow and
+fast for hold, with 5% OCV and extracted parasitics unless the row says
+otherwise. Sign-off limits are in `signoff/*.limits.toml`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -120,26 +127,26 @@ extracted parasitics unless the row says otherwise. Sign-off limits are in
 | Slice IR drop | at most 1.0% (slice share) | 0.096% | runs/chip-route-13, sign-off |
 | Slice starting, final utilization | 56% | 55.9%, 60.4% | runs/slice-place-1, runs/slice-route-3 |
 | Slice cells | plan 16,000, at most 32,000 | 14,070 placed (11,317 logic) | runs/chip-route-13, sign-off |
-| Chip sign-off | SIGNOFF PASS | FAIL: 27 checks pass; slack, electrical open; `levels` and `record` fail (the slice's sign-off predated the Kalman adder change; the run was not recorded) | runs/chip-route-12 |
-| Chip setup, `core_clk` | 0 | -0.589 ns (276 endpoints, -56.53 ns in all); +0.807 ns at typical, +0.992 ns at fast | runs/chip-route-12, sign-off |
-| Chip hold (slow, fast; shift) | 0 | +0.080 / +0.049 ns; shift +0.080 / +0.030 ns | runs/chip-route-12, sign-off |
-| Chip slew, capacitance | no pin over | 1, 0 pins over at slow | runs/chip-route-12, sign-off |
-| Chip output setup, hold | 0 | +1.721 ns (spi_miso), +3.112 ns | runs/chip-route-12, sign-off |
-| Chip shift-mode port skew | at most 1.2 ns | 0.316 ns | runs/chip-route-11, sign-off |
+| Chip sign-off | SIGNOFF PASS | FAIL: 27 checks pass; slack, electrical open; antenna fails (no antenna repair yet); `record` fails (not recorded) | runs/chip-route-13 round 3 |
+| Chip setup, `core_clk` | 0 | -0.377 ns (146 endpoints, -17.48 ns in all); +0.813 ns at typical, +0.994 ns at fast | runs/chip-route-13 round 3, sign-off |
+| Chip hold (slow, fast; shift) | 0 | +0.139 / +0.049 ns; shift +0.039 ns at slow, -0.045 ns at fast (2 endpoints, before the hold stage) | runs/chip-route-13 round 3, sign-off |
+| Chip slew, capacitance, fanout | no pin over | 0, 0, 1 (the `core_clk` pad's buffer, 11 against 8) | runs/chip-route-13 round 3, sign-off |
+| Chip output setup, hold | 0 | +1.805 ns (spi_miso), +3.205 ns | runs/chip-route-13 round 3, sign-off |
+| Chip shift-mode port skew | at most 1.2 ns | 0.385 ns | runs/chip-route-13 round 3, sign-off |
 | Chip global-route overflow | 0 | none | runs/chip-route-13 |
-| Chip routing, antennas | no violation | 0, 0 | runs/chip-route-12, sign-off |
-| Chip DRC, LVS | clean | 0 markers, clean (the slice's inside passed by its own sign-off) | runs/chip-route-12, sign-off |
-| Chip IR drop, power | at most 2.0% (chip share) | 1.911%; 242.2 mW at typical | runs/chip-route-12, sign-off |
+| Chip routing, antennas | no violation | 0, 213 nets before antenna repair; 0, 0 in runs/chip-route-12 | runs/chip-route-13 round 3, sign-off |
+| Chip DRC, LVS | clean | 0 markers, clean (the slice's inside passed by its own sign-off) | runs/chip-route-13 round 3, sign-off |
+| Chip IR drop, power | at most 2.0% (chip share) | 1.800% (VSS), 0.806% (VDD); 223.3 mW at typical | runs/chip-route-13 round 3, sign-off |
 | Spine cells | plan 14,000, at most 28,000 | 20,798 at placement | runs/chip-place-1 |
 | Die, core | square, core-limited | 2771 x 2771 um, 2041.92 x 2044.98 um | runs/chip-route-11 |
 | Channel between slices | at most 40 um | 18.9 um | chip floorplan check |
-| Flat setup across the slice boundary | 0 | +0.472 ns (inside the spine -1.515 ns) | runs/chip-route-11, own checks |
+| Flat setup across the slice boundary | 0 | +0.486 ns (inside the spine -0.377 ns) | runs/chip-route-13 round 3, own checks |
 | Slice views against flat timing | within 50 ps | within 36 ps (setup), 49 ps (hold), both modes | runs/views-3 |
-| Latency, own check | at most 60 cycles | 44 cycles | runs/chip-route-11, own checks |
-| Capture skew per lane | at most 1.2 ns | 1.209, 1.154, 1.169, 1.118 ns (lanes 0 to 3) | runs/chip-route-11, own checks |
-| Output lane skew | at most 1.0 ns | 0.533, 0.578 ns (lanes 0, 1) | runs/chip-route-11, own checks |
-| `core_clk` insertion, skew | at most 6.0 ns, 0.8 ns | 5.760 ns, 0.603 ns (slow); 3.680, 0.340 ns (typical); 2.561, 0.274 ns (fast) | runs/chip-route-11, own checks |
-| `rx_clk` insertion, skew | at most 3.5 ns, 0.5 ns | 1.728 ns, 0.131 ns (worst lane, slow) | runs/chip-route-11, own checks |
+| Latency, own check | at most 60 cycles | 44 cycles | runs/chip-route-13 round 3, own checks |
+| Capture skew per lane | at most 1.2 ns | 1.161, 1.149, 1.120, 1.144 ns (lanes 0 to 3) | runs/chip-route-13 round 3, own checks |
+| Output lane skew | at most 1.0 ns | 0.493, 0.569 ns (lanes 0, 1) | runs/chip-route-13 round 3, own checks |
+| `core_clk` insertion, skew | at most 6.0 ns, 0.8 ns | 3.915 ns, 0.626 ns (slow); 2.456, 0.336 ns (typical); 1.662, 0.241 ns (fast) | runs/chip-route-13 round 3, own checks |
+| `rx_clk` insertion, skew | at most 3.5 ns, 0.5 ns | 1.716 ns, 0.130 ns (worst lane, slow) | runs/chip-route-13 round 3, own checks |
 | Scan shift, 12 chains | all shift | 12 of 12 | runs/chip-route-11, simulation |
 | Four-state reset | no unknown control output | pass | runs/chip-route-11, simulation |
 
