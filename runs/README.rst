@@ -548,3 +548,12 @@ Figures are at the slow corner unless a column says otherwise.
      - 0
      - not run
      - insertion 5.040 ns on the global routes (4.337 ns in run chip-route-13); not taken
+   * - `clock-6 <clock-6.rst>`_
+     - chip
+     - tree stage of run chip-route-13's placement with the core_clk pad buffer's 11 loads split between two buffers (four threads)
+     - -0.373 after the tree
+     - -12.7 after the tree
+     - +0.059 / +0.035 (slow, fast) after the tree
+     - not routed
+     - not run
+     - no clock net over 8 loads (one before); insertion 3.520 ns after the tree (3.413); taken

@@ -206,8 +206,11 @@ ns (the beam adder's ``beam_sample[31]``) and hold at slow at +0.099 ns.
 
 The hold stage followed. Its functional pass found hold at fast at -0.016
 ns, changed 30 nets, kept 66 of 68 detoured nets as crossing a memory, and
-its router reached 2 violations at iteration 5 and held them past iteration
-40, when the figures below were taken. The build was still in that stage.
+its router reached 2 violations at iteration 5 and held them to iteration
+40 and beyond. At about two minutes an iteration the stage could not end in
+time for a sign-off in this run, so the build was stopped there. Its repair
+stage is saved, so ``make signoff`` in the same checkout, on the flow of
+``010f2b9``, goes on from the hold stage.
 
 The third round signed off by hand
 ----------------------------------

@@ -146,6 +146,33 @@ foreach lane {0 1} iterm $divider_pins {
 dict for {name branch} $branches {
   dict set branches $name [concat $branch [lindex [clock_branch $name [lindex $branch 0] $branch_step] 1]]
 }
+
+# Split the pad buffer's loads into a west and an east half
+# The eight groups, the slices' branch and both lane dividers gave the pad's
+# buffer 11 loads against the kit's fanout limit of 8 (run chip-route-13).
+# Both halves get a buffer, so every branch keeps the same depth.
+set pad_loads [lmap iterm [$pad_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+if {[llength $pad_loads] > 8} {
+  set pad_loads [lsort -command {apply {{a b} {
+    expr {[lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1]}
+  }}} $pad_loads]
+  set half [expr {[llength $pad_loads] / 2}]
+  lassign [[[$pad_net getFirstOutput] getInst] getLocation] split_x split_y
+  foreach side {west east} loads [list [lrange $pad_loads 0 [expr {$half - 1}]] [lrange $pad_loads $half end]] {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $slice_root_cell] core_clock_${side}_buffer]
+    $buffer setLocation $split_x $split_y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $pad_net
+    set net [odb::dbNet_create $block core_clk_$side]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  puts "chip: the pad buffer's [llength $pad_loads] loads split between two buffers"
+}
 global_connect
 detailed_placement -max_displacement {800 800}
 estimate_parasitics -placement
