@@ -8,8 +8,7 @@ at every corner in both modes::
 
 Since run clock-5 the ``buf_16`` behind the ``core_clk`` pad drives the first
 buffers of the eight clock groups, both output lanes' divider branches and
-the slices' branch, 11 loads against the kit's Liberty limit of 8. Run
-chip-route-12, without the groups, drove three.
+the slices' branch, 11 loads against the kit's Liberty limit of 8.
 
 Fix
 ---
