@@ -532,13 +532,13 @@ Figures are at the slow corner unless a column says otherwise.
      - insertion 3.413 ns after the tree and 4.337 ns on the global routes (5.313 and 7.259); taken
    * - `chip-route-13 <chip-route-13.rst>`_
      - chip
-     - a clean build with the clock tree in groups and clock gate clones, through three repair rounds into the hold stage; round 3's database before its antenna rounds taken through GDS and sign-off by hand
-     - -0.377 core_clk at sign-off (round 3 before its antennas); -0.409 on the repair stage's own extraction after round 3
-     - -17.48 (146 endpoints) at sign-off
-     - +0.139 / +0.049 func (slow, fast); shift -0.045 at fast, 2 endpoints
+     - a clean build with the clock tree in groups and clock gate clones, through three repair rounds into the hold stage; the repair stage's database (and round 3's before its antenna rounds) taken through GDS and sign-off by hand
+     - -0.409 at sign-off with the antenna rounds; -0.377 before them
+     - -15.21 (146 endpoints); -17.48 before the antenna rounds
+     - func -0.016 at fast (1 endpoint), shift -0.041 at fast (3), the hold stage skipped
      - none
-     - 0 markers at sign-off; 0 router violations in rounds 1 to 3 before their antennas
-     - cell area 689,800 (sign-off record)
+     - 0 markers at sign-off, antennas clean; 0 router violations after the routing repair
+     - cell area 691,165 (sign-off record)
    * - `read-registers-1 <read-registers-1.rst>`_
      - chip
      - tree and global routing of run chip-route-13's placement with each delay line's read registers moved beside its output pins (four threads)

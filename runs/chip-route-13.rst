@@ -257,3 +257,30 @@ The worst path is the beam adder's carry logic, from the port register
 ``steer_x``), which held run chip-route-12's worst path, are among the other
 misses.
 The layout picture of this final database is ``chip-route-13/layout.png``.
+
+The repair stage's database signed off by hand
+----------------------------------------------
+
+The repair stage's saved database (``5_4_repair``, round 3 with its two
+antenna rounds and 8 router violations, shorts to ``VSS`` at delay line 7)
+was taken, in a folder of its own on cores 0 to 10, through the routing
+repair stage (6 nets with violations routed again, no violation at iteration
+5), the final stage, the GDS (689 s) and ``signoff run signoff/chip.toml
+-j 11``, with the hold stage skipped::
+
+    SIGNOFF FAIL chip (not signed off): 28 passed; failed: record; open: slack, electrical; not applicable: frozen, rebuilt, faults
+    slack setup/func/slow_1p08V_125C fail -0.40944 ns (at least 0), u_spine.u_beam_adder.port_i[23]$_DFF_P_/Q to u_spine.u_beam_adder.beam_sample[31]$_DFF_P_/D; 146 of 5806 endpoints miss, by 15.21 ns in all
+    slack hold/func/fast_1p32V_m40C fail -0.016189 ns (at least 0), u_spine.g_line[4].u_line.read_address[4]$_DFF_P_/Q to u_spine.g_line[4].u_line.u_memory.u_macro/A_ADDR[4]; 1 of 5778 endpoints miss
+    slack hold/shift/fast_1p32V_m40C fail -0.04071 ns (at least 0), u_spine.g_line[4].u_line.read_address[2]$_DFF_P_/Q to u_spine.g_line[2].u_line.u_memory.read_data[17]$_DFF_P_/SCD; 3 of 10608 endpoints miss, by 0.07676 ns in all
+    electrical slew/func/slow_1p08V_125C fail 3 pins over; worst u_spine.u_tap_aligner.tap0[18]$_DFF_P_/D 2.858 ns (at most 2.507), antenna_repair_3_0_237/A 2.858 ns (at most 2.507)
+    electrical capacitance/func/slow_1p08V_125C fail 2 pins over; worst place5604/X 304.1 fF (at most 300), _30715_/Y 303 fF (at most 300)
+    electrical fanout/func/slow_1p08V_125C fail 1 pins over; worst core_clock_pad_buffer12871/X 11 (at most 8)
+
+Antennas, DRC, LVS, routing, clocks, IR drop (1.796%) and power (222.9 mW)
+pass. The hold misses are those that the skipped hold stage repairs (its
+functional pass found the same -0.016 ns). Against round 3 before them, the
+antenna rounds and the routing repair cost 0.032 ns of setup and brought
+three slew pins (the worst two on a net that got a diode) and two
+capacitance pins within 5 fF of the limit. This is
+the most complete database of the run; the figures of the round before its
+antenna rounds stay the best setup.

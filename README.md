@@ -31,6 +31,7 @@ made on them.
 |---|---|---|---|
 | Slice | chip-route-13 | `010f2b9` | SIGNOFF PASS, both modes; 30 checks pass with the release bars |
 | Chip, best setup | chip-route-13 round 3: the third repair round's database before its antenna rounds, taken through GDS and sign-off by hand | `010f2b9` | SIGNOFF FAIL: 27 pass; slack and electrical open; antenna fails (no antenna repair), `record` fails (not recorded) |
+| Chip, repair stage complete | chip-route-13: the repair stage's database with its antenna rounds, through routing repair, GDS and sign-off by hand, the hold stage skipped | `010f2b9` | SIGNOFF FAIL: 28 pass; slack and electrical open; `record` fails (not recorded). Setup -0.409 ns (146 endpoints), hold -0.016 and shift hold -0.041 ns at fast, 3 slew, 2 capacitance and 1 fanout pins over |
 | Chip, last full flow | chip-route-12, three repair rounds | `8d82b45` (flow), RTL of `fa983cd` | SIGNOFF FAIL: 27 pass; slack and electrical open; `levels` and `record` fail (the slice's sign-off predated the Kalman adder change; not recorded) |
 
 Run chip-route-13 is a clean `make signoff` with the clock tree built in
@@ -51,8 +52,14 @@ database before the antenna rounds gives the best chip so far:
 - DRC, LVS, routing, clocks, IR drop (1.800%) and power (223.3 mW at
   typical) pass. Antennas fail because this database precedes their repair
   (213 nets).
-- The own checks on it pass, except flat timing's setup inside the spine,
-  which is the same miss: capture skew (lane 0 1.161 ns), output lane skew,
+- The repair stage's full database, with its antenna rounds and the
+  routing repair (by hand, with the hold stage skipped), gives setup -0.409
+  ns with antennas, DRC and LVS clean, and 3 slew and 2 capacitance pins
+  over, all within 0.36 ns and 5 fF of their limits. Its hold misses
+  (-0.016 ns, shift -0.041 ns at fast) are those that the hold stage
+  repairs.
+- The own checks on round 3's database pass, except flat timing's setup
+  inside the spine, which is the same miss: capture skew (lane 0 1.161 ns), output lane skew,
   clock trees (`core_clk` 3.915 ns insertion and 0.626 ns skew at slow),
   latency (44 cycles), slice utilization, and flat timing across the slice
   boundary (+0.486 ns setup).
@@ -60,17 +67,20 @@ database before the antenna rounds gives the best chip so far:
 Open (each stands in `signoff/pending`):
 
 - `chip:slack`: setup -0.377 ns at slow, as above.
-- `chip:electrical`: the fanout miss above. Run chip-route-12's full flow
-  had one slew pin (delay line 3's `A_MEN`) and no fanout miss.
+- `chip:electrical`: the fanout miss above, and on the repair stage's full
+  database 3 slew and 2 capacitance pins. Run chip-route-12's full flow had
+  one slew pin (delay line 3's `A_MEN`) and no fanout miss.
 - `flat_timing`: the setup miss inside the spine.
 - `shift_views`: the chip's shift-mode sign-off reads the slice's func views,
   since `signoff` gives a macro one Liberty file per corner in every mode (a
   tool limit). The hand-off's comparison of the shift views against flat
   timing stands in for it.
 
-Next in the flow: a second buffer at the `core_clk` pad for the fanout miss,
-and detailed routing that stops once its violations stop falling, leaving
-the last few to the routing repair stage. The repair and hold stages' routes
+Since that build the tree stage splits the pad buffer's loads between two
+buffers, which clears the fanout miss at the tree stage (run clock-6); no
+routed chip has it yet. Next in the flow is detailed routing that stops once
+its violations stop falling, leaving the last few to the routing repair
+stage. The repair and hold stages' routes
 now hold two to five shorts to `VSS` on Metal5 at delay line 7's edge for all
 64 router iterations, some 40 minutes a route. The record is
 [runs/chip-route-13.rst](runs/chip-route-13.rst).
