@@ -20,7 +20,9 @@ memory; the first round was run again with it (see "The repair stage with
 memory-crossing nets kept"), and ``make signoff`` went on from the second
 round in the same checkout, brought forward to ``010f2b9``. That commit
 changes only the repair and hold stages' inputs, so every stage ran on the
-inputs of ``010f2b9``.
+inputs of ``010f2b9``. The build was stopped again in the hold stage, and
+round 3's database and the repair stage's were taken through sign-off by
+hand (the last two sections).
 
 Slice
 -----

@@ -1,5 +1,5 @@
 Run clock-6: the core_clk pad buffer's loads split under the fanout limit
-========================================================================
+=========================================================================
 
 The sign-off of run chip-route-13 round 3 has one pin over the fanout limit
 at every corner in both modes::
