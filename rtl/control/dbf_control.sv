@@ -63,9 +63,24 @@ module dbf_control #(
   logic [31:0]          correction_value;
   logic [23:0]          correction_rate;
 
+  logic [1:0]           store_sync;
+  logic                 store_rst_n;
+
+  // Take the core reset through core_clk flops without asynchronous clear for
+  // the tracker store's users: the slot update engine, the SPI slave's core side
+  // and the store access registers. They then enter and leave reset on core_clk
+  // edges, so that the store macro's enable, write enable and address change
+  // only at those edges when rst_n falls. In test_mode the reset pin passes.
+  always_ff @(posedge core_clk) begin
+    store_sync[0] <= core_rst_n;
+    store_sync[1] <= store_sync[0];
+  end
+
+  assign store_rst_n = test_mode ? core_rst_n : store_sync[1];
+
   dbf_spi_slave u_spi (
     .core_clk      (core_clk),
-    .core_rst_n    (core_rst_n),
+    .core_rst_n    (store_rst_n),
     .rst_n         (rst_n),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
@@ -87,6 +102,7 @@ module dbf_control #(
   ) u_registers (
     .core_clk            (core_clk),
     .core_rst_n          (core_rst_n),
+    .store_rst_n         (store_rst_n),
     .scan_en             (scan_en),
     .write_strobe        (write_strobe),
     .write_address       (write_address),
@@ -161,7 +177,7 @@ module dbf_control #(
     .NUM_BEAMS (NUM_BEAMS)
   ) u_kalman (
     .core_clk            (core_clk),
-    .core_rst_n          (core_rst_n),
+    .core_rst_n          (store_rst_n),
     .scan_en             (scan_en),
     .slot_cycle          (slot_cycle),
     .frame_sample        (frame_sample),

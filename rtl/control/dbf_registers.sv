@@ -5,6 +5,7 @@ module dbf_registers #(
 ) (
   input  logic                 core_clk,
   input  logic                 core_rst_n,
+  input  logic                 store_rst_n,
   input  logic                 scan_en,
   input  logic                 write_strobe,
   input  logic [14:0]          write_address,
@@ -65,6 +66,7 @@ module dbf_registers #(
   logic        read_store;
   logic        store_write;
   logic        store_read;
+  logic        store_read_access;
   logic        access_error_event;
   logic        lane_control_clk;
   logic        beam_enable_clk;
@@ -175,11 +177,29 @@ module dbf_registers #(
   end
 
   // Tracker store access, refused while an update runs
+  // The access is registered and made in the next cycle, from flops that
+  // store_rst_n clears only after a core_clk edge, so that the macro's enable,
+  // write enable and address change only at core_clk edges, also when rst_n
+  // falls. The slot update cannot start in that cycle, since busy is low.
+  // The write data and half come from the SPI write hold, which has no reset
+  // and holds until the next write frame completes.
   assign store_write = write_store & ~busy;
   assign store_read = read_strobe & read_store & ~busy;
-  assign store_enable = store_write | store_read;
-  assign store_write_enable = store_write;
-  assign store_word = store_write ? write_address[8:1] : read_address[8:1];
+
+  always_ff @(posedge core_clk or negedge store_rst_n) begin
+    if (!store_rst_n) begin
+      store_enable <= 1'b0;
+      store_write_enable <= 1'b0;
+      store_read_access <= 1'b0;
+      store_word <= 8'd0;
+    end else begin
+      store_enable <= store_write | store_read;
+      store_write_enable <= store_write;
+      store_read_access <= store_read;
+      store_word <= store_write ? write_address[8:1] : read_address[8:1];
+    end
+  end
+
   assign store_half = write_address[0];
   assign store_write_data = write_data;
 
@@ -201,7 +221,7 @@ module dbf_registers #(
     if (!core_rst_n) begin
       store_read_stage <= 2'd0;
     end else begin
-      store_read_stage <= {store_read_stage[0], store_read};
+      store_read_stage <= {store_read_stage[0], store_read_access};
     end
   end
 

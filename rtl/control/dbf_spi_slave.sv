@@ -125,15 +125,19 @@ module dbf_spi_slave (
   );
 
   // Hold a completed write until the next one completes
-  // Only rst_n clears these flops, so raising spi_cs_n can neither lose nor repeat the write.
+  // Only rst_n clears the toggle, so raising spi_cs_n can neither lose nor repeat the write.
+  // The hold has no reset, so that rst_n falling cannot change the tracker store's
+  // write address while the core takes a write.
   always_ff @(posedge write_clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_hold <= 47'd0;
       write_toggle <= 1'b0;
     end else begin
-      write_hold <= {shift_data[45:0], spi_mosi};
       write_toggle <= ~write_toggle;
     end
+  end
+
+  always_ff @(posedge write_clk) begin
+    write_hold <= {shift_data[45:0], spi_mosi};
   end
 
   assign write_address = write_hold[46:32];

@@ -15,7 +15,12 @@ module dbf_lane_monitor (
   output logic [5:0] write_position
 );
 
-  localparam logic [5:0] STALL_LIMIT = 6'd54;
+  // A lane in traffic changes its write position every 17 to 19 core cycles, so a
+  // position held for more than 27 cycles means that a sample was lost or cut short.
+  // At a lane start the position first changes after 36 cycles, so the first interval
+  // after the started flag has the limit of 54.
+  localparam logic [5:0] STALL_LIMIT = 6'd27;
+  localparam logic [5:0] START_STALL_LIMIT = 6'd54;
   localparam logic [5:0] LAST_SAMPLE = 6'd63;
 
   typedef enum logic [1:0] {
@@ -33,6 +38,8 @@ module dbf_lane_monitor (
   logic       lane_idle;
   logic       position_changed;
   logic       stalled;
+  logic       first_change_seen;
+  logic       settled;
   logic [5:0] distance;
   logic       window_error;
   logic       error;
@@ -70,7 +77,8 @@ module dbf_lane_monitor (
   // Detect position changes and a stalled lane
   assign lane_idle = lane_reset || !lane_started;
   assign position_changed = write_position != last_position;
-  assign stalled = unchanged_count >= STALL_LIMIT;
+  // The stall ends in the cycle of a change, so that a change to 0 starts a fresh block
+  assign stalled = !position_changed && (unchanged_count >= (settled ? STALL_LIMIT : START_STALL_LIMIT));
 
   // Hold the last position at 63 while the lane is idle, so that the first position after
   // a start counts as the start of a block.
@@ -78,12 +86,23 @@ module dbf_lane_monitor (
     if (!core_rst_n) begin
       last_position <= LAST_SAMPLE;
       unchanged_count <= '0;
+      first_change_seen <= 1'b0;
+      settled <= 1'b0;
     end else begin
       last_position <= lane_idle ? LAST_SAMPLE : write_position;
       if (lane_idle || position_changed) begin
         unchanged_count <= '0;
       end else if (!stalled) begin
         unchanged_count <= unchanged_count + 6'd1;
+      end
+      // The first change after a start is the started flag itself; the one after it
+      // ends the start interval.
+      if (lane_idle) begin
+        first_change_seen <= 1'b0;
+        settled <= 1'b0;
+      end else if (position_changed) begin
+        first_change_seen <= 1'b1;
+        settled <= first_change_seen;
       end
     end
   end
