@@ -75,17 +75,19 @@ Receive lanes
 
 Each lane sends one sample of four elements every six ``rx_clk`` cycles in the
 format of the design plan, section Lane format and capture. ``rx_clk`` runs at
-exactly one third of ``core_clk``, with any phase. A lane may stop its clock
-at any time. Its samples are then no longer used, and the lane is accepted again
+exactly one third of ``core_clk``, with any phase. The block markers of the
+four lanes must reach the chip within 30 sample periods of one another. A lane
+may stop its clock at any time. Its samples are then no longer used, and the lane is accepted again
 only after a full block of 64 fresh samples, counted from a block marker.
 
 Output lanes
 ------------
 
 Each output lane sends nine words per slot as the design plan gives in section
-Output lanes. During reset, and until the first frame, every word is the idle
-word: ``tx_frame`` low and ``tx_data`` zero. ``tx_clk`` is high while the lane is
-in reset. The first frame after reset is that of slot 0, and every later slot
+Output lanes. From the fifth rising ``core_clk`` edge after ``rst_n`` falls
+until the first frame, every word is the idle word (``tx_frame`` low and
+``tx_data`` zero) and ``tx_clk`` is high. Until that edge ``tx_clk`` keeps
+toggling and the word changes only at its falling edge. The first frame after reset is that of slot 0, and every later slot
 sends one frame with no gap. The latency of every frame is the same, at most 60
 ``core_clk`` cycles as the design plan defines it.
 
@@ -127,11 +129,13 @@ synchronizer and the third writes the register. A write has therefore taken
 effect at most 4 ``core_clk`` periods (28.9 ns) after its 48th rising
 ``spi_sck``. VALUE and RATE change instead in the first cycle 10 that starts at
 or after the edge at which any other register would have changed. A frame that
-ends early has no effect. Bits after the last byte are ignored. A read samples
+ends early has no effect, except that a read of the tracker store while BUSY
+sets ACCESS_ERROR once its 16 address bits have been received. Bits after the last byte are ignored. A read samples
 the register in one ``core_clk`` cycle during the dummy byte, so the 32 bits are
 always from one instant, either before or after any update that happens
 meanwhile. A read of an unused address returns 0 and a write to it has no
-effect. Frames must be at least 100 ns apart (``spi_cs_n`` high).
+effect. ``spi_miso`` is 0 except during the four data bytes of a read frame.
+Frames must be at least 100 ns apart (``spi_cs_n`` high).
 
 Registers
 ---------
@@ -165,13 +169,13 @@ only, RW read and write, W1C cleared by writing 1, W1S started by writing 1.
      - 13:8
      - RW
      - 0
-     - ``read_offset``
+     - ``read_offset``. A change at or before the edge that starts slot k (E\ :sub:`2+18k`) applies from slot k, a later one from slot k+1
    * - 0x0002
      - BEAM_ENABLE
      - 7:0
      - RW
      - 0xFF
-     - beam enable, sampled at each slot start
+     - beam enable. A change at or before the edge that ends cycle 0 of slot k applies from slot k, a later one from slot k+1
    * - 0x0003
      - LANE_STATUS
      - 3:0
@@ -183,7 +187,7 @@ only, RW read and write, W1C cleared by writing 1, W1S started by writing 1.
      - 7:4
      - W1C
      - 0
-     - lane alignment error seen (sticky)
+     - lane alignment error seen (sticky), set by every lane monitor error of the design plan (soft reset, no block marker yet, stall, window), so a bit reads 1 while its lane is in soft reset
    * - 0x0004
      - WRITE_POSITION
      - 29:0
@@ -213,7 +217,7 @@ only, RW read and write, W1C cleared by writing 1, W1S started by writing 1.
      - 8
      - W1S
      - 0
-     - START a slot update, ignored while BUSY
+     - START a slot update, ignored while BUSY, reads 0
    * -
      -
      - 16
@@ -231,7 +235,7 @@ only, RW read and write, W1C cleared by writing 1, W1S started by writing 1.
      - 31:0
      - RW
      - 0
-     - measurement present for filter f = 4b + p
+     - measurement present for filter f = 4b + p, sampled with START at the block start. A change at that edge is not taken
    * - 0x0008
      - DELAY_LIMIT
      - 7:0
@@ -338,7 +342,7 @@ Resets
      - What it does
    * - ``rst_n`` low
      - 100 ns (14 ``core_clk``, 5 ``rx_clk`` and 2 ``spi_sck`` cycles)
-     - clears the control state of every domain. Registers take their reset values, every lane is in soft reset (LANE_CONTROL = 0xF), the output lanes send idle words with ``tx_clk`` high, the SPI side ignores the rest of any frame under way. Data registers and memories keep their contents
+     - clears the control state of every domain. Registers take their reset values, every lane is in soft reset (LANE_CONTROL = 0xF), the output lanes send idle words with ``tx_clk`` high from the fifth rising ``core_clk`` edge after ``rst_n`` falls, the SPI side ignores the rest of any frame under way. Data registers and memories keep their contents
    * - lane soft reset (LANE_CONTROL bit n)
      - 100 ns
      - clears lane n's capture, deserializer and write position, also with ``rx_clk`` stopped. The lane is not locked while its bit is set and for at least one block after it clears
@@ -364,7 +368,8 @@ Bring-up
 1. Release ``rst_n`` with all lane clocks running.
 2. Write the tracker values, rates and the tracker store with RUN clear.
 3. Clear the lane soft resets in LANE_CONTROL.
-4. Read WRITE_POSITION and SEQUENCE_POSITION, and choose ``read_offset`` so
-   that the distance of every lane is near 32.
+4. Wait one block (8.3 us) so that every lane has seen a block marker, then
+   read WRITE_POSITION and SEQUENCE_POSITION, and choose ``read_offset`` so
+   that every lane's distance lies in 2 to 61, near 32.
 5. Wait at least two blocks (17 us) and check LANE_STATUS.
 6. Set RUN. Stepping starts at the next block boundary.

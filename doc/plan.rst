@@ -111,7 +111,8 @@ sample.
 The 18 capture flops of a lane (nine bits on each edge) are clocked straight
 from the lane clock through the test clock mux. The rising-edge flops are
 followed by the deserializer on the rising edge. A lane writes nothing until it
-has seen a block marker after its reset.
+has seen a block marker after its reset. After a lane clock stop, WRITE_POSITION
+and the lane's buffer contents are not specified until its next block marker.
 
 Alignment buffer
 ----------------
@@ -122,7 +123,10 @@ port B is read on ``core_clk``. Element e of block sample m is stored at address
 counter that is cleared by the block marker and counts completed samples. After
 the fourth element of sample m is written, the write position becomes m. It
 crosses to ``core_clk`` in Gray code through a two-flop synchronizer, together
-with a started flag that is set by the first block marker after reset.
+with a started flag that is set by the first block marker after reset. The
+write position changes at the second rising ``rx_clk`` edge after the last beat
+of the sample, and the lane monitor takes it at the third or fourth ``core_clk``
+edge after that, through the synchronizer and its register.
 
 In slot k the slice reads block sample ``r = (frame_sample - read_offset) mod 64``,
 one element per cycle, where ``read_offset`` comes from the LANE_CONTROL
@@ -364,8 +368,8 @@ innovation e (measured error of the current track, signed, in value units) and
 sets the filter's bit in MEASURE_VALID. Writing START begins an update at the
 first slot k0 whose ``frame_sample`` is 0. Filter f is processed in slots
 k0 + 4f to k0 + 4f + 3, and its corrections take effect in cycle 12 of slot
-k0 + 4f + 3. BUSY is set when START is written and clears after slot
-k0 + 127. L must not change while BUSY is set. A correction that clamps the
+k0 + 4f + 3. BUSY is set when START is written and clears at the edge that ends
+cycle 17 of slot k0 + 127, together with the MEASURE_VALID clear. L must not change while BUSY is set. A correction that clamps the
 delay sets its bit in DELAY_LIMIT but not the header flag of any slot.
 
 .. list-table:: Tracker store, words 4f to 4f+3 of the 256x64 SRAM

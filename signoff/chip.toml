@@ -110,7 +110,7 @@ reason = "outside pin and request toggles, each through the SPI synchronizer"
 [[crossing]]
 scheme = "qualified"
 from = ["u_spine.u_control.u_spi.write_hold", "u_spine.u_control.u_spi.shift_data"]
-reason = "write data and read address, held for the rest of the frame and taken on a synchronized toggle"
+reason = "write data and read address, taken on a synchronized toggle. The write hold keeps its value until the next write completes. The read address in shift_data is held from the 16th bit to the end of the dummy byte, is then overwritten by the read answer and clears when spi_cs_n rises, and the core takes it within that time"
 
 # Core into the SPI side
 [[crossing]]
