@@ -374,11 +374,11 @@ proc read_corner_spefs {stage} {
 # database its guides stopped the detailed router with DRT-0352. Here each
 # violated gate pin gets a diode beside it, the nets that change lose their
 # wires, and the global and detailed routers take only those nets again.
-proc route_in_detail {label {max_rounds 3}} {
+proc route_in_detail {label {max_rounds 3} {end_iter 64}} {
   global build_dir antenna_cell filler_cells
   set block [ord::get_db_block]
   set diode_master [[ord::get_db] findMaster $antenna_cell]
-  set route_args [list -output_drc $build_dir/reports/${label}_drc.rpt -droute_end_iter 64 -verbose 1]
+  set route_args [list -output_drc $build_dir/reports/${label}_drc.rpt -droute_end_iter $end_iter -verbose 1]
   detailed_route {*}$route_args
 
   # Keep the routed database before the antenna rounds
