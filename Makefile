@@ -67,7 +67,7 @@ coverage:
 # checks at every landing
 early: early-slice early-chip
 
-test: vectors-check equiv bench mutants coverage slice-place chip-place early
+test: vectors-check equiv reset-paths bench mutants coverage slice-place chip-place early
 	@echo "test: all landing checks passed"
 
 include flow/slice/slice.mk

@@ -90,3 +90,23 @@ CHECKS_LATENCY_RUN ?= $(CHECKS_CHIP_RUN)
 latency:
 	@mkdir -p $(CHECKS_BUILD)
 	set -o pipefail; tclsh scripts/latency.tcl $(CHECKS_LATENCY_RUN) | tee $(CHECKS_BUILD)/latency.log
+
+# Reset paths into the tracker store, on the RTL
+# The chip's RTL is read as its synthesis reads it, with test_mode and scan_en
+# held low, and traced from the rst_n pin through logic and through the
+# asynchronous set and clear of flops.
+RESET_PATHS_RTL ?= rtl
+RESET_PATHS_BUILD ?= $(BUILD)/reset_paths
+RESET_PATHS_CPU ?= 13
+RESET_PATHS_PIN = taskset -c $(RESET_PATHS_CPU)
+
+.PHONY: reset-paths
+reset-paths:
+	@mkdir -p $(RESET_PATHS_BUILD)
+	@rm -f $(RESET_PATHS_BUILD)/chip.json
+	@echo "reset_paths: reading the RTL in $(RESET_PATHS_RTL) with test_mode and scan_en low"
+	@RESET_PATHS_RTL=$(RESET_PATHS_RTL) RESET_PATHS_JSON=$(RESET_PATHS_BUILD)/chip.json \
+	  $(RESET_PATHS_PIN) yosys -q -l $(RESET_PATHS_BUILD)/yosys.log -c scripts/reset_paths.tcl || \
+	  { echo "reset_paths: FAIL the netlist was not written (log $(RESET_PATHS_BUILD)/yosys.log)"; exit 1; }
+	set -o pipefail; $(RESET_PATHS_PIN) $(PYTHON) -B scripts/reset_paths.py $(RESET_PATHS_BUILD)/chip.json \
+	  | tee $(RESET_PATHS_BUILD)/reset_paths.log

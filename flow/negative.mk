@@ -6,7 +6,7 @@ NEGATIVE_OPENROAD = taskset -c $(NEGATIVE_CPU) openroad -no_init -no_splash -thr
 NEGATIVE_SLICE_RUN ?= $(BUILD)/signoff/slice
 NEGATIVE_CHIP_RUN ?= $(BUILD)/signoff/chip
 NEGATIVE_CHECKS = slice-floorplan chip-floorplan capture-skew output-lane-skew clock-trees flat-timing \
-  slice-utilization latency scan-shift four-state
+  slice-utilization latency scan-shift four-state reset-paths
 
 # Run a check and pass only when it fails with the lines expected
 # Each case writes its log and a result line with the exit and the time taken.
@@ -156,6 +156,24 @@ negative-four-state:
 	$(call negative_run,four-state) \
 	  --expect '^four_state: FAIL at .*control flop u_spine\.u_sequencer\.frame_sample\[0\]\S* is x' \
 	  $(call negative_sim,four-state)
+
+# Reset paths: the store access registers cleared by the core reset again
+# The case reads a copy of the RTL and needs no flow database.
+NEGATIVE_RESET_RTL = $(NEGATIVE_BUILD)/reset-paths/rtl
+negative-reset-paths:
+	@rm -rf $(NEGATIVE_RESET_RTL)
+	@mkdir -p $(NEGATIVE_RESET_RTL)
+	cp -r rtl/. $(NEGATIVE_RESET_RTL)
+	sed -i -E 's/^(  always_ff @\(posedge core_clk or negedge )store_rst_n\)/\1core_rst_n)/; s/^(    if \(!)store_rst_n\)/\1core_rst_n)/' \
+	  $(NEGATIVE_RESET_RTL)/control/dbf_registers.sv
+	@test $$(diff rtl/control/dbf_registers.sv $(NEGATIVE_RESET_RTL)/control/dbf_registers.sv | grep -c '^>') -eq 2 || \
+	  { echo "negative: the store access registers' reset was not found in rtl/control/dbf_registers.sv"; exit 1; }
+	$(call negative_run,reset-paths) \
+	  --expect '^reset_paths: FAIL 11 of 11 enable and address pins of the tracker store follow rst_n' \
+	  --expect '^reset_paths: FAIL \S+ A_MEN follows rst_n' \
+	  --expect '^reset_paths: +u_spine\.u_control\.store_word\[0\] <- \$$_DFF_PN0_ pin R' \
+	  -- $(MAKE) --no-print-directory reset-paths RESET_PATHS_RTL=$(NEGATIVE_RESET_RTL) \
+	  RESET_PATHS_BUILD=$(NEGATIVE_BUILD)/reset-paths/check RESET_PATHS_CPU=$(NEGATIVE_CPU)
 
 # Measurements document from the sign-off runs and the own checks
 # The runs and commits named are those that made the data read. The commits

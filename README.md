@@ -177,6 +177,9 @@ the RTL changes made after the freeze equal to the frozen RTL, runs the
 testbench, mutants and coverage through `signoff` at both levels, builds the
 slice and the chip through placement with their floorplan and scan checks, and
 runs `signoff --early` on both placed levels. CI runs it at every landing.
+It also traces the chip's RTL in functional mode (`make reset-paths`) and fails
+if `rst_n` reaches the tracker store's enable, write enable or address pins
+through logic or an asynchronous clear, without passing a clock edge.
 
     make signoff
 
