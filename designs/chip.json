@@ -64,7 +64,9 @@
       "+test=tx_phases",
       "+test=resets",
       "+test=lane_resets",
-      "+test=lane_start"
+      "+test=lane_start",
+      "+test=lane_stops",
+      "+test=lane_restarts"
     ]
   },
   "spec": "doc/plan.rst",

@@ -50,7 +50,9 @@
       "+test=lanes",
       "+test=tx_phases",
       "+test=resets",
-      "+test=lane_resets"
+      "+test=lane_resets",
+      "+test=lane_stops",
+      "+test=lane_restarts"
     ]
   },
   "spec": "doc/plan.rst",

@@ -663,7 +663,133 @@ def transfer_cycle(cycle, phase):
     return math.floor((cycle + 4 - start) % 18)
 
 
-RUNS = [workload, delays, spi, tracker, lanes, tx_phases, resets, lane_resets, lane_start]
+def set_lane_offsets(run, offsets):
+    """Stop every lane while it is held in soft reset, then restart its clock so
+    that the rising beat 0 of each sample falls offsets[lane] core periods after
+    the start of cycle 2 of its slot. A lane then sees each write position
+    change in cycle 8, 9 or 10 of a slot for an offset below 1, 2 or 3."""
+    for lane in range(model.NUM_LANES):
+        run.lane_stop(lane)
+    run.now = max([run.now] + run.lane_stopped_at)
+    for lane, offset in enumerate(offsets):
+        run.lane_phase(lane, (offset - 0.75 + run.epoch.e2 + 2) % 3)
+        sample = run.current_slot() + 4 + 33 - run.epoch.lag - run.lane_delta[lane]
+        if sample % model.BLOCK == 0:
+            sample += 1
+        run.lane_start(lane, sample)
+
+
+def lane_sample_after(run, lane, slot, position):
+    """First sample at block position position of a lane that starts after slot."""
+    sample = slot + 1 + 33 - run.epoch.lag - run.lane_delta[lane]
+    return sample + (position - sample) % model.BLOCK
+
+
+def lanes_bring_up(run, lag, offsets, base):
+    """Set the lane clock offsets, release the lanes and load the beams while they lock."""
+    set_lane_offsets(run, offsets)
+    landing = release_clear_of_markers(run, range(model.NUM_LANES), lag << 8)
+    marker = max(run.sample_start_slot(lane, lane_sample_after(run, lane, landing, 0))
+                 for lane in range(model.NUM_LANES))
+    distinct_beams(run, base=base)
+    run.wait_slot(marker + model.BLOCK + 6)
+    run.read(model.ADDR_LANE_STATUS)
+    run.write(model.ADDR_LANE_STATUS, 0xF0)
+    run.read(model.ADDR_LANE_STATUS)
+
+
+def lane_stops():
+    run = Run("lane_stops", seed=0x5EED_000A)
+    lag = 26
+    run.note("lane stops bring-up")
+    run.reset(length=105.0, lag=lag, deltas=(0, 12, -12, 24), release_offset=2.7, at=FIRST_RESET)
+    lanes_bring_up(run, lag, (0.4, 1.3, 2.2, 2.9), 0x5C00)
+
+    # Stop each lane low after a falling beat of sample m and restart it on the
+    # same phase grid with the rising beat 0 of sample m + 1 + lost. A stop
+    # after beat 11 loses one or two whole samples, since a restart with sample
+    # m + 1 would not stop the clock at all. Every lane takes every case once.
+    # The lanes stop at different block positions and lead offsets, so that each
+    # is out of lock while others still contribute.
+    cases = [(1, 0), (3, 0), (5, 0), (7, 0), (9, 0), (11, 1), (11, 2)]
+    for number in range(len(cases)):
+        run.note(f"lane stops {number}")
+        stops = []
+        for lane in range(model.NUM_LANES):
+            beat, lost = cases[(number + 2 * lane) % len(cases)]
+            position = 27 + 10 * lane + number % 3
+            sample = lane_sample_after(run, lane, run.current_slot() + 2, position)
+            run.lane_stop_beat(lane, sample, beat)
+            stops.append((lane, sample + 1 + lost))
+        for lane, sample in stops:
+            run.lane_start(lane, sample)
+        restart = max(run.sample_start_slot(lane, sample) for lane, sample in stops)
+
+        # Read the lanes out of lock with their errors, then locked again after a fresh block
+        run.wait_slot(restart + 3)
+        run.read(model.ADDR_LANE_STATUS)
+        run.write(model.ADDR_LANE_STATUS, 0xF0)
+        marker = max(run.sample_start_slot(lane, lane_sample_after(run, lane, restart, 0))
+                     for lane in range(model.NUM_LANES))
+        run.wait_slot(marker + model.BLOCK + 2)
+        run.read(model.ADDR_LANE_STATUS)
+    run.end()
+    return run
+
+
+def lane_restarts():
+    run = Run("lane_restarts", seed=0x5EED_000B)
+    lag = 30
+    run.note("lane restarts bring-up")
+    run.reset(length=115.0, lag=lag, release_offset=4.9, at=FIRST_RESET)
+    lanes_bring_up(run, lag, (2.6, 0.2, 1.7, 2.95), 0x6A00)
+
+    # Stop a lane high after rising beat 4 or low after falling beat 5 of a
+    # sample eight samples before a block marker, so that the stall error is
+    # raised, and restart it a number of half cycles before the marker's rising
+    # beat 0 (negative for after it). A lane that sees the marker, which takes
+    # a restart at least 0 half cycles before it when stopped low and 1 when
+    # stopped high, locks 65 slots after the marker starts, and any other lane
+    # one block later. The rounds with a lane that misses the marker wait for
+    # its lock.
+    seen = [(beat, half_cycles) for half_cycles in range(6, -1, -1) for beat in (4, 5)
+            if (beat, half_cycles) != (4, 0)]
+    missed = [(4, 0), (4, -1), (5, -1), (4, -2), (5, -2)]
+    rounds = [seen[0:4], seen[4:8], seen[8:12], missed[0:4], [seen[12], missed[4]]]
+    for number, cases in enumerate(rounds):
+        run.note(f"lane restarts {number}")
+        marker = lane_sample_after(run, 0, run.current_slot() + 10, 0)
+        lanes = [(index + number) % model.NUM_LANES for index in range(len(cases))]
+        for lane, (beat, _) in zip(lanes, cases):
+            run.lane_stop_beat(lane, marker - 8, beat)
+        for lane, (_, half_cycles) in zip(lanes, cases):
+            run.lane_start(lane, marker, half_cycles=half_cycles)
+        start = run.sample_start_slot(0, marker)
+        run.wait_slot(start + 70)
+        run.read(model.ADDR_LANE_STATUS)
+        if any(case in missed for case in cases):
+            run.wait_slot(start + 2 * model.BLOCK + 2)
+            run.read(model.ADDR_LANE_STATUS)
+        run.write(model.ADDR_LANE_STATUS, 0xF0)
+
+    # Stop lanes low after the last beat of a block marker sample for four
+    # sample periods and resume with the next sample, so that the marker
+    # sample's completion, to position 0, ends the stall
+    run.note("lane stops after a marker")
+    marker = lane_sample_after(run, 0, run.current_slot() + 3, 0)
+    for lane in range(model.NUM_LANES):
+        run.lane_stop_beat(lane, marker, 11)
+    for lane in range(model.NUM_LANES):
+        run.lane_start(lane, marker + 1, delta=run.lane_delta[lane] + 4)
+    start = run.sample_start_slot(0, marker + 1)
+    run.wait_slot(start + 70)
+    run.read(model.ADDR_LANE_STATUS)
+    run.end()
+    return run
+
+
+RUNS = [workload, delays, spi, tracker, lanes, tx_phases, resets, lane_resets, lane_start, lane_stops,
+        lane_restarts]
 
 
 

@@ -1,5 +1,6 @@
 # Rajang-DBF slot-level reference model
 
+import bisect
 import math
 
 import numpy as np
@@ -8,10 +9,6 @@ NUM_BEAMS = 8
 NUM_LANES = 4
 ELEMENTS = 4
 BLOCK = 64
-
-# With the stall limit of 54 core cycles, a write position that last changed in
-# cycle 2 to 17 of a slot is first found stalled at cycle 2 of the fourth slot after.
-STALL_SLOTS = 4
 
 MASK32 = 0xFFFF_FFFF
 DELAY_MIN = 0x0100_0000
@@ -154,145 +151,354 @@ def kalman_update(words, measured, slot_log2, rate_shift):
     return new0, new1, gains, dv, dr
 
 
-class LaneMonitor:
-    """Lane capture and core-side monitor of one lane at slot resolution.
+# Lane monitor limits, in core cycles with an unchanged write position
+STALL_LIMIT = 27
+START_STALL_LIMIT = 54
 
-    Sample j of a stream segment with lag D and lead offset delta starts in
-    slot j + D - 33 + delta. Its write position becomes visible in the core in
-    the middle of slot j + D - 32 + delta and is first checked at cycle 2 of
-    the next slot.
+# Slot cycle of each point at which the model samples register reads
+READ_CYCLES = (0, 3, 10, 12, 17)
+
+# Offsets tried for a lane clock whose phase the testbench draws, one in each
+# core period that its rising edges can fall in. A drawn phase can also put
+# them on core edges, which the synchronizer may then take a cycle early.
+DRAWN_OFFSETS = (-0.001, 0.5, 1.5, 2.5)
+
+PAIR_IDLE = 6
+WAIT_ZERO, WAIT_LAST, BLOCK_DONE = 0, 1, 2
+
+
+class LaneSegment:
+    """A stretch of one lane clock with one sample mapping.
+
+    Edges are counted from the rising beat 0 of sample 0 of the mapping, so
+    edge 12j + b carries beat b of sample j. first is the edge at which the
+    clock restarts (None for a clock that runs from the epoch start), last the
+    edge after which it stops, and level the clock level before first.
     """
 
-    WAIT_ZERO, WAIT_LAST, LOCKED = 0, 1, 2
+    def __init__(self, delta, phase, first, level):
+        self.delta = delta
+        self.phase = phase
+        self.first = first
+        self.last = None
+        self.level = level
 
-    def __init__(self, lane, lag, delta, running):
-        self.lane = lane
-        self.lag = lag
-        self.segments = []
-        if running:
-            self.segments.append({"first": -(1 << 30), "last": None, "delta": delta, "pre": 0})
-        self.stopped_since = None if running else -(1 << 30)
-        self.counter = 0
-        self.position = 0
-        self.started = False
-        self.last_change = -(1 << 30)
-        self.state = self.WAIT_ZERO
-        self.buffer = [None] * BLOCK
-        self.soft_history = {}
-        self.capture_from = None
-        self.reset_pending = True
-        self.soft_clear_slot = None
-        self.locked = False
-        self.error = True
-        self.ambiguous_markers = []
 
-    def start_slot(self, sample, segment):
-        return sample + self.lag - 33 + segment["delta"]
+def lane_segments(epoch, lane):
+    phase = epoch.phases[lane]
+    level = epoch.levels[lane]
+    segments = []
+    current = LaneSegment(epoch.deltas[lane], phase, None, 0) if epoch.running[lane] else None
+    for _, number, kind, arguments in epoch.lane_events:
+        if number != lane:
+            continue
+        if kind == "stop":
+            sample, beat = arguments
+            current.last = 12 * sample + beat
+            level = 1 if current.last % 2 == 0 else 0
+            segments.append(current)
+            current = None
+        elif kind == "phase":
+            phase = arguments[0]
+        else:
+            sample, pre_cycles, delta, half_cycles = arguments
+            current = LaneSegment(delta, phase, 12 * sample - 2 * pre_cycles - half_cycles, level)
+    if current is not None:
+        segments.append(current)
+    return segments
 
-    def stop_after(self, slot, sample):
-        self.segments[-1]["last"] = sample
-        self.stopped_since = slot
 
-    def start_at(self, slot, sample, pre_cycles, delta):
-        segment = {"first": sample, "last": None, "delta": delta, "pre": pre_cycles}
-        self.segments.append(segment)
-        self.stopped_since = None
-        if self.reset_pending and self.soft_clear_slot is not None:
-            # The lane reset synchronizer releases on the first two clock edges
-            self.reset_pending = False
-            first = sample if pre_cycles >= 2 else sample + 1
-            self.capture_from = self.start_slot(first, segment)
+def segment_offset(segment, edge, drawn):
+    """Time from the start of cycle 2 of a sample's slot to its rising beat 0, in
+    core periods. A set phase f puts the rising edges 0.75 + f periods after a
+    core edge, modulo three periods."""
+    if segment.phase is None:
+        return drawn
+    return (0.75 + segment.phase - edge - 2) % 3
 
-    def completions(self, slot):
-        found = []
-        for segment in self.segments:
-            sample = slot + 32 - self.lag - segment["delta"]
-            if sample < segment["first"]:
-                continue
-            if segment["last"] is not None and sample > segment["last"]:
-                continue
-            found.append((sample, segment))
-        return found
 
-    def marker_start_slots(self, low, high):
-        slots = []
-        for segment in self.segments:
-            for slot in range(low, high + 1):
-                sample = slot + 33 - self.lag - segment["delta"]
-                if sample % BLOCK or sample < segment["first"]:
+def element_sample(sources, element):
+    """Sample whose element the three beats of a word are, or None for a mixed word."""
+    first, second, third = sources
+    if first is None or first[1] != 3 * element:
+        return None
+    sample = first[0]
+    if second != (sample, 3 * element + 1) or third != (sample, 3 * element + 2):
+        return None
+    return sample
+
+
+def lane_receiver(segments, offsets, lag, resets, end):
+    """Run the edges of one lane clock through capture and deserializer.
+
+    resets holds (time, asserted) for the lane reset request, which starts
+    asserted. Times are in core periods from edge E2. Returns the changes of
+    the write position and started flag as (time, kind, value), and the
+    buffer element writes as (time, position, element, sample).
+    """
+    events = []
+    writes = []
+    reset_index = 0
+    request = True
+    in_reset = True
+    first_stage = False
+    rise_frame = fall_frame = False
+    rise_source = fall_source = None
+    previous_rise = previous_fall = None
+    pair_count = PAIR_IDLE
+    sample_number = 0
+    started = False
+    write_enable = False
+    write_sample = write_element = 0
+    write_word = None
+    position = 0
+
+    for segment, offset in zip(segments, offsets):
+        base = 18 * (lag - 33 + segment.delta) + 2 + offset
+        if segment.first is None:
+            low = math.ceil((-60 - base) / 1.5)
+        elif (segment.first % 2 == 0) == (segment.level == 0):
+            low = segment.first
+        else:
+            # The clock already stands at the level of this edge
+            low = segment.first + 1
+        high = segment.last if segment.last is not None else math.floor((end - base) / 1.5)
+        for edge in range(low, high + 1):
+            time = base + 1.5 * edge
+
+            # Apply lane reset changes from core edges before this edge
+            while reset_index < len(resets) and resets[reset_index][0] < time:
+                at, asserted = resets[reset_index]
+                reset_index += 1
+                if not asserted:
+                    request = False
                     continue
-                if segment["last"] is not None and sample > segment["last"]:
-                    continue
-                slots.append(slot)
-        return slots
+                request = True
+                in_reset = True
+                first_stage = False
+                rise_frame = fall_frame = False
+                rise_source = fall_source = None
+                previous_rise = previous_fall = None
+                pair_count = PAIR_IDLE
+                sample_number = 0
+                write_enable = False
+                write_sample = write_element = 0
+                write_word = None
+                if position != 0:
+                    position = 0
+                    events.append((at, "position", 0))
+                if started:
+                    started = False
+                    events.append((at, "started", False))
 
-    def begin_slot(self, slot, soft, read_sample):
-        previous_soft = self.soft_history.get(slot - 1, True)
-        self.soft_history[slot] = soft
-        if soft:
-            if self.position != 0:
-                self.last_change = slot
-            self.counter = 0
-            self.position = 0
-            self.started = False
-            self.capture_from = None
-            self.reset_pending = True
-            self.soft_clear_slot = None
-        elif previous_soft:
-            self.soft_clear_slot = slot
-            if self.stopped_since is None:
-                # Release with the clock running: a marker that starts in this
-                # or the previous slot may or may not be seen.
-                self.capture_from = slot + 1
-                self.reset_pending = False
-                self.ambiguous_markers += self.marker_start_slots(slot - 1, slot)
-
-        # Check at cycle 2
-        stall = slot - self.last_change >= STALL_SLOTS
-        distance = (self.position - read_sample) % BLOCK
-        self.error = soft or not self.started or stall or not 2 <= distance <= 61
-        if self.error:
-            self.state = self.WAIT_ZERO
-        self.locked = not self.error and self.state == self.LOCKED
-        sample = self.buffer[read_sample] if self.locked else None
-        if self.locked and sample is None:
-            raise ValueError(f"lane {self.lane} locked on an unwritten address in slot {slot}")
-        return sample
-
-    def start_block(self, slot):
-        # Count the started flag as the position becoming 0, which it already is
-        self.last_change = slot
-        if self.state == self.WAIT_ZERO:
-            self.state = self.WAIT_LAST
-
-    def end_slot(self, slot, soft):
-        for sample, segment in self.completions(slot):
-            start = self.start_slot(sample, segment)
-            if soft or self.soft_history.get(start, True) or self.reset_pending:
+            sample, beat = divmod(edge, 12)
+            if edge % 2:
+                if not in_reset:
+                    fall_frame = beat == 1 and sample % 64 == 0
+                    fall_source = (sample, beat)
                 continue
-            if self.capture_from is not None and start < self.capture_from:
+
+            # Release the lane reset on the second rising edge
+            if in_reset:
+                if not request:
+                    if first_stage:
+                        in_reset = False
+                    first_stage = True
                 continue
-            if sample % BLOCK == 0:
-                if sample == segment["first"] and segment["pre"] >= 2 and self.started:
-                    self.buffer[(self.counter + 1) % BLOCK] = None
-                if not self.started:
-                    self.start_block(slot)
-                self.started = True
-                self.counter = 0
-            elif not self.started:
-                continue
+
+            # Write the registered element, and move the position after element 3
+            if write_enable:
+                writes.append((time, write_sample, write_element, element_sample(write_word, write_element)))
+                if write_element == 3 and write_sample != position:
+                    position = write_sample
+                    events.append((time, "position", position))
+
+            # Assemble elements from beat pairs
+            pair_index = 0 if rise_frame else pair_count
+            if pair_index in (1, 4):
+                element = 0 if pair_index == 1 else 2
+                word = (previous_rise, previous_fall, rise_source)
+            elif pair_index in (2, 5):
+                element = 1 if pair_index == 2 else 3
+                word = (previous_fall, rise_source, fall_source)
             else:
-                self.counter = (self.counter + 1) % BLOCK
-            self.buffer[self.counter] = sample
-            if sample == segment["last"] and self.started:
-                self.buffer[(self.counter + 1) % BLOCK] = None
-            if self.counter != self.position:
-                self.last_change = slot
-                if self.state == self.WAIT_ZERO and self.counter == 0:
-                    self.state = self.WAIT_LAST
-                elif self.state == self.WAIT_LAST and self.counter == BLOCK - 1:
-                    self.state = self.LOCKED
-            self.position = self.counter
+                element, word = None, None
+            write_enable = started and element is not None
+            if element is not None:
+                write_sample, write_element, write_word = sample_number, element, word
+            previous_rise, previous_fall = rise_source, fall_source
+
+            # Count block samples
+            if rise_frame and fall_frame:
+                sample_number = 0
+                if not started:
+                    started = True
+                    events.append((time, "started", True))
+            elif rise_frame and pair_count == PAIR_IDLE:
+                sample_number = (sample_number + 1) % BLOCK
+            if pair_index != PAIR_IDLE:
+                pair_count = pair_index + 1
+
+            rise_frame = beat == 0
+            rise_source = (sample, beat)
+
+    # Clear the position of a stopped lane that enters reset
+    for at, asserted in resets[reset_index:]:
+        if asserted and position != 0:
+            position = 0
+            events.append((at, "position", 0))
+        if asserted and started:
+            started = False
+            events.append((at, "started", False))
+    return events, writes
+
+
+class LaneResult:
+    """Per-slot outcome of one lane, and its status for register reads."""
+
+    def __init__(self, slots):
+        self.valid = [False] * slots
+        self.sample = [None] * slots
+        self.errors = [False] * slots
+        self.cycles = []
+        self.locked_after = []
+        self.positions = []
+
+    def status(self, cycle):
+        """stat_lane_locked and stat_write_position in a cycle, one cycle behind the monitor."""
+        index = bisect.bisect_right(self.cycles, cycle - 2) - 1
+        locked = index >= 0 and self.locked_after[index]
+        index = bisect.bisect_right(self.cycles, cycle - 1) - 1
+        position = self.positions[index] if index >= 0 else 0
+        return locked, position
+
+
+def lane_monitor(events, writes, resets, read_samples, read_offsets, slots):
+    """Core-side monitor of one lane, evaluated in each cycle where an input changes,
+    in cycle 2 of every slot and where a stall begins.
+
+    A lane that the monitor lets contribute must give the sample of the slot's
+    own instant, slot - read_offset. Any other sample is an error of the rule,
+    which the cases must not meet."""
+    inputs = [(math.floor(time) + 3, kind, value) for time, kind, value in events]
+    inputs += [(cycle, "reset", asserted) for cycle, asserted in resets]
+    inputs.sort(key=lambda item: item[0])
+    result = LaneResult(slots)
+    buffer = [[None] * ELEMENTS for _ in range(BLOCK)]
+    end = 18 * slots
+    position = 0
+    started = False
+    reset = True
+    last_position = BLOCK - 1
+    count = 0
+    first_change = False
+    settled = False
+    sequence = WAIT_ZERO
+    locked = False
+    next_input = 0
+    next_write = 0
+    cycle = 0
+
+    while cycle < end:
+        while next_input < len(inputs) and inputs[next_input][0] <= cycle:
+            _, kind, value = inputs[next_input]
+            next_input += 1
+            if kind == "position":
+                position = value
+            elif kind == "started":
+                started = value
+            else:
+                reset = value
+
+        # Evaluate one cycle
+        idle = reset or not started
+        changed = position != last_position
+        limit = STALL_LIMIT if settled else START_STALL_LIMIT
+        stalled = not changed and count >= limit
+        check = cycle % 18 == 2
+        window = False
+        if check:
+            slot = cycle // 18
+            read = read_samples[slot]
+            window = not 2 <= (position - read) % BLOCK <= 61
+        error = idle or stalled or window
+        locked_next = not error and (locked or (check and sequence == BLOCK_DONE))
+        if check:
+            result.valid[slot] = locked_next
+            if locked_next:
+                while next_write < len(writes) and writes[next_write][0] < cycle + 1:
+                    _, address, element, sample = writes[next_write]
+                    buffer[address][element] = sample
+                    next_write += 1
+                entry = buffer[read]
+                if entry[0] is None or any(sample != entry[0] for sample in entry):
+                    raise ValueError(f"locked on a mixed or unwritten address in slot {slot}")
+                if entry[0] != slot - read_offsets[slot]:
+                    raise ValueError(f"locked on sample {entry[0]} in slot {slot}, which reads "
+                                     f"sample {slot - read_offsets[slot]}")
+                result.sample[slot] = entry[0]
+        if error:
+            result.errors[cycle // 18] = True
+            sequence = WAIT_ZERO
+        elif changed and position == 0 and sequence != BLOCK_DONE:
+            sequence = WAIT_LAST
+        elif changed and position == BLOCK - 1 and sequence == WAIT_LAST:
+            sequence = BLOCK_DONE
+        last_position = BLOCK - 1 if idle else position
+        if idle or changed:
+            count = 0
+        elif not stalled:
+            count += 1
+        if idle:
+            first_change = settled = False
+        elif changed:
+            settled = first_change
+            first_change = True
+        locked = locked_next
+        result.cycles.append(cycle)
+        result.locked_after.append(locked)
+        result.positions.append(position)
+
+        # Skip to the next cycle in which something can change. An idle or
+        # stalled lane stays in error until an input changes.
+        following = inputs[next_input][0] if next_input < len(inputs) else end
+        following = min(following, cycle + 1 + (1 - cycle) % 18, end)
+        if idle or stalled:
+            for slot in range((cycle + 1) // 18, (following - 1) // 18 + 1):
+                result.errors[slot] = True
+        else:
+            limit = STALL_LIMIT if settled else START_STALL_LIMIT
+            following = min(following, cycle + 1 + max(0, limit - count))
+            count += following - cycle - 1
+        cycle = following
+    return result
+
+
+def lane_results(epoch, lane, resets, read_samples, read_offsets, unknown_slots):
+    """Run one lane for every clock offset and write latency that the testbench
+    leaves open, and check that they agree in every slot whose frame is compared."""
+    segments = lane_segments(epoch, lane)
+    drawn = DRAWN_OFFSETS if any(segment.phase is None for segment in segments) else (None,)
+    end = 18 * epoch.slots
+    results = []
+    for latency in (0, 1):
+        changes = [(cycle + latency, asserted) for cycle, asserted in resets]
+        for offset in drawn:
+            offsets = [segment_offset(segment, epoch.edge, offset) for segment in segments]
+            events, writes = lane_receiver(segments, offsets, epoch.lag, changes, end)
+            try:
+                result = lane_monitor(events, writes, changes, read_samples, read_offsets, epoch.slots)
+            except ValueError as error:
+                raise ValueError(f"lane {lane}: {error}") from None
+            for slot in range(epoch.slots):
+                if slot in unknown_slots or not results:
+                    continue
+                first = results[0]
+                if (result.valid[slot], result.sample[slot]) != (first.valid[slot], first.sample[slot]):
+                    raise ValueError(f"lane {lane} slot {slot}: the lock depends on the lane clock's "
+                                     f"offset or the write latency")
+            results.append(result)
+    return results
 
 
 class Registers:
@@ -346,7 +552,7 @@ class Registers:
                 word, half = (address - ADDR_STORE_BASE) >> 1, address & 1
                 self.store[word][half] = data & MASK32
 
-    def read(self, address, slot, lanes):
+    def read(self, address, slot, cycle, lanes):
         if address == ADDR_ID:
             return CHIP_ID
         if address == ADDR_LANE_CONTROL:
@@ -354,10 +560,10 @@ class Registers:
         if address == ADDR_BEAM_ENABLE:
             return self.beam_enable
         if address == ADDR_LANE_STATUS:
-            locked = sum(int(lane.locked) << n for n, lane in enumerate(lanes))
+            locked = sum(int(lane.status(18 * slot + cycle)[0]) << n for n, lane in enumerate(lanes))
             return locked | self.sticky_error << 4
         if address == ADDR_WRITE_POSITION:
-            return sum(lane.position << (8 * n) for n, lane in enumerate(lanes))
+            return sum(lane.status(18 * slot + cycle)[1] << (8 * n) for n, lane in enumerate(lanes))
         if address == ADDR_SEQUENCE_POSITION:
             return slot % BLOCK
         if address == ADDR_TRACKER_CONTROL:
@@ -385,18 +591,27 @@ class Registers:
 class Epoch:
     """Everything that happens between one rst_n release and the next assertion.
 
-    writes: (slot, phase, address, data), phase 0 takes effect at the start of
-    the slot and phase 10 at cycle 10, after the step.
+    writes: (slot, phase, address, data, cycle), phase 0 takes effect at the
+    start of the slot and phase 10 at cycle 10, after the step. cycle counts
+    core cycles from E2 to the one in which the register first holds the data
+    at its earliest write latency.
     reads: objects with first_slot, last_slot, address and a candidates list
     that the run fills with every value the register holds in that window.
-    lane_events: (slot, lane, kind, arguments) with kind 'stop' or 'start'.
+    lane_events: (slot, lane, kind, arguments) in time order, with kind 'stop'
+    (sample, beat), 'start' (sample, clock cycles before it, lead offset, half
+    cycles before those) or 'phase' (fraction of a core period).
+    phases: lane clock phases set before the epoch, None where drawn.
+    levels: clock level of each stopped lane.
     """
 
-    def __init__(self, lag, deltas, running, slots):
+    def __init__(self, lag, deltas, running, slots, edge=0, phases=None, levels=None):
         self.lag = lag
         self.deltas = list(deltas)
         self.running = list(running)
         self.slots = slots
+        self.edge = edge
+        self.phases = list(phases) if phases is not None else [None] * NUM_LANES
+        self.levels = list(levels) if levels is not None else [0] * NUM_LANES
         self.writes = []
         self.reads = []
         self.lane_events = []
@@ -407,14 +622,34 @@ def run_epoch(epoch, seed, store):
     """Simulate one epoch and return frames, masks and lane states per slot."""
     count = epoch.slots
     registers = Registers(store)
-    lanes = [LaneMonitor(n, epoch.lag, epoch.deltas[n], epoch.running[n])
-             for n in range(NUM_LANES)]
     writes = {}
-    for slot, phase, address, data in epoch.writes:
+    for slot, phase, address, data, _ in epoch.writes:
         writes.setdefault((slot, phase), []).append((address, data))
-    lane_events = {}
-    for slot, lane, kind, arguments in epoch.lane_events:
-        lane_events.setdefault(slot, []).append((lane, kind, arguments))
+
+    # Read the lanes' block samples and follow their soft resets
+    control = [(slot, cycle, data) for slot, _, address, data, cycle in epoch.writes
+               if address == ADDR_LANE_CONTROL]
+    read_sample = np.zeros(count, dtype=np.int64)
+    read_offset = np.zeros(count, dtype=np.int64)
+    offset = 0
+    landed = 0
+    for slot in range(count):
+        while landed < len(control) and control[landed][0] <= slot:
+            offset = (control[landed][2] >> 8) & 0x3F
+            landed += 1
+        read_offset[slot] = offset
+        read_sample[slot] = (slot - offset) % BLOCK
+    lanes = []
+    for n in range(NUM_LANES):
+        # lane_reset_q follows the register one cycle later
+        resets = []
+        asserted = True
+        for _, cycle, data in control:
+            bit = bool(data >> n & 1)
+            if bit != asserted:
+                resets.append((cycle + 1, bit))
+                asserted = bit
+        lanes.append(lane_results(epoch, n, resets, read_sample, read_offset, epoch.unknown_slots)[0])
     reads = {}
     for read in epoch.reads:
         read.candidates = []
@@ -425,25 +660,17 @@ def run_epoch(epoch, seed, store):
     phases = np.zeros((count, 3, NUM_BEAMS), dtype=np.int64)
     enable = np.zeros((count, NUM_BEAMS), dtype=bool)
     flags = np.zeros((count, NUM_BEAMS), dtype=np.int64)
-    read_sample = np.zeros(count, dtype=np.int64)
     locked = np.zeros((count, NUM_LANES), dtype=bool)
     sample_index = np.zeros((count, NUM_LANES), dtype=np.int64)
     run = 0
     update_start = None
     update_measured = 0
 
-    def sample_reads(slot):
+    def sample_reads(slot, point):
         for read in reads.get(slot, []):
-            read.candidates.append(registers.read(read.address, slot, lanes))
+            read.candidates.append(registers.read(read.address, slot, READ_CYCLES[point], lanes))
 
     for slot in range(count):
-        # Apply lane clock events
-        for lane, kind, arguments in lane_events.get(slot, []):
-            if kind == "stop":
-                lanes[lane].stop_after(slot, arguments[0])
-            else:
-                lanes[lane].start_at(slot, *arguments)
-
         # Apply writes that take effect at the slot start
         for address, data in writes.get((slot, 0), []):
             registers.write(address, data)
@@ -455,18 +682,14 @@ def run_epoch(epoch, seed, store):
                 registers.start_pending = False
                 update_start = slot
                 update_measured = registers.measure_valid
-        sample_reads(slot)
+        sample_reads(slot, 0)
 
-        # Check lanes at cycle 2
+        # Take the lanes' checks at cycle 2
         enable[slot] = [(registers.beam_enable >> b) & 1 for b in range(NUM_BEAMS)]
-        offset = (registers.lane_control >> 8) & 0x3F
-        read_sample[slot] = (slot - offset) % BLOCK
         for n, lane in enumerate(lanes):
-            soft = bool(registers.lane_control >> n & 1)
-            sample = lane.begin_slot(slot, soft, read_sample[slot])
-            locked[slot, n] = lane.locked
-            sample_index[slot, n] = 0 if sample is None else sample
-            if lane.error:
+            locked[slot, n] = lane.valid[slot]
+            sample_index[slot, n] = lane.sample[slot] or 0
+            if lane.errors[slot]:
                 registers.sticky_error |= 1 << n
 
         # Step every beam
@@ -484,12 +707,12 @@ def run_epoch(epoch, seed, store):
             delay[slot, beam] = values[0]
             for p in range(1, 4):
                 phases[slot, p - 1, beam] = values[p] >> 16
-        sample_reads(slot)
+        sample_reads(slot, 1)
 
         # Apply writes at cycle 10
         for address, data in writes.get((slot, 10), []):
             registers.write(address, data)
-        sample_reads(slot)
+        sample_reads(slot, 2)
 
         # Apply slot-update corrections at cycle 12
         if update_start is not None and slot >= update_start + 3 and (slot - update_start - 3) % 4 == 0:
@@ -520,12 +743,8 @@ def run_epoch(epoch, seed, store):
                 registers.busy = False
                 registers.measure_valid &= ~update_measured & MASK32
                 update_start = None
-        sample_reads(slot)
-
-        # Let lane samples complete in the middle of the slot
-        for n, lane in enumerate(lanes):
-            lane.end_slot(slot, bool(registers.lane_control >> n & 1))
-        sample_reads(slot)
+        sample_reads(slot, 3)
+        sample_reads(slot, 4)
 
     # Lane samples
     xi = np.zeros((count, NUM_LANES, ELEMENTS), dtype=np.int64)
@@ -595,6 +814,5 @@ def run_epoch(epoch, seed, store):
             word_known[:, lane, 1 + 2 * i] = out_known[:, b]
             word_known[:, lane, 2 + 2 * i] = out_known[:, b]
 
-    markers = [slot for lane in lanes for slot in lane.ambiguous_markers]
     return {"frames": frames, "known": word_known, "sample_known": sample_known, "locked": locked, "flags": flags,
-            "delay": delay, "beam_i": beam_i, "beam_q": beam_q, "ambiguous_markers": markers}
+            "delay": delay, "beam_i": beam_i, "beam_q": beam_q}

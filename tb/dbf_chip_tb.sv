@@ -6,20 +6,21 @@ module dbf_chip_tb;
 
   localparam int COMMAND_DEPTH = 4096;
 
-  localparam logic [7:0] OP_CONFIG        = 8'h01;
-  localparam logic [7:0] OP_NOTE          = 8'h02;
-  localparam logic [7:0] OP_RESET_ASSERT  = 8'h03;
-  localparam logic [7:0] OP_RESET_RELEASE = 8'h04;
-  localparam logic [7:0] OP_SPI_WRITE     = 8'h05;
-  localparam logic [7:0] OP_SPI_READ      = 8'h06;
-  localparam logic [7:0] OP_SPI_RAW       = 8'h07;
-  localparam logic [7:0] OP_LANE_STOP     = 8'h08;
-  localparam logic [7:0] OP_LANE_START    = 8'h09;
-  localparam logic [7:0] OP_FIGURE_START  = 8'h0A;
-  localparam logic [7:0] OP_FIGURE_STOP   = 8'h0B;
-  localparam logic [7:0] OP_TEST_MODE     = 8'h0C;
-  localparam logic [7:0] OP_LANE_PHASE    = 8'h0D;
-  localparam logic [7:0] OP_END           = 8'hFE;
+  localparam logic [7:0] OP_CONFIG         = 8'h01;
+  localparam logic [7:0] OP_NOTE           = 8'h02;
+  localparam logic [7:0] OP_RESET_ASSERT   = 8'h03;
+  localparam logic [7:0] OP_RESET_RELEASE  = 8'h04;
+  localparam logic [7:0] OP_SPI_WRITE      = 8'h05;
+  localparam logic [7:0] OP_SPI_READ       = 8'h06;
+  localparam logic [7:0] OP_SPI_RAW        = 8'h07;
+  localparam logic [7:0] OP_LANE_STOP      = 8'h08;
+  localparam logic [7:0] OP_LANE_START     = 8'h09;
+  localparam logic [7:0] OP_FIGURE_START   = 8'h0A;
+  localparam logic [7:0] OP_FIGURE_STOP    = 8'h0B;
+  localparam logic [7:0] OP_TEST_MODE      = 8'h0C;
+  localparam logic [7:0] OP_LANE_PHASE     = 8'h0D;
+  localparam logic [7:0] OP_LANE_STOP_BEAT = 8'h0E;
+  localparam logic [7:0] OP_END            = 8'hFE;
 
   localparam real SCK_HALF = 25.0;
   localparam real SCK_PERIOD = 2.0 * SCK_HALF;
@@ -372,12 +373,22 @@ module dbf_chip_tb;
     endcase
   endtask
 
-  task automatic lane_start(input int lane, input longint sample, input int pre_cycles, input int delta);
+  task automatic lane_stop_beat(input int lane, input longint sample, input int beat);
     case (lane)
-      0: u_lane0.start_at(epoch_e2_time, epoch_lag, sample, pre_cycles, delta);
-      1: u_lane1.start_at(epoch_e2_time, epoch_lag, sample, pre_cycles, delta);
-      2: u_lane2.start_at(epoch_e2_time, epoch_lag, sample, pre_cycles, delta);
-      default: u_lane3.start_at(epoch_e2_time, epoch_lag, sample, pre_cycles, delta);
+      0: u_lane0.stop_at_beat(sample, beat);
+      1: u_lane1.stop_at_beat(sample, beat);
+      2: u_lane2.stop_at_beat(sample, beat);
+      default: u_lane3.stop_at_beat(sample, beat);
+    endcase
+  endtask
+
+  task automatic lane_start(input int lane, input longint sample, input int pre_cycles, input int delta,
+                            input int half_cycles);
+    case (lane)
+      0: u_lane0.start_at(epoch_e2_time, epoch_lag, sample, pre_cycles, delta, half_cycles);
+      1: u_lane1.start_at(epoch_e2_time, epoch_lag, sample, pre_cycles, delta, half_cycles);
+      2: u_lane2.start_at(epoch_e2_time, epoch_lag, sample, pre_cycles, delta, half_cycles);
+      default: u_lane3.start_at(epoch_e2_time, epoch_lag, sample, pre_cycles, delta, half_cycles);
     endcase
   endtask
 
@@ -552,9 +563,12 @@ module dbf_chip_tb;
         OP_LANE_STOP: begin
           lane_stop(int'(command[191:160]), longint'($signed(command[159:128])));
         end
+        OP_LANE_STOP_BEAT: begin
+          lane_stop_beat(int'(command[191:160]), longint'($signed(command[159:128])), int'(command[127:96]));
+        end
         OP_LANE_START: begin
           lane_start(int'(command[191:160]), longint'($signed(command[159:128])), int'(command[127:96]),
-                     int'($signed(command[95:64])));
+                     int'($signed(command[95:64])), int'($signed(command[63:32])));
         end
         OP_LANE_PHASE: begin
           lane_set_phase(int'(command[191:160]), command[159:128]);

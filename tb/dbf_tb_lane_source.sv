@@ -76,13 +76,21 @@ module dbf_tb_lane_source #(
     $display("lane %0d: clock stops after sample %0d at %0.3f ns", LANE, sample, edge_time(stop_edge));
   endtask
 
-  // Restart the clock a number of cycles before a sample of a new mapping
+  // Stop the clock right after one beat, high after a rising beat and low after a falling one
+  task automatic stop_at_beat(input longint sample, input int beat);
+    stop_edge = base_edge + 12 * sample + beat;
+    $display("lane %0d: clock stops after beat %0d of sample %0d at %0.3f ns", LANE, beat, sample,
+             edge_time(stop_edge));
+  endtask
+
+  // Restart the clock a number of cycles and half cycles before a sample of a new mapping
+  // The restart edge toggles the clock only when the clock stopped at the other level.
   task automatic start_at(input real e2_time, input int lag, input longint sample, input int pre_cycles,
-                          input int delta);
+                          input int delta, input int half_cycles);
     pending_base = first_edge(e2_time, lag, delta);
-    start_edge = pending_base + 12 * sample - 2 * pre_cycles;
-    $display("lane %0d: clock restarts at %0.3f ns, sample %0d, %0d cycles early", LANE,
-             edge_time(start_edge), sample, pre_cycles);
+    start_edge = pending_base + 12 * sample - 2 * pre_cycles - half_cycles;
+    $display("lane %0d: clock restarts at %0.3f ns, sample %0d, %0d cycles and %0d half cycles early", LANE,
+             edge_time(start_edge), sample, pre_cycles, half_cycles);
   endtask
 
   // Move the clock to a new phase, only while it is stopped
