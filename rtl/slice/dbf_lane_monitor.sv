@@ -15,11 +15,12 @@ module dbf_lane_monitor (
   output logic [5:0] write_position
 );
 
-  // A lane in traffic changes its write position every 17 to 19 core cycles, so a
-  // position held for more than 27 cycles means that a sample was lost or cut short.
-  // At a lane start the position first changes after 36 cycles, so the first interval
-  // after the started flag has the limit of 54.
-  localparam logic [5:0] STALL_LIMIT = 6'd27;
+  // A lane in traffic changes its write position every 17 to 19 core cycles. A lost
+  // sample, or a cut-short one merged with the next, holds the position for at least
+  // 24 cycles in one interval, which the limit of 22 unchanged cycles flags. At a lane
+  // start the position first changes after 36 cycles, so the first interval after the
+  // started flag has the limit of 54.
+  localparam logic [5:0] STALL_LIMIT = 6'd22;
   localparam logic [5:0] START_STALL_LIMIT = 6'd54;
   localparam logic [5:0] LAST_SAMPLE = 6'd63;
 
