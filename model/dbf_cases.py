@@ -711,30 +711,50 @@ def lane_stops():
     # m + 1 would not stop the clock at all. Every lane takes every case once.
     # The lanes stop at different block positions and lead offsets, so that each
     # is out of lock while others still contribute.
-    cases = [(1, 0), (3, 0), (5, 0), (7, 0), (9, 0), (11, 1), (11, 2)]
-    for number in range(len(cases)):
+    losses = [(1, 0, 0), (3, 0, 0), (5, 0, 0), (7, 0, 0), (9, 0, 0), (11, 1, 0), (11, 2, 0)]
+    for number in range(len(losses)):
         run.note(f"lane stops {number}")
-        stops = []
-        for lane in range(model.NUM_LANES):
-            beat, lost = cases[(number + 2 * lane) % len(cases)]
-            position = 27 + 10 * lane + number % 3
-            sample = lane_sample_after(run, lane, run.current_slot() + 2, position)
-            run.lane_stop_beat(lane, sample, beat)
-            stops.append((lane, sample + 1 + lost))
-        for lane, sample in stops:
-            run.lane_start(lane, sample)
-        restart = max(run.sample_start_slot(lane, sample) for lane, sample in stops)
+        stop_round(run, number, losses)
 
-        # Read the lanes out of lock with their errors, then locked again after a fresh block
-        run.wait_slot(restart + 3)
-        run.read(model.ADDR_LANE_STATUS)
-        run.write(model.ADDR_LANE_STATUS, 0xF0)
-        marker = max(run.sample_start_slot(lane, lane_sample_after(run, lane, restart, 0))
-                     for lane in range(model.NUM_LANES))
-        run.wait_slot(marker + model.BLOCK + 2)
-        run.read(model.ADDR_LANE_STATUS)
+    # Stop each lane right after beat b (6 to 11) of sample m and restart it on
+    # the same grid so that the clock next toggles on beat b - 5 of sample m + 1.
+    # The restart edge is that beat, or the half cycle before it, where the clock
+    # already stands at the edge's level. The lane misses the frame bit of
+    # sample m + 1, so six beats are lost and the rest of sample m merges with
+    # that sample. The merged sample completes 27 cycles after the previous one,
+    # and the next sample 27 cycles after it, so only a stall limit below 26
+    # catches the stop.
+    merges = [(beat, 0, half_cycles) for beat in range(6, 12) for half_cycles in (6 - beat, 5 - beat)]
+    for number in range(len(merges)):
+        run.note(f"lane merges {number}")
+        stop_round(run, number, merges)
     run.end()
     return run
+
+
+def stop_round(run, number, cases):
+    """Stop every lane after a beat and restart it with a later sample, each lane
+    with its own case. LANE_STATUS is read with the lanes out of lock and their
+    errors set, and again after a fresh block."""
+    stops = []
+    for lane in range(model.NUM_LANES):
+        beat, lost, half_cycles = cases[(number + 2 * lane) % len(cases)]
+        position = 27 + 10 * lane + number % 3
+        sample = lane_sample_after(run, lane, run.current_slot() + 2, position)
+        run.lane_stop_beat(lane, sample, beat)
+        stops.append((lane, sample + 1 + lost, half_cycles))
+    for lane, sample, half_cycles in stops:
+        run.lane_start(lane, sample, half_cycles=half_cycles)
+    restart = max(run.sample_start_slot(lane, sample) for lane, sample, _ in stops)
+
+    # Read the lanes out of lock with their errors, then locked again after a fresh block
+    run.wait_slot(restart + 3)
+    run.read(model.ADDR_LANE_STATUS)
+    run.write(model.ADDR_LANE_STATUS, 0xF0)
+    marker = max(run.sample_start_slot(lane, lane_sample_after(run, lane, restart, 0))
+                 for lane in range(model.NUM_LANES))
+    run.wait_slot(marker + model.BLOCK + 2)
+    run.read(model.ADDR_LANE_STATUS)
 
 
 def lane_restarts():

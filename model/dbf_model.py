@@ -152,7 +152,7 @@ def kalman_update(words, measured, slot_log2, rate_shift):
 
 
 # Lane monitor limits, in core cycles with an unchanged write position
-STALL_LIMIT = 27
+STALL_LIMIT = 22
 START_STALL_LIMIT = 54
 
 # Slot cycle of each point at which the model samples register reads
