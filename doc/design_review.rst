@@ -8,11 +8,10 @@ the fix now in the plan, the test or run that covers it, and its status. A later
 change of the architecture is reviewed the same way and adds rows here.
 
 A status that names testbench runs rests on two sign-off runs. The sign-off of
-run slice-route-5 is on the current RTL and passes the chip testbench's runs
-other than ``lane_start`` on the RTL and with the slice's netlists (16 of 16).
-The sign-off of run chip-route-3 passes all nine runs on the RTL and on the
-chip's netlists (18 of 18), but predates the two RTL changes after the freeze,
-which touch neither the control block nor the lane capture and monitor.
+the slice of run chip-route-14 is on the current RTL and passes the chip
+testbench's runs on the RTL and with the slice's netlists. The sign-off of run
+chip-route-3 passes all nine runs of its time on the RTL and on the chip's
+netlists (18 of 18), but predates the RTL changes after the freeze.
 
 .. list-table::
    :header-rows: 1
@@ -178,18 +177,16 @@ which touch neither the control block nor the lane capture and monitor.
        sees that change in cycles 0 to 15 of a slot, but four slots after it
        in cycles 16 and 17, so the slot depends on the lane phase.
      - medium
-     - The stall limit is three sample periods, 54 core cycles. A lane start
-       has at least 17 cycles of margin and traffic 35. A stopped lane is
-       flagged 0.40 us after its last position change and drops out four
-       slots after it for a change in cycles 2 to 17. The window check still
+     - The stall limit in a lane's first interval after its start is 54
+       core cycles, which leaves a lane start at least 19 cycles of margin.
+       Row 16 gives the limit after that interval. The window check still
        catches a stopped lane whose read position reaches its write position
        first.
      - testbench run ``lane_start``, and the stopped lanes of the ``lanes``
        run, whose drop-out slots differ between the two limits
-     - Closed on the RTL of run chip-route-3, whose sign-off passes
-       ``lane_start`` on the RTL and both chip netlists. ``lanes`` passes in
-       both sign-off runs. The slice's sign-off does not run ``lane_start``,
-       and the lane monitor has not changed since run chip-route-3.
+     - Closed. ``lane_start`` passes on the current RTL in the slice's
+       sign-off of run chip-route-14, and the stopped lanes of ``lanes``
+       and ``lane_stops`` drop out in the slots that the design plan gives.
    * - 13
      - Spine chain j shifts from pad ``rx_data<j>[2]`` through slice j to its
        first flop. The slice's timing views are written from its functional
@@ -262,6 +259,65 @@ which touch neither the control block nor the lane capture and monitor.
      - Closed. The pad order now gives the centres on the 2771 um die, taken
        from the flow's pad ring settings, and all 100 pads placed in run
        chip-grt-5 stand at them.
+   * - 16
+     - A lane clock stop that loses a sample, or cuts one short so that the
+       next frame bit restarts the beat count, leaves the lane's block counter
+       one sample behind until the next block marker. With the stall limit
+       of 54 core cycles such a stop, which holds the write position for 36
+       or 54 cycles, raised no error. The lane stayed locked and was added
+       with samples of the next instant, and after the marker one slot read a
+       sample 64 periods old.
+     - high
+     - After the first interval the stall limit is 22 core cycles. Traffic
+       changes the write position every 17 to 19 cycles. A lost sample holds
+       it for 32 or more, and a restart that merges a cut-short sample with
+       the next leaves one of the two intervals around it at 25 or more, so
+       the lane is flagged before it writes a sample at the wrong position
+       and contributes zero until a fresh block.
+     - testbench run ``lane_stops``: stops after every falling beat with
+       the next sample sent on time, stops that lose one or two samples,
+       and restarts that merge a cut-short sample with the next, on every
+       lane, with frames and LANE_STATUS reads. It fails on the lane
+       monitor before the change.
+     - Closed on the RTL, where ``lane_stops`` passes in the slice's
+       sign-off of run chip-route-14. A stop shorter than about four core cycles after which the lane repeats or
+       skips a whole sample, and a phase step that replays or skips beats, leave every
+       interval at 21 cycles or less, which no stall limit can tell from traffic.
+       The lane then contributes one position off until its next block
+       marker.
+   * - 17
+     - A stall error was still high in the cycle of the position change that
+       ended it, so a change to 0 after a stall did not start the fresh block.
+       The lane then relocked one block late.
+     - medium
+     - The stall error ends in the cycle in which the write position changes.
+     - testbench run ``lane_restarts``: restarts at each half cycle from 6
+       before to 2 after a marker's first beat, stopped high and low, with
+       the lock read 70 slots later, and stops after a marker sample that
+       end on its position 0, with frames and LANE_STATUS reads. It fails
+       on the lane monitor before the change.
+     - Closed on the RTL, where ``lane_restarts`` passes in the slice's
+       sign-off of run chip-route-14.
+   * - 18
+     - ``rst_n`` cleared the Kalman engine's step, filter and running flops,
+       the SPI write strobe and the SPI write hold asynchronously. Falling
+       inside the tracker store's setup window at a store write, it could
+       change the macro's enable, write enable and address together and
+       write an undefined word at a mixed address, such as a word of another
+       filter or a software scratch word.
+     - high
+     - The engine, the core side of the SPI slave and new store access
+       registers take the core reset through two ``core_clk`` flops without
+       asynchronous clear, the write hold has no reset, and an SPI store
+       access is made from those registers in the cycle after its request.
+     - ``make reset-paths``, which traces the chip's RTL in functional mode
+       from ``rst_n`` through logic and asynchronous clears, and fails if any
+       of them reaches the store's ``A_MEN``, ``A_WEN``, ``A_REN`` or
+       ``A_ADDR``. It fails on all 11 pins with the control RTL before the
+       change, and on a copy whose store access registers take the core
+       reset again (``make negative-reset-paths``).
+     - Closed on the RTL, where the check passes at every landing. The chip of run chip-route-14, on this RTL,
+       is not yet signed off.
 
 Spine chain inputs through the slices
 -------------------------------------

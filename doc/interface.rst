@@ -77,8 +77,15 @@ Each lane sends one sample of four elements every six ``rx_clk`` cycles in the
 format of the design plan, section Lane format and capture. ``rx_clk`` runs at
 exactly one third of ``core_clk``, with any phase. The block markers of the
 four lanes must reach the chip within 30 sample periods of one another. A lane
-may stop its clock at any time. Its samples are then no longer used, and the lane is accepted again
-only after a full block of 64 fresh samples, counted from a block marker.
+may stop its clock at any time. Once the stop holds the lane's write position
+for 23 core cycles, its samples are no longer used, and the lane is accepted
+again only after a full block of 64 fresh samples, counted from a block marker.
+Every stop that loses a sample or cuts one short does so. A shorter stop that
+loses no beat leaves the lane's samples in place and in use. After a stop the
+lane must go on with the sample of its own instant: a lane that comes back
+within about four core cycles with a whole sample repeated or skipped, or whose
+clock steps in phase and replays or skips beats, is used one sample off until
+its next block marker.
 
 Output lanes
 ------------
@@ -315,6 +322,12 @@ those of the design plan's slot schedule.
    * - beam enabled or disabled mid-slot
      - applies from the next slot start, whole slots only
      - ``lanes``: BEAM_ENABLE changed mid-slot and as a slot starts (either slot accepted there), frames
+   * - lane clock stop that loses a sample or cuts one short
+     - the lane is flagged once its write position has not changed for 23 core cycles, before it writes a sample at the wrong position, also when a restart merges a cut-short sample with the next. It contributes zero from the second or third slot after its last position change, as the design plan gives, sets its LANE_STATUS error bit, and contributes again only after a full fresh block from a block marker. A change of the position to 0 that ends a stall starts that block
+     - ``lane_stops``: stops after every falling beat, lost samples and merged samples on each lane. ``lane_restarts``: restarts around a block marker. Frames and LANE_STATUS reads
+   * - ``rst_n`` falling during a tracker store write, from SPI or the slot update
+     - the store's enable, write enable and address change only at ``core_clk`` edges, so the write is made whole or not at all and every other word keeps its contents
+     - ``make reset-paths``: no net that follows ``rst_n`` without a clock edge reaches those pins (RTL, functional mode)
    * - lane soft reset during a block
      - the lane's capture, deserializer and write position clear, the lane contributes zero from the next cycle 2 check, and it contributes again only after a full fresh block from the first block marker after the release
      - ``lanes``: soft reset of each lane alone. ``lane_start``: soft reset in each cycle of a sample transfer. Frames and LANE_STATUS reads

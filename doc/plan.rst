@@ -143,7 +143,7 @@ The lane monitor in the core domain decides whether the lane contributes.
      - Effect
    * - lane soft reset set, or started flag low
      - error
-   * - write position unchanged for more than 54 core cycles
+   * - write position unchanged for more than 22 core cycles (54 in the first interval after the started flag rises), and not changing in this cycle
      - error (stalled lane)
    * - d outside 2 to 61 at cycle 2 of a slot
      - error
@@ -159,18 +159,38 @@ lane is accepted again only once a full fresh block of 64 samples has been
 written. A lane contributes to slot k only if it is locked in cycle 2 of slot k.
 Otherwise its four samples are taken as zero for that slot.
 
-The stall limit is three sample periods. In traffic the write position changes
-every 18 core cycles, or 17 and 19 when the synchronizer takes a change one
-cycle early or late. At a lane start the position stays 0 through sample 0, so
-it first changes when sample 1 has been written, 36 core cycles after the
-started flag, which crosses in the same synchronizer. The limit therefore
-leaves at least 35 cycles of margin in traffic and 17 at a lane start.
+The stall limit after a lane's first interval is 22 core cycles, so the error
+is raised once the write position has not changed for 23 cycles. In traffic
+the position changes every 18 core cycles, or 17 and 19 when the synchronizer
+takes a change one cycle early or late, which leaves 5 cycles of margin. A lane
+clock stop that loses a sample, or cuts one short so that the next frame bit
+restarts the beat count, leaves the block counter one sample behind for the
+rest of the block, and holds the position for 32 core cycles or more. A restart
+that misses the next sample's frame bit merges the rest of the cut-short sample
+with that sample, which then completes early. The two intervals around it add
+up to three sample periods, less at most 2 cycles for the synchronizer and 3
+for a lane that comes back on another phase, so one of them is at least 25
+cycles. Either way the error is raised before the lane writes the sample of
+the wrong position, so the lane never contributes a sample of another instant.
+A stop shorter than about four core cycles after which the lane repeats or
+skips a whole sample, and a phase step that replays or skips beats, leave every
+interval at 21 cycles or less, which no stall limit can tell from traffic. The
+interface specification therefore asks a lane to go on with the sample of its
+own instant after a stop.
 
-A stopped lane is flagged 55 core cycles (0.40 us) after the last change of its
+At a lane start the position stays 0 through sample 0, so it first changes when
+sample 1 has been written, 36 core cycles after the started flag, which crosses
+in the same synchronizer. The first interval after the started flag therefore
+has the limit of 54, which leaves 19 cycles of margin. A stop in that interval
+cannot lock the lane one position off, because the lane locks only on a block
+in which the position reaches 63. The stall error ends in the cycle in which the
+position changes, so a change to 0 that ends a stall starts the fresh block.
+
+A stopped lane is flagged 23 core cycles (0.17 us) after the last change of its
 write position. The monitor sees that change in the same cycle of every slot,
-within one cycle, set by the lane's phase. If it falls in cycle 2 to 17 of slot
-k, the lane contributes zero from slot k + 4, and if it falls in cycle 0 or 1,
-from slot k + 3. A stopped lane whose distance d drops below 2 earlier is
+within one cycle, set by the lane's phase. If it falls in cycle 0 to 15 of slot
+k, the lane contributes zero from slot k + 2, and if it falls in cycle 16 or
+17, from slot k + 3. A stopped lane whose distance d drops below 2 earlier is
 caught by the window check instead. Until one of the two errors, the lane's
 reads return samples that were written before the clock stopped, so a stopped
 lane never contributes a sample from an earlier pass through the buffer.
@@ -422,8 +442,8 @@ They set ACCESS_ERROR and a read returns 0.
 Resets
 ------
 
-``rst_n`` asserts asynchronously everywhere and releases through one
-synchronizer per clock domain. Each lane's soft reset joins ``rst_n`` at the
+``rst_n`` asserts asynchronously and releases through one synchronizer per
+clock domain. Each lane's soft reset joins ``rst_n`` at the
 lane's reset synchronizer, so it asserts with no ``rx_clk`` running and releases
 on two ``rx_clk`` edges. The output lanes and their dividers take the core reset
 through two more ``core_clk`` flops without asynchronous clear, for assertion as
@@ -431,13 +451,22 @@ well as release. When those flops assert, the lane registers load the idle word
 at the next divided-clock edge and the divider then stops with ``tx_clk`` high.
 The lanes leave reset on one ``core_clk`` edge.
 
+The users of the tracker store take the core reset through two more
+``core_clk`` flops in the same way: the Kalman engine, the core side of the SPI
+slave and the registers of an SPI store access. The store macro's enable,
+write enable and address then change only at ``core_clk`` edges when ``rst_n``
+falls, so a reset never writes a store word that is not being written in that
+cycle. An SPI store access is made in the cycle after its request is seen, from
+those registers.
+
 The SPI side has no reset synchronizer, because ``spi_sck`` runs only inside a
 frame. Its shift and count flops clear asynchronously while ``rst_n`` is low,
 while ``spi_cs_n`` is high, or while the core has not yet seen ``spi_cs_n`` high
 since the core reset was released. The last condition makes the rest of a frame
-that was under way at reset ignored. A completed write is held in flops that
-only ``rst_n`` clears, so that raising ``spi_cs_n`` can neither lose nor repeat
-it. The minimum lengths and the state after each reset are in the interface
+that was under way at reset ignored. A completed write toggles a request flop
+that only ``rst_n`` clears, so that raising ``spi_cs_n`` can neither lose nor
+repeat it, and its address and data are held in flops without reset until the
+next write completes. The minimum lengths and the state after each reset are in the interface
 specification.
 
 Test
