@@ -31,7 +31,7 @@ puts "chip: $removed port pins at the pad edges removed"
 # Every later stage routes the chip again; antenna rounds here and in the eco
 # stage took 40 and 55 minutes of a build (run chip-route-11), and the repair
 # stage's last round mends them all at once.
-route_in_detail route 0
+route_in_detail route 0 $route_end_iter
 save_chip 5_2_route
 
 # Extract the routed wires for the repair that follows

@@ -144,12 +144,13 @@ set setup_margin 0.05
 set hold_margin 0.05
 set max_wire_length 0
 
-# Detailed routing after the eco stage
-# Stop the repair and hold stages' routes at iteration 40. Every such route
-# that converged in run chip-route-13 did so by iteration 37, and those that
-# kept a few shorts to a supply stripe ran on to iteration 64 at up to two
-# minutes an iteration. The routing repair stage routes those nets again.
-set repair_route_end_iter 40
+# Detailed routing's last iteration
+# Every stage's route stops at iteration 40. Every repair or hold stage's
+# route that converged in run chip-route-13 did so by iteration 37, and those
+# that kept a few shorts to a supply stripe ran on to iteration 64 at up to two
+# minutes an iteration, as did the detailed routing stage of run chip-route-14
+# with two violations. The routing repair stage routes those nets again.
+set route_end_iter 40
 
 # Filler cells, without decap
 set filler_cells {sg13g2_fill_2 sg13g2_fill_1}
