@@ -8,7 +8,7 @@ the fix now in the plan, the test or run that covers it, and its status. A later
 change of the architecture is reviewed the same way and adds rows here.
 
 A status that names testbench runs rests on two sign-off runs. The sign-off of
-the slice of run chip-route-14 is on the current RTL and passes the chip
+the slice of run chip-route-15 is on the current RTL and passes the chip
 testbench's runs on the RTL and with the slice's netlists. The sign-off of run
 chip-route-3 passes all nine runs of its time on the RTL and on the chip's
 netlists (18 of 18), but predates the RTL changes after the freeze.
@@ -185,7 +185,7 @@ netlists (18 of 18), but predates the RTL changes after the freeze.
      - testbench run ``lane_start``, and the stopped lanes of the ``lanes``
        run, whose drop-out slots differ between the two limits
      - Closed. ``lane_start`` passes on the current RTL in the slice's
-       sign-off of run chip-route-14, and the stopped lanes of ``lanes``
+       sign-off of run chip-route-15, and the stopped lanes of ``lanes``
        and ``lane_stops`` drop out in the slots that the design plan gives.
    * - 13
      - Spine chain j shifts from pad ``rx_data<j>[2]`` through slice j to its
@@ -218,7 +218,9 @@ netlists (18 of 18), but predates the RTL changes after the freeze.
        run slice-route-5, written again in run views-2, carry the
        feed-through's arc from ``rx_data[2]`` in both modes, and the chip's
        early sign-off with them finds every spine chain input constrained. The
-       integration notes list the pins that the views leave untimed in shift.
+       chip's sign-off times its shift mode on the slice's shift views (run
+       views-8), which relate both scan inputs and both scan outputs to
+       ``core_clk``, the inputs with setup and hold arcs.
    * - 14
      - The capture skew of lanes 0 and 2, which the change is meant to bring
        under 1.2 ns, has not been measured since. In the routed slice of the
@@ -280,7 +282,7 @@ netlists (18 of 18), but predates the RTL changes after the freeze.
        lane, with frames and LANE_STATUS reads. It fails on the lane
        monitor before the change.
      - Closed on the RTL, where ``lane_stops`` passes in the slice's
-       sign-off of run chip-route-14. A stop shorter than about four core cycles after which the lane repeats or
+       sign-off of run chip-route-15. A stop shorter than about four core cycles after which the lane repeats or
        skips a whole sample, and a phase step that replays or skips beats, leave every
        interval at 21 cycles or less, which no stall limit can tell from traffic.
        The lane then contributes one position off until its next block
@@ -297,7 +299,7 @@ netlists (18 of 18), but predates the RTL changes after the freeze.
        end on its position 0, with frames and LANE_STATUS reads. It fails
        on the lane monitor before the change.
      - Closed on the RTL, where ``lane_restarts`` passes in the slice's
-       sign-off of run chip-route-14.
+       sign-off of run chip-route-15.
    * - 18
      - ``rst_n`` cleared the Kalman engine's step, filter and running flops,
        the SPI write strobe and the SPI write hold asynchronously. Falling
@@ -316,7 +318,7 @@ netlists (18 of 18), but predates the RTL changes after the freeze.
        ``A_ADDR``. It fails on all 11 pins with the control RTL before the
        change, and on a copy whose store access registers take the core
        reset again (``make negative-reset-paths``).
-     - Closed on the RTL, where the check passes at every landing. The chip of run chip-route-14, on this RTL,
+     - Closed on the RTL, where the check passes at every landing. The chip of run chip-route-15, on this RTL,
        is not yet signed off.
 
 Spine chain inputs through the slices

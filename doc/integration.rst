@@ -54,8 +54,9 @@ the build, its sign-off run and a folder of your own, and set
 
 The chip's sign-off reads the views named by its ``slice_views`` variable
 (``signoff run signoff/chip.toml -D slice_views=...``). It reads the functional
-models in both of its modes, because a macro has one Liberty file for each
-corner. The shift models serve the boundary comparison and the hand-off.
+models in functional mode and the shift models in shift mode, whose corners
+are the kit corners under their own names (``slow_shift``, ``typ_shift``,
+``fast_shift``).
 
 Placement
 ---------
@@ -266,13 +267,12 @@ lane inputs are timed against the pin on both ``rx_clk`` edges.
    * - ``func``
      - ``dbf_slice_slow.lib``, ``_typ.lib``, ``_fast.lib``, written with
        ``test_mode`` and ``scan_en`` held low
-     - read by the chip's sign-off in both of its modes
+     - read by the chip's sign-off in functional mode
    * - ``shift``
      - ``dbf_slice_shift_slow.lib``, ``_typ.lib``, ``_fast.lib``, written from
        the shift constraints with ``rx_clk`` held low
-     - written by ``make slice-views`` and checked against flat timing, not read
-       by the chip's sign-off, which takes one Liberty file per corner for every
-       mode
+     - written by ``make slice-views``, checked against flat timing, and read
+       by the chip's sign-off in shift mode
 
 Every output is timed to its pin on the slice's extracted wire, and the output
 pins carry no capacitance of their own, since the delay and transition tables
@@ -284,17 +284,13 @@ In functional mode ``scan_in`` reaches only scan data pins, so the chip
 disables the views' ``scan_in`` arcs. ``scan_through`` is held low by
 ``test_mode`` in the functional constraints, but the timing models hold the
 gate's ``test_mode`` input high, so the views keep the arc from ``rx_data[2]``
-and the chip times it in shift mode. Since the chip reads the functional views
-in its shift mode too, these pins stay untimed there:
+and the chip times it in shift mode. The shift views relate both ``scan_in``
+pins and both ``scan_out`` pins to ``core_clk``, the inputs with setup and hold
+arcs, so the chip's shift mode times every slice scan pin.
 
-- ``scan_in[1]`` and ``scan_out[1]``, whose arcs are related to ``rx_clk``,
-  which the chip's shift constraints hold low
-- the hold side of ``scan_in[0]`` and ``scan_in[1]``, which have setup arcs
-  only
-
-These paths are timed in the slice's own shift mode. Its sign-off in run
-chip-route-13 gives +0.702 ns of setup at ``scan_through`` at slow (1.10 ns
-from ``rx_data[2]``) and +0.045 ns of hold at fast, the worst of the shift
+Inside the slice these paths are timed in its own shift mode. Its sign-off in
+run chip-route-15 gives +0.737 ns of setup at ``scan_through`` at slow (1.06 ns
+from ``rx_data[2]``) and +0.060 ns of hold at fast, the worst of the shift
 mode.
 
 Test

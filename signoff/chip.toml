@@ -30,11 +30,34 @@ extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_typ_1p2V_3p3V_25C.li
 name = "fast_1p32V_m40C"
 extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
+# Shift-mode corners: the kit corners' cells, pads, memories and RC, with the
+# slice's shift views
+[[corner]]
+name = "slow_shift"
+role = "slow"
+rc = "max"
+lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"]
+extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_shift"
+role = "typical"
+rc = "nom"
+lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"]
+extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_shift"
+role = "fast"
+rc = "min"
+lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"]
+extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
 [[macro]]
 name = "dbf_slice"
 lef = "$slice_views/dbf_slice.lef"
 gds = "$slice_views/dbf_slice.gds"
-lib = { slow = "$slice_views/dbf_slice_slow.lib", typical = "$slice_views/dbf_slice_typ.lib", fast = "$slice_views/dbf_slice_fast.lib" }
+lib = { slow_1p08V_125C = "$slice_views/dbf_slice_slow.lib", typ_1p20V_25C = "$slice_views/dbf_slice_typ.lib", fast_1p32V_m40C = "$slice_views/dbf_slice_fast.lib", slow_shift = "$slice_views/dbf_slice_shift_slow.lib", typ_shift = "$slice_views/dbf_slice_shift_typ.lib", fast_shift = "$slice_views/dbf_slice_shift_fast.lib" }
 report = "$slice_signoff/report.json"
 
 [files]
@@ -42,13 +65,17 @@ synth = "$chip_build/1_2_yosys.v"
 odb = "$chip_build/6_final.odb"
 gds = "$chip_build/6_final.gds"
 
+# Each mode on its own corners, so that the slice is timed by its views of
+# that mode: the shift corners are the kit corners under other names
 [[mode]]
 name = "func"
 sdc = ["constraints/chip_func.sdc"]
+corners = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/chip_shift.sdc"]
+corners = ["slow_shift", "typ_shift", "fast_shift"]
 
 # Output pads into the board
 [[timing.macro_pin]]
