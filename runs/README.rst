@@ -557,3 +557,21 @@ Figures are at the slow corner unless a column says otherwise.
      - not routed
      - not run
      - no clock net over 8 loads (one before); insertion 3.520 ns after the tree (3.413); taken
+   * - `chip-route-14 <chip-route-14.rst>`_
+     - both
+     - a clean build of the mended lane monitor and tracker store reset (commit 533d3b2); the slice signed off; the chip ended in its eco stage when its machine was shut down, and its build folder was lost
+     - slice +0.046; chip -1.422 after the tree, -2.681 on the global routes
+     - slice 0; chip not kept
+     - slice +0.138 / +0.019 (slow, fast)
+     - none
+     - slice 0 markers; chip 2 router violations at iteration 64
+     - slice 14,047 cells placed
+   * - `views-8 <views-8.rst>`_
+     - chip
+     - the shift mode on corners of its own, whose slice views are the shift views, on run chip-route-15's detailed routing database
+     - -2.662 (func, slow; unrepaired database)
+     - 
+     - shift -0.359 at slow_shift (unrepaired database)
+     - 
+     - 
+     - the shift sessions read the slice's shift views; corners passes; taken, tool row closed
