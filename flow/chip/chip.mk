@@ -163,7 +163,7 @@ $(CHIP_BUILD)/5_4_shift.odb: $(CHIP_STAMPS)/5_4_shift.md5 | $(CHIP_BUILD)/5_4_re
 	$(call chip_stage,shift_repair)
 
 # Route again the nets that the repair stages left with router violations
-$(CHIP_STAMPS)/5_5_route_fix.md5: $(CHIP_FLOW)/route_fix.tcl $(CHIP_FLOW)/routing.tcl $(CHIP_COMMON) $(CHIP_STAMPS)/5_4_shift.md5
+$(CHIP_STAMPS)/5_5_route_fix.md5: $(CHIP_FLOW)/route_fix.tcl $(CHIP_FLOW)/detours.tcl $(CHIP_FLOW)/routing.tcl $(CHIP_COMMON) $(CHIP_STAMPS)/5_4_shift.md5
 $(CHIP_BUILD)/5_5_route_fix.odb: $(CHIP_STAMPS)/5_5_route_fix.md5 | $(CHIP_BUILD)/5_4_shift.odb
 	$(call chip_stage,route_fix)
 

@@ -2,6 +2,7 @@
 
 source $::env(PROJECT_ROOT)/flow/chip/open.tcl
 source $::env(PROJECT_ROOT)/flow/chip/routing.tcl
+source $::env(PROJECT_ROOT)/flow/chip/detours.tcl
 open_chip 5_4_shift
 set block [ord::get_db_block]
 set_chip_routing
@@ -44,6 +45,22 @@ foreach net [$block getNets] {
   }
 }
 puts "chip: [llength $unrouted] signal nets without wires: [join [lrange [lmap net $unrouted {$net getName}] 0 19] {, }]"
+
+# Find clock nets on detours
+# The eco stage's incremental global route sent a leaf net of the clock tree
+# (six read registers of delay lines 0 and 2 within 231 um of their buffer)
+# around the column on 3.3 mm of guides: 2.9 mm of wire, 476 fF and a 0.912 ns
+# clock edge at slow. No repair stage routes a clock net again. Routed again
+# alone on the eco stage's database, its guides were 547 um (run
+# chip-route-15).
+set clock_nets {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getSigType] eq "CLOCK" && [guide_length $net] > 3 * [net_span $net] + 300} {
+    lappend clock_nets $net
+  }
+}
+puts "chip: [llength $clock_nets] clock nets on detours: [join [lmap net $clock_nets {$net getName}] {, }]"
+set nets [lsort -unique [concat $nets $clock_nets]]
 
 # Route them again
 # The incremental router takes only nets made after its start, so a net
