@@ -126,7 +126,10 @@ $(CHIP_BUILD)/reports/place_check.txt: $(CHIP_STAMPS)/place_check.md5 | $(CHIP_B
 chip-check: $(CHIP_BUILD)/reports/place_check.txt
 
 # Constraints of the placed chip
+# The sign-off times the shift mode on the slice's shift views, which are
+# written one corner a session, side by side.
 early-chip: $(CHIP_BUILD)/3_place.odb
+	$(MAKE) --no-print-directory -j 3 $(SLICE_SHIFT_LIBS)
 	$(SIGNOFF) run signoff/chip.toml -D slice_views=$(patsubst %/,%,$(dir $(SLICE_LEF))) --early $(CHIP_BUILD)/3_place.odb
 
 # Clock trees with setup and hold repair, then hold repair of the shift paths
