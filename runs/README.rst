@@ -575,3 +575,12 @@ Figures are at the slow corner unless a column says otherwise.
      - 
      - 
      - the shift sessions read the slice's shift views; corners passes; taken, tool row closed
+   * - `chip-route-15 <chip-route-15.rst>`_
+     - both
+     - a clean build of the mended RTL with every detailed route stopped at iteration 40; the slice signed off; the chip stopped in its first repair round, whose detailed routing did not converge (memory repeaters across delay line 7); the eco stage's database through the routing repair stage's first route, GDS and sign-off by hand
+     - slice +0.046; chip -1.391 at sign-off (before the repair stage)
+     - chip -117.2 (233 endpoints)
+     - slice +0.138 / +0.019; chip -0.043 at slow (4 endpoints), shift -0.106 at slow
+     - none
+     - slice 0 markers; chip 0 markers, antennas on 214 nets (no antenna round), 1,173 router violations at iteration 26 of the stopped repair round
+     - chip cell area 655,715 (sign-off)

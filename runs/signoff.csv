@@ -21,16 +21,16 @@ slice,bench_beam_msps,7.68
 slice,bench_cycles,21669
 slice,bench_latency_cycles,44
 slice,bench_output_msps,61.44
-slice,cell_area_um2,197884
+slice,cell_area_um2,196828
 slice,core_area_um2,483773
 slice,die_area_um2,495767
 slice,excepted_endpoints,49
 slice,exceptions,17
-slice,hold_slack_ns,0.013038
+slice,hold_slack_ns,0.019188
 slice,max_delays_ns,7.2338
 slice,period_ns,7.2338
-slice,power_mw,20.3
-slice,setup_slack_ns,0.019632
-slice,synth_cells,12113
-slice,timed_endpoints,4556
-slice,wire_length_um,472644
+slice,power_mw,19.9231
+slice,setup_slack_ns,0.046409
+slice,synth_cells,12138
+slice,timed_endpoints,4566
+slice,wire_length_um,477991
