@@ -318,8 +318,10 @@ netlists (18 of 18), but predates the RTL changes after the freeze.
        ``A_ADDR``. It fails on all 11 pins with the control RTL before the
        change, and on a copy whose store access registers take the core
        reset again (``make negative-reset-paths``).
-     - Closed on the RTL, where the check passes at every landing. The chip of run chip-route-15, on this RTL,
-       is not yet signed off.
+     - Closed on the RTL, where the check passes at every landing. The chip
+       of run chip-route-15, on this RTL, was signed off by hand from its eco
+       stage's database and is not signed off (setup, electrical and antenna
+       misses); its LVS passes.
 
 Spine chain inputs through the slices
 -------------------------------------
