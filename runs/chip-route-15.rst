@@ -187,4 +187,14 @@ eco stage's database, in the build, with the checkout at ``56443de``:
 - Antennas fail on 214 nets, since the database precedes the antenna round.
 - ``record`` fails: the run was not recorded.
 
+The own checks (``make checks``) on this sign-off pass but for flat timing's
+setup and hold inside the spine (-1.391 and -0.043 ns at slow), the misses
+above: across the slice boundary setup +0.371 ns and hold +0.181 and +0.071
+ns; capture skew 1.151, 1.088, 1.142 and 1.074 ns on lanes 0 to 3; output
+lane skew 0.494 and 0.644 ns; ``core_clk`` insertion 3.528 ns and skew
+0.496 ns at slow; latency 44 cycles. ``make sim`` on its netlists shifts all
+12 scan chains and passes the four-state reset, and ``make
+slice-final-check`` passes. ``doc/measurements.rst`` is written from these
+runs by ``make measurements``.
+
 The layout picture of this final database is ``chip-route-15/layout.png``.

@@ -146,7 +146,9 @@ Figures come from the runs named. Both levels' are those of run chip-route-15
 (a clean `make signoff` of commit `f0f1da9`, the mended RTL): the slice as
 built, the chip from its eco stage's database taken through the routing
 repair stage's first route, GDS, sign-off and the own checks by hand, before
-the repair and hold stages, except where a row names another run. The best
+the repair and hold stages, except where a row names another run. The routed
+slice's floorplan and scan check and the simulations (`make sim`) ran on
+them too. The best
 chip figures so far, on the RTL before the mend, are those of run
 chip-route-13 round 3 given above. Timing is at the slow corner (1.08 V, 125 C)
 for setup and at slow and fast for hold, with 5% OCV and extracted parasitics
@@ -189,8 +191,8 @@ unless the row says otherwise. Sign-off limits are in `signoff/*.limits.toml`.
 | Output lane skew | at most 1.0 ns | 0.494, 0.644 ns (lanes 0, 1) | runs/chip-route-15, own checks |
 | `core_clk` insertion, skew | at most 6.0 ns, 0.8 ns | 3.528 ns, 0.496 ns (slow); 2.252, 0.329 ns (typical); 1.545, 0.251 ns (fast) | runs/chip-route-15, own checks |
 | `rx_clk` insertion, skew | at most 3.5 ns, 0.5 ns | 1.781 ns, 0.172 ns (worst lane, slow) | runs/chip-route-15, own checks |
-| Scan shift, 12 chains | all shift | 12 of 12 | runs/chip-route-11, simulation |
-| Four-state reset | no unknown control output | pass | runs/chip-route-11, simulation |
+| Scan shift, 12 chains | all shift | 12 of 12 | runs/chip-route-15, simulation |
+| Four-state reset | no unknown control output | pass | runs/chip-route-15, simulation |
 
 ## Required tools
 
