@@ -222,3 +222,42 @@ proc reroute_detours {label} {
   puts [format "chip: %s, %d critical detoured nets routed again, guides %.0f um before and %.0f um after" \
     $label [llength $nets] $before $after]
 }
+
+# Keep routing off Metal4 over the memories while a stage routes
+# A memory's Metal4 is not all obstruction: its VDD! and VSS! pins run upright
+# on Metal4 in gaps between the obstruction stripes, over the lower 39 um of
+# its outline. The routers count those gaps as room. Run chip-route-15's first
+# repair round put repeaters in the channel below delay line 7's pins, with
+# their drivers north of it, and routed the new nets upright over the memory
+# on Metal4: at iteration 5 the detailed router held 423 violations, all
+# within 150 um of delay line 7, 330 of them shorts to a supply pin on its
+# lower band, and 1,173 at iteration 26. The eco stage's routed database had
+# no Metal4 wire over any memory. A Metal4 obstruction over each memory's
+# outline, made before the stage's incremental global route starts, keeps
+# both routers off it. The obstructions are the stage's alone: each is taken
+# out again before the database is written, since a routing blockage in the
+# DEF would be streamed into the GDS. The database that route_in_detail
+# keeps before its antenna rounds still holds them.
+proc block_memory_metal4 {} {
+  global memory_obstructions
+  set block [ord::get_db_block]
+  set layer [[$block getTech] findLayer Metal4]
+  set memory_obstructions {}
+  foreach box [memory_boxes] {
+    lappend memory_obstructions [odb::dbObstruction_create $block $layer \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  puts "chip: Metal4 blocked over [llength $memory_obstructions] memories for this stage's routing"
+}
+
+# Take the stage's Metal4 obstructions out and write its database
+proc save_routed_chip {stage} {
+  global memory_obstructions
+  if {[info exists memory_obstructions]} {
+    foreach obstruction $memory_obstructions {
+      odb::dbObstruction_destroy $obstruction
+    }
+    unset memory_obstructions
+  }
+  save_chip $stage
+}

@@ -267,6 +267,7 @@ proc buffer_slow_gates {label} {
 # One round
 read_corner_spefs $source
 report_stage_timing ${source}_extracted
+block_memory_metal4
 start_routed_repair
 
 # Drive the leaves whose clock pins see a slow edge with stronger buffers,
@@ -291,4 +292,4 @@ reroute_detours repair_$round
 # Only the last round mends antennas: those of every stage before it, since
 # the routing and eco stages leave theirs, are mended here at once
 route_in_detail repair_$round [expr {$round == $rounds ? 4 : 0}] $route_end_iter
-save_chip 5_4_repair_$round
+save_routed_chip 5_4_repair_$round

@@ -72,6 +72,7 @@ set nets [lsort -unique [concat $nets $clock_nets]]
 # other nets' guides use TopMetal1 (run route-fix-1).
 if {[llength $nets] || [llength $unrouted]} {
   remove_fillers
+  block_memory_metal4
   set_routing_layers -signal Metal2-Metal5
   global_route -start_incremental
   foreach net [concat $nets $unrouted] {
@@ -89,4 +90,4 @@ if {[llength $nets] || [llength $unrouted]} {
   global_connect
   route_in_detail route_fix 1
 }
-save_chip 5_5_route_fix
+save_routed_chip 5_5_route_fix

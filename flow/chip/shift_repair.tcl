@@ -42,6 +42,7 @@ if {[sta::worst_slack -min] >= $hold_margin} {
   puts "chip: no $mode-mode hold repair needed"
   file copy -force $previous_report $report
 } else {
+  block_memory_metal4
   start_routed_repair
   keep_lane_nets
   repair_timing -hold -hold_margin $hold_margin
@@ -54,10 +55,10 @@ if {[sta::worst_slack -min] >= $hold_margin} {
 }
 
 if {$mode eq "func"} {
-  save_chip 5_4_hold_func
+  save_routed_chip 5_4_hold_func
   set ::env(CHIP_HOLD_MODE) shift
   exec openroad -no_init -exit -threads [ord::thread_count] -log $build_dir/logs/shift_hold_routed.log \
     $::env(PROJECT_ROOT)/flow/chip/shift_repair.tcl >@ stdout 2>@ stderr
 } else {
-  save_chip 5_4_shift
+  save_routed_chip 5_4_shift
 }
