@@ -223,31 +223,50 @@ proc reroute_detours {label} {
     $label [llength $nets] $before $after]
 }
 
-# Keep routing off Metal4 over the memories while a stage routes
+# Keep a stage's new routes off the memories
 # A memory's Metal4 is not all obstruction: its VDD! and VSS! pins run upright
 # on Metal4 in gaps between the obstruction stripes, over the lower 39 um of
-# its outline. The routers count those gaps as room. Run chip-route-15's first
-# repair round put repeaters in the channel below delay line 7's pins, with
-# their drivers north of it, and routed the new nets upright over the memory
-# on Metal4: at iteration 5 the detailed router held 423 violations, all
-# within 150 um of delay line 7, 330 of them shorts to a supply pin on its
-# lower band, and 1,173 at iteration 26. The eco stage's routed database had
-# no Metal4 wire over any memory. A Metal4 obstruction over each memory's
-# outline, made before the stage's incremental global route starts, keeps
-# both routers off it. The obstructions are the stage's alone: each is taken
-# out again before the database is written, since a routing blockage in the
-# DEF would be streamed into the GDS. The database that route_in_detail
-# keeps before its antenna rounds still holds them.
-proc block_memory_metal4 {} {
+# its outline, and the routers count those gaps as room. Run chip-route-15's
+# first repair round put repeaters in the channel below delay line 7's pins,
+# with their drivers north of it, and routed the new nets upright over the
+# memory on Metal4: at iteration 5 the detailed router held 423 violations,
+# all within 150 um of delay line 7, 330 of them shorts to a supply pin on
+# its lower band, and 1,173 at iteration 26. The eco stage's routed database
+# had no Metal4 wire over any memory.
+#
+# With Metal4 obstructed over the memories alone, the same round's router
+# went to TopMetal1 over them instead and stayed at 544 violations from
+# iteration 9 (480 of them TopMetal1 shorts and spacing at iteration 7; run
+# chip-route-16). The incremental global router also sends a net over a
+# memory where the full global route took it round: on the eco stage's
+# database, the 275 nets into delay lines 5 and 7 made anew and routed
+# incrementally gave one net (delay line 7's A_ADDR[1]) guides over the
+# memory on Metal5 and TopMetal1, and none with the region adjustment below.
+#
+# So, before the stage's incremental global route starts, the global router
+# gets no room on Metal4, Metal5 and TopMetal1 over each memory, 8 um inside
+# its outline so that the channels' edge cells keep theirs, and the detailed
+# router a Metal4 obstruction over the whole outline. Routes made before
+# stay as they are. The adjustments last for the session; the obstructions
+# are taken out again before the database is written, since a routing
+# blockage in the DEF would be streamed into the GDS. The database that
+# route_in_detail keeps before its antenna rounds still holds them.
+proc keep_routes_off_memories {} {
   global memory_obstructions
   set block [ord::get_db_block]
   set layer [[$block getTech] findLayer Metal4]
+  set inset [ord::microns_to_dbu 8.0]
   set memory_obstructions {}
   foreach box [memory_boxes] {
     lappend memory_obstructions [odb::dbObstruction_create $block $layer \
       [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set region [lmap value [list [expr {[$box xMin] + $inset}] [expr {[$box yMin] + $inset}] \
+      [expr {[$box xMax] - $inset}] [expr {[$box yMax] - $inset}]] {ord::dbu_to_microns $value}]
+    foreach routing_layer {Metal4 Metal5 TopMetal1} {
+      set_global_routing_region_adjustment $region -layer $routing_layer -adjustment 1.0
+    }
   }
-  puts "chip: Metal4 blocked over [llength $memory_obstructions] memories for this stage's routing"
+  puts "chip: new routes kept off [llength $memory_obstructions] memories for this stage"
 }
 
 # Take the stage's Metal4 obstructions out and write its database

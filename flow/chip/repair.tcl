@@ -267,7 +267,7 @@ proc buffer_slow_gates {label} {
 # One round
 read_corner_spefs $source
 report_stage_timing ${source}_extracted
-block_memory_metal4
+keep_routes_off_memories
 start_routed_repair
 
 # Drive the leaves whose clock pins see a slow edge with stronger buffers,

@@ -72,7 +72,7 @@ set nets [lsort -unique [concat $nets $clock_nets]]
 # other nets' guides use TopMetal1 (run route-fix-1).
 if {[llength $nets] || [llength $unrouted]} {
   remove_fillers
-  block_memory_metal4
+  keep_routes_off_memories
   set_routing_layers -signal Metal2-Metal5
   global_route -start_incremental
   foreach net [concat $nets $unrouted] {

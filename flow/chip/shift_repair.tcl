@@ -42,7 +42,7 @@ if {[sta::worst_slack -min] >= $hold_margin} {
   puts "chip: no $mode-mode hold repair needed"
   file copy -force $previous_report $report
 } else {
-  block_memory_metal4
+  keep_routes_off_memories
   start_routed_repair
   keep_lane_nets
   repair_timing -hold -hold_margin $hold_margin
