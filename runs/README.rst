@@ -584,3 +584,12 @@ Figures are at the slow corner unless a column says otherwise.
      - none
      - slice 0 markers; chip 0 markers, antennas on 214 nets (no antenna round), 1,173 router violations at iteration 26 of the stopped repair round
      - chip cell area 655,715 (sign-off)
+   * - `chip-route-16 <chip-route-16.rst>`_
+     - chip
+     - run chip-route-15's build carried on from its eco stage, with new routes of the later stages kept off the memories (commits 4276109, e8aeca3); the three repair rounds routed clean in minutes; the third round's antenna rounds took about an hour each and had not ended; its database before them through the routing repair stage's script, GDS and sign-off by hand
+     - -0.353 at sign-off (round 3, before its antenna rounds)
+     - -6.298 (45 endpoints)
+     - +0.133 / +0.051; shift -0.022 at fast (1 endpoint)
+     - none
+     - 0 markers; antennas on 219 nets (before the antenna rounds); 544 router violations at iteration 9 of the first attempt (Metal4 obstruction alone), stopped
+     - chip cell area 658,880 (sign-off)
