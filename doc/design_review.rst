@@ -319,9 +319,10 @@ netlists (18 of 18), but predates the RTL changes after the freeze.
        change, and on a copy whose store access registers take the core
        reset again (``make negative-reset-paths``).
      - Closed on the RTL, where the check passes at every landing. The chip
-       of run chip-route-15, on this RTL, was signed off by hand from its eco
-       stage's database and is not signed off (setup, electrical and antenna
-       misses); its LVS passes.
+       of run chip-route-16, on this RTL, was signed off by hand from its
+       third repair round's database before the antenna rounds and is not
+       signed off (setup, shift hold, capacitance and antenna misses); its
+       LVS passes.
 
 Spine chain inputs through the slices
 -------------------------------------

@@ -179,11 +179,11 @@ negative-reset-paths:
 # The runs and commits named are those that made the data read. The commits
 # are held to the source files that each sign-off run read.
 MEASURE_CHECKS ?= $(BUILD)/checks
-MEASURE_CHECKS_RUN ?= chip-route-15
-MEASURE_CHECKS_COMMIT ?= 56443de
+MEASURE_CHECKS_RUN ?= chip-route-16
+MEASURE_CHECKS_COMMIT ?= e8aeca3
 MEASURE_CHIP ?= $(BUILD)/signoff/chip
-MEASURE_CHIP_RUN ?= chip-route-15
-MEASURE_CHIP_COMMIT ?= 56443de
+MEASURE_CHIP_RUN ?= chip-route-16
+MEASURE_CHIP_COMMIT ?= e8aeca3
 MEASURE_SLICE ?= $(BUILD)/signoff/slice
 MEASURE_SLICE_RUN ?= chip-route-15
 MEASURE_SLICE_COMMIT ?= f0f1da9
