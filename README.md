@@ -97,8 +97,9 @@ Next in the flow are the repair stage's antenna rounds, whose detailed
 routing takes an hour or more for a few dozen nets. Then the hold stage and a
 full sign-off on the mended RTL. The records are
 [runs/chip-route-15.rst](runs/chip-route-15.rst) and
-[runs/chip-route-16.rst](runs/chip-route-16.rst). Runs chip-route-13 and
-chip-route-14 record the RTL before the mend and its first build.
+[runs/chip-route-16.rst](runs/chip-route-16.rst). Run chip-route-13 records
+the best chip of the RTL before the mend, and run chip-route-14 the mended
+RTL's first build, whose chip was lost with its build folder.
 
 ## Release
 
