@@ -103,11 +103,24 @@ delay line 5's ``line_enable`` and two repair buffers' nets. These are nets
 of the earlier stages whose routes cross the memory. The detailed router
 ripped them up and drew them again over the memory's grid.
 
-The third antenna round put in 2 diodes, routed 15 nets again and started
-at 1,074 violations. It was still running when this record was written: 32
-violations at its fifth iteration. Some of that time the stage ran on eight
-cores (0 to 7, the same fourteen threads) while the sign-off below used the
-others.
+The third antenna round put in 2 diodes and routed 15 nets again; its router
+went from 1,074 violations to 12 at iteration 40. The fourth and last put
+in 2 diodes and routed 16 nets again, and its router went from 1,036 to 17 at
+iteration 40. All four rounds' remaining violations are of this kind, over
+delay line 7. For about 50 minutes of the second and third rounds the stage
+ran on eight cores (0 to 7, with the same fourteen threads) while the
+sign-off below used the others. Round 3 took 3 hours 18 minutes, 4 minutes
+of it to its route and the rest in its antenna rounds, and the whole stage 3
+hours 33 minutes. One net was left over the antenna rule
+(``u_lane0.transport[2]``'s scan input).
+
+The stage's own extraction of round 3 reads ``core_clk`` -0.320 ns at slow
+(beam 6's ``steer_x[15]``). The hold stage followed. Its functional pass
+changed 12 nets, and its router went from 50 violations to 5 in 16
+iterations. The build was then stopped, so that the repair stage's database
+could be signed off by hand in the time left (below). The rounds' marks and
+the repair stage's database stay in the build folder, so ``make`` in the same
+checkout goes on from the hold stage.
 
 Round 3 before its antenna rounds, signed off by hand
 ------------------------------------------------------
