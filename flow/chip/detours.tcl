@@ -253,6 +253,9 @@ proc reroute_detours {label} {
 # route_in_detail keeps before its antenna rounds still holds them.
 proc keep_routes_off_memories {} {
   global memory_obstructions
+  if {[info exists memory_obstructions]} {
+    return
+  }
   set block [ord::get_db_block]
   set layer [[$block getTech] findLayer Metal4]
   set inset [ord::microns_to_dbu 8.0]
@@ -279,4 +282,76 @@ proc save_routed_chip {stage} {
     unset memory_obstructions
   }
   save_chip $stage
+}
+
+# The signal nets named as sources of a detailed router report's violations
+proc violation_nets {report} {
+  set block [ord::get_db_block]
+  if {![file exists $report]} {
+    utl::error FLW 70 "no router report $report"
+  }
+  set file [open $report]
+  set nets {}
+  foreach line [split [read $file] "\n"] {
+    if {![regexp {^\s*srcs:} $line]} {
+      continue
+    }
+    foreach source [lrange [split [string trim $line]] 1 end] {
+      if {[regexp {^net:(.+)$} $source -> name]} {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          utl::error FLW 71 "no net $name from $report"
+        }
+        if {![$net isSpecial]} {
+          lappend nets $net
+        }
+      }
+    }
+  }
+  close $file
+  return [lsort -unique $nets]
+}
+
+# Route nets again from new guides, kept off the memories and below TopMetal1
+# The incremental router takes only nets made after its start, so each net is
+# made anew under its own name. With their wires destroyed alone, the nets of
+# the router's violations kept their old guides, and the detailed router drew
+# the same TopMetal1 jog again 0.28 um from another net's wire (TM1.b, run
+# chip-route-9). Their new guides stay below TopMetal1; the detailed router
+# then sees every layer, since the other nets' guides use TopMetal1 (run
+# route-fix-1). The caller routes them in detail.
+proc route_nets_again {nets} {
+  global filler_cells
+  remove_fillers
+  keep_routes_off_memories
+  set_routing_layers -signal Metal2-Metal5
+  global_route -start_incremental
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  foreach net $nets {
+    remake_net $net
+  }
+  global_route -end_incremental -allow_congestion
+  set_chip_routing
+  filler_placement $filler_cells
+  global_connect
+}
+
+# Mend for route_in_detail: route the nets of a report's violations again
+# The repair stage's antenna rounds on run chip-route-16 each ran to the
+# router's limit of 40 iterations, an hour, over a few violations left on nets
+# that the router had torn up and drawn again across delay line 7's memory
+# grid. Routed again alone from new guides, such nets routed clean in three
+# iterations.
+proc mend_router_violations {report} {
+  set nets [violation_nets $report]
+  if {[llength $nets]} {
+    puts "chip: routed again for router violations: [join [lmap net $nets {$net getName}] {, }]"
+    route_nets_again $nets
+  }
+  return [llength $nets]
 }

@@ -291,5 +291,6 @@ end_routed_repair repair_$round
 reroute_detours repair_$round
 # Only the last round mends antennas: those of every stage before it, since
 # the routing and eco stages leave theirs, are mended here at once
-route_in_detail repair_$round [expr {$round == $rounds ? 4 : 0}] $route_end_iter
+route_in_detail repair_$round [expr {$round == $rounds ? 4 : 0}] $route_end_iter \
+  mend_router_violations $antenna_end_iter
 save_routed_chip 5_4_repair_$round

@@ -10,30 +10,7 @@ set_chip_routing
 # Find the signal nets of the router's last violations
 # The router can end the repair stages with a few violations left, such as a
 # short to a supply stripe. Those nets lose their wires and are routed again.
-set report $build_dir/reports/shift_hold_drc.rpt
-if {![file exists $report]} {
-  utl::error FLW 70 "no router report $report"
-}
-set file [open $report]
-set nets {}
-foreach line [split [read $file] "\n"] {
-  if {![regexp {^\s*srcs:} $line]} {
-    continue
-  }
-  foreach source [lrange [split [string trim $line]] 1 end] {
-    if {[regexp {^net:(.+)$} $source -> name]} {
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        utl::error FLW 71 "no net $name from $report"
-      }
-      if {![$net isSpecial]} {
-        lappend nets $net
-      }
-    }
-  }
-}
-close $file
-set nets [lsort -unique $nets]
+set nets [violation_nets $build_dir/reports/shift_hold_drc.rpt]
 puts "chip: [llength $nets] nets with router violations: [join [lmap net $nets {$net getName}] {, }]"
 
 # Find signal nets left without wires
@@ -63,31 +40,10 @@ puts "chip: [llength $clock_nets] clock nets on detours: [join [lmap net $clock_
 set nets [lsort -unique [concat $nets $clock_nets]]
 
 # Route them again
-# The incremental router takes only nets made after its start, so a net
-# without wires is made anew under its own name. The nets of the router's
-# violations are made anew too: with their wires destroyed alone they kept
-# their old guides, and the detailed router drew the same TopMetal1 jog again
-# 0.28 um from another net's wire (TM1.b, run chip-route-9). Their new guides
-# stay below TopMetal1; the detailed router then sees every layer, since the
-# other nets' guides use TopMetal1 (run route-fix-1).
+# Nets without wires are made anew too, since the incremental router takes only
+# nets made after its start.
 if {[llength $nets] || [llength $unrouted]} {
-  remove_fillers
-  keep_routes_off_memories
-  set_routing_layers -signal Metal2-Metal5
-  global_route -start_incremental
-  foreach net [concat $nets $unrouted] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  foreach net [concat $nets $unrouted] {
-    remake_net $net
-  }
-  global_route -end_incremental -allow_congestion
-  set_chip_routing
-  filler_placement $filler_cells
-  global_connect
-  route_in_detail route_fix 1
+  route_nets_again [concat $nets $unrouted]
+  route_in_detail route_fix 1 $route_end_iter mend_router_violations $antenna_end_iter
 }
 save_routed_chip 5_5_route_fix
