@@ -49,10 +49,20 @@ check_placement -verbose
 # 9 to 12 iterations (runs grt-7, chip-route-7).
 global_route -congestion_iterations 50 -congestion_report_file $report_dir/congestion.rpt -allow_congestion -verbose
 
-# Check antennas
-# The router's repair inserted 74 diodes in its first round and then spent
-# over 40 minutes rerouting 262 nets, so the check only reports here.
+# Give each gate that the global routes break a diode, ahead of detailed routing
+# The global routes of run chip-route-17 broke the rule at 243 gate pins on 208
+# nets, and run chip-route-16 left all such gates to the repair stage's
+# antenna rounds: its first put in 250 diodes and its detailed router took 52
+# minutes over them, the rounds after it an hour each. The kit's repair
+# (repair_antennas) inserted 74 diodes in its first round here and then spent
+# over 40 minutes rerouting 262 nets; these diodes are legalized and their nets
+# routed again by the incremental router, and the detailed route takes them
+# with the rest.
 check_antennas -report_file $report_dir/antenna_grt.rpt
+global_route -start_incremental
+add_antenna_diodes [antenna_pins $report_dir/antenna_grt.rpt] grt
+global_route -end_incremental -allow_congestion
+check_antennas -report_file $report_dir/antenna_grt_diodes.rpt
 
 # Judge timing on the global routes
 estimate_parasitics -global_routing
