@@ -369,31 +369,6 @@ proc read_corner_spefs {stage} {
   }
 }
 
-# Put a diode beside each gate pin named, join it to the pin's net and legalize
-proc add_antenna_diodes {pins label} {
-  global antenna_cell
-  set block [ord::get_db_block]
-  set diode_master [[ord::get_db] findMaster $antenna_cell]
-  foreach pin $pins {
-    set split [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-    set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
-    set diode [odb::dbInst_create $block $diode_master "antenna_${label}_[incr ::antenna_diodes]"]
-    lassign [$iterm getAvgXY] found x y
-    $diode setLocation $x $y
-    $diode setPlacementStatus PLACED
-
-    # Release a net kept from repair, such as an output lane's, for its diode
-    set net [$iterm getNet]
-    set kept [$net isDoNotTouch]
-    $net setDoNotTouch 0
-    [$diode findITerm A] connect $net
-    $net setDoNotTouch $kept
-  }
-  detailed_placement -max_displacement {200 50}
-  check_placement -verbose
-}
-
 # Route in detail, then give each gate that a route breaks a diode and route again
 # The kit's antenna repair reroutes through the global router, and on a routed
 # database its guides stopped the detailed router with DRT-0352. Here each
@@ -404,7 +379,9 @@ proc add_antenna_diodes {pins label} {
 # number, run after each detailed route; its antenna rounds then stop the
 # router at antenna_end_iter and leave the rest to the mend.
 proc route_in_detail {label {max_rounds 3} {end_iter 64} {mend ""} {antenna_end_iter ""}} {
-  global build_dir filler_cells
+  global build_dir antenna_cell filler_cells
+  set block [ord::get_db_block]
+  set diode_master [[ord::get_db] findMaster $antenna_cell]
   set drc_report $build_dir/reports/${label}_drc.rpt
   set route_args [list -output_drc $drc_report -verbose 1]
   if {$antenna_end_iter eq ""} {
@@ -428,7 +405,24 @@ proc route_in_detail {label {max_rounds 3} {end_iter 64} {mend ""} {antenna_end_
     set before [net_places]
     remove_fillers
     global_route -start_incremental
-    add_antenna_diodes $pins ${label}_$rounds
+    foreach pin $pins {
+      set split [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+      set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+      set diode [odb::dbInst_create $block $diode_master "antenna_${label}_${rounds}_[incr ::antenna_diodes]"]
+      lassign [$iterm getAvgXY] found x y
+      $diode setLocation $x $y
+      $diode setPlacementStatus PLACED
+
+      # Release a net kept from repair, such as an output lane's, for its diode
+      set net [$iterm getNet]
+      set kept [$net isDoNotTouch]
+      $net setDoNotTouch 0
+      [$diode findITerm A] connect $net
+      $net setDoNotTouch $kept
+    }
+    detailed_placement -max_displacement {200 50}
+    check_placement -verbose
     puts "chip: $label round $rounds, [llength $pins] diodes, [destroy_changed_wires $before] nets rerouted"
     global_route -end_incremental -allow_congestion
     filler_placement $filler_cells

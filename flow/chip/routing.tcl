@@ -41,3 +41,29 @@ proc remake_net {net} {
   $fresh rename $name
   return $fresh
 }
+
+# Put a diode beside each gate pin named, join it to the pin's net and legalize
+# The global routing stage calls it; route_in_detail does the same inline.
+proc add_antenna_diodes {pins label} {
+  global antenna_cell
+  set block [ord::get_db_block]
+  set diode_master [[ord::get_db] findMaster $antenna_cell]
+  foreach pin $pins {
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+    set diode [odb::dbInst_create $block $diode_master "antenna_${label}_[incr ::antenna_diodes]"]
+    lassign [$iterm getAvgXY] found x y
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+
+    # Release a net kept from repair, such as an output lane's, for its diode
+    set net [$iterm getNet]
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    [$diode findITerm A] connect $net
+    $net setDoNotTouch $kept
+  }
+  detailed_placement -max_displacement {200 50}
+  check_placement -verbose
+}
