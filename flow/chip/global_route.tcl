@@ -50,19 +50,26 @@ check_placement -verbose
 global_route -congestion_iterations 50 -congestion_report_file $report_dir/congestion.rpt -allow_congestion -verbose
 
 # Give each gate that the global routes break a diode, ahead of detailed routing
-# The global routes of run chip-route-17 broke the rule at 243 gate pins on 208
-# nets, and run chip-route-16 left all such gates to the repair stage's
-# antenna rounds: its first put in 250 diodes and its detailed router took 52
-# minutes over them, the rounds after it an hour each. The kit's repair
-# (repair_antennas) inserted 74 diodes in its first round here and then spent
-# over 40 minutes rerouting 262 nets; these diodes are legalized and their nets
-# routed again by the incremental router, and the detailed route takes them
-# with the rest.
+# The global routes break the antenna rule at about 240 gate pins on 205 nets.
+# Run chip-route-16 left all such gates to the repair stage's antenna rounds:
+# its first put in 250 diodes and its detailed router took 52 minutes over
+# them, the rounds after it an hour each. The kit's repair (repair_antennas)
+# inserted 74 diodes in its first round here and then spent over 40 minutes
+# rerouting 262 nets. Routed again by the incremental router, the nets of
+# the diodes and of the cells that legalization moved added 30 nets with
+# guides over the memories, and the detailed router stalled at over 400
+# violations from its ninth iteration, at five minutes an iteration (run
+# chip-route-17). The chip is therefore routed again in full after each of two
+# passes of diodes: on four threads the first pass left 67 nets over the rule
+# and as many nets over the memories as the first route.
 check_antennas -report_file $report_dir/antenna_grt.rpt
-global_route -start_incremental
-add_antenna_diodes [antenna_pins $report_dir/antenna_grt.rpt] grt
-global_route -end_incremental -allow_congestion
-check_antennas -report_file $report_dir/antenna_grt_diodes.rpt
+set antenna_report $report_dir/antenna_grt.rpt
+foreach pass {1 2} {
+  add_antenna_diodes [antenna_pins $antenna_report] grt_$pass
+  global_route -congestion_iterations 50 -allow_congestion -verbose
+  set antenna_report $report_dir/antenna_grt_$pass.rpt
+  check_antennas -report_file $antenna_report
+}
 
 # Judge timing on the global routes
 estimate_parasitics -global_routing
