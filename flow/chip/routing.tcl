@@ -42,11 +42,21 @@ proc remake_net {net} {
   return $fresh
 }
 
-# Put a diode beside each gate pin named, join it to the pin's net and legalize
-# The global routing stage calls it; route_in_detail does the same inline.
+# Put a diode beside each gate pin named, join it to the pin's net and legalize the diodes alone
+# The global routing stage calls it. Every other cell is locked while the
+# diodes are legalized: with the cells free, the legalizer moved the output
+# lanes' registers, whose placement sets the lanes' skew, and their recovery
+# slack at global routing fell from -0.283 to -1.623 ns (run chip-route-17).
 proc add_antenna_diodes {pins label} {
   global antenna_cell
   set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
   set diode_master [[ord::get_db] findMaster $antenna_cell]
   foreach pin $pins {
     set split [string last / $pin]
@@ -66,4 +76,7 @@ proc add_antenna_diodes {pins label} {
   }
   detailed_placement -max_displacement {200 50}
   check_placement -verbose
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
 }
