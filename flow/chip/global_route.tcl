@@ -55,13 +55,13 @@ global_route -congestion_iterations 50 -congestion_report_file $report_dir/conge
 # its first put in 250 diodes and its detailed router took 52 minutes over
 # them, the rounds after it an hour each. The kit's repair (repair_antennas)
 # inserted 74 diodes in its first round here and then spent over 40 minutes
-# rerouting 262 nets. Routed again by the incremental router, the nets of
-# the diodes and of the cells that legalization moved added 30 nets with
-# guides over the memories, and the detailed router stalled at over 400
-# violations from its ninth iteration, at five minutes an iteration (run
-# chip-route-17). The chip is therefore routed again in full after each of two
-# passes of diodes: on four threads the first pass left 67 nets over the rule
-# and as many nets over the memories as the first route.
+# rerouting 262 nets. With the diodes' nets routed again by the incremental
+# router, the detailed router stalled at over 400 violations from its ninth
+# iteration, at five minutes an iteration (run chip-route-17); in a test on
+# four threads the incremental route added 30 nets with guides over the
+# memories to the first route's 114. The chip is therefore routed again in
+# full after each of two passes of diodes: in that test the first pass left
+# 67 nets over the rule and 111 nets over the memories.
 check_antennas -report_file $report_dir/antenna_grt.rpt
 set antenna_report $report_dir/antenna_grt.rpt
 foreach pass {1 2} {

@@ -44,9 +44,8 @@ proc remake_net {net} {
 
 # Put a diode beside each gate pin named, join it to the pin's net and legalize the diodes alone
 # The global routing stage calls it. Every other cell is locked while the
-# diodes are legalized: with the cells free, the legalizer moved the output
-# lanes' registers, whose placement sets the lanes' skew, and their recovery
-# slack at global routing fell from -0.283 to -1.623 ns (run chip-route-17).
+# diodes are legalized, so that only the diodes move: the output lanes'
+# registers and the clock tree stay where the stages before put them.
 proc add_antenna_diodes {pins label} {
   global antenna_cell
   set block [ord::get_db_block]
