@@ -49,27 +49,10 @@ check_placement -verbose
 # 9 to 12 iterations (runs grt-7, chip-route-7).
 global_route -congestion_iterations 50 -congestion_report_file $report_dir/congestion.rpt -allow_congestion -verbose
 
-# Give each gate that the global routes break a diode, ahead of detailed routing
-# The global routes break the antenna rule at about 240 gate pins on 205 nets.
-# Run chip-route-16 left all such gates to the repair stage's antenna rounds:
-# its first put in 250 diodes and its detailed router took 52 minutes over
-# them, the rounds after it an hour each. The kit's repair (repair_antennas)
-# inserted 74 diodes in its first round here and then spent over 40 minutes
-# rerouting 262 nets. With the diodes' nets routed again by the incremental
-# router, the detailed router stalled at over 400 violations from its ninth
-# iteration, at five minutes an iteration (run chip-route-17); in a test on
-# four threads the incremental route added 30 nets with guides over the
-# memories to the first route's 114. The chip is therefore routed again in
-# full after each of two passes of diodes: in that test the first pass left
-# 67 nets over the rule and 111 nets over the memories.
+# Check antennas
+# The router's repair inserted 74 diodes in its first round and then spent
+# over 40 minutes rerouting 262 nets, so the check only reports here.
 check_antennas -report_file $report_dir/antenna_grt.rpt
-set antenna_report $report_dir/antenna_grt.rpt
-foreach pass {1 2} {
-  add_antenna_diodes [antenna_pins $antenna_report] grt_$pass
-  global_route -congestion_iterations 50 -allow_congestion -verbose
-  set antenna_report $report_dir/antenna_grt_$pass.rpt
-  check_antennas -report_file $antenna_report
-}
 
 # Judge timing on the global routes
 estimate_parasitics -global_routing
