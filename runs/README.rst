@@ -593,3 +593,12 @@ Figures are at the slow corner unless a column says otherwise.
      - none
      - 0 markers; antennas on 219 nets (before the antenna rounds); 544 router violations at iteration 9 of the first attempt (Metal4 obstruction alone), stopped
      - chip cell area 658,880 (sign-off)
+   * - `chip-route-17 <chip-route-17.rst>`_
+     - slice, chip
+     - clean build on a new machine; slice signed off again; chip's diodes at the global routes tried in three attempts and taken out; the global route of run chip-route-15 repeated and its detailed routing running when recorded
+     - slice +0.046; chip -2.681 on the global routes (delay line 4's address gate)
+     - not extracted
+     - slice +0.138 / +0.019
+     - none
+     - slice 0 markers; chip router 255 violations at iteration 18 of the detailed routing stage, running
+     - slice cell area 196,828

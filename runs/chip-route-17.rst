@@ -1,0 +1,173 @@
+Run chip-route-17: a clean build on a new machine, and diodes at global routing tried and taken out
+=================================================================================================
+
+Build: a clean checkout with an empty build folder, on a machine that started
+empty. The slice's stages, its sign-off and its views ran at commit
+``fac49aa`` on four threads (cores 0 to 3), as ``make slice-signoff`` and
+``make slice-views`` with ``SLICE_VIEW_SOURCE=6_final``. The chip then ran
+``make build/chip/5_3_eco.odb CHIP_CPUS=0-10`` on eleven threads (cores 0 to
+10), the thread count of run chip-route-15's stages up to the eco stage. The
+checkout was brought forward before each attempt below. Until the global
+routing stage, every commit between ``fac49aa`` and the last attempt's
+changes only scripts of later stages, or procedures that those stages alone
+call.
+
+Between the attempts below, a ``make`` without ``SLICE_VIEW_SOURCE=6_final``
+wrote the slice's views again from the placed slice. ``make slice-views`` with
+it then wrote them from the routed slice once more, the chip's stamps were
+taken again, and the chip's databases up to the clock tree stage, made from
+the first routed-slice views, were marked current by hand (``touch``) rather
+than built again. The views' files were not compared; the global route
+made after it repeated run chip-route-15's figures to the picosecond.
+
+Commit ``6b1cdd9`` routes the nets of any router violation again, from new
+guides kept off the memories and below TopMetal1, after each detailed route
+of the repair, hold and routing repair stages, and stops the router of an
+antenna round there at iteration 24. No stage that this run reached calls it.
+
+Slice
+-----
+
+The slice repeats run chip-route-15: 14,047 cells placed (11,326 logic),
+60.6% utilization, and its sign-off::
+
+    SIGNOFF PASS slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+This machine ran slower than run chip-route-15's: the slice's detailed
+routing took 683 s against 394 s, with a local CI run on cores 11 to 14 at
+the same time.
+
+Chip to global routing
+----------------------
+
+Synthesis, placement, the clock trees and the first global route repeat
+run chip-route-15: ``core_clk`` -1.422 ns at slow after the tree (the
+tracker's ``g_output[0].read_base[3]``), insertion 3.505 ns and skew 0.536
+ns; on the global routes, with no overflow, -2.681 ns at delay line 4's
+address gate. The global routes break the
+antenna rule at 243 gate pins on 208 nets (``check_antennas``).
+
+Stage times on this machine: synthesis 43 s, global placement 56 s, scan
+chains 2 s, placement 507 s, clock tree 336 s, shift hold 27 s, global
+routing 224 s.
+
+Diodes at global routing
+------------------------
+
+Run chip-route-16 left every antenna of the chip to the repair stage's last
+round: its first antenna round put in 250 diodes and its detailed router took
+52 minutes, and each round after it an hour. The attempts below put a diode
+beside each gate that the global routes break, before the detailed routing
+stage, so that the detailed routing stage would route them with the rest.
+
+=========================  ==========================  ===========================  ============================
+Figure                     attempt 1 (``2e356e6``)     attempt 2 (``9ce2508``)      attempt 3 (``2e43839``)
+=========================  ==========================  ===========================  ============================
+Method                     diodes, then incremental    diodes, full route again,    as attempt 2, every other
+                           route of their nets         twice                        cell locked while the
+                                                                                    diodes are legalized
+Diodes                     243                         243 + 69                     243 + 74
+Gate pins (nets) left      21 (16)                     58 (49)                      45 (38)
+over the rule
+Worst recovery at slow     -0.283 ns (delay line 3's   -1.623 ns (lane 0's          -1.454 ns (lane 0's
+on the global routes       line_write; -0.365 ns       tx_data[3])                  tx_data[3])
+                           without diodes)
+=========================  ==========================  ===========================  ============================
+
+The global routing stage took 219, 587 and 481 s in attempts 1 to 3, and
+262 s in attempt 4; each further full route with its diodes added two to
+three minutes.
+
+Attempt 4 (``6c44d8e``) is the global routing stage without these diodes,
+that of run chip-route-15, on the same machine and thread count. Its global
+route repeats run chip-route-15's figures. The detailed router by iteration,
+with the minutes that each iteration took:
+
+=========  ===============  ===============  ===============
+Iteration  attempt 1        attempt 3        attempt 4
+=========  ===============  ===============  ===============
+0          24,079 (6.4)     23,282 (6.6)     24,151 (6.2)
+1          12,623 (5.4)     12,145 (5.0)     12,135 (5.7)
+2          11,667 (4.5)     11,337 (5.1)     11,363 (4.0)
+3          1,571 (4.8)      1,348 (4.4)      1,471 (4.3)
+4          758 (3.6)        522 (3.5)        605 (2.5)
+5          563 (1.5)        368 (2.0)        352 (1.0)
+6          489 (1.5)        343 (1.8)        282 (0.8)
+7          473 (1.1)        302 (1.5)        265 (0.7)
+8          469 (2.4)        279 (2.4)
+9          462 (6.6)        269 (4.7)
+10         424 (4.6)
+11         424 (4.6)
+=========  ===============  ===============  ===============
+
+The counts of attempts 3 and 4 stay close; the diodes' iterations 5 to 7
+took about twice as long. Attempts 1 and 3 were stopped after twelve and ten
+iterations, so whether the diodes' detailed route ends clean, and in what
+time, is not known. In attempt 3, the
+diodes lay a median 4.8 um from the nearest gate of their net (90% within
+17.4 um, the farthest 36.6 um).
+
+The output lane's recovery path of attempts 2 and 3 runs from lane 0's
+``lane_released`` register (y = 384 um) through a ``buf_16`` to the lane's
+clear logic, which the placer put beside the tracker store's synchronizer at
+y = 2,264 um, and back to the lane's registers. 1.696 ns of it is the edge at
+the clear logic's inverter, at the end of the ``buf_16``'s 0.588 pF net.
+Locking the other cells did not restore its slack.
+
+Tests on four threads, on the clock tree stage's database
+(global routing stage's script up to its antenna check; nets counted with
+guides on Metal4, Metal5 or TopMetal1 more than 8 um inside a memory's
+outline):
+
+=======================================================  ===================  ==============
+Route                                                    Nets over memories   Nets over the
+                                                                              antenna rule
+=======================================================  ===================  ==============
+First global route                                       114                  205
+Diodes, then incremental route of their nets             144                  11
+The same with the memories' region adjustments set       144                  11
+after the first route
+Diodes, then the full route again                        111                  67
+=======================================================  ===================  ==============
+
+The incremental route added 30 nets with guides over the memories, among them
+delay line 7's read data and delay line 5's address; run chip-route-15's
+first repair round stalled on such routes. Region adjustments set after the
+router's first route did not change the incremental route.
+
+Commit ``6c44d8e`` takes the diodes out of the global routing stage again,
+for the detailed route that run chip-route-15 ended with 2 violations. Its
+message gives the stall as the reason; attempt 4 shows that the first
+iterations' counts are the same without the diodes.
+
+Attempt 4's detailed routing
+----------------------------
+
+The detailed router of attempt 4, by iteration::
+
+    24,151 12,135 11,363 1,471 605 352 282 265 258 238 170 130 125 120 120
+    113 112 297 255
+
+(iterations 0 to 18)
+
+Run chip-route-15's detailed routing ended at iteration 40 with 2 violations
+in 2,606 s on its machine. Here the stage was still running when this record
+was written, so the eco stage and the stages after it did not run.
+
+The mend of commit ``6b1cdd9``
+------------------------------
+
+No stage that calls it ran in this build. Its Tcl was run once on the
+global routing database, outside the build, with the detailed router
+replaced by a stub that empties the router's report: for a report naming
+two signal nets, a supply net and a cell, it routed the two nets again from
+new guides (16 and 6 guides), called the router once with the stage's
+arguments, and stopped when the report came back empty; a second call to
+``keep_routes_off_memories`` in the same session left 9 obstructions, not 18.
+
+Local CI
+--------
+
+``.ci/run`` on a clean checkout with an empty ``HOME``, on cores 11 to 14
+while the build ran on cores 0 to 10, passed on commits ``6b1cdd9`` (1,626
+s), ``9ce2508`` (1,720 s) and ``6c44d8e`` (1,670 s).

@@ -36,6 +36,8 @@ The testbench runs `lane_stops` and `lane_restarts` and the reset path check
 
 The mended RTL's slice is run chip-route-15, a clean `make signoff` of commit
 `f0f1da9`. It says SIGNOFF PASS in both modes and with the release bars.
+Run chip-route-17 built it again from a clean checkout of commit `fac49aa`
+on a new machine, with the same sign-off figures.
 
 The mended RTL's chip is run chip-route-16. That build carried run
 chip-route-15's build on from its eco stage, with the stages after it keeping
@@ -66,7 +68,7 @@ so far: SIGNOFF FAIL with 27 checks passing.
 
 | Level | Run | Commit | Sign-off |
 |---|---|---|---|
-| Slice, mended RTL | chip-route-15 | `f0f1da9` | SIGNOFF PASS, both modes; 30 checks pass with the release bars |
+| Slice, mended RTL | chip-route-15; chip-route-17 repeats it | `f0f1da9`; `fac49aa` | SIGNOFF PASS, both modes; 30 checks pass with the release bars (chip-route-15) |
 | Chip, mended RTL, best | chip-route-16: the third repair round's database before its antenna rounds, through the routing repair stage's script, GDS and sign-off by hand | `f0f1da9` (to the eco stage), `e8aeca3` (repair rounds, sign-off) | SIGNOFF FAIL: 27 pass; slack and electrical open; antenna fails (219 nets, before the antenna rounds), `record` fails (not recorded). Setup -0.353 ns (45 endpoints), shift hold -0.022 ns at fast (1 endpoint), 1 capacitance pin over |
 | Chip, mended RTL, eco stage | chip-route-15: the eco stage's database through the routing repair stage's first route, GDS and sign-off by hand | `f0f1da9`, `56443de` | SIGNOFF FAIL: 27 pass; setup -1.391 ns (233 endpoints), 66 slew and 28 capacitance pins over, antenna fails (214 nets) |
 | Slice, RTL before the mend | chip-route-13 | `010f2b9` | SIGNOFF PASS, both modes; 30 checks pass with the release bars |
@@ -93,11 +95,36 @@ The former tool row `shift_views` is closed: the chip's sign-off times its
 shift mode on corners of its own, which read the slice's shift views (run
 views-8).
 
+Run chip-route-16's build folder did not survive its machine. Run
+chip-route-17 is a clean build of the mended RTL on a new machine, on eleven
+threads, and it had not reached the eco stage when these figures were taken:
+
+- Diodes beside the gates that the global routes break (243 pins on 208
+  nets), put in ahead of detailed routing, were tried three ways and taken
+  out again (commit `6c44d8e`). In the last attempt the detailed router's
+  counts stayed close to those of the route without them for ten
+  iterations (269 against 238 violations at iteration 9), at up to twice the
+  time an iteration. No attempt ran to its end.
+- The global routing stage of run chip-route-15 then repeated its figures.
+  Its detailed router was at 255 violations after iteration 18 (24,151
+  after iteration 0, 112 after iteration 16) when these figures were taken.
+
+No figure of the chip rows above comes from run chip-route-17.
+
+Commit `6b1cdd9` changes the repair, hold and routing repair stages. After
+each detailed route they route the nets of any router violation again, from
+new guides kept off the memories and below TopMetal1. An antenna round's
+router stops at iteration 24. This is the routing repair stage's method for
+its own nets, now a procedure. A check of its Tcl on the global routing
+database, with the detailed router stubbed, ran. No build has yet run those
+stages with it.
+
 Next in the flow are the repair stage's antenna rounds, whose detailed
-routing takes an hour or more for a few dozen nets. Then the hold stage and a
-full sign-off on the mended RTL. The records are
-[runs/chip-route-15.rst](runs/chip-route-15.rst) and
-[runs/chip-route-16.rst](runs/chip-route-16.rst). Run chip-route-13 records
+routing took an hour or more for a few dozen nets in run chip-route-16. Then
+the hold stage and a full sign-off on the mended RTL. The records are
+[runs/chip-route-15.rst](runs/chip-route-15.rst),
+[runs/chip-route-16.rst](runs/chip-route-16.rst) and
+[runs/chip-route-17.rst](runs/chip-route-17.rst). Run chip-route-13 records
 the best chip of the RTL before the mend, and run chip-route-14 the mended
 RTL's first build, whose chip was lost with its build folder.
 
@@ -129,7 +156,8 @@ core (run chip-route-2).
 ## Targets and results
 
 Figures come from the runs named. The slice's are those of run chip-route-15
-(a clean `make signoff` of commit `f0f1da9`, the mended RTL). The chip's are
+(a clean `make signoff` of commit `f0f1da9`, the mended RTL), which run
+chip-route-17 repeated at commit `fac49aa`. The chip's are
 those of run chip-route-16: run chip-route-15's build carried on through the
 three repair rounds at commit `e8aeca3`, with the third round's database
 before its antenna rounds taken through the routing repair stage's script,
