@@ -140,19 +140,38 @@ for the detailed route that run chip-route-15 ended with 2 violations. Its
 message gives the stall as the reason; attempt 4 shows that the first
 iterations' counts are the same without the diodes.
 
+No layout picture is kept for this run: up to global routing its layout is
+run chip-route-15's, and the attempts' global routing databases were written
+over by the next attempt.
+
 Attempt 4's detailed routing
 ----------------------------
 
-The detailed router of attempt 4, by iteration::
+The detailed router of attempt 4, by iteration (0 to 40)::
 
     24,151 12,135 11,363 1,471 605 352 282 265 258 238 170 130 125 120 120
-    113 112 297 255
+    113 112 297 255 247 49 31 25 23 23 72 34 34 13 11 11 11 4 12 12 4 4 4
+    4 4 4
 
-(iterations 0 to 18)
+The stage took 4,392 s and ended with 4 violations, all shorts over delay
+line 7 (y = 1,597 to 1,676 um)::
 
-Run chip-route-15's detailed routing ended at iteration 40 with 2 violations
-in 2,606 s on its machine. Here the stage was still running when this record
-was written, so the eco stage and the stages after it did not run.
+    srcs: net:net6750 net:clknet_5_5__leaf_clock_group_4_net_6_regs   TopMetal1
+    srcs: net:net6750 net:clknet_5_5__leaf_clock_group_4_net_6_regs   TopMetal1
+    srcs: net:net6750 net:net6824                                      Metal5
+    srcs: net:VDD net:u_spine.g_line\[7\].u_line.read_data\[21\]       Metal5
+
+Run chip-route-15's detailed routing, at the same thread count from a global
+route with the same figures, ended at iteration 40 with 2 violations in 2,606
+s on its machine, so this run did not repeat it exactly.
+
+The eco stage took 1,220 s. It changed 2,293 nets, and its router ended clean
+at iteration 29 (7,078 violations after iteration 0). On its extraction, as
+the repair stage's first round reads it at slow, ``core_clk`` is -1.142 ns
+(the tracker's ``g_output[0].read_base[3]``; run chip-route-15: -1.391 ns at
+delay line 0's address gate) and hold -0.008 ns; the output lanes' ports,
+which the repair stage sets false, are left out. The repair stage's first
+round was running when this record was written.
 
 The mend of commit ``6b1cdd9``
 ------------------------------

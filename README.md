@@ -48,10 +48,11 @@ their new routes off the memories (commits `4276109` and `e8aeca3`).
   and grid.
 - In run chip-route-16 the three repair rounds routed clean in 4 to 8 minutes
   each.
-- The last round's antenna rounds took about an hour each. Their router
+- The last round's four antenna rounds took about an hour each. Their router
   ripped up older routes over delay line 7 and drew them again across its
-  grid. The third antenna round was still running when these figures were
-  taken, so the hold stage and a full sign-off have not run.
+  grid, and three of them stopped at the router's limit of 40 iterations.
+  The hold stage had started when the build was stopped, so a full sign-off
+  has not run.
 
 Round 3's routed database before its antenna rounds, taken through the
 routing repair stage's script, GDS and sign-off by hand, is the best chip
@@ -97,7 +98,8 @@ views-8).
 
 Run chip-route-16's build folder did not survive its machine. Run
 chip-route-17 is a clean build of the mended RTL on a new machine, on eleven
-threads, and it had not reached the eco stage when these figures were taken:
+threads. It was in the repair stage's first round when these figures were
+taken:
 
 - Diodes beside the gates that the global routes break (243 pins on 208
   nets), put in ahead of detailed routing, were tried three ways and taken
@@ -106,8 +108,10 @@ threads, and it had not reached the eco stage when these figures were taken:
   iterations (269 against 238 violations at iteration 9), at up to twice the
   time an iteration. No attempt ran to its end.
 - The global routing stage of run chip-route-15 then repeated its figures.
-  Its detailed router was at 255 violations after iteration 18 (24,151
-  after iteration 0, 112 after iteration 16) when these figures were taken.
+  Its detailed routing ended at iteration 40 with 4 violations, shorts over
+  delay line 7, in 4,392 s (run chip-route-15: 2 violations in 2,606 s).
+- The eco stage's router ended clean. On its extraction `core_clk` reads
+  -1.142 ns at slow (run chip-route-15: -1.391 ns).
 
 No figure of the chip rows above comes from run chip-route-17.
 
