@@ -170,13 +170,20 @@ at iteration 29 (7,078 violations after iteration 0). On its extraction, as
 the repair stage's first round reads it at slow, ``core_clk`` is -1.142 ns
 (the tracker's ``g_output[0].read_base[3]``; run chip-route-15: -1.391 ns at
 delay line 0's address gate) and hold -0.008 ns; the output lanes' ports,
-which the repair stage sets false, are left out. The repair stage's first
-round was running when this record was written.
+which the repair stage sets false, are left out.
+
+The repair stage's first round changed 404 nets and routed 1 critical detoured
+net again (3,557 um of guides before, 922 um after). Its router went from
+3,250 violations to none at iteration 31, so the mend found no net to route
+again (``repair_1 mend 1, 0 nets of router violations routed again``). The
+round took about 13 minutes. The second round was running when this record
+was written.
 
 The mend of commit ``6b1cdd9``
 ------------------------------
 
-No stage that calls it ran in this build. Its Tcl was run once on the
+In this build only the repair stage's first round called it, and found no
+violation left. Its Tcl was run once on the
 global routing database, outside the build, with the detailed router
 replaced by a stub that empties the router's report: for a report naming
 two signal nets, a supply net and a cell, it routed the two nets again from

@@ -98,7 +98,7 @@ views-8).
 
 Run chip-route-16's build folder did not survive its machine. Run
 chip-route-17 is a clean build of the mended RTL on a new machine, on eleven
-threads. It was in the repair stage's first round when these figures were
+threads. It was in the repair stage's second round when these figures were
 taken:
 
 - Diodes beside the gates that the global routes break (243 pins on 208
@@ -112,6 +112,8 @@ taken:
   delay line 7, in 4,392 s (run chip-route-15: 2 violations in 2,606 s).
 - The eco stage's router ended clean. On its extraction `core_clk` reads
   -1.142 ns at slow (run chip-route-15: -1.391 ns).
+- The repair stage's first round routed clean at iteration 31, in about 13
+  minutes.
 
 No figure of the chip rows above comes from run chip-route-17.
 
@@ -120,8 +122,8 @@ each detailed route they route the nets of any router violation again, from
 new guides kept off the memories and below TopMetal1. An antenna round's
 router stops at iteration 24. This is the routing repair stage's method for
 its own nets, now a procedure. A check of its Tcl on the global routing
-database, with the detailed router stubbed, ran. No build has yet run those
-stages with it.
+database, with the detailed router stubbed, ran. In a build only the repair
+stage's first round has called it, with no violation left to mend.
 
 Next in the flow are the repair stage's antenna rounds, whose detailed
 routing took an hour or more for a few dozen nets in run chip-route-16. Then
