@@ -127,10 +127,10 @@ netlists (18 of 18), but predates the RTL changes after the freeze.
        then feed the same stale block into every beam. A soft-reset lane reads
        old data until its next block marker.
      - high
-     - The lane monitor flags a write position that does not move for 54 core
-       cycles (three sample periods), and any error drops the lock until a
-       block marker and then a full fresh block of 64 samples. An unlocked
-       lane contributes zero.
+     - The lane monitor flags a write position that does not move for more
+       than 22 core cycles (54 in a lane's first interval, rows 12 and 16),
+       and any error drops the lock until a block marker and then a full
+       fresh block of 64 samples. An unlocked lane contributes zero.
      - testbench cases of a stopped lane and a soft-reset lane, checked against
        the model with the lane's samples zero
      - Closed. ``lanes`` passes in both sign-off runs.

@@ -21,25 +21,15 @@ recorded in [runs/](runs/README.rst), and the measured figures are in
 
 ## Status
 
-The design is **not signed off**. Commits `4908055` and `533d3b2` mend three
-faults of the RTL:
+The design is **not signed off**. The slice of the present RTL is signed off;
+its chip is not, and the items below stay open.
 
-- A lane clock stop that lost a sample, or cut one short, could leave a lane
-  locked one block position off.
-- A lane whose first position change after a stall was to 0 relocked a block
-  late.
-- `rst_n` falling could change the tracker store's enable, write enable and
-  address between clock edges.
-
-The testbench runs `lane_stops` and `lane_restarts` and the reset path check
-(`make reset-paths`) fail on the RTL before the mend.
-
-The mended RTL's slice is run chip-route-15, a clean `make signoff` of commit
+The present RTL's slice is run chip-route-15, a clean `make signoff` of commit
 `f0f1da9`. It says SIGNOFF PASS in both modes and with the release bars.
 Run chip-route-17 built it again from a clean checkout of commit `fac49aa`
 on a new machine, with the same sign-off figures.
 
-The mended RTL's chip is run chip-route-16. That build carried run
+The present RTL's chip is run chip-route-16. That build carried run
 chip-route-15's build on from its eco stage, with the stages after it keeping
 their new routes off the memories (commits `4276109` and `e8aeca3`).
 
@@ -69,11 +59,11 @@ so far: SIGNOFF FAIL with 27 checks passing.
 
 | Level | Run | Commit | Sign-off |
 |---|---|---|---|
-| Slice, mended RTL | chip-route-15; chip-route-17 repeats it | `f0f1da9`; `fac49aa` | SIGNOFF PASS, both modes; 30 checks pass with the release bars (chip-route-15) |
-| Chip, mended RTL, best | chip-route-16: the third repair round's database before its antenna rounds, through the routing repair stage's script, GDS and sign-off by hand | `f0f1da9` (to the eco stage), `e8aeca3` (repair rounds, sign-off) | SIGNOFF FAIL: 27 pass; slack and electrical open; antenna fails (219 nets, before the antenna rounds), `record` fails (not recorded). Setup -0.353 ns (45 endpoints), shift hold -0.022 ns at fast (1 endpoint), 1 capacitance pin over |
-| Chip, mended RTL, eco stage | chip-route-15: the eco stage's database through the routing repair stage's first route, GDS and sign-off by hand | `f0f1da9`, `56443de` | SIGNOFF FAIL: 27 pass; setup -1.391 ns (233 endpoints), 66 slew and 28 capacitance pins over, antenna fails (214 nets) |
-| Slice, RTL before the mend | chip-route-13 | `010f2b9` | SIGNOFF PASS, both modes; 30 checks pass with the release bars |
-| Chip, RTL before the mend, repair stage complete | chip-route-13: the repair stage's database with its antenna rounds, through routing repair, GDS and sign-off by hand, the hold stage skipped | `010f2b9` | SIGNOFF FAIL: 28 pass; slack and electrical open; `record` fails (not recorded). Setup -0.409 ns (146 endpoints), hold -0.016 and shift hold -0.041 ns at fast, 3 slew, 2 capacitance and 1 fanout pins over |
+| Slice, present RTL | chip-route-15; chip-route-17 repeats it | `f0f1da9`; `fac49aa` | SIGNOFF PASS, both modes; 30 checks pass with the release bars (chip-route-15) |
+| Chip, present RTL, best | chip-route-16: the third repair round's database before its antenna rounds, through the routing repair stage's script, GDS and sign-off by hand | `f0f1da9` (to the eco stage), `e8aeca3` (repair rounds, sign-off) | SIGNOFF FAIL: 27 pass; slack and electrical open; antenna fails (219 nets, before the antenna rounds), `record` fails (not recorded). Setup -0.353 ns (45 endpoints), shift hold -0.022 ns at fast (1 endpoint), 1 capacitance pin over |
+| Chip, present RTL, eco stage | chip-route-15: the eco stage's database through the routing repair stage's first route, GDS and sign-off by hand | `f0f1da9`, `56443de` | SIGNOFF FAIL: 27 pass; setup -1.391 ns (233 endpoints), 66 slew and 28 capacitance pins over, antenna fails (214 nets) |
+| Slice, RTL before commits `4908055` and `533d3b2` | chip-route-13 | `010f2b9` | SIGNOFF PASS, both modes; 30 checks pass with the release bars |
+| Chip, RTL before commits `4908055` and `533d3b2`, repair stage complete | chip-route-13: the repair stage's database with its antenna rounds, through routing repair, GDS and sign-off by hand, the hold stage skipped | `010f2b9` | SIGNOFF FAIL: 28 pass; slack and electrical open; `record` fails (not recorded). Setup -0.409 ns (146 endpoints), hold -0.016 and shift hold -0.041 ns at fast, 3 slew, 2 capacitance and 1 fanout pins over |
 | Chip, last full flow | chip-route-12, three repair rounds | `8d82b45` (flow), RTL of `fa983cd` | SIGNOFF FAIL: 27 pass; slack and electrical open; `levels` and `record` fail (the slice's sign-off predated the Kalman adder change; not recorded) |
 
 The own checks on run chip-route-16's sign-off pass except for flat timing's
@@ -85,7 +75,7 @@ scan chains and passes the four-state reset.
 
 Open (each stands in `signoff/pending`):
 
-- `chip:slack`: setup -0.353 ns at slow on the mended RTL (run
+- `chip:slack`: setup -0.353 ns at slow on the present RTL (run
   chip-route-16, before the antenna rounds and the hold stage). Shift hold
   misses by 0.022 ns at fast.
 - `chip:electrical`: one capacitance pin (302.6 fF against 300 fF) in run
@@ -97,7 +87,7 @@ shift mode on corners of its own, which read the slice's shift views (run
 views-8).
 
 Run chip-route-16's build folder did not survive its machine. Run
-chip-route-17 is a clean build of the mended RTL on a new machine, on eleven
+chip-route-17 is a clean build of the present RTL on a new machine, on eleven
 threads. It was in the repair stage's second round when these figures were
 taken:
 
@@ -127,12 +117,13 @@ stage's first round has called it, with no violation left to mend.
 
 Next in the flow are the repair stage's antenna rounds, whose detailed
 routing took an hour or more for a few dozen nets in run chip-route-16. Then
-the hold stage and a full sign-off on the mended RTL. The records are
+the hold stage and a full sign-off on the present RTL. The records are
 [runs/chip-route-15.rst](runs/chip-route-15.rst),
 [runs/chip-route-16.rst](runs/chip-route-16.rst) and
 [runs/chip-route-17.rst](runs/chip-route-17.rst). Run chip-route-13 records
-the best chip of the RTL before the mend, and run chip-route-14 the mended
-RTL's first build, whose chip was lost with its build folder.
+the best chip of the RTL before commits `4908055` and `533d3b2`, and run
+chip-route-14 the present RTL's first build, whose chip was lost with its
+build folder.
 
 ## Release
 
@@ -162,7 +153,7 @@ core (run chip-route-2).
 ## Targets and results
 
 Figures come from the runs named. The slice's are those of run chip-route-15
-(a clean `make signoff` of commit `f0f1da9`, the mended RTL), which run
+(a clean `make signoff` of commit `f0f1da9`, the present RTL), which run
 chip-route-17 repeated at commit `fac49aa`. The chip's are
 those of run chip-route-16: run chip-route-15's build carried on through the
 three repair rounds at commit `e8aeca3`, with the third round's database
