@@ -160,9 +160,14 @@ $(CHIP_STAMPS)/5_4_repair.md5: $(CHIP_FLOW)/repair.tcl $(CHIP_FLOW)/detours.tcl 
 $(CHIP_BUILD)/5_4_repair.odb: $(CHIP_STAMPS)/5_4_repair.md5 | $(CHIP_BUILD)/5_3_eco.odb
 	$(call chip_stage,repair)
 
-# Repair hold in functional and then shift mode on the repair stage's last extraction
-$(CHIP_STAMPS)/5_4_shift.md5: $(CHIP_FLOW)/shift_repair.tcl $(CHIP_FLOW)/detours.tcl constraints/chip_shift.sdc $(CHIP_FLOW)/routing.tcl $(CHIP_COMMON) $(CHIP_STAMPS)/5_4_repair.md5
-$(CHIP_BUILD)/5_4_shift.odb: $(CHIP_STAMPS)/5_4_shift.md5 | $(CHIP_BUILD)/5_4_repair.odb
+# Delay the clocks of the registers that still miss setup, as far as their other paths allow
+$(CHIP_STAMPS)/5_4_skew.md5: $(CHIP_FLOW)/skew.tcl $(CHIP_FLOW)/detours.tcl $(CHIP_FLOW)/routing.tcl $(CHIP_FLOW)/clock_procs.tcl $(CHIP_COMMON) $(CHIP_STAMPS)/5_4_repair.md5
+$(CHIP_BUILD)/5_4_skew.odb: $(CHIP_STAMPS)/5_4_skew.md5 | $(CHIP_BUILD)/5_4_repair.odb
+	$(call chip_stage,skew)
+
+# Repair hold in functional and then shift mode on the skew stage's extraction
+$(CHIP_STAMPS)/5_4_shift.md5: $(CHIP_FLOW)/shift_repair.tcl $(CHIP_FLOW)/detours.tcl constraints/chip_shift.sdc $(CHIP_FLOW)/routing.tcl $(CHIP_COMMON) $(CHIP_STAMPS)/5_4_skew.md5
+$(CHIP_BUILD)/5_4_shift.odb: $(CHIP_STAMPS)/5_4_shift.md5 | $(CHIP_BUILD)/5_4_skew.odb
 	$(call chip_stage,shift_repair)
 
 # Route again the nets that the repair stages left with router violations

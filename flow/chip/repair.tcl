@@ -27,11 +27,11 @@ if {[info exists ::env(CHIP_EXTRACT)]} {
   exit
 }
 
-# Three rounds: on run chip-route-12 a third round, with the hold stage after
-# it, took sign-off setup from -0.695 to -0.589 ns (332 to 276 endpoints),
-# slew pins from 5 to 1 and capacitance pins from 2 to 0, and hold passed in
-# both modes; it took 71 minutes on four threads.
-set rounds 3
+# Two rounds: a third one stopped on RSZ-0074 in run chip-route-17, when
+# repair_design and then repair_timing built a buffer tree on a net whose
+# global route reached one of its two pins. The skew stage after this one
+# takes the last setup misses.
+set rounds 2
 
 # Run the rounds, each in a process of its own, after the last one that ended on these inputs
 if {![info exists ::env(CHIP_REPAIR_ROUND)]} {
@@ -289,8 +289,6 @@ buffer_slow_gates repair_$round
 repair_stage extracted
 end_routed_repair repair_$round
 reroute_detours repair_$round
-# Only the last round mends antennas: those of every stage before it, since
-# the routing and eco stages leave theirs, are mended here at once
-route_in_detail repair_$round [expr {$round == $rounds ? 4 : 0}] $route_end_iter \
-  mend_router_violations $antenna_end_iter
+# Leave the antennas to the skew stage's last route
+route_in_detail repair_$round 0 $route_end_iter mend_router_violations $antenna_end_iter
 save_routed_chip 5_4_repair_$round
