@@ -1,5 +1,5 @@
 # Detoured nets on critical paths, routed again on their shortest routes
-# Sourced by the repair stage and the hold stage, after routing.tcl. The
+# Sourced by the stages after the eco stage, after routing.tcl. The
 # incremental global router sends nets that a repair changes in the column on
 # long detours around the full pair strips, and a net that a repair changes is
 # timed with no wire until it is extracted (EST-0027), so no path through it
