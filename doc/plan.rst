@@ -692,6 +692,17 @@ its registers moves to them (run clock-5). The memories' clock pins are in
 the groups; the slices and the output lanes' dividers take branches of their
 own from the pad's buffer, delayed so that they meet the spine's leaves.
 
+The tracker's step runs from the ring's head registers through the filter
+update into the beam output registers and the ring's last entry in one cycle.
+On the balanced tree that path missed setup at slow by 0.414 ns after the
+repair stage (run chip-route-17), while the registers that it ends in have
+several nanoseconds to spare on the paths that they start. After the repair stage, each ``core_clk``
+register that still misses setup is given a chain of delay cells ahead of its
+clock pin. The chain is only as long as the paths that the register starts
+and its hold checks at slow and fast allow, and no register is delayed past
+0.75 ns above the spine's earliest sink, so that the tree's skew stays inside
+its limit.
+
 Static IR drop
 ~~~~~~~~~~~~~~
 
