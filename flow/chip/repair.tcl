@@ -289,6 +289,5 @@ buffer_slow_gates repair_$round
 repair_stage extracted
 end_routed_repair repair_$round
 reroute_detours repair_$round
-# Leave the antennas to the skew stage's last route
-route_in_detail repair_$round 0 $route_end_iter mend_router_violations $antenna_end_iter
+route_in_detail repair_$round 0 $route_end_iter
 save_routed_chip 5_4_repair_$round

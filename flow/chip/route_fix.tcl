@@ -44,6 +44,6 @@ set nets [lsort -unique [concat $nets $clock_nets]]
 # nets made after its start.
 if {[llength $nets] || [llength $unrouted]} {
   route_nets_again [concat $nets $unrouted]
-  route_in_detail route_fix 1 $route_end_iter mend_router_violations $antenna_end_iter
+  route_in_detail route_fix 0 $route_end_iter
 }
 save_routed_chip 5_5_route_fix

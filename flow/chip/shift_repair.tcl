@@ -51,7 +51,7 @@ if {[sta::worst_slack -min] >= $hold_margin} {
   # incremental router sends on detours are routed again on their shortest
   # routes, as in the repair stage
   reroute_detours ${mode}_hold
-  route_in_detail ${mode}_hold 4 $route_end_iter mend_router_violations $antenna_end_iter
+  route_in_detail ${mode}_hold 0 $route_end_iter
 }
 
 if {$mode eq "func"} {

@@ -7,9 +7,16 @@
 # each register that still misses setup after the repair stage a chain of
 # delay cells ahead of its clock pin, as long as the paths that it starts,
 # its hold checks at slow and fast and the tree's latest sink allow, then
-# routes the chains. Its last route mends the antennas of every stage before
-# it, since those stages leave theirs. The hold stage after it repairs shift
-# hold on the delayed registers' scan inputs.
+# routes the chains. The hold stage after it repairs shift hold on the
+# delayed registers' scan inputs.
+#
+# No stage after the eco stage repairs antennas or calls the mend of router
+# violations (mend_router_violations). In run chip-route-17 the mend, called
+# after this stage's first antenna round with seven nets left over delay
+# lines 5 and 7, stopped the stage with a segmentation fault in the global
+# router's incremental update (TritonRoute::updateDirtyPAData): it remakes
+# the nets after a detailed route of the same session. The antenna rounds
+# without it ran to the router's limit for an hour each in run chip-route-16.
 
 source $::env(PROJECT_ROOT)/flow/chip/open.tcl
 if {[info exists ::env(CHIP_EXTRACT)]} {
@@ -152,7 +159,7 @@ report_stage_timing skew_estimated
 # Legalization sets a chain's cells apart: in a trial on an earlier round's
 # database, five cells timed at 0.43 ns with no wire took 0.70 ns once routed.
 end_routed_repair skew
-route_in_detail skew 0 $route_end_iter mend_router_violations
+route_in_detail skew 0 $route_end_iter
 save_routed_chip 5_4_skew_routed
 set ::env(CHIP_EXTRACT) 5_4_skew_routed
 exec openroad -no_init -exit -threads [ord::thread_count] -log $build_dir/logs/extract_5_4_skew_routed.log \
@@ -160,12 +167,12 @@ exec openroad -no_init -exit -threads [ord::thread_count] -log $build_dir/logs/e
 read_corner_spefs 5_4_skew_routed
 report_stage_timing skew_routed
 
-# Take off the cells that the routes made too many, and mend the antennas
+# Take off the cells that the routes made too many
 keep_routes_off_memories
 start_routed_repair
 trim_chains
 end_routed_repair skew_trim
-route_in_detail skew_trim 4 $route_end_iter mend_router_violations $antenna_end_iter
+route_in_detail skew_trim 0 $route_end_iter
 save_routed_chip 5_4_skew
 
 # Extract the wires for the hold stage
