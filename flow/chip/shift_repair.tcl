@@ -22,7 +22,7 @@ if {[info exists ::env(CHIP_HOLD_MODE)]} {
 } else {
   set mode func
   set source 5_4_skew
-  set previous_report $build_dir/reports/skew_drc.rpt
+  set previous_report $build_dir/reports/skew_trim_drc.rpt
 }
 open_chip $source {slow fast}
 read_chip_constraints [expr {$mode eq "shift" ? $shift_sdc : $func_sdc}]
