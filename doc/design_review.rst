@@ -319,9 +319,8 @@ netlists (18 of 18), but predates the RTL changes after the freeze.
        change, and on a copy whose store access registers take the core
        reset again (``make negative-reset-paths``).
      - Closed on the RTL, where the check passes at every landing. The chip
-       of run chip-route-16, on this RTL, was signed off by hand from its
-       third repair round's database before the antenna rounds and is not
-       signed off (setup, shift hold, capacitance and antenna misses); its
+       of run chip-route-17, on this RTL, went through the whole flow and
+       its sign-off and is not signed off (setup and antenna misses); its
        LVS passes.
 
 Spine chain inputs through the slices

@@ -595,10 +595,10 @@ Figures are at the slow corner unless a column says otherwise.
      - chip cell area 658,880 (sign-off)
    * - `chip-route-17 <chip-route-17.rst>`_
      - slice, chip
-     - clean build on a new machine; slice signed off again; chip's diodes at the global routes tried in three attempts and taken out; the global route of run chip-route-15 repeated, its detailed routing, eco stage and first repair round ended, the second round running when recorded
-     - slice +0.046; chip -1.142 on the eco stage's extraction
-     - not recorded
-     - slice +0.138 / +0.019; chip -0.008 at slow on the eco stage's extraction
+     - clean build on a new machine; slice signed off again; chip's diodes at the global routes tried in three attempts and taken out; two repair rounds (the third stopped on RSZ-0074), the new skew stage delaying 89 capture registers' clocks, the hold stage and a full sign-off with ``--record``; no antenna repair after the eco stage, since the mend of router violations crashed the skew stage
+     - slice +0.046; chip -0.094 at sign-off (-0.414 after the repair rounds)
+     - chip -0.256 (6 endpoints)
+     - slice +0.138 / +0.019; chip +0.083 / +0.053; shift +0.013 / +0.009
      - none
-     - slice 0 markers; chip router 4 violations at iteration 40 of the detailed routing stage (shorts over delay line 7); eco stage and repair round 1: 0
-     - slice cell area 196,828
+     - slice 0 markers; chip 0 markers, LVS clean, antennas on 203 nets
+     - slice cell area 196,828; chip 659,986 (sign-off)
