@@ -700,8 +700,10 @@ several nanoseconds to spare on the paths that they start. After the repair stag
 register that still misses setup is given a chain of delay cells ahead of its
 clock pin. The chain is only as long as the paths that the register starts
 and its hold checks at slow and fast allow, and no register is delayed past
-0.75 ns above the spine's earliest sink, so that the tree's skew stays inside
-its limit.
+0.75 ns above the spine's earliest sink on the extraction of the chains'
+first route, to keep the tree's skew inside its limit. The route after the
+stage's trim is not checked against that ceiling, and run chip-route-17
+ended at 0.800 ns of skew at slow.
 
 Static IR drop
 ~~~~~~~~~~~~~~

@@ -282,8 +282,13 @@ Sign-off
     SIGNOFF FAIL chip (not signed off): 27 passed; failed: antenna, electrical; open: slack; not applicable: frozen, rebuilt, faults, record
 
 ``electrical`` failed only because nothing failed under its pending row any
-more; the row was removed, a row for the antennas added, and the chip signed
-off again with ``--record`` (below).
+more. With that row removed and a row for the antennas added (the pending
+rows of commit ``eee4b23``), the chip was signed off again with ``--record``
+into a folder of its own, on the same databases, in 44 minutes::
+
+    SIGNOFF OPEN chip (not signed off): 28 passed; open: antenna, slack; not applicable: frozen, rebuilt, faults, record
+
+Its figures are those below, and ``runs/signoff.csv`` holds them.
 
 ================================  ======================  ======================
 Figure (sign-off)                 run chip-route-16,      this run
@@ -321,6 +326,39 @@ DRC, LVS                          0 markers, clean        0 markers, clean
 
 The layout picture is ``chip-route-17/layout.png``, drawn from the final
 database by ``flow/chip/image.tcl`` with ``CHIP_IMAGE_STAGE=6_final``.
+
+Own checks and simulations
+--------------------------
+
+``make -k slice-final-check checks sim`` ran on the sign-off's netlists and
+parasitics, with the slice's sign-off of this run. Every check passes but
+two:
+
+- Flat timing fails on the setup miss inside the spine (-0.094 ns at slow);
+  across the slice boundary setup is +0.552 ns and hold +0.169 and +0.059 ns
+  at slow and fast, and hold inside the spine +0.083 and +0.053 ns.
+- The ``core_clk`` tree's skew at slow is 0.800 ns, which the check fails
+  against its limit of 0.8 ns::
+
+      core_clk five latest sinks at slow_1p08V_125C:
+          3.752 ns u_spine.u_control.u_tracker.g_output[2].read_base[3]$_DFF_PN0_/CLK
+          3.752 ns u_spine.u_control.u_tracker.g_output[2].read_base[1]$_DFF_PN0_/CLK
+          3.753 ns u_spine.u_control.u_tracker.g_output[4].read_base[1]$_DFF_PN0_/CLK
+          3.842 ns u_spine.u_control.u_tracker.g_output[0].read_base[3]$_DFF_PN0_/CLK
+          3.844 ns u_spine.u_control.u_tracker.g_output[0].read_base[0]$_DFF_PN0_/CLK
+      clock_trees: FAIL core_clk skew at slow_1p08V_125C 0.800 ns (limit <= 0.8 ns)
+
+  The earliest sink is 3.044 ns. The skew stage held its registers to 0.75
+  ns above the spine's earliest sink with the OCV derate (about 0.71 ns
+  without it) on the extraction of its first route, and did not time its last
+  route against that ceiling; beam 0's two ``read_base`` registers ended 0.09
+  ns past it. At typical and fast the skew is 0.537 and 0.381 ns (run
+  chip-route-16: 0.473 ns at slow).
+
+Capture skew is 1.151, 1.088, 1.142 and 1.074 ns on lanes 0 to 3, output
+lane skew 0.498 and 0.644 ns, and latency 44 cycles. ``make sim`` shifts all
+12 scan chains and passes the four-state reset. The routed slice's
+floorplan and scan check passes.
 
 A mend in a session of its own
 ------------------------------

@@ -229,6 +229,9 @@ def clock_section(folder, source):
         sinks = dict(re.findall(r"^(\S+) sinks: (\d+)$", text, re.MULTILINE))
         figures = {(clock, kind): float(value) for result, clock, kind, at, value in pattern.findall(text)
                    if at == corner}
+        # The check's own verdict counts too, since it judges the unrounded figure
+        failed = {clock for result, clock, kind, at, value in pattern.findall(text)
+                  if at == corner and result == "FAIL"}
         for clock in clocks:
             if (clock, "insertion") not in figures or (clock, "skew") not in figures or clock not in sinks:
                 raise Missing(f"{path} gives no insertion, skew and sinks of {clock}")
@@ -238,7 +241,7 @@ def clock_section(folder, source):
             insertion = figures[(clock, "insertion")]
             skew = figures[(clock, "skew")]
             rows[clock].append(f"{insertion:.3f} / {skew:.3f}")
-            met[clock] = met[clock] and insertion <= insertion_limit and skew <= skew_limit
+            met[clock] = met[clock] and insertion <= insertion_limit and skew <= skew_limit and clock not in failed
     body = []
     for clock in clocks:
         limits = TREE_LIMITS_NS["core_clk" if clock == "core_clk" else "rx_clk"]

@@ -9,7 +9,7 @@ line, interpolates the tracked fractional delay with a cubic Farrow filter and
 sends the beams out on two lanes. A tracker keeps four two-state Kalman filters
 per beam, stepped every sample and corrected once per slot over SPI.
 
-![Routed chip](runs/chip-route-16/layout.png)
+![Routed chip](runs/chip-route-17/layout.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), with the port and register
 behaviour in [doc/interface.rst](doc/interface.rst), the pad order in
@@ -26,104 +26,66 @@ its chip is not, and the items below stay open.
 
 The present RTL's slice is run chip-route-15, a clean `make signoff` of commit
 `f0f1da9`. It says SIGNOFF PASS in both modes and with the release bars.
-Run chip-route-17 built it again from a clean checkout of commit `fac49aa`
-on a new machine, with the same sign-off figures.
+Run chip-route-17 built it again from a clean checkout of commit `fac49aa`,
+with the same sign-off figures.
 
-The present RTL's chip is run chip-route-16. That build carried run
-chip-route-15's build on from its eco stage, with the stages after it keeping
-their new routes off the memories (commits `4276109` and `e8aeca3`).
+The present RTL's chip is run chip-route-17, the first full flow of it with
+a sign-off. One build folder ran the chip's stages to the eco stage at commit
+`6c44d8e`, two repair rounds and the skew stage's routes at commit `de42a69`
+(the stage's end done by hand as commit `1975213` has it), and the hold,
+routing repair, final and GDS stages and `signoff run --record` at commit
+`0931025` (SIGNOFF OPEN with 28 checks passing, antenna and slack open).
 
-- In run chip-route-15 the first repair round's detailed routing did not
-  converge. Routes went over delay line 7's memory, across its supply pins
-  and grid.
-- In run chip-route-16 the three repair rounds routed clean in 4 to 8 minutes
-  each.
-- The last round's four antenna rounds took about an hour each. Their router
-  ripped up older routes over delay line 7 and drew them again across its
-  grid, and three of them stopped at the router's limit of 40 iterations.
-  The hold stage had started when the build was stopped, so a full sign-off
-  has not run.
-
-Round 3's routed database before its antenna rounds, taken through the
-routing repair stage's script, GDS and sign-off by hand, is the best chip
-so far: SIGNOFF FAIL with 27 checks passing.
-
-- Setup -0.353 ns at slow on 45 endpoints (-6.298 ns in all), all in the
-  tracker. Typical and fast pass.
-- Functional hold passes at every corner. Shift hold misses by 0.022 ns at
-  fast on one scan input, which the hold stage repairs.
-- No pin is over the slew or fanout limit, and one is 2.6 fF over
-  capacitance.
-- Antennas fail on 219 nets, since the database precedes their repair.
-- DRC, LVS, clocks, IR drop (1.729%) and power (213.6 mW) pass.
+- The skew stage (commit `de42a69`) gives each `core_clk` register that
+  still misses setup after the repair stage a chain of delay cells ahead of
+  its clock pin, within the paths that it starts, its hold checks and a
+  ceiling 0.75 ns above the spine's earliest sink. It took setup at slow from
+  -0.414 to -0.089 ns on the stage's own extraction.
+- Setup misses by 0.094 ns at slow on 6 endpoints (-0.256 ns in all), the
+  tracker's step into the beams' `steer_x[15]`. Typical and fast pass.
+- Hold passes in both modes at every corner, and no pin is over the slew,
+  capacitance or fanout limit.
+- Antennas fail on 203 nets. No stage after the eco stage repairs them: the
+  mend of router violations stopped the skew stage with a segmentation fault
+  in the incremental global router (it remakes nets after a detailed route of
+  the same session), and antenna rounds without it took an hour each in run
+  chip-route-16.
+- DRC (0 markers), LVS, IR drop (1.729%), power (213.6 mW), clocks and the
+  testbench on the sign-off netlist pass.
 
 | Level | Run | Commit | Sign-off |
 |---|---|---|---|
 | Slice, present RTL | chip-route-15; chip-route-17 repeats it | `f0f1da9`; `fac49aa` | SIGNOFF PASS, both modes; 30 checks pass with the release bars (chip-route-15) |
-| Chip, present RTL, best | chip-route-16: the third repair round's database before its antenna rounds, through the routing repair stage's script, GDS and sign-off by hand | `f0f1da9` (to the eco stage), `e8aeca3` (repair rounds, sign-off) | SIGNOFF FAIL: 27 pass; slack and electrical open; antenna fails (219 nets, before the antenna rounds), `record` fails (not recorded). Setup -0.353 ns (45 endpoints), shift hold -0.022 ns at fast (1 endpoint), 1 capacitance pin over |
-| Chip, present RTL, eco stage | chip-route-15: the eco stage's database through the routing repair stage's first route, GDS and sign-off by hand | `f0f1da9`, `56443de` | SIGNOFF FAIL: 27 pass; setup -1.391 ns (233 endpoints), 66 slew and 28 capacitance pins over, antenna fails (214 nets) |
+| Chip, present RTL | chip-route-17: full flow with the skew stage, `signoff run --record` | `6c44d8e` (to the eco stage), `de42a69` (repair rounds, skew stage), `0931025` (hold stage to sign-off) | SIGNOFF OPEN: 28 pass; antenna and slack open (pending rows). Setup -0.094 ns (6 endpoints), hold met in both modes, no electrical pin over, 203 antenna nets |
+| Chip, present RTL, before the skew stage | chip-route-16: the third repair round's database before its antenna rounds, through the routing repair stage's script, GDS and sign-off by hand | `f0f1da9` (to the eco stage), `e8aeca3` (repair rounds, sign-off) | SIGNOFF FAIL: 27 pass; slack and electrical open; antenna fails (219 nets, before the antenna rounds), `record` fails (not recorded). Setup -0.353 ns (45 endpoints), shift hold -0.022 ns at fast (1 endpoint), 1 capacitance pin over |
 | Slice, RTL before commits `4908055` and `533d3b2` | chip-route-13 | `010f2b9` | SIGNOFF PASS, both modes; 30 checks pass with the release bars |
 | Chip, RTL before commits `4908055` and `533d3b2`, repair stage complete | chip-route-13: the repair stage's database with its antenna rounds, through routing repair, GDS and sign-off by hand, the hold stage skipped | `010f2b9` | SIGNOFF FAIL: 28 pass; slack and electrical open; `record` fails (not recorded). Setup -0.409 ns (146 endpoints), hold -0.016 and shift hold -0.041 ns at fast, 3 slew, 2 capacitance and 1 fanout pins over |
-| Chip, last full flow | chip-route-12, three repair rounds | `8d82b45` (flow), RTL of `fa983cd` | SIGNOFF FAIL: 27 pass; slack and electrical open; `levels` and `record` fail (the slice's sign-off predated the Kalman adder change; not recorded) |
 
-The own checks on run chip-route-16's sign-off pass except for flat timing's
-setup inside the spine, which is the same miss. They give capture skew of at
-most 1.151 ns, output lane skew of at most 0.644 ns, `core_clk` insertion
-3.509 ns with 0.473 ns of skew at slow, 44 cycles of latency, and +0.552 ns
-of setup across the slice boundary. `make sim` on its netlists shifts all 12
-scan chains and passes the four-state reset.
+The own checks on run chip-route-17's sign-off pass except two. Flat timing
+fails on the same setup miss inside the spine (-0.094 ns), and the `core_clk`
+tree's skew at slow is 0.800 ns, which its check fails against the 0.8 ns
+limit: beam 0's `read_base[0]` and `read_base[3]` registers, behind the skew
+stage's chains, see the clock 3.844 ns after the pad, against 3.753 ns for the
+next latest sink and 3.044 ns for the earliest. Capture skew is at most
+1.151 ns, output lane skew at most 0.644 ns, latency 44 cycles, and setup
+across the slice boundary +0.552 ns. `make sim` on the sign-off netlists
+shifts all 12 scan chains and passes the four-state reset.
 
 Open (each stands in `signoff/pending`):
 
-- `chip:slack`: setup -0.353 ns at slow on the present RTL (run
-  chip-route-16, before the antenna rounds and the hold stage). Shift hold
-  misses by 0.022 ns at fast.
-- `chip:electrical`: one capacitance pin (302.6 fF against 300 fF) in run
-  chip-route-16.
+- `chip:slack`: setup -0.094 ns at slow on the present RTL (run
+  chip-route-17).
+- `chip:antenna`: 203 nets over the antenna rule (run chip-route-17).
 - `flat_timing`: the setup miss inside the spine.
+- `clock_trees`: `core_clk` skew 0.800 ns at slow, at its limit of 0.8 ns,
+  which the check fails.
 
-The former tool row `shift_views` is closed: the chip's sign-off times its
-shift mode on corners of its own, which read the slice's shift views (run
-views-8).
-
-Run chip-route-16's build folder did not survive its machine. Run
-chip-route-17 is a clean build of the present RTL on a new machine, on eleven
-threads. It was in the repair stage's second round when these figures were
-taken:
-
-- Diodes beside the gates that the global routes break (243 pins on 208
-  nets), put in ahead of detailed routing, were tried three ways and taken
-  out again (commit `6c44d8e`). In the last attempt the detailed router's
-  counts stayed close to those of the route without them for ten
-  iterations (269 against 238 violations at iteration 9), at up to twice the
-  time an iteration. No attempt ran to its end.
-- The global routing stage of run chip-route-15 then repeated its figures.
-  Its detailed routing ended at iteration 40 with 4 violations, shorts over
-  delay line 7, in 4,392 s (run chip-route-15: 2 violations in 2,606 s).
-- The eco stage's router ended clean. On its extraction `core_clk` reads
-  -1.142 ns at slow (run chip-route-15: -1.391 ns).
-- The repair stage's first round routed clean at iteration 31, in about 13
-  minutes.
-
-No figure of the chip rows above comes from run chip-route-17.
-
-Commit `6b1cdd9` changes the repair, hold and routing repair stages. After
-each detailed route they route the nets of any router violation again, from
-new guides kept off the memories and below TopMetal1. An antenna round's
-router stops at iteration 24. This is the routing repair stage's method for
-its own nets, now a procedure. A check of its Tcl on the global routing
-database, with the detailed router stubbed, ran. In a build only the repair
-stage's first round has called it, with no violation left to mend.
-
-Next in the flow are the repair stage's antenna rounds, whose detailed
-routing took an hour or more for a few dozen nets in run chip-route-16. Then
-the hold stage and a full sign-off on the present RTL. The records are
-[runs/chip-route-15.rst](runs/chip-route-15.rst),
-[runs/chip-route-16.rst](runs/chip-route-16.rst) and
-[runs/chip-route-17.rst](runs/chip-route-17.rst). Run chip-route-13 records
-the best chip of the RTL before commits `4908055` and `533d3b2`, and run
-chip-route-14 the present RTL's first build, whose chip was lost with its
-build folder.
+The build's records are [runs/chip-route-17.rst](runs/chip-route-17.rst),
+with [runs/chip-route-16.rst](runs/chip-route-16.rst) and
+[runs/chip-route-15.rst](runs/chip-route-15.rst) before it. Run
+chip-route-13 records the best chip of the RTL before commits `4908055` and
+`533d3b2`, with its antennas repaired, and run chip-route-14 the present
+RTL's first build, whose chip was lost with its build folder.
 
 ## Release
 
@@ -155,11 +117,11 @@ core (run chip-route-2).
 Figures come from the runs named. The slice's are those of run chip-route-15
 (a clean `make signoff` of commit `f0f1da9`, the present RTL), which run
 chip-route-17 repeated at commit `fac49aa`. The chip's are
-those of run chip-route-16: run chip-route-15's build carried on through the
-three repair rounds at commit `e8aeca3`, with the third round's database
-before its antenna rounds taken through the routing repair stage's script,
-GDS, sign-off, the own checks and `make sim` by hand, except where a row
-names another run. Timing is at the slow corner (1.08 V, 125 C) for setup and
+those of run chip-route-17: the chip's stages to the eco stage at commit
+`6c44d8e`, the repair rounds and the skew stage's routes at commit `de42a69`
+(the skew stage finished by hand as commit `1975213` has it), and the hold,
+routing repair, final and GDS stages, `signoff run --record`, the own checks
+and `make sim` at commit `0931025`, except where a row names another run. Timing is at the slow corner (1.08 V, 125 C) for setup and
 at slow and fast for hold, with 5% OCV and extracted parasitics unless the
 row says otherwise. Sign-off limits are in `signoff/*.limits.toml`.
 
@@ -180,28 +142,28 @@ row says otherwise. Sign-off limits are in `signoff/*.limits.toml`.
 | Slice IR drop | at most 1.0% (slice share) | 0.124% | runs/chip-route-15, sign-off |
 | Slice starting, final utilization | 56% | 55.9%, 60.6% | runs/slice-place-1, runs/chip-route-15 |
 | Slice cells | plan 16,000, at most 32,000 | 14,047 placed (11,326 logic) | runs/chip-route-15, sign-off |
-| Chip sign-off | SIGNOFF PASS | FAIL: 27 checks pass; slack, electrical open; antenna fails (219 nets, before the antenna rounds); `record` fails (not recorded) | runs/chip-route-16 |
-| Chip setup, `core_clk` | 0 | -0.353 ns (45 endpoints, -6.298 ns in all); +0.857 ns at typical, +1.022 ns at fast | runs/chip-route-16, sign-off |
-| Chip hold (slow, fast; shift) | 0 | +0.133 ns / +0.051 ns; shift +0.010 ns at slow, -0.022 ns at fast (1 endpoint), before the hold stage | runs/chip-route-16, sign-off |
-| Chip slew, capacitance, fanout | no pin over | 0, 1 (302.6 fF against 300 fF), 0 at slow | runs/chip-route-16, sign-off |
-| Chip output setup, hold | 0 | +1.772 ns (spi_miso), +3.107 ns | runs/chip-route-16, sign-off |
-| Chip shift-mode port skew | at most 1.2 ns | 0.420 ns | runs/chip-route-16, sign-off |
+| Chip sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass; antenna and slack open | runs/chip-route-17 |
+| Chip setup, `core_clk` | 0 | -0.094 ns (6 endpoints, -0.256 ns in all); +0.857 ns at typical, +1.022 ns at fast | runs/chip-route-17, sign-off |
+| Chip hold (slow, fast; shift) | 0 | +0.083 ns / +0.053 ns; shift +0.013 ns / +0.009 ns | runs/chip-route-17, sign-off |
+| Chip slew, capacitance, fanout | no pin over | none over, every corner, both modes | runs/chip-route-17, sign-off |
+| Chip output setup, hold | 0 | +1.750 ns (spi_miso), +3.099 ns | runs/chip-route-17, sign-off |
+| Chip shift-mode port skew | at most 1.2 ns | 0.415 ns (scan_clk, slow) | runs/chip-route-17, sign-off |
 | Chip global-route overflow | 0 | none | runs/chip-route-15 (to the eco stage) |
-| Chip routing, antennas | no violation | 0, 219 nets before the antenna rounds; 0, 0 in runs/chip-route-12 | runs/chip-route-16, sign-off |
-| Chip DRC, LVS | clean | 0 markers, clean (the slice's inside passed by its own sign-off) | runs/chip-route-16, sign-off |
-| Chip IR drop, power | at most 2.0% (chip share) | 1.729% (VSS), 0.773% (VDD); 213.6 mW at typical | runs/chip-route-16, sign-off |
+| Chip routing, antennas | no violation | 0, 203 nets (no antenna repair after the eco stage); 0, 0 in runs/chip-route-13 | runs/chip-route-17, sign-off |
+| Chip DRC, LVS | clean | 0 markers, clean (the slice's inside passed by its own sign-off) | runs/chip-route-17, sign-off |
+| Chip IR drop, power | at most 2.0% (chip share) | 1.729% (20.7 mV); 213.6 mW at typical | runs/chip-route-17, sign-off |
 | Spine cells | plan 14,000, at most 28,000 | 20,798 at placement | runs/chip-place-1 |
 | Die, core | square, core-limited | 2771 x 2771 um, 2041.92 x 2044.98 um | runs/chip-route-11 |
 | Channel between slices | at most 40 um | 18.9 um | chip floorplan check |
-| Flat setup across the slice boundary | 0 | +0.552 ns (inside the spine -0.353 ns) | runs/chip-route-16, own checks |
+| Flat setup across the slice boundary | 0 | +0.552 ns (inside the spine -0.094 ns) | runs/chip-route-17, own checks |
 | Slice views against flat timing | within 50 ps | within 36 ps (setup), 49 ps (hold), both modes | runs/views-3 |
-| Latency, own check | at most 60 cycles | 44 cycles | runs/chip-route-16, own checks |
-| Capture skew per lane | at most 1.2 ns | 1.151, 1.088, 1.151, 1.079 ns (lanes 0 to 3) | runs/chip-route-16, own checks |
-| Output lane skew | at most 1.0 ns | 0.495, 0.644 ns (lanes 0, 1) | runs/chip-route-16, own checks |
-| `core_clk` insertion, skew | at most 6.0 ns, 0.8 ns | 3.509 ns, 0.473 ns (slow); 2.240, 0.317 ns (typical); 1.542, 0.248 ns (fast) | runs/chip-route-16, own checks |
-| `rx_clk` insertion, skew | at most 3.5 ns, 0.5 ns | 1.788 ns, 0.172 ns (worst lane, slow) | runs/chip-route-16, own checks |
-| Scan shift, 12 chains | all shift | 12 of 12 | runs/chip-route-16, simulation |
-| Four-state reset | no unknown control output | pass | runs/chip-route-16, simulation |
+| Latency, own check | at most 60 cycles | 44 cycles | runs/chip-route-17, own checks |
+| Capture skew per lane | at most 1.2 ns | 1.151, 1.088, 1.142, 1.074 ns (lanes 0 to 3) | runs/chip-route-17, own checks |
+| Output lane skew | at most 1.0 ns | 0.498, 0.644 ns (lanes 0, 1) | runs/chip-route-17, own checks |
+| `core_clk` insertion, skew | at most 6.0 ns, 0.8 ns | 3.844 ns, 0.800 ns (slow, fails the check); 2.461, 0.537 ns (typical); 1.675, 0.381 ns (fast) | runs/chip-route-17, own checks |
+| `rx_clk` insertion, skew | at most 3.5 ns, 0.5 ns | 1.781 ns, 0.172 ns (worst lane, slow) | runs/chip-route-17, own checks |
+| Scan shift, 12 chains | all shift | 12 of 12 | runs/chip-route-17, simulation |
+| Four-state reset | no unknown control output | pass | runs/chip-route-17, simulation |
 
 ## Required tools
 
@@ -232,13 +194,12 @@ the slice and then the chip, and then the project's own checks (`make checks`:
 flat timing, clock trees, capture skew, output lane skew, slice utilization,
 latency), the routed slice's floorplan and scan check (`make
 slice-final-check`) and simulations (`make sim`: scan shift, four-state reset).
-It runs outside CI. In run chip-route-13, on eleven threads, the slice with
-its sign-off and views took about 40 minutes, and the chip's stages through
-the eco stage 1.5 hours (placement 6 minutes, clock tree 11, global routing 13,
-detailed routing 32, eco 22). In run chip-route-16, on fourteen threads, each
-repair round took 4 to 8 minutes to its route, and each antenna round of the
-last repair round about an hour (up to 40 router iterations). The chip's
-sign-off took 46 minutes in run chip-route-12, most of it DRC.
+It runs outside CI. In run chip-route-17, on eleven threads, the slice with
+its sign-off and views took about 45 minutes, and the chip's stages through
+the eco stage about 2.5 hours (placement 8 minutes, clock tree 6, global
+routing 4, detailed routing 73, eco 20). Each repair round took 12 to 13
+minutes, the skew stage about 15 to its last route, the hold stage 7 and the
+GDS 11. The chip's sign-off took 43 minutes, most of it DRC.
 
 `make handoff` collects the views of the sign-off databases (chip GDS,
 netlists and SPEF; slice LEF, GDS, netlist and Liberty models of both modes;
