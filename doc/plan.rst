@@ -696,14 +696,14 @@ The tracker's step runs from the ring's head registers through the filter
 update into the beam output registers and the ring's last entry in one cycle.
 On the balanced tree that path missed setup at slow by 0.414 ns after the
 repair stage (run chip-route-17), while the registers that it ends in have
-several nanoseconds to spare on the paths that they start. After the repair stage, each ``core_clk``
-register that still misses setup is given a chain of delay cells ahead of its
-clock pin. The chain is only as long as the paths that the register starts
-and its hold checks at slow and fast allow, and no register is delayed past
-0.75 ns above the spine's earliest sink on the extraction of the chains'
-first route, to keep the tree's skew inside its limit. The route after the
-stage's trim is not checked against that ceiling, and run chip-route-17
-ended at 0.800 ns of skew at slow.
+several nanoseconds to spare on the paths that they start. After the repair
+stage, each ``core_clk`` register that still misses setup is given a chain of
+delay cells ahead of its clock pin. The chain is only as long as the paths that
+the register starts and its hold checks at slow and fast allow, and no register
+is delayed past 0.75 ns above the spine's earliest sink on the extraction of
+the chains' first route, to keep the tree's skew inside its limit. The route
+after the stage's trim is not checked against that ceiling, and run
+chip-route-17 ended at 0.800 ns of skew at slow.
 
 Static IR drop
 ~~~~~~~~~~~~~~
