@@ -196,8 +196,8 @@ The net's three pins lie within 8 um of each other, inside two global
 routing cells, and its guides cover them. With the error caught and the
 round going on to ``repair_timing``, the same error stopped it there; with
 ``-skip_buffering -skip_gate_cloning`` after the caught error,
-``repair_timing`` stopped on a segmentation fault. Commit ``de42a69`` runs two repair rounds.
-Each change of ``repair.tcl`` here took effect only after round 2, so the
+``repair_timing`` stopped on a segmentation fault. Commit ``de42a69`` runs
+two repair rounds. Each change of ``repair.tcl`` here took effect only after round 2, so the
 marks of rounds 1 and 2 were rewritten by hand with the stage's new input
 stamp each time, instead of running the rounds again.
 
@@ -206,8 +206,8 @@ Skew stage
 
 The tree stages balance every leaf into one band. The tracker's step runs in
 one cycle from the ring's head registers into the beam output registers and
-the ring's last entry. On round 1's extraction its worst capture register saw the
-clock at 3.024 ns at slow against 3.301 ns at the launching head register
+the ring's last entry. On round 1's extraction its worst capture register saw
+the clock at 3.024 ns at slow against 3.301 ns at the launching head register
 (with the derate), and most capture registers had 3 to 6 ns to spare on the
 paths that they start. The skew stage of commit ``de42a69`` gives each
 register that misses setup a chain of ``buf_2`` delay cells ahead of its clock
@@ -218,8 +218,8 @@ extraction, takes off cells where a limit broke, and routes again.
 A trial of the stage on round 1's database (four threads, outside the build,
 with a ceiling of 0.7 ns) showed that routes make a chain slower than its
 cells with no wire: five cells timed at 0.43 ns took 0.70 ns once routed,
-since legalization set them up to 130 um apart, and the spine's latest sink
-went 0.21 ns past the ceiling. The stage therefore trims the chains on the
+with up to 31 fF on the nets between them after legalization, and the
+spine's latest sink went 0.21 ns past the ceiling. The stage therefore trims the chains on the
 extraction of their first route.
 
 =====================================  ===========  ===============  ===============
@@ -234,8 +234,9 @@ This build, on round 2's database      -0.414 ns    -0.061 ns        -0.089 ns
 In this build the stage delayed 89 registers with 171 cells in 70 chains
 (11 taken off with no wire). Routed, before the trim, setup met at slow with
 no endpoint under 0 ns (worst 0.000 ns). The trim took 10 more cells off
-where a register passed the ceiling or a hold limit, which left beams 0, 5,
-3 and 4's ``steer_x[15]`` at -0.089 to -0.01 ns. The spine's sinks before the
+where a register passed the ceiling or a hold limit. After its route, beams
+0, 5, 3 and 4's ``steer_x[15]`` read -0.089 to -0.01 ns; which chains the
+trim shortened was not logged. The spine's sinks before the
 stage ran from 3.193 to 3.716 ns at slow (derated), and the stage allowed
 delayed registers up to 3.943 ns.
 
@@ -251,9 +252,9 @@ stage with a segmentation fault::
      4# grt::GlobalRouter::updateDirtyRoutes(bool) in /usr/local/bin/openroad.bin
      5# grt::GlobalRouter::endIncremental(bool) in /usr/local/bin/openroad.bin
 
-The mend remakes nets after a detailed route of the same session; in the
-routing repair stage, which does the same before any detailed route, it had
-run clean. Commit ``1975213`` takes the mend and the antenna rounds out of
+The mend remakes nets after a detailed route of the same session. The
+routing repair stage calls the same procedure before any detailed route of
+its session. Commit ``1975213`` takes the mend and the antenna rounds out of
 every stage after the eco stage, so this build's chip keeps the antennas of
 its routes. Its skew stage was not run again: the database that its trim
 route had written before the antenna rounds (``skew_trim_detailed``) is what
@@ -313,9 +314,7 @@ DRC, LVS                          0 markers, clean        0 markers, clean
 
 - **Setup.** Six endpoints miss at slow, all the tracker's ``steer_x[15]``:
   the worst runs from ``g_head[2].rate[1]`` through the step into beam 0's,
-  whose clock pin sits behind a chain of two of the skew stage's cells. The
-  trim had taken cells off these chains where a register passed the ceiling
-  or a hold limit.
+  whose clock pin sits behind a chain of two of the skew stage's cells.
 - **Antennas.** 203 nets break the rule, worst ``_00532_`` on Metal3 at lane
   1's ``tx_data[1]`` (ratio 252.36 against 200). No stage after the eco stage
   repairs them in this flow.
