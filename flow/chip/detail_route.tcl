@@ -27,10 +27,10 @@ foreach bterm [$block getBTerms] {
 }
 puts "chip: $removed port pins at the pad edges removed"
 
-# Leave the antennas to the skew stage's last route
+# Route without antenna rounds
 # Every later stage routes the chip again; antenna rounds here and in the eco
-# stage took 40 and 55 minutes of a build (run chip-route-11), and the skew
-# stage's last route mends them all at once.
+# stage took 40 and 55 minutes of a build (run chip-route-11). No stage of the
+# flow repairs antennas at present (skew.tcl gives the reason).
 route_in_detail route 0 $route_end_iter
 save_chip 5_2_route
 

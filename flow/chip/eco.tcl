@@ -131,7 +131,7 @@ puts [format "chip: shift hold %.3f ns at the SPI side after its repair" [sta::w
 
 end_routed_repair eco
 
-# Route the changed nets, leaving their antennas to the skew stage's last route
+# Route the changed nets, without antenna rounds
 route_in_detail eco 0 $route_end_iter
 save_chip 5_3_eco
 
