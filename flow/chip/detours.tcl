@@ -340,18 +340,3 @@ proc route_nets_again {nets} {
   filler_placement $filler_cells
   global_connect
 }
-
-# Mend for route_in_detail: route the nets of a report's violations again
-# The repair stage's antenna rounds on run chip-route-16 each ran to the
-# router's limit of 40 iterations, an hour, over a few violations left on nets
-# that the router had torn up and drawn again across delay line 7's memory
-# grid. Routed again alone from new guides, such nets routed clean in three
-# iterations.
-proc mend_router_violations {report} {
-  set nets [violation_nets $report]
-  if {[llength $nets]} {
-    puts "chip: routed again for router violations: [join [lmap net $nets {$net getName}] {, }]"
-    route_nets_again $nets
-  }
-  return [llength $nets]
-}

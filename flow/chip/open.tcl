@@ -374,23 +374,12 @@ proc read_corner_spefs {stage} {
 # database its guides stopped the detailed router with DRT-0352. Here each
 # violated gate pin gets a diode beside it, the nets that change lose their
 # wires, and the global and detailed routers take only those nets again.
-# A stage after the eco stage names a mend, a procedure that takes the
-# router's report, routes the nets of its violations again and returns their
-# number, run after each detailed route; its antenna rounds then stop the
-# router at antenna_end_iter and leave the rest to the mend.
-proc route_in_detail {label {max_rounds 3} {end_iter 64} {mend ""} {antenna_end_iter ""}} {
+proc route_in_detail {label {max_rounds 3} {end_iter 64}} {
   global build_dir antenna_cell filler_cells
   set block [ord::get_db_block]
   set diode_master [[ord::get_db] findMaster $antenna_cell]
-  set drc_report $build_dir/reports/${label}_drc.rpt
-  set route_args [list -output_drc $drc_report -verbose 1]
-  if {$antenna_end_iter eq ""} {
-    set antenna_end_iter $end_iter
-  }
-  detailed_route {*}$route_args -droute_end_iter $end_iter
-  if {$mend ne ""} {
-    route_mended $label $mend $drc_report $route_args $end_iter
-  }
+  set route_args [list -output_drc $build_dir/reports/${label}_drc.rpt -droute_end_iter $end_iter -verbose 1]
+  detailed_route {*}$route_args
 
   # Keep the routed database before the antenna rounds
   write_db $build_dir/${label}_detailed.odb
@@ -427,24 +416,9 @@ proc route_in_detail {label {max_rounds 3} {end_iter 64} {mend ""} {antenna_end_
     global_route -end_incremental -allow_congestion
     filler_placement $filler_cells
     global_connect
-    detailed_route {*}$route_args -droute_end_iter $antenna_end_iter
-    if {$mend ne ""} {
-      route_mended "$label round $rounds" $mend $drc_report $route_args $end_iter
-    }
+    detailed_route {*}$route_args
     incr rounds
   }
   check_antennas -report_file $build_dir/reports/${label}_antennas.rpt
   puts "chip: $label with $rounds rounds of antenna repair"
-}
-
-# Route again, up to twice, the nets of a detailed route's violations
-proc route_mended {label mend drc_report route_args end_iter} {
-  for {set pass 1} {$pass <= 2} {incr pass} {
-    set count [{*}$mend $drc_report]
-    puts "chip: $label mend $pass, $count nets of router violations routed again"
-    if {!$count} {
-      return
-    }
-    detailed_route {*}$route_args -droute_end_iter $end_iter
-  }
 }

@@ -152,13 +152,6 @@ set max_wire_length 0
 # with two violations. The routing repair stage routes those nets again.
 set route_end_iter 40
 
-# Iteration limit of the detailed router in an antenna round after the eco stage
-# The repair stage's first antenna round of run chip-route-16 ended clean at
-# iteration 22 (250 diodes); the other three ran to 40, an hour each, over a
-# few violations across delay line 7. Those stages route the nets of any
-# violations left again from new guides (mend_router_violations).
-set antenna_end_iter 24
-
 # Filler cells, without decap
 set filler_cells {sg13g2_fill_2 sg13g2_fill_1}
 set antenna_cell sg13g2_antennanp

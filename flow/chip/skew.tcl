@@ -10,13 +10,13 @@
 # routes the chains. The hold stage after it repairs shift hold on the
 # delayed registers' scan inputs.
 #
-# No stage after the eco stage repairs antennas or calls the mend of router
-# violations (mend_router_violations). In run chip-route-17 the mend, called
-# after this stage's first antenna round with seven nets left over delay
-# lines 5 and 7, stopped the stage with a segmentation fault in the global
-# router's incremental update (TritonRoute::updateDirtyPAData): it remakes
-# the nets after a detailed route of the same session. The antenna rounds
-# without it ran to the router's limit for an hour each in run chip-route-16.
+# No stage after the eco stage repairs antennas. In run chip-route-17 a mend
+# that routed the nets of the router's violations again, called after this
+# stage's first antenna round with seven nets left over delay lines 5 and 7,
+# stopped the stage with a segmentation fault in the global router's
+# incremental update (TritonRoute::updateDirtyPAData): it remade the nets
+# after a detailed route of the same session. The antenna rounds without it
+# ran to the router's limit for an hour each in run chip-route-16.
 
 source $::env(PROJECT_ROOT)/flow/chip/open.tcl
 if {[info exists ::env(CHIP_EXTRACT)]} {
