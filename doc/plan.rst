@@ -701,9 +701,17 @@ stage, each ``core_clk`` register that still misses setup is given a chain of
 delay cells ahead of its clock pin. The chain is only as long as the paths that
 the register starts and its hold checks at slow and fast allow, and no register
 is delayed past 0.75 ns above the spine's earliest sink on the extraction of
-the chains' first route, to keep the tree's skew inside its limit. The route
-after the stage's trim is not checked against that ceiling, and run
-chip-route-17 ended at 0.800 ns of skew at slow.
+the chains' first route, to keep the tree's skew inside its limit.
+
+The trim stage after it reads the extraction of those routes and takes delay
+cells off clock paths, the chains' and the leaf balancing's alike. It takes
+them off the path of any register that sees the clock more than 0.75 ns after
+the spine's earliest sink, without the OCV derates, and off the path of any
+register that starts a path within the setup margin, until the path would
+meet it. A cell goes only while every register behind it keeps its setup
+margin on the paths it ends and its hold margin at slow and fast on the paths
+it starts, and sees the clock no earlier than the spine's earliest sink. The
+hold stage after it repairs hold in both modes on the trim's extraction.
 
 Static IR drop
 ~~~~~~~~~~~~~~

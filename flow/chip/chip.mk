@@ -165,20 +165,35 @@ $(CHIP_STAMPS)/5_4_skew.md5: $(CHIP_FLOW)/skew.tcl $(CHIP_FLOW)/detours.tcl $(CH
 $(CHIP_BUILD)/5_4_skew.odb: $(CHIP_STAMPS)/5_4_skew.md5 | $(CHIP_BUILD)/5_4_repair.odb
 	$(call chip_stage,skew)
 
-# Repair hold in functional and then shift mode on the skew stage's extraction
-$(CHIP_STAMPS)/5_4_shift.md5: $(CHIP_FLOW)/shift_repair.tcl $(CHIP_FLOW)/detours.tcl constraints/chip_shift.sdc $(CHIP_FLOW)/routing.tcl $(CHIP_COMMON) $(CHIP_STAMPS)/5_4_skew.md5
-$(CHIP_BUILD)/5_4_shift.odb: $(CHIP_STAMPS)/5_4_shift.md5 | $(CHIP_BUILD)/5_4_skew.odb
+# Take delay cells off the clocks of registers over the skew ceiling or starting setup misses
+$(CHIP_STAMPS)/5_4_trim.md5: $(CHIP_FLOW)/trim.tcl $(CHIP_FLOW)/detours.tcl $(CHIP_FLOW)/routing.tcl $(CHIP_FLOW)/clock_procs.tcl $(CHIP_COMMON) $(CHIP_STAMPS)/5_4_skew.md5
+$(CHIP_BUILD)/5_4_trim.odb: $(CHIP_STAMPS)/5_4_trim.md5 | $(CHIP_BUILD)/5_4_skew.odb
+	$(call chip_stage,trim)
+
+# Repair hold in functional and then shift mode on the trim stage's extraction
+$(CHIP_STAMPS)/5_4_shift.md5: $(CHIP_FLOW)/shift_repair.tcl $(CHIP_FLOW)/detours.tcl constraints/chip_shift.sdc $(CHIP_FLOW)/routing.tcl $(CHIP_COMMON) $(CHIP_STAMPS)/5_4_trim.md5
+$(CHIP_BUILD)/5_4_shift.odb: $(CHIP_STAMPS)/5_4_shift.md5 | $(CHIP_BUILD)/5_4_trim.odb
 	$(call chip_stage,shift_repair)
 
+# Give the gates that the routes break diodes, in a session of its own
+$(CHIP_STAMPS)/5_4_antennas.md5: $(CHIP_FLOW)/antennas.tcl $(CHIP_FLOW)/detours.tcl $(CHIP_FLOW)/routing.tcl $(CHIP_COMMON) $(CHIP_STAMPS)/5_4_shift.md5
+$(CHIP_BUILD)/5_4_antennas.odb: $(CHIP_STAMPS)/5_4_antennas.md5 | $(CHIP_BUILD)/5_4_shift.odb
+	$(call chip_stage,antennas)
+
 # Route again the nets that the repair stages left with router violations
-$(CHIP_STAMPS)/5_5_route_fix.md5: $(CHIP_FLOW)/route_fix.tcl $(CHIP_FLOW)/detours.tcl $(CHIP_FLOW)/routing.tcl $(CHIP_COMMON) $(CHIP_STAMPS)/5_4_shift.md5
-$(CHIP_BUILD)/5_5_route_fix.odb: $(CHIP_STAMPS)/5_5_route_fix.md5 | $(CHIP_BUILD)/5_4_shift.odb
+$(CHIP_STAMPS)/5_5_route_fix.md5: $(CHIP_FLOW)/route_fix.tcl $(CHIP_FLOW)/detours.tcl $(CHIP_FLOW)/routing.tcl $(CHIP_COMMON) $(CHIP_STAMPS)/5_4_antennas.md5
+$(CHIP_BUILD)/5_5_route_fix.odb: $(CHIP_STAMPS)/5_5_route_fix.md5 | $(CHIP_BUILD)/5_4_antennas.odb
 	$(call chip_stage,route_fix)
+
+# Resize cells on the paths that still miss setup
+$(CHIP_STAMPS)/5_6_close.md5: $(CHIP_FLOW)/close.tcl $(CHIP_FLOW)/detours.tcl $(CHIP_FLOW)/routing.tcl $(CHIP_COMMON) $(CHIP_STAMPS)/5_5_route_fix.md5
+$(CHIP_BUILD)/5_6_close.odb: $(CHIP_STAMPS)/5_6_close.md5 | $(CHIP_BUILD)/5_5_route_fix.odb
+	$(call chip_stage,close)
 
 # Final database
 # CHIP_FINAL_SOURCE=5_2_route takes the routed database without the repair
 # stage, for a chip judged before that stage has run.
-CHIP_FINAL_SOURCE ?= 5_5_route_fix
+CHIP_FINAL_SOURCE ?= 5_6_close
 export CHIP_FINAL_SOURCE
 
 $(CHIP_STAMPS)/6_final.md5: $(CHIP_FLOW)/final.tcl $(CHIP_COMMON) $(CHIP_STAMPS)/$(CHIP_FINAL_SOURCE).md5

@@ -370,20 +370,42 @@ proc read_corner_spefs {stage} {
 }
 
 # Route in detail, then give each gate that a route breaks a diode and route again
+proc route_in_detail {label {max_rounds 3} {end_iter 64}} {
+  global build_dir
+  detailed_route -output_drc $build_dir/reports/${label}_drc.rpt -droute_end_iter $end_iter -verbose 1
+
+  # Keep the routed database before the antenna rounds
+  write_db $build_dir/${label}_detailed.odb
+  return [antenna_rounds $label $max_rounds $end_iter]
+}
+
+# Give each gate that a route breaks a diode and route again, up to max_rounds times
 # The kit's antenna repair reroutes through the global router, and on a routed
 # database its guides stopped the detailed router with DRT-0352. Here each
-# violated gate pin gets a diode beside it, the nets that change lose their
-# wires, and the global and detailed routers take only those nets again.
-proc route_in_detail {label {max_rounds 3} {end_iter 64}} {
+# violated gate pin gets a diode beside it, and the nets that change lose
+# their wires and are routed again in detail within their own guides, which
+# gain a box over the diode and its gate. Routed again through the incremental
+# global router instead, with the routes kept off the memories, the nets of
+# run chip-route-18's antenna stage went from 16 to 66 detours of over three
+# times their span (23 to 215 mm of guides), and a buf_8 net of the tap
+# aligner from 4.1 to 10.2 mm (1.745 pF, setup -2.491 ns at slow).
+# Returns the number of gate pins still over the rule.
+proc antenna_rounds {label max_rounds end_iter} {
   global build_dir antenna_cell filler_cells
   set block [ord::get_db_block]
   set diode_master [[ord::get_db] findMaster $antenna_cell]
   set route_args [list -output_drc $build_dir/reports/${label}_drc.rpt -droute_end_iter $end_iter -verbose 1]
-  detailed_route {*}$route_args
-
-  # Keep the routed database before the antenna rounds
-  write_db $build_dir/${label}_detailed.odb
   set rounds 0
+
+  # Hold the placed cells where they are, so that legalization moves only the
+  # new diodes and no other net loses its wires
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isFiller]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
   while {$rounds < $max_rounds} {
     set report $build_dir/reports/${label}_antennas_$rounds.rpt
     check_antennas -report_file $report
@@ -393,7 +415,7 @@ proc route_in_detail {label {max_rounds 3} {end_iter 64}} {
     }
     set before [net_places]
     remove_fillers
-    global_route -start_incremental
+    set diodes {}
     foreach pin $pins {
       set split [string last / $pin]
       set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
@@ -402,6 +424,7 @@ proc route_in_detail {label {max_rounds 3} {end_iter 64}} {
       lassign [$iterm getAvgXY] found x y
       $diode setLocation $x $y
       $diode setPlacementStatus PLACED
+      lappend diodes $diode $iterm
 
       # Release a net kept from repair, such as an output lane's, for its diode
       set net [$iterm getNet]
@@ -413,12 +436,50 @@ proc route_in_detail {label {max_rounds 3} {end_iter 64}} {
     detailed_placement -max_displacement {200 50}
     check_placement -verbose
     puts "chip: $label round $rounds, [llength $pins] diodes, [destroy_changed_wires $before] nets rerouted"
-    global_route -end_incremental -allow_congestion
+    foreach {diode iterm} $diodes {
+      diode_guides $diode $iterm
+
+      $diode setPlacementStatus LOCKED
+      lappend locked $diode
+    }
     filler_placement $filler_cells
     global_connect
     detailed_route {*}$route_args
     incr rounds
   }
-  check_antennas -report_file $build_dir/reports/${label}_antennas.rpt
-  puts "chip: $label with $rounds rounds of antenna repair"
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set report $build_dir/reports/${label}_antennas.rpt
+  check_antennas -report_file $report
+  set left [llength [antenna_pins $report]]
+  puts "chip: $label with $rounds rounds of antenna repair, $left gate pins over the rule"
+  return $left
+}
+
+# Cover a diode and the gate pin that it serves with guides of their net
+# Metal1 in the diode's and the gate's global routing cells, for pin access,
+# and Metal2 over the cells between them, on the cell grid. A diode protects
+# a layer only if it joins the gate's wire below it: with Metal3 in the guide
+# too, one read-data net of delay line 1 kept its Metal2 violation through
+# four rounds, one diode more each round (run chip-route-18).
+proc diode_guides {diode iterm} {
+  set block [ord::get_db_block]
+  set tech [$block getTech]
+  set net [$iterm getNet]
+  set step [lindex [[$block getGCellGrid] getGridX] 1]
+  set box [$diode getBBox]
+  lassign [$iterm getAvgXY] found x y
+  set cells [list [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] [list $x $y $x $y]]
+  foreach cell $cells {
+    lassign $cell x0 y0 x1 y1
+    odb::dbGuide_create $net [$tech findLayer Metal1] [$tech findLayer Metal2] \
+      [odb::new_Rect [expr {$x0 / $step * $step}] [expr {$y0 / $step * $step}] \
+        [expr {($x1 / $step + 1) * $step}] [expr {($y1 / $step + 1) * $step}]] 0
+  }
+  set x0 [expr {min([$box xMin], $x) / $step * $step}]
+  set y0 [expr {min([$box yMin], $y) / $step * $step}]
+  set x1 [expr {(max([$box xMax], $x) / $step + 1) * $step}]
+  set y1 [expr {(max([$box yMax], $y) / $step + 1) * $step}]
+  odb::dbGuide_create $net [$tech findLayer Metal2] [$tech findLayer Metal2] [odb::new_Rect $x0 $y0 $x1 $y1] 0
 }

@@ -3,14 +3,14 @@
 source $::env(PROJECT_ROOT)/flow/chip/open.tcl
 source $::env(PROJECT_ROOT)/flow/chip/routing.tcl
 source $::env(PROJECT_ROOT)/flow/chip/detours.tcl
-open_chip 5_4_shift
+open_chip 5_4_antennas
 set block [ord::get_db_block]
 set_chip_routing
 
 # Find the signal nets of the router's last violations
 # The router can end the repair stages with a few violations left, such as a
 # short to a supply stripe. Those nets lose their wires and are routed again.
-set nets [violation_nets $build_dir/reports/shift_hold_drc.rpt]
+set nets [violation_nets $build_dir/reports/antennas_drc.rpt]
 puts "chip: [llength $nets] nets with router violations: [join [lmap net $nets {$net getName}] {, }]"
 
 # Find signal nets left without wires
@@ -41,9 +41,11 @@ set nets [lsort -unique [concat $nets $clock_nets]]
 
 # Route them again
 # Nets without wires are made anew too, since the incremental router takes only
-# nets made after its start.
+# nets made after its start. A net routed again can break the antenna rule,
+# so diodes are given as in the antenna stage; in run chip-route-18 the
+# antenna stage's rounds sent a clock leaf net on a detour.
 if {[llength $nets] || [llength $unrouted]} {
   route_nets_again [concat $nets $unrouted]
-  route_in_detail route_fix 0 $route_end_iter
+  route_in_detail route_fix 3 $route_end_iter
 }
 save_routed_chip 5_5_route_fix

@@ -7,7 +7,7 @@
 # paths from each flop to the next one's scan input were last repaired on
 # placement estimates, after the clock tree: on run chip-route-11's routed
 # chip four scan inputs in the spine missed hold in shift mode, by up to 0.039
-# ns at fast. This stage reads the skew stage's extraction, repairs
+# ns at fast. This stage reads the trim stage's extraction, repairs
 # functional hold and routes the buffers, then starts itself again with
 # CHIP_HOLD_MODE set to shift and does the same in shift mode. Nets that the
 # functional pass changes are timed in the shift pass with no wire.
@@ -21,15 +21,15 @@ if {[info exists ::env(CHIP_HOLD_MODE)]} {
   set previous_report $build_dir/reports/func_hold_drc.rpt
 } else {
   set mode func
-  set source 5_4_skew
-  set previous_report $build_dir/reports/skew_trim_drc.rpt
+  set source 5_4_trim
+  set previous_report $build_dir/reports/trim_drc.rpt
 }
 open_chip $source {slow fast}
 read_chip_constraints [expr {$mode eq "shift" ? $shift_sdc : $func_sdc}]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad*}
 set_chip_routing
 set_propagated_clock [all_clocks]
-read_corner_spefs 5_4_skew
+read_corner_spefs 5_4_trim
 if {$mode eq "func"} {
   # The output lanes stay out of repair, as in the repair stage
   set_false_path -to [get_ports {tx_data* tx_frame*}]
