@@ -186,7 +186,7 @@ $(CHIP_BUILD)/5_5_route_fix.odb: $(CHIP_STAMPS)/5_5_route_fix.md5 | $(CHIP_BUILD
 	$(call chip_stage,route_fix)
 
 # Resize cells on the paths that still miss setup
-$(CHIP_STAMPS)/5_6_close.md5: $(CHIP_FLOW)/close.tcl $(CHIP_FLOW)/detours.tcl $(CHIP_FLOW)/routing.tcl $(CHIP_COMMON) $(CHIP_STAMPS)/5_5_route_fix.md5
+$(CHIP_STAMPS)/5_6_close.md5: $(CHIP_FLOW)/close.tcl $(CHIP_FLOW)/detours.tcl $(CHIP_FLOW)/routing.tcl $(CHIP_FLOW)/clock_procs.tcl $(CHIP_COMMON) $(CHIP_STAMPS)/5_5_route_fix.md5
 $(CHIP_BUILD)/5_6_close.odb: $(CHIP_STAMPS)/5_6_close.md5 | $(CHIP_BUILD)/5_5_route_fix.odb
 	$(call chip_stage,close)
 
