@@ -63,7 +63,7 @@ proc strengthen_limit_drivers {label} {
     set pin [flat_pin $name]
     if {$pin ne "" && [get_property $pin lib_pin_name] eq "Q" &&
         [get_property [get_cells -of_objects $pin] ref_name] eq "sg13g2_sdfrbpq_1"} {
-      dict set drivers [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] 1
+      dict set drivers [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] [get_nets -of_objects $pin]
     }
   }
   set_max_capacitance 1000 [current_design]
@@ -83,7 +83,7 @@ proc strengthen_limit_drivers {label} {
       }
       set driver [$db_net getFirstOutput]
       if {[$db_net getSigType] ne "CLOCK" && $driver ne "NULL" && ![[$driver getInst] isDoNotTouch]} {
-        dict set drivers [[$driver getInst] getName] 1
+        dict set drivers [[$driver getInst] getName] $net
       }
     }
   }
@@ -104,16 +104,12 @@ proc strengthen_limit_drivers {label} {
       }
     }
     if {!$done} {
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-          set loads [lmap load [[$iterm getNet] getITerms] {
-            expr {$load eq $iterm ? [continue] : [flat_pin [[$load getInst] getName]/[[$load getMTerm] getName]]}
-          }]
-          set location [lmap value [pin_place $iterm] {ord::dbu_to_microns $value}]
-          insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -location $location -buffer_name ${label}_limit
-          lappend buffered $name
-        }
-      }
+      set net [dict get $drivers $name]
+      set iterm [[sta::sta_to_db_net $net] getFirstOutput]
+      set location [lmap value [pin_place $iterm] {ord::dbu_to_microns $value}]
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins -of_objects $net -filter "direction == input"] \
+        -location $location -buffer_name ${label}_limit
+      lappend buffered $name
     }
   }
   puts "chip: $label, [dict size $drivers] drivers at a slew or capacitance limit, [llength $resized] made stronger\
