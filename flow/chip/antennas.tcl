@@ -8,7 +8,7 @@
 # and routes the changed nets again in detail within their guides; a round's
 # route can break the rule on another net, so it repeats up to
 # antenna_max_rounds times. In run chip-route-18 the rounds found 232 gate
-# pins over the rule, then 13, 4, 1 and 1, and none after the fifth. The
+# pins over the rule, then 10, 3, 1, 1 and 1, and none after the sixth. The
 # routing repair stage after it routes again the nets of any router
 # violations left.
 

@@ -42,8 +42,9 @@ set nets [lsort -unique [concat $nets $clock_nets]]
 # Route them again
 # Nets without wires are made anew too, since the incremental router takes only
 # nets made after its start. A net routed again can break the antenna rule,
-# so diodes are given as in the antenna stage; in run chip-route-18 the
-# antenna stage's rounds sent a clock leaf net on a detour.
+# so diodes are given as in the antenna stage; in an attempt of run
+# chip-route-18 whose antenna rounds routed through the global router, this
+# stage routed a clock leaf net again that they had sent on a detour.
 if {[llength $nets] || [llength $unrouted]} {
   route_nets_again [concat $nets $unrouted]
   route_in_detail route_fix 3 $route_end_iter
