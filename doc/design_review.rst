@@ -319,9 +319,8 @@ netlists (18 of 18), but predates the RTL changes after the freeze.
        change, and on a copy whose store access registers take the core
        reset again (``make negative-reset-paths``).
      - Closed on the RTL, where the check passes at every landing. The chip
-       of run chip-route-17, on this RTL, went through the whole flow and
-       its sign-off and is not signed off (setup and antenna misses); its
-       LVS passes.
+       of run chip-route-18, on this RTL, says SIGNOFF PASS, LVS
+       included.
 
 Spine chain inputs through the slices
 -------------------------------------

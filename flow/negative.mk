@@ -179,11 +179,11 @@ negative-reset-paths:
 # The runs and commits named are those that made the data read. The commits
 # are held to the source files that each sign-off run read.
 MEASURE_CHECKS ?= $(BUILD)/checks
-MEASURE_CHECKS_RUN ?= chip-route-17
-MEASURE_CHECKS_COMMIT ?= 0931025
+MEASURE_CHECKS_RUN ?= chip-route-18
+MEASURE_CHECKS_COMMIT ?= 7b48be4
 MEASURE_CHIP ?= $(BUILD)/signoff/chip
-MEASURE_CHIP_RUN ?= chip-route-17
-MEASURE_CHIP_COMMIT ?= 0931025
+MEASURE_CHIP_RUN ?= chip-route-18
+MEASURE_CHIP_COMMIT ?= 7b48be4
 MEASURE_SLICE ?= $(BUILD)/signoff/slice
 MEASURE_SLICE_RUN ?= chip-route-17
 MEASURE_SLICE_COMMIT ?= fac49aa

@@ -602,3 +602,12 @@ Figures are at the slow corner unless a column says otherwise.
      - none
      - slice 0 markers; chip 0 markers, LVS clean, antennas on 203 nets
      - slice cell area 196,828; chip 659,986 (sign-off)
+   * - `chip-route-18 <chip-route-18.rst>`_
+     - chip
+     - run chip-route-17's skew stage database through the new trim stage (clock delay cells off registers over the skew ceiling or starting setup misses), the hold stage, the new antenna stage (diodes routed within the nets' own guides, six rounds) and the new close stage (drivers at the slew and load limits, setup sizing, hold in both modes), three sign-offs; the third signed off
+     - +0.016 at sign-off (-0.089 before the trim stage)
+     - 0
+     - +0.138 / +0.053; shift +0.071 / +0.009
+     - none
+     - 0 markers, LVS clean, no antenna net
+     - chip cell area 661,363 (sign-off)

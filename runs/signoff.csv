@@ -3,20 +3,20 @@ chip,bench_beam_msps,7.68
 chip,bench_cycles,21669
 chip,bench_latency_cycles,44
 chip,bench_output_msps,61.44
-chip,cell_area_um2,659986
+chip,cell_area_um2,661363
 chip,core_area_um2,4.17569e+06
 chip,die_area_um2,7.67844e+06
 chip,excepted_endpoints,1440
 chip,exceptions,24
-chip,hold_slack_ns,0.008934
+chip,hold_slack_ns,0.008844
 chip,max_delays_ns,54.4676
 chip,multicycles,3
 chip,period_ns,7.2338
-chip,power_mw,213.635
-chip,setup_slack_ns,-0.094312
+chip,power_mw,213.642
+chip,setup_slack_ns,0.015946
 chip,synth_cells,22772
 chip,timed_endpoints,19642
-chip,wire_length_um,2.67033e+06
+chip,wire_length_um,2.67223e+06
 slice,bench_beam_msps,7.68
 slice,bench_cycles,21669
 slice,bench_latency_cycles,44

@@ -412,9 +412,9 @@ def main():
             f"``{arguments.checks_commit}``)."),
         paragraph(
             f"The chip's sign-off run ended with SIGNOFF {report['verdict']} and the slice's with SIGNOFF",
-            f"{slice_report['verdict']}, so none of these figures is signed off yet."
-            if report["verdict"] != "PASS" or slice_report["verdict"] != "PASS" else
-            "Both sign-off runs ended with SIGNOFF PASS."),
+            f"{slice_report['verdict']}, so none of these figures is signed off yet.")
+        if report["verdict"] != "PASS" or slice_report["verdict"] != "PASS" else
+        paragraph("Both sign-off runs ended with SIGNOFF PASS."),
         paragraph(
             "The page is written by ``scripts/measurements.py``. After a sign-off run of both levels and",
             "``make checks``, you can write it again with ``make measurements``, naming the runs and",

@@ -9,7 +9,7 @@ line, interpolates the tracked fractional delay with a cubic Farrow filter and
 sends the beams out on two lanes. A tracker keeps four two-state Kalman filters
 per beam, stepped every sample and corrected once per slot over SPI.
 
-![Routed chip](runs/chip-route-17/layout.png)
+![Routed chip](runs/chip-route-18/layout.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), with the port and register
 behaviour in [doc/interface.rst](doc/interface.rst), the pad order in
@@ -21,71 +21,81 @@ recorded in [runs/](runs/README.rst), and the measured figures are in
 
 ## Status
 
-The design is **not signed off**. The slice of the present RTL is signed off;
-its chip is not, and the items below stay open.
+The slice of the present RTL is signed off. The chip of the present RTL,
+run chip-route-18, says SIGNOFF PASS at commit `7b48be4`, and the project's
+own checks and simulations on its sign-off data pass.
 
 The present RTL's slice is run chip-route-15, a clean `make signoff` of commit
 `f0f1da9`. It says SIGNOFF PASS in both modes and with the release bars.
 Run chip-route-17 built it again from a clean checkout of commit `fac49aa`,
 with the same sign-off figures.
 
-The present RTL's chip is run chip-route-17, the first full flow of it with
-a sign-off. One build folder ran the chip's stages to the eco stage at commit
-`6c44d8e`, two repair rounds and the skew stage's routes at commit `de42a69`
-(the stage's end done by hand as commit `1975213` has it), and the hold,
-routing repair, final and GDS stages and `signoff run --record` at commit
-`0931025` (SIGNOFF OPEN with 28 checks passing, antenna and slack open).
+The present RTL's chip is run chip-route-18. It carries on run
+chip-route-17's build folder from its skew stage, which ran the chip's stages
+to the eco stage at commit `6c44d8e` and the repair rounds and the skew stage
+at commit `de42a69` (the skew stage's end done by hand as commit `1975213`
+has it). The trim, hold, antenna and routing repair stages then ran at
+commit `048f188`, and the close, final and GDS stages, `signoff run
+--record`, the own checks and `make sim` at commit `7b48be4`, in a copy of
+the build folder. Commit `582bf31` after it changes only comments of the
+antenna and routing repair stages. The stages up to the skew stage were not
+run again. Their inputs changed only in comments and in code that they do not
+run (commit `7877ac5` took out code that no stage calls, and commit
+`048f188` changed the antenna rounds, which they call with no round), and
+their databases were marked current by hand. [runs/chip-route-18.rst](runs/chip-route-18.rst)
+records each step.
 
-- The skew stage (commit `de42a69`) gives each `core_clk` register that
-  still misses setup after the repair stage a chain of delay cells ahead of
-  its clock pin, within the paths that it starts, its hold checks and a
-  ceiling 0.75 ns above the spine's earliest sink. It took setup at slow from
-  -0.414 to -0.089 ns on the stage's own extraction.
-- Setup misses by 0.094 ns at slow on 6 endpoints (-0.256 ns in all), the
-  tracker's step into the beams' `steer_x[15]`. Typical and fast pass.
-- Hold passes in both modes at every corner, and no pin is over the slew,
-  capacitance or fanout limit.
-- Antennas fail on 203 nets. No stage after the eco stage repairs them: the
-  mend of router violations stopped the skew stage with a segmentation fault
-  in the incremental global router (it remakes nets after a detailed route of
-  the same session), and antenna rounds without it took an hour each in run
-  chip-route-16.
-- DRC (0 markers), LVS, IR drop (1.729%), power (213.6 mW), clocks and the
+- The trim stage takes delay cells off the clock path of any register that
+  sees the clock more than 0.75 ns after the spine's earliest sink, and of
+  any register that starts a path within the setup margin, as far as the
+  registers behind the cell allow. It took setup at slow from -0.089 to
+  +0.011 ns on its extraction and the spine's latest sink from 3.842 to
+  3.751 ns after the pad.
+- The antenna stage, in a session of its own, gives every gate over the
+  antenna rule a diode and routes the changed nets again in detail within
+  their own guides. Six rounds took 232 gate pins to none. Routed through
+  the incremental global router instead, the same nets went on detours (a
+  net of 10.2 mm, setup -2.491 ns).
+- The close stage makes stronger the drivers of pins at the slew and load
+  limits, resizes or swaps pins on paths that miss setup, and repairs hold
+  in both modes on the routed wires.
+- Sign-off: setup +0.016 ns at slow (+0.857 and +1.022 ns at typical and
+  fast); hold +0.138, +0.091 and +0.053 ns at slow, typical and fast, and
+  +0.071, +0.055 and +0.009 ns in shift mode; no pin over the slew,
+  capacitance or fanout limit; no net over the antenna rule; DRC (0
+  markers), LVS, IR drop (1.729%), power (213.6 mW), clocks and the
   testbench on the sign-off netlist pass.
 
 | Level | Run | Commit | Sign-off |
 |---|---|---|---|
 | Slice, present RTL | chip-route-15; chip-route-17 repeats it | `f0f1da9`; `fac49aa` | SIGNOFF PASS, both modes; 30 checks pass with the release bars (chip-route-15) |
-| Chip, present RTL | chip-route-17: full flow with the skew stage, `signoff run --record` | `6c44d8e` (to the eco stage), `de42a69` (repair rounds, skew stage), `0931025` (hold stage to sign-off) | SIGNOFF OPEN: 28 pass; antenna and slack open (pending rows). Setup -0.094 ns (6 endpoints), hold met in both modes, no electrical pin over, 203 antenna nets |
-| Chip, present RTL, before the skew stage | chip-route-16: the third repair round's database before its antenna rounds, through the routing repair stage's script, GDS and sign-off by hand | `f0f1da9` (to the eco stage), `e8aeca3` (repair rounds, sign-off) | SIGNOFF FAIL: 27 pass; slack and electrical open; antenna fails (219 nets, before the antenna rounds), `record` fails (not recorded). Setup -0.353 ns (45 endpoints), shift hold -0.022 ns at fast (1 endpoint), 1 capacitance pin over |
+| Chip, present RTL | chip-route-18: run chip-route-17's skew stage database through the trim, hold, antenna, routing repair and close stages, `signoff run --record` | `de42a69` (to the skew stage), `048f188` (trim to routing repair), `7b48be4` (close stage to sign-off) | SIGNOFF PASS: 30 checks pass. Setup +0.016 ns, hold met in both modes, no electrical pin over, no antenna net |
+| Chip, present RTL, earlier forms of the close stage | chip-route-18: the same database with the close stage of commits `048f188` and `9d2b4bf` | `048f188`; `9d2b4bf` | SIGNOFF FAIL: 28 pass; slack (shift hold -0.055 ns at slow) and electrical (3 slew pins, 1 load pin) fail. SIGNOFF FAIL: 29 pass; electrical fails (3 slew pins at 2.561 ns against 2.507 ns) |
+| Chip, present RTL, before the trim stage | chip-route-17: full flow with the skew stage, `signoff run --record` | `6c44d8e` (to the eco stage), `de42a69` (repair rounds, skew stage), `0931025` (hold stage to sign-off) | SIGNOFF OPEN: 28 pass; antenna and slack open. Setup -0.094 ns (6 endpoints), hold met in both modes, no electrical pin over, 203 antenna nets |
 | Slice, RTL before commits `4908055` and `533d3b2` | chip-route-13 | `010f2b9` | SIGNOFF PASS, both modes; 30 checks pass with the release bars |
-| Chip, RTL before commits `4908055` and `533d3b2`, repair stage complete | chip-route-13: the repair stage's database with its antenna rounds, through routing repair, GDS and sign-off by hand, the hold stage skipped | `010f2b9` | SIGNOFF FAIL: 28 pass; slack and electrical open; `record` fails (not recorded). Setup -0.409 ns (146 endpoints), hold -0.016 and shift hold -0.041 ns at fast, 3 slew, 2 capacitance and 1 fanout pins over |
 
-The own checks on run chip-route-17's sign-off pass except two. Flat timing
-fails on the same setup miss inside the spine (-0.094 ns), and the `core_clk`
-tree's skew at slow is 0.800 ns, which its check fails against the 0.8 ns
-limit: beam 0's `read_base[0]` and `read_base[3]` registers, behind the skew
-stage's chains, see the clock 3.844 ns after the pad, against 3.753 ns for the
-next latest sink and 3.044 ns for the earliest. Capture skew is at most
-1.151 ns, output lane skew at most 0.644 ns, latency 44 cycles, and setup
-across the slice boundary +0.552 ns. `make sim` on the sign-off netlists
-shifts all 12 scan chains and passes the four-state reset.
+The own checks on run chip-route-18's sign-off pass. Flat timing reads
+setup +0.016 ns at slow inside the spine and +0.552 ns across the slice
+boundary, hold +0.138 and +0.053 ns at slow and fast inside the spine and
++0.146 and +0.053 ns across the boundary. The `core_clk` tree's skew is
+0.726 ns at slow (insertion 3.767 ns), 0.513 ns at typical and 0.381 ns at
+fast. Capture skew is at most 1.151 ns, output lane skew at most 0.643 ns,
+latency 44 cycles. `make sim` on the sign-off netlists shifts all 12 scan
+chains and passes the four-state reset.
 
-Open (each stands in `signoff/pending`):
+Nothing stands in `signoff/pending`. Not done: `signoff run --release` on
+this build, and a clean rebuild of the chip from synthesis at commit
+`7b48be4` (about seven hours on this machine), which would repeat the stages
+up to the skew stage at the present commit rather than take them from run
+chip-route-17.
 
-- `chip:slack`: setup -0.094 ns at slow on the present RTL (run
-  chip-route-17).
-- `chip:antenna`: 203 nets over the antenna rule (run chip-route-17).
-- `flat_timing`: the setup miss inside the spine.
-- `clock_trees`: `core_clk` skew 0.800 ns at slow, at its limit of 0.8 ns,
-  which the check fails.
-
-The build's records are [runs/chip-route-17.rst](runs/chip-route-17.rst),
-with [runs/chip-route-16.rst](runs/chip-route-16.rst) and
-[runs/chip-route-15.rst](runs/chip-route-15.rst) before it. Run
+The build's records are [runs/chip-route-18.rst](runs/chip-route-18.rst)
+and [runs/chip-route-17.rst](runs/chip-route-17.rst), with
+[runs/chip-route-16.rst](runs/chip-route-16.rst) and
+[runs/chip-route-15.rst](runs/chip-route-15.rst) before them. Run
 chip-route-13 records the best chip of the RTL before commits `4908055` and
-`533d3b2`, with its antennas repaired, and run chip-route-14 the present
-RTL's first build, whose chip was lost with its build folder.
+`533d3b2`, and run chip-route-14 the present RTL's first build, whose chip
+was lost with its build folder.
 
 ## Release
 
@@ -116,14 +126,15 @@ core (run chip-route-2).
 
 Figures come from the runs named. The slice's are those of run chip-route-15
 (a clean `make signoff` of commit `f0f1da9`, the present RTL), which run
-chip-route-17 repeated at commit `fac49aa`. The chip's are
-those of run chip-route-17: the chip's stages to the eco stage at commit
-`6c44d8e`, the repair rounds and the skew stage's routes at commit `de42a69`
-(the skew stage finished by hand as commit `1975213` has it), and the hold,
-routing repair, final and GDS stages, `signoff run --record`, the own checks
-and `make sim` at commit `0931025`, except where a row names another run. Timing is at the slow corner (1.08 V, 125 C) for setup and
-at slow and fast for hold, with 5% OCV and extracted parasitics unless the
-row says otherwise. Sign-off limits are in `signoff/*.limits.toml`.
+chip-route-17 repeated at commit `fac49aa`. The chip's are those of run
+chip-route-18: run chip-route-17's build to its skew stage (the chip's stages
+to the eco stage at commit `6c44d8e`, the repair rounds and the skew stage at
+commit `de42a69`), the trim, hold, antenna and routing repair stages at commit
+`048f188`, and the close, final and GDS stages, `signoff run --record`, the
+own checks and `make sim` at commit `7b48be4`, except where a row names
+another run. Timing is at the slow corner (1.08 V, 125 C) for setup and at
+slow and fast for hold, with 5% OCV and extracted parasitics unless the row
+says otherwise. Sign-off limits are in `signoff/*.limits.toml`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -142,28 +153,28 @@ row says otherwise. Sign-off limits are in `signoff/*.limits.toml`.
 | Slice IR drop | at most 1.0% (slice share) | 0.124% | runs/chip-route-15, sign-off |
 | Slice starting, final utilization | 56% | 55.9%, 60.6% | runs/slice-place-1, runs/chip-route-15 |
 | Slice cells | plan 16,000, at most 32,000 | 14,047 placed (11,326 logic) | runs/chip-route-15, sign-off |
-| Chip sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass; antenna and slack open | runs/chip-route-17 |
-| Chip setup, `core_clk` | 0 | -0.094 ns (6 endpoints, -0.256 ns in all); +0.857 ns at typical, +1.022 ns at fast | runs/chip-route-17, sign-off |
-| Chip hold (slow, fast; shift) | 0 | +0.083 ns / +0.053 ns; shift +0.013 ns / +0.009 ns | runs/chip-route-17, sign-off |
-| Chip slew, capacitance, fanout | no pin over | none over, every corner, both modes | runs/chip-route-17, sign-off |
-| Chip output setup, hold | 0 | +1.750 ns (spi_miso), +3.099 ns | runs/chip-route-17, sign-off |
-| Chip shift-mode port skew | at most 1.2 ns | 0.415 ns (scan_clk, slow) | runs/chip-route-17, sign-off |
+| Chip sign-off | SIGNOFF PASS | SIGNOFF PASS: 30 checks pass | runs/chip-route-18 |
+| Chip setup, `core_clk` | 0 | +0.016 ns; +0.857 ns at typical, +1.022 ns at fast | runs/chip-route-18, sign-off |
+| Chip hold (slow, fast; shift) | 0 | +0.138 ns / +0.053 ns; shift +0.071 ns / +0.009 ns | runs/chip-route-18, sign-off |
+| Chip slew, capacitance, fanout | no pin over | none over, every corner, both modes | runs/chip-route-18, sign-off |
+| Chip output setup, hold | 0 | +1.748 ns (spi_miso), +3.099 ns | runs/chip-route-18, sign-off |
+| Chip shift-mode port skew | at most 1.2 ns | 0.413 ns (scan_clk, slow) | runs/chip-route-18, sign-off |
 | Chip global-route overflow | 0 | none | runs/chip-route-15 (to the eco stage) |
-| Chip routing, antennas | no violation | 0, 203 nets (no antenna repair after the eco stage); 0, 0 in runs/chip-route-13 | runs/chip-route-17, sign-off |
-| Chip DRC, LVS | clean | 0 markers, clean (the slice's inside passed by its own sign-off) | runs/chip-route-17, sign-off |
-| Chip IR drop, power | at most 2.0% (chip share) | 1.729% (20.7 mV); 213.6 mW at typical | runs/chip-route-17, sign-off |
+| Chip routing, antennas | no violation | 0, 0 (antenna stage: 248 diodes in six rounds) | runs/chip-route-18, sign-off |
+| Chip DRC, LVS | clean | 0 markers, clean (the slice's inside passed by its own sign-off) | runs/chip-route-18, sign-off |
+| Chip IR drop, power | at most 2.0% (chip share) | 1.729%; 213.6 mW at typical | runs/chip-route-18, sign-off |
 | Spine cells | plan 14,000, at most 28,000 | 20,798 at placement | runs/chip-place-1 |
 | Die, core | square, core-limited | 2771 x 2771 um, 2041.92 x 2044.98 um | runs/chip-route-11 |
 | Channel between slices | at most 40 um | 18.9 um | chip floorplan check |
-| Flat setup across the slice boundary | 0 | +0.552 ns (inside the spine -0.094 ns) | runs/chip-route-17, own checks |
+| Flat setup across the slice boundary | 0 | +0.552 ns (inside the spine +0.016 ns) | runs/chip-route-18, own checks |
 | Slice views against flat timing | within 50 ps | within 36 ps (setup), 49 ps (hold), both modes | runs/views-3 |
-| Latency, own check | at most 60 cycles | 44 cycles | runs/chip-route-17, own checks |
-| Capture skew per lane | at most 1.2 ns | 1.151, 1.088, 1.142, 1.074 ns (lanes 0 to 3) | runs/chip-route-17, own checks |
-| Output lane skew | at most 1.0 ns | 0.498, 0.644 ns (lanes 0, 1) | runs/chip-route-17, own checks |
-| `core_clk` insertion, skew | at most 6.0 ns, 0.8 ns | 3.844 ns, 0.800 ns (slow, fails the check); 2.461, 0.537 ns (typical); 1.675, 0.381 ns (fast) | runs/chip-route-17, own checks |
-| `rx_clk` insertion, skew | at most 3.5 ns, 0.5 ns | 1.781 ns, 0.172 ns (worst lane, slow) | runs/chip-route-17, own checks |
-| Scan shift, 12 chains | all shift | 12 of 12 | runs/chip-route-17, simulation |
-| Four-state reset | no unknown control output | pass | runs/chip-route-17, simulation |
+| Latency, own check | at most 60 cycles | 44 cycles | runs/chip-route-18, own checks |
+| Capture skew per lane | at most 1.2 ns | 1.151, 1.088, 1.142, 1.074 ns (lanes 0 to 3) | runs/chip-route-18, own checks |
+| Output lane skew | at most 1.0 ns | 0.485, 0.643 ns (lanes 0, 1) | runs/chip-route-18, own checks |
+| `core_clk` insertion, skew | at most 6.0 ns, 0.8 ns | 3.767 ns, 0.726 ns (slow); 2.439, 0.513 ns (typical); 1.677, 0.381 ns (fast) | runs/chip-route-18, own checks |
+| `rx_clk` insertion, skew | at most 3.5 ns, 0.5 ns | 1.781 ns, 0.172 ns (worst lane, slow) | runs/chip-route-18, own checks |
+| Scan shift, 12 chains | all shift | 12 of 12 | runs/chip-route-18, simulation |
+| Four-state reset | no unknown control output | pass | runs/chip-route-18, simulation |
 
 ## Required tools
 
@@ -199,7 +210,9 @@ its sign-off and views took about 45 minutes, and the chip's stages through
 the eco stage about 2.5 hours (placement 8 minutes, clock tree 6, global
 routing 4, detailed routing 73, eco 20). Each repair round took 12 to 13
 minutes, the skew stage about 15 to its last route, the hold stage 7 and the
-GDS 11. The chip's sign-off took 43 minutes, most of it DRC.
+GDS 11. The chip's sign-off took 43 minutes, most of it DRC. In run
+chip-route-18 the trim stage took about 7 minutes, the hold stage 7, the
+antenna stage 37 and the close stage 15 (on ten threads).
 
 `make handoff` collects the views of the sign-off databases (chip GDS,
 netlists and SPEF; slice LEF, GDS, netlist and Liberty models of both modes;
