@@ -108,8 +108,11 @@ set track_pitch_x 0.48
 set track_pitch_y 0.42
 
 # Power grid
+# The rings are 16 um wide and run side by side along each core edge, and the
+# kit's rule TM2.bR asks 5.0 um between TopMetal2 lines wider than 5.0 um that
+# run side by side over more than 50.0 um.
 set ring_width 16.0
-set ring_spacing 3.0
+set ring_spacing 5.0
 set ring_offset 2.0
 set rail_width 0.44
 set core_strap_width 10.0
