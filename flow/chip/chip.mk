@@ -142,7 +142,7 @@ $(CHIP_BUILD)/4_cts.odb: $(CHIP_STAMPS)/4_cts.md5 | $(CHIP_BUILD)/4_1_cts.odb
 	$(call chip_stage,shift_hold)
 
 # Routing
-$(CHIP_STAMPS)/5_1_grt.md5: $(CHIP_FLOW)/global_route.tcl $(CHIP_FLOW)/routing.tcl $(CHIP_FLOW)/clock_procs.tcl $(CHIP_COMMON) $(CHIP_STAMPS)/4_cts.md5
+$(CHIP_STAMPS)/5_1_grt.md5: $(CHIP_FLOW)/global_route.tcl flow/diodes.tcl $(CHIP_FLOW)/routing.tcl $(CHIP_FLOW)/clock_procs.tcl $(CHIP_COMMON) $(CHIP_STAMPS)/4_cts.md5
 $(CHIP_BUILD)/5_1_grt.odb: $(CHIP_STAMPS)/5_1_grt.md5 | $(CHIP_BUILD)/4_cts.odb
 	$(call chip_stage,global_route)
 

@@ -11,35 +11,38 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_
 set_chip_routing
 set_propagated_clock [all_clocks]
 
-# Put a diode beside each gate that a slice drives
-# The antenna rule counts a driver's diffusion only once a metal joins it, and
-# the chip cannot see the layers inside the slice that join its drivers. A diode
-# at each load protects the gate whatever the slice's own wiring.
-set diode_master [[ord::get_db] findMaster $antenna_cell]
-set diodes 0
+# Put a diode beside each gate on a net that reaches a slice, and beside each
+# memory input
+# The antenna rule counts a driver's or diode's diffusion only once a metal
+# joins it, and the chip cannot see the layers inside the slice that join its
+# drivers and diodes. A diode at each gate on such a net protects the gate
+# whatever the slice's own wiring. A memory's own wire to its gates takes part
+# of the limit, so each memory input has a diode beside its pin as well.
+source $::env(PROJECT_ROOT)/flow/diodes.tcl
+set gate_diodes 0
+set done_nets {}
 foreach slice [instances_of $slice_master] {
   foreach iterm [[$block findInst $slice] getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || ![$iterm isOutputSignal] || [$net getSigType] ne "SIGNAL"} {
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $done_nets [$net getName]]} {
       continue
     }
+    dict set done_nets [$net getName] 1
     foreach load [$net getITerms] {
       set inst [$load getInst]
       if {![$load isInputSignal] || [[$inst getMaster] isBlock] || [[$inst getMaster] isPad]} {
         continue
       }
-      set diode [odb::dbInst_create $block $diode_master "slice_antenna_$diodes"]
-      $diode setLocation {*}[$inst getLocation]
-      $diode setPlacementStatus PLACED
-      [$diode findITerm A] connect $net
-      incr diodes
+      place_diode $block "slice_antenna_[incr gate_diodes]" $net {*}[$inst getLocation]
     }
   }
 }
-puts "chip: $diodes diodes beside the gates that the slices drive"
+set memory_diodes [diodes_at_memory_inputs $block [list $delay_line_master $tracker_master] $sram_halo sram_antenna]
+puts "chip: $gate_diodes diodes beside the gates on the slices' nets, $memory_diodes beside memory inputs"
 global_connect
 detailed_placement -max_displacement {800 800}
 check_placement -verbose
+report_diode_moves chip
 
 # Route globally with room kept on the lower layers
 # Any edges left over capacity after the router's iterations are left to the

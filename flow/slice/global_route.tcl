@@ -4,34 +4,40 @@ source $::env(PROJECT_ROOT)/flow/slice/open.tcl
 open_slice 4_cts
 set block [ord::get_db_block]
 
-# Put an antenna diode beside the first gate of each input
-# The chip sees the slice through an abstract that carries no antenna
-# values for its own repair, so the wire from the chip's driver to the pin
-# is discharged here.
-set diode_master [[ord::get_db] findMaster $antenna_cell]
-set diodes 0
+# Put an antenna diode beside each input port and each gate that it drives,
+# and beside each memory input
+# The antenna rule counts a diode only from the metal that joins it to the
+# gate. A diode beside the port is joined to the chip's wire on the lower
+# layers whatever layers the slice's own route to its gates climbs to, one
+# beside each gate joins that gate, and one beside each memory input joins
+# the wire that ends at the memory, whose own wire inside takes part of the
+# limit.
+source $::env(PROJECT_ROOT)/flow/diodes.tcl
+set port_diodes 0
+set gate_diodes 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || $net eq "NULL"} {
     continue
   }
+  diode_at_port $block "antenna_port_[incr port_diodes]" $bterm
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
+    set gate [$iterm getInst]
+    if {![$iterm isInputSignal] || [[$gate getMaster] isBlock]} {
       continue
     }
-    set gate [$iterm getInst]
-    set diode [odb::dbInst_create $block $diode_master "antenna_[$gate getName]_[[$iterm getMTerm] getName]"]
     lassign [$gate getLocation] x y
-    $diode setLocation [expr {$x + [[$gate getMaster] getWidth]}] $y
-    $diode setPlacementStatus PLACED
-    [$diode findITerm A] connect $net
-    incr diodes
+    place_diode $block "antenna_[$gate getName]_[[$iterm getMTerm] getName]" $net \
+      [expr {$x + [[$gate getMaster] getWidth]}] $y
+    incr gate_diodes
   }
 }
-puts "slice: $diodes antenna diodes at the inputs"
+set memory_diodes [diodes_at_memory_inputs $block [list $sram_master] $sram_halo antenna_sram]
+puts "slice: antenna diodes at $port_diodes input ports, $gate_diodes gates of the inputs and $memory_diodes memory inputs"
 global_connect
 detailed_placement
 check_placement -verbose
+report_diode_moves slice
 
 # Reserve part of each layer for detailed routing
 # Metal2 carries most pin access and is kept the most free.

@@ -122,7 +122,7 @@ $(SLICE_BUILD)/4_cts.odb: $(SLICE_STAMPS)/4_cts.md5 | $(SLICE_BUILD)/3_place.odb
 	$(call slice_stage,cts)
 
 # Global and detailed route
-$(SLICE_STAMPS)/5_1_grt.md5: $(SLICE_FLOW)/global_route.tcl $(SLICE_BUILT) $(SLICE_STAMPS)/4_cts.md5
+$(SLICE_STAMPS)/5_1_grt.md5: $(SLICE_FLOW)/global_route.tcl flow/diodes.tcl $(SLICE_BUILT) $(SLICE_STAMPS)/4_cts.md5
 $(SLICE_BUILD)/5_1_grt.odb: $(SLICE_STAMPS)/5_1_grt.md5 | $(SLICE_BUILD)/4_cts.odb
 	$(call slice_stage,global_route)
 
