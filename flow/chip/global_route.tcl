@@ -30,7 +30,8 @@ foreach slice [instances_of $slice_master] {
     dict set done_nets [$net getName] 1
     foreach load [$net getITerms] {
       set inst [$load getInst]
-      if {![$load isInputSignal] || [[$inst getMaster] isBlock] || [[$inst getMaster] isPad]} {
+      if {![$load isInputSignal] || [[$inst getMaster] isBlock] || [[$inst getMaster] isPad]
+          || [[$inst getMaster] getName] eq $antenna_cell} {
         continue
       }
       place_diode $block "slice_antenna_[incr gate_diodes]" $net {*}[$inst getLocation]

@@ -20,10 +20,9 @@ foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || $net eq "NULL"} {
     continue
   }
-  diode_at_port $block "antenna_port_[incr port_diodes]" $bterm
   foreach iterm [$net getITerms] {
     set gate [$iterm getInst]
-    if {![$iterm isInputSignal] || [[$gate getMaster] isBlock]} {
+    if {![$iterm isInputSignal] || [[$gate getMaster] isBlock] || [[$gate getMaster] getName] eq $antenna_cell} {
       continue
     }
     lassign [$gate getLocation] x y
@@ -31,6 +30,7 @@ foreach bterm [$block getBTerms] {
       [expr {$x + [[$gate getMaster] getWidth]}] $y
     incr gate_diodes
   }
+  diode_at_port $block "antenna_port_[incr port_diodes]" $bterm
 }
 set memory_diodes [diodes_at_memory_inputs $block [list $sram_master] $sram_halo antenna_sram]
 puts "slice: antenna diodes at $port_diodes input ports, $gate_diodes gates of the inputs and $memory_diodes memory inputs"
