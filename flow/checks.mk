@@ -30,9 +30,10 @@ CHECKS_ENV = SLICE_NETLIST=$(CHECKS_SLICE_NETLIST) CHIP_NETLIST=$(CHECKS_CHIP_NE
   CHECK_PARASITICS=$(CHECKS_PARASITICS)
 CHECKS_CORNER_NAMES = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
-.PHONY: checks checks-placed-netlists flat-timing clock-trees capture-skew output-lane-skew slice-utilization latency
+.PHONY: checks checks-placed-netlists flat-timing clock-trees capture-skew output-lane-skew slice-utilization latency \
+  antenna-gds antenna-gds-slice antenna-gds-chip
 
-checks: flat-timing clock-trees capture-skew output-lane-skew slice-utilization latency
+checks: flat-timing clock-trees capture-skew output-lane-skew slice-utilization latency antenna-gds
 
 # Write both levels' netlists from their placed databases
 checks-placed-netlists:
@@ -84,6 +85,25 @@ slice-utilization:
 	@mkdir -p $(CHECKS_BUILD)
 	set -o pipefail; SLICE_BUILD=$(BUILD)/slice $(CHECKS_OPENROAD) scripts/slice_utilization.tcl \
 	  | tee $(CHECKS_BUILD)/slice_utilization.log
+
+# Antennas on the GDS, the metal and gates inside the macros included, with a
+# driver or diode counted only from the metal that joins it
+# The chip's run takes about half an hour on four threads.
+ANTENNA_GDS_CPUS ?= 11-14
+ANTENNA_GDS_THREADS := $(shell taskset -c $(ANTENNA_GDS_CPUS) nproc 2>/dev/null)
+ANTENNA_GDS = taskset -c $(ANTENNA_GDS_CPUS) $(PYTHON) -B scripts/antenna_gds.py --threads $(ANTENNA_GDS_THREADS)
+
+antenna-gds: antenna-gds-slice antenna-gds-chip
+
+antenna-gds-slice:
+	@mkdir -p $(CHECKS_BUILD)/antenna-gds/slice
+	set -o pipefail; $(ANTENNA_GDS) --gds $(BUILD)/slice/6_final.gds --top dbf_slice \
+	  --out $(CHECKS_BUILD)/antenna-gds/slice | tee $(CHECKS_BUILD)/antenna-gds/slice.log
+
+antenna-gds-chip:
+	@mkdir -p $(CHECKS_BUILD)/antenna-gds/chip
+	set -o pipefail; $(ANTENNA_GDS) --gds $(BUILD)/chip/6_final.gds --top dbf_chip \
+	  --out $(CHECKS_BUILD)/antenna-gds/chip | tee $(CHECKS_BUILD)/antenna-gds/chip.log
 
 # Latency from the chip testbench's workload run
 CHECKS_LATENCY_RUN ?= $(CHECKS_CHIP_RUN)

@@ -6,7 +6,7 @@ NEGATIVE_OPENROAD = taskset -c $(NEGATIVE_CPU) openroad -no_init -no_splash -thr
 NEGATIVE_SLICE_RUN ?= $(BUILD)/signoff/slice
 NEGATIVE_CHIP_RUN ?= $(BUILD)/signoff/chip
 NEGATIVE_CHECKS = slice-floorplan chip-floorplan capture-skew output-lane-skew clock-trees flat-timing \
-  slice-utilization latency scan-shift four-state reset-paths
+  slice-utilization latency scan-shift four-state reset-paths antenna-gds
 
 # Run a check and pass only when it fails with the lines expected
 # Each case writes its log and a result line with the exit and the time taken.
@@ -114,6 +114,17 @@ negative-slice-utilization:
 	  --expect '^slice_utilization: FAIL starting utilization' \
 	  -- $(MAKE) --no-print-directory slice-utilization CHECKS_CPUS=$(NEGATIVE_CPU) \
 	  CHECKS_BUILD=$(NEGATIVE_BUILD)/slice-utilization/check BUILD=$(NEGATIVE_UTILIZATION)
+
+# Antennas on the GDS: an inverter with 300 um of Metal1 on its input and no diode
+negative-antenna-gds:
+	@mkdir -p $(NEGATIVE_BUILD)/antenna-gds
+	$(PYTHON_EXE) tests/negative/antenna_wire.py --cells $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds \
+	  --output $(NEGATIVE_BUILD)/antenna-gds/antenna_wire.gds
+	$(call negative_run,antenna-gds) \
+	  --expect '^antenna_gds: gate at \(0\.72, 0\.96\): 7 markers, at most 410\.3 \(Ant\.b_TopMetal2\)' \
+	  --expect '^antenna_gds: FAIL 14 markers on 2 gates' \
+	  -- taskset -c $(NEGATIVE_CPU) $(PYTHON) -B scripts/antenna_gds.py --threads 1 \
+	  --gds $(NEGATIVE_BUILD)/antenna-gds/antenna_wire.gds --top antenna_wire --out $(NEGATIVE_BUILD)/antenna-gds/check
 
 # Latency: the workload log with its figure raised to 61 cycles
 NEGATIVE_WORKLOAD_LOG = $(NEGATIVE_BUILD)/latency/run/bench/run.test=workload.log
