@@ -31,9 +31,9 @@ CHECKS_ENV = SLICE_NETLIST=$(CHECKS_SLICE_NETLIST) CHIP_NETLIST=$(CHECKS_CHIP_NE
 CHECKS_CORNER_NAMES = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
 .PHONY: checks checks-placed-netlists flat-timing clock-trees capture-skew output-lane-skew slice-utilization latency \
-  antenna-gds antenna-gds-slice antenna-gds-chip
+  antenna-gds antenna-gds-slice antenna-gds-chip tm2-wide-space
 
-checks: flat-timing clock-trees capture-skew output-lane-skew slice-utilization latency antenna-gds
+checks: flat-timing clock-trees capture-skew output-lane-skew slice-utilization latency antenna-gds tm2-wide-space
 
 # Write both levels' netlists from their placed databases
 checks-placed-netlists:
@@ -104,6 +104,20 @@ antenna-gds-chip:
 	@mkdir -p $(CHECKS_BUILD)/antenna-gds/chip
 	set -o pipefail; $(ANTENNA_GDS) --gds $(BUILD)/chip/6_final.gds --top dbf_chip \
 	  --out $(CHECKS_BUILD)/antenna-gds/chip | tee $(CHECKS_BUILD)/antenna-gds/chip.log
+
+# TopMetal2 space beside wide lines on a GDS (the kit's rule TM2.bR)
+TM2_GDS ?= $(BUILD)/chip/6_final.gds
+TM2_TOP ?= dbf_chip
+TM2_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_tech_default.json
+tm2-wide-space:
+	@mkdir -p $(CHECKS_BUILD)/tm2-wide-space
+	@test -f $(TM2_GDS) || { echo "tm2_wide_space: FAIL no GDS $(TM2_GDS)"; exit 1; }
+	rm -f $(CHECKS_BUILD)/tm2-wide-space/markers.lyrdb
+	set -o pipefail; $(CHECKS_PIN) klayout -b -r scripts/tm2_wide_space.drc -rd input=$(abspath $(TM2_GDS)) \
+	  -rd topcell=$(TM2_TOP) -rd report=$(abspath $(CHECKS_BUILD))/tm2-wide-space/markers.lyrdb -rd rules=$(TM2_RULES) \
+	  | tee $(CHECKS_BUILD)/tm2-wide-space/klayout.log
+	set -o pipefail; $(PYTHON) -B scripts/lyrdb_markers.py tm2_wide_space $(CHECKS_BUILD)/tm2-wide-space/markers.lyrdb \
+	  | tee $(CHECKS_BUILD)/tm2-wide-space/markers.log
 
 # Latency from the chip testbench's workload run
 CHECKS_LATENCY_RUN ?= $(CHECKS_CHIP_RUN)

@@ -6,7 +6,7 @@ NEGATIVE_OPENROAD = taskset -c $(NEGATIVE_CPU) openroad -no_init -no_splash -thr
 NEGATIVE_SLICE_RUN ?= $(BUILD)/signoff/slice
 NEGATIVE_CHIP_RUN ?= $(BUILD)/signoff/chip
 NEGATIVE_CHECKS = slice-floorplan chip-floorplan capture-skew output-lane-skew clock-trees flat-timing \
-  slice-utilization latency scan-shift four-state reset-paths antenna-gds
+  slice-utilization latency scan-shift four-state reset-paths antenna-gds tm2-wide-space
 
 # Run a check and pass only when it fails with the lines expected
 # Each case writes its log and a result line with the exit and the time taken.
@@ -125,6 +125,16 @@ negative-antenna-gds:
 	  --expect '^antenna_gds: FAIL 14 markers on 2 gates' \
 	  -- taskset -c $(NEGATIVE_CPU) $(PYTHON) -B scripts/antenna_gds.py --threads 1 \
 	  --gds $(NEGATIVE_BUILD)/antenna-gds/antenna_wire.gds --top antenna_wire --out $(NEGATIVE_BUILD)/antenna-gds/check
+
+# TopMetal2 beside wide lines: two 16 um lines 3 um apart over 2000 um
+negative-tm2-wide-space:
+	@mkdir -p $(NEGATIVE_BUILD)/tm2-wide-space
+	$(PYTHON_EXE) tests/negative/topmetal_space.py --output $(NEGATIVE_BUILD)/tm2-wide-space/topmetal_space.gds
+	$(call negative_run,tm2-wide-space) \
+	  --expect '^tm2_wide_space: marker TM2.bR: polygon: \(0,16;0,19;2000,19;2000,16\)' \
+	  --expect '^tm2_wide_space: FAIL 1 markers' \
+	  -- $(MAKE) --no-print-directory tm2-wide-space CHECKS_CPUS=$(NEGATIVE_CPU) CHECKS_BUILD=$(NEGATIVE_BUILD)/tm2-wide-space/check \
+	  TM2_GDS=$(NEGATIVE_BUILD)/tm2-wide-space/topmetal_space.gds TM2_TOP=topmetal_space
 
 # Latency: the workload log with its figure raised to 61 cycles
 NEGATIVE_WORKLOAD_LOG = $(NEGATIVE_BUILD)/latency/run/bench/run.test=workload.log
