@@ -611,3 +611,12 @@ Figures are at the slow corner unless a column says otherwise.
      - none
      - 0 markers, LVS clean, no antenna net
      - chip cell area 661,363 (sign-off)
+   * - `chip-route-19 <chip-route-19.rst>`_
+     - slice, chip
+     - clean build with antenna diodes at the slice ports, beside the gates on the slices' nets and at the memory inputs, and the core rings 5.0 um apart; slice signed off; chip's detailed routing stopped at iteration 22 of 40 (200 violations); a probe routed to iteration 8 and streamed to GDS without the repair and antenna stages: TM2.bR 0 markers, 13 hold buffers on slice input nets over the antenna limit (256.7 to 832.4) on the GDS with the slices' insides
+     - slice +0.050 at sign-off; chip -2.957 on the global routes
+     - not measured
+     - slice +0.143 / +0.022
+     - none (chip global routes)
+     - slice 0 markers, antennas on its GDS 0 markers; chip TM2.bR 0 markers on the power grid stage's GDS
+     - slice cell area 197,557 (sign-off)

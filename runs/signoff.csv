@@ -21,16 +21,16 @@ slice,bench_beam_msps,7.68
 slice,bench_cycles,21669
 slice,bench_latency_cycles,44
 slice,bench_output_msps,61.44
-slice,cell_area_um2,196828
+slice,cell_area_um2,197557
 slice,core_area_um2,483773
 slice,die_area_um2,495767
-slice,excepted_endpoints,49
+slice,excepted_endpoints,55
 slice,exceptions,17
-slice,hold_slack_ns,0.019188
+slice,hold_slack_ns,0.022122
 slice,max_delays_ns,7.2338
 slice,period_ns,7.2338
-slice,power_mw,19.9231
-slice,setup_slack_ns,0.046409
+slice,power_mw,19.9256
+slice,setup_slack_ns,0.050189
 slice,synth_cells,12138
-slice,timed_endpoints,4566
-slice,wire_length_um,477991
+slice,timed_endpoints,4569
+slice,wire_length_um,479586
