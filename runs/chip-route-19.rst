@@ -2,7 +2,8 @@ Run chip-route-19: antenna diodes at the slice ports, the slices' nets and the m
 =====================================================================================================================
 
 Build: a clean build folder, the slice from commit ``38ab1e1`` on four
-threads (stages on cores 0 to 3, the sign-off on cores 0 to 11), the chip
+threads (stages on cores 0 to 3; the sign-off on cores 0 to 11, its recorded
+run on cores 12 to 14), the chip
 from the same commit on twelve threads (cores 0 to 11). Commits ``9ba3691``
 and ``03410e1`` after it add own checks and change no flow stage.
 
@@ -68,6 +69,13 @@ Power                       19.926 mW
 
 ``make antenna-gds-slice`` on the slice's GDS: 0 markers (395 s, one
 thread).
+
+A later probe, run by mistake with the slice's build folder as its own,
+wrote its older flow's slice stages from floorplan to global routing over
+this run's and was stopped during detailed routing. Those stages were run
+again at commit ``38ab1e1`` in the same folder; the final stage's DEF came
+out byte-identical to the signed-off one (md5 ``b1861670``), and the GDS,
+views and sign-off were not touched.
 
 .. image:: chip-route-19/slice.png
 

@@ -22,8 +22,8 @@ recorded in [runs/](runs/README.rst), and the measured figures are in
 ## Status
 
 The slice of the present flow is signed off; the chip of the present flow is
-not. Run chip-route-19 built the slice from a clean checkout of commit
-`38ab1e1` and its sign-off says SIGNOFF PASS in both modes. The same run's
+not. Run chip-route-19 built the slice at commit `38ab1e1` in a build
+folder started empty, and its sign-off says SIGNOFF PASS in both modes. The same run's
 chip reached detailed routing, which was stopped at iteration 22 of 40 (200
 violations), so no chip of the present flow is finished or signed off. A probe
 of that chip, its detailed routing stopped at iteration 8 and streamed to GDS
