@@ -50,16 +50,115 @@ proc diode_at_macro_pin {block name iterm gap} {
   return [place_diode $block $name [$iterm getNet] $x $y]
 }
 
-# Put a diode inside the core at the point nearest to a port's pin
-proc diode_at_port {block name bterm} {
+# Gate pins on the nets of a block's input ports that have no diode of their
+# net within reach microns
+# A net with more than max_loads gates, or whose port is named in skip_ports,
+# is left out: it is a clock or scan enable port that the later stages buffer,
+# and a later call with no limit finds the buffers.
+proc input_gates_without_diodes {block reach {max_loads 0} {skip_ports {}}} {
+  set reach [ord::microns_to_dbu $reach]
+  set found {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || $net eq "NULL"
+        || [lsearch -exact $skip_ports [$bterm getName]] >= 0} {
+      continue
+    }
+    set gates {}
+    set diodes {}
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$master getName] eq $::antenna_cell} {
+        lappend diodes [[$iterm getInst] getBBox]
+      } elseif {[$iterm isInputSignal] && ![$master isBlock]} {
+        lappend gates $iterm
+      }
+    }
+    if {$max_loads > 0 && [llength $gates] > $max_loads} {
+      continue
+    }
+    foreach iterm $gates {
+      set box [[$iterm getInst] getBBox]
+      set near 0
+      foreach diode $diodes {
+        set dx [expr {max([$diode xMin] - [$box xMax], [$box xMin] - [$diode xMax], 0)}]
+        set dy [expr {max([$diode yMin] - [$box yMax], [$box yMin] - [$diode yMax], 0)}]
+        if {$dx + $dy <= $reach} {
+          set near 1
+          break
+        }
+      }
+      if {!$near} {
+        lappend found $iterm
+      }
+    }
+  }
+  return $found
+}
+
+# Put a diode against the west side of each gate pin's cell, on the pin's net
+proc diodes_beside_gates {block prefix iterms} {
   lassign [diode_size] width height
-  set core [$block getCoreArea]
-  set pin [$bterm getBBox]
-  set px [expr {([$pin xMin] + [$pin xMax]) / 2.0}]
-  set py [expr {([$pin yMin] + [$pin yMax]) / 2.0}]
-  set x [expr {min(max($px - $width / 2.0, [$core xMin]), [$core xMax] - $width)}]
-  set y [expr {min(max($py - $height / 2.0, [$core yMin]), [$core yMax] - $height)}]
-  return [place_diode $block $name [$bterm getNet] $x $y]
+  set done {}
+  foreach iterm $iterms {
+    set gate [$iterm getInst]
+    set name "${prefix}_[$gate getName]_[[$iterm getMTerm] getName]"
+    if {[dict exists $done $name]} {
+      continue
+    }
+    dict set done $name 1
+    lassign [$gate getLocation] x y
+    place_diode $block $name [$iterm getNet] [expr {$x - $width}] $y
+  }
+  return [dict size $done]
+}
+
+# Report how far each diode of an input port's net lies from the nearest gate
+# of its net, and fail where one lies more than reach microns away
+proc check_input_diodes {block reach} {
+  set reach_dbu [ord::microns_to_dbu $reach]
+  set farthest 0
+  set gates 0
+  set far {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || $net eq "NULL"} {
+      continue
+    }
+    set diodes {}
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] eq $::antenna_cell} {
+        lappend diodes [[$iterm getInst] getBBox]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![$iterm isInputSignal] || [$master isBlock] || [$master getName] eq $::antenna_cell} {
+        continue
+      }
+      incr gates
+      set box [[$iterm getInst] getBBox]
+      set nearest -1
+      foreach diode $diodes {
+        set dx [expr {max([$diode xMin] - [$box xMax], [$box xMin] - [$diode xMax], 0)}]
+        set dy [expr {max([$diode yMin] - [$box yMax], [$box yMin] - [$diode yMax], 0)}]
+        if {$nearest < 0 || $dx + $dy < $nearest} {
+          set nearest [expr {$dx + $dy}]
+        }
+      }
+      if {$nearest < 0 || $nearest > $reach_dbu} {
+        lappend far "[$bterm getName]:[[$iterm getInst] getName]"
+      }
+      if {$nearest >= 0} {
+        set farthest [expr {max($farthest, $nearest)}]
+      }
+    }
+  }
+  puts [format "input diodes: %d gates on input nets, nearest diode at most %.2f um away" $gates \
+    [ord::dbu_to_microns $farthest]]
+  if {[llength $far]} {
+    utl::error FLW 60 "[llength $far] gates on input nets have no diode within $reach um: [lrange $far 0 9]"
+  }
 }
 
 # Put a diode beside each memory input that a signal net drives

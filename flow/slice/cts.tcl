@@ -9,7 +9,12 @@ set lane_ports [concat [lsort -dictionary [lmap port [get_ports {rx_data[*]}] {g
 set capture_flops {}
 set lane_inputs {}
 foreach port $lane_ports {
-  set loads [[[$block findBTerm $port] getNet] getITerms]
+  set loads {}
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] ne $antenna_cell} {
+      lappend loads $iterm
+    }
+  }
   set input [[lindex $loads 0] getInst]
   set flops {}
   foreach iterm [[[$input findITerm X] getNet] getITerms] {
@@ -177,6 +182,26 @@ foreach net $lane_data_nets {
   $net setDoNotTouch 1
 }
 
+# Keep repair off the input ports' nets that have their diodes
+# Each gate on such a net has a diode beside it; a buffer that repair put on
+# the net would be a gate without one. Hold and setup buffers go after the
+# port's input buffer instead.
+set input_port_nets {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq $antenna_cell} {
+      lappend input_port_nets $net
+      $net setDoNotTouch 1
+      break
+    }
+  }
+}
+puts "slice: [llength $input_port_nets] input ports' nets kept from repair"
+
 # Time from the built tree
 # Reading the constraints again places the port delays at the registers' mean clock arrival.
 set ::clock_tree_built 1
@@ -218,7 +243,7 @@ repair_design
 # Repair setup at the slow corner, then hold at both corners with a margin
 # Repair can put dozens of rebuffer cells in a row on a path that then still
 # fails, so every such chain is removed before a last round by sizing alone.
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -setup -setup_margin 0.15 -repair_tns 100
 set chained {}
 foreach inst [$block getInsts] {
   if {![string match rebuffer* [$inst getName]]} {
@@ -235,9 +260,9 @@ if {[llength $chained]} {
   remove_buffers {*}$chained
   estimate_parasitics -placement
 }
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering
+repair_timing -setup -setup_margin 0.15 -repair_tns 100 -skip_buffering
 repair_timing -hold -hold_margin 0.08
-foreach net $lane_data_nets {
+foreach net [concat $lane_data_nets $input_port_nets] {
   $net setDoNotTouch 0
 }
 

@@ -4,8 +4,45 @@ source $::env(PROJECT_ROOT)/flow/slice/open.tcl
 open_slice 3_3_resize
 set block [ord::get_db_block]
 
-# Legalize
+# Put a diode beside each gate of the input ports' nets
+# The antenna rule counts a diode only from the metal that joins it to the
+# gate, and the chip's wire reaches the pin from outside on Metal3 or above.
+# A diode against the gate's cell is joined to it on the lowest layers,
+# whatever layers the route from the pin climbs to. The rows at the ports are
+# full, so the cells are first legalized with the diode's width kept free west
+# of each such gate, and the diodes then go into those gaps: put in after the
+# clock tree, without the gaps, they were legalized up to 48 um away, where
+# only Metal5 joined them. The clock ports and the scan enable, whose nets the
+# clock tree and repair stages buffer, get theirs at global routing.
+source $::env(PROJECT_ROOT)/flow/diodes.tcl
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set input_gates [input_gates_without_diodes $block $diode_reach $diode_max_gates $clock_ports]
+set gate_cells [get_cells [lsort -unique [lmap iterm $input_gates {string map {[ \\[ ] \\]} [[$iterm getInst] getName]}]]]
+set diode_sites [expr {[lindex [diode_size] 0] / [[lindex [$block getRows] 0] getSpacing]}]
+set_placement_padding -instances $gate_cells -left $diode_sites
+
+# Legalize, then put the diodes into the gaps
 detailed_placement
+set_placement_padding -instances $gate_cells -left 0
+set input_diodes [diodes_beside_gates $block antenna $input_gates]
+puts "slice: $input_diodes diodes beside the gates of the input ports' nets"
+detailed_placement
+report_diode_moves slice
+
+# Hold the diodes and their gates where they stand
+# The legalizer of later stages moves placed cells to make room for new ones;
+# after the clock tree stage it had moved such pairs up to 24 um apart.
+foreach iterm $input_gates {
+  [$iterm getInst] setPlacementStatus FIRM
+}
+dict for {name target} $diode_targets {
+  [$block findInst $name] setPlacementStatus FIRM
+}
 optimize_mirroring
 check_placement -verbose
 save_slice 3_4_detail_place

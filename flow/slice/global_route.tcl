@@ -4,40 +4,21 @@ source $::env(PROJECT_ROOT)/flow/slice/open.tcl
 open_slice 4_cts
 set block [ord::get_db_block]
 
-# Put an antenna diode beside each input port and each gate that it drives,
-# and beside each memory input
-# The antenna rule counts a diode only from the metal that joins it to the
-# gate. A diode beside the port is joined to the chip's wire on the lower
-# layers whatever layers the slice's own route to its gates climbs to, one
-# beside each gate joins that gate, and one beside each memory input joins
-# the wire that ends at the memory, whose own wire inside takes part of the
-# limit.
+# Give diodes to the gates of the input ports' nets that have none, and
+# put one beside each memory input
+# The placement stage gave each gate of an input port's net a diode beside
+# it; the clock ports' and scan enable's nets, buffered since, get theirs here.
+# A memory's own wire to its gates takes part of the limit, so a diode beside
+# each memory input joins the wire that ends at the memory.
 source $::env(PROJECT_ROOT)/flow/diodes.tcl
-set port_diodes 0
-set gate_diodes 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || $net eq "NULL"} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    set gate [$iterm getInst]
-    if {![$iterm isInputSignal] || [[$gate getMaster] isBlock] || [[$gate getMaster] getName] eq $antenna_cell} {
-      continue
-    }
-    lassign [$gate getLocation] x y
-    place_diode $block "antenna_[$gate getName]_[[$iterm getMTerm] getName]" $net \
-      [expr {$x + [[$gate getMaster] getWidth]}] $y
-    incr gate_diodes
-  }
-  diode_at_port $block "antenna_port_[incr port_diodes]" $bterm
-}
+set gate_diodes [diodes_beside_gates $block antenna [input_gates_without_diodes $block $diode_reach]]
 set memory_diodes [diodes_at_memory_inputs $block [list $sram_master] $sram_halo antenna_sram]
-puts "slice: antenna diodes at $port_diodes input ports, $gate_diodes gates of the inputs and $memory_diodes memory inputs"
+puts "slice: antenna diodes at $gate_diodes gates of the inputs and $memory_diodes memory inputs"
 global_connect
 detailed_placement
 check_placement -verbose
 report_diode_moves slice
+check_input_diodes $block $diode_check_reach
 
 # Reserve part of each layer for detailed routing
 # Metal2 carries most pin access and is kept the most free.

@@ -89,6 +89,13 @@ set test_clock_buffer_cell sg13g2_buf_4
 # The share of each layer that global routing leaves to detailed routing
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_cell sg13g2_antennanp
+# A gate of an input port's net counts as having its diode when one lies
+# within this many microns; nets with more gates than the limit are buffered
+# later and get their diodes at global routing
+set diode_reach 2.0
+set diode_max_gates 8
+# and the flow fails where one lies farther than this after legalization
+set diode_check_reach 10.0
 
 # Fill
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -86,7 +86,7 @@ $(SLICE_STAMPS)/3_3_resize.md5: $(SLICE_FLOW)/resize.tcl $(SLICE_COMMON) $(SLICE
 $(SLICE_BUILD)/3_3_resize.odb: $(SLICE_STAMPS)/3_3_resize.md5 | $(SLICE_BUILD)/3_2_scan.odb
 	$(call slice_stage,resize)
 
-$(SLICE_STAMPS)/3_place.md5: $(SLICE_FLOW)/detail_place.tcl $(SLICE_COMMON) $(SLICE_STAMPS)/3_3_resize.md5
+$(SLICE_STAMPS)/3_place.md5: $(SLICE_FLOW)/detail_place.tcl flow/diodes.tcl $(SLICE_COMMON) $(SLICE_STAMPS)/3_3_resize.md5
 $(SLICE_BUILD)/3_place.odb: $(SLICE_STAMPS)/3_place.md5 | $(SLICE_BUILD)/3_3_resize.odb
 	$(call slice_stage,detail_place)
 
