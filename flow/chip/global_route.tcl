@@ -11,23 +11,23 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_
 set_chip_routing
 set_propagated_clock [all_clocks]
 
-# Put a diode beside each gate on a net that reaches a slice, and beside each
-# memory input
-# The antenna rule counts a driver's or diode's diffusion only once a metal
-# joins it, and the chip cannot see the layers inside the slice that join its
-# drivers and diodes. A diode at each gate on such a net protects the gate
-# whatever the slice's own wiring. A memory's own wire to its gates takes part
-# of the limit, so each memory input has a diode beside its pin as well.
+# Put a diode beside each gate that a slice drives
+# The antenna rule counts a driver's diffusion only from the metal that joins
+# it, and the chip cannot see the layers inside the slice that join its
+# drivers. A diode at each load protects the gate whatever the slice's own
+# wiring. The gates inside a slice on its input nets have diodes of their own
+# beside them, and the memories' inputs and the rest of the gates are left to
+# the antenna stage, which reads the detailed routes: with diodes beside the
+# gates on the slices' input nets and beside the memory inputs as well (725
+# in all), the detailed router did not converge (run chip-route-19).
 source $::env(PROJECT_ROOT)/flow/diodes.tcl
 set gate_diodes 0
-set done_nets {}
 foreach slice [instances_of $slice_master] {
   foreach iterm [[$block findInst $slice] getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $done_nets [$net getName]]} {
+    if {$net eq "NULL" || ![$iterm isOutputSignal] || [$net getSigType] ne "SIGNAL"} {
       continue
     }
-    dict set done_nets [$net getName] 1
     foreach load [$net getITerms] {
       set inst [$load getInst]
       if {![$load isInputSignal] || [[$inst getMaster] isBlock] || [[$inst getMaster] isPad]
@@ -38,8 +38,7 @@ foreach slice [instances_of $slice_master] {
     }
   }
 }
-set memory_diodes [diodes_at_memory_inputs $block [list $delay_line_master $tracker_master] $sram_halo sram_antenna]
-puts "chip: $gate_diodes diodes beside the gates on the slices' nets, $memory_diodes beside memory inputs"
+puts "chip: $gate_diodes diodes beside the gates that the slices drive"
 global_connect
 detailed_placement -max_displacement {800 800}
 check_placement -verbose
