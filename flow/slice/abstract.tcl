@@ -54,6 +54,66 @@ foreach bterm [$block getBTerms] {
   dict set port_areas [$bterm getName] $areas
 }
 
+# Claim a pin's diffusion only where the net's wires stay on the pin's layer and below
+# The chip's wire joins a pin on its layer and above it. A driver or diode
+# that the slice's wires join only through a higher layer does not protect
+# the chip's gates on the pin's layer, so such a pin gets no diffusion area,
+# and neither does a pin whose net is not routed. The layers come from the
+# routed wires in a DEF of the database.
+write_def $views_dir/abstract_routes.def
+set route_layers {}
+set stream [open $views_dir/abstract_routes.def]
+set in_nets 0
+set statement ""
+while {[gets $stream line] >= 0} {
+  if {[regexp {^NETS } $line]} {
+    set in_nets 1
+    continue
+  }
+  if {!$in_nets} {
+    continue
+  }
+  if {[regexp {^END NETS} $line]} {
+    break
+  }
+  append statement " " $line
+  if {![regexp {;\s*$} $line]} {
+    continue
+  }
+  set layers [lsort -unique [lmap {match layer} [regexp -all -inline {(?:ROUTED|NEW)\s+(\S+)} $statement] {set layer}]]
+  foreach {match port} [regexp -all -inline {\(\s*PIN\s+(\S+)\s*\)} $statement] {
+    dict set route_layers [string map {\\ {}} $port] $layers
+  }
+  set statement ""
+}
+close $stream
+file delete $views_dir/abstract_routes.def
+set tech [ord::get_db_tech]
+set unclaimed {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![dict exists $port_areas $name] || [dict get $port_areas $name DIFF] == 0} {
+    continue
+  }
+  set pin_level 0
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set pin_level [expr {max($pin_level, [[$box getTechLayer] getRoutingLevel])}]
+    }
+  }
+  set highest 0
+  if {[dict exists $route_layers $name]} {
+    foreach layer [dict get $route_layers $name] {
+      set highest [expr {max($highest, [[$tech findLayer $layer] getRoutingLevel])}]
+    }
+  }
+  if {$highest == 0 || $highest > $pin_level} {
+    dict set port_areas $name DIFF 0.0
+    lappend unclaimed $name
+  }
+}
+puts "slice: [llength $unclaimed] pins without claimed diffusion, their wires above the pin's layer or unrouted: $unclaimed"
+
 # Add antenna areas and replace the obstructions
 # The tool writes no antenna values, so the chip's antenna repair would miss
 # the gates behind the ports. Its obstructions cover only the extent of the
