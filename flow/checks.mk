@@ -31,9 +31,10 @@ CHECKS_ENV = SLICE_NETLIST=$(CHECKS_SLICE_NETLIST) CHIP_NETLIST=$(CHECKS_CHIP_NE
 CHECKS_CORNER_NAMES = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
 .PHONY: checks checks-placed-netlists flat-timing clock-trees capture-skew output-lane-skew slice-utilization latency \
-  antenna-gds antenna-gds-slice antenna-gds-chip tm2-wide-space
+  antenna-gds antenna-gds-slice antenna-gds-chip antenna-pins-slice tm2-wide-space
 
-checks: flat-timing clock-trees capture-skew output-lane-skew slice-utilization latency antenna-gds tm2-wide-space
+checks: flat-timing clock-trees capture-skew output-lane-skew slice-utilization latency antenna-gds antenna-pins-slice \
+  tm2-wide-space
 
 # Write both levels' netlists from their placed databases
 checks-placed-netlists:
@@ -104,6 +105,17 @@ antenna-gds-chip:
 	@mkdir -p $(CHECKS_BUILD)/antenna-gds/chip
 	set -o pipefail; $(ANTENNA_GDS) --gds $(BUILD)/chip/6_final.gds --top dbf_chip \
 	  --out $(CHECKS_BUILD)/antenna-gds/chip | tee $(CHECKS_BUILD)/antenna-gds/chip.log
+
+# Antennas of the slice's input pins, with the chip's wire drawn on each pin
+# on its layer and every layer above, and a gate of the chip at its end where
+# the slice's abstract claims diffusion at the pin
+STDCELL_GDS = $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds
+antenna-pins-slice:
+	@mkdir -p $(CHECKS_BUILD)/antenna-pins/slice
+	set -o pipefail; taskset -c $(ANTENNA_GDS_CPUS) $(PYTHON_EXE) -B scripts/antenna_pins.py \
+	  --gds $(BUILD)/slice/6_final.gds --top dbf_slice --def $(BUILD)/slice/6_final.def \
+	  --lef $(BUILD)/slice/views/dbf_slice.lef --cells $(STDCELL_GDS) \
+	  --threads $(ANTENNA_GDS_THREADS) --out $(CHECKS_BUILD)/antenna-pins/slice | tee $(CHECKS_BUILD)/antenna-pins/slice.log
 
 # TopMetal2 space beside wide lines on a GDS (the kit's rule TM2.bR)
 TM2_GDS ?= $(BUILD)/chip/6_final.gds

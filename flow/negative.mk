@@ -6,7 +6,7 @@ NEGATIVE_OPENROAD = taskset -c $(NEGATIVE_CPU) openroad -no_init -no_splash -thr
 NEGATIVE_SLICE_RUN ?= $(BUILD)/signoff/slice
 NEGATIVE_CHIP_RUN ?= $(BUILD)/signoff/chip
 NEGATIVE_CHECKS = slice-floorplan chip-floorplan capture-skew output-lane-skew clock-trees flat-timing \
-  slice-utilization latency scan-shift four-state reset-paths antenna-gds tm2-wide-space
+  slice-utilization latency scan-shift four-state reset-paths antenna-gds antenna-pins tm2-wide-space
 
 # Run a check and pass only when it fails with the lines expected
 # Each case writes its log and a result line with the exit and the time taken.
@@ -116,6 +116,20 @@ negative-slice-utilization:
 	  CHECKS_BUILD=$(NEGATIVE_BUILD)/slice-utilization/check BUILD=$(NEGATIVE_UTILIZATION)
 
 # Antennas on the GDS: an inverter with 300 um of Metal1 on its input and no diode
+# Antennas at a block's pins: a small block whose pin 'bad' reaches an inverter
+# without a diode, beside a pin 'good' with one
+negative-antenna-pins:
+	@mkdir -p $(NEGATIVE_BUILD)/antenna-pins
+	$(PYTHON_EXE) tests/negative/antenna_pin_block.py --cells $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds \
+	  --gds $(NEGATIVE_BUILD)/antenna-pins/pin_block.gds --def $(NEGATIVE_BUILD)/antenna-pins/pin_block.def \
+	  --lef $(NEGATIVE_BUILD)/antenna-pins/pin_block.lef
+	$(call negative_run,antenna-pins) \
+	  --expect '^antenna_pins: pin bad: joins no diode on its layer' \
+	  --expect '^antenna_pins: FAIL 2 gate polygons inside the block and 1 pins' \
+	  -- taskset -c $(NEGATIVE_CPU) $(PYTHON_EXE) -B scripts/antenna_pins.py --threads 1 \
+	  --gds $(NEGATIVE_BUILD)/antenna-pins/pin_block.gds --top pin_block --def $(NEGATIVE_BUILD)/antenna-pins/pin_block.def \
+	  --lef $(NEGATIVE_BUILD)/antenna-pins/pin_block.lef --cells $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds --out $(NEGATIVE_BUILD)/antenna-pins/check
+
 negative-antenna-gds:
 	@mkdir -p $(NEGATIVE_BUILD)/antenna-gds
 	$(PYTHON_EXE) tests/negative/antenna_wire.py --cells $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds \
