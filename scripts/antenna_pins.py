@@ -85,7 +85,7 @@ def read_def(path):
 
 
 def read_claims(path):
-    """Return {pin: True if the abstract gives it diffusion area} for the pins of a LEF"""
+    """Return {pin: True if the abstract gives it diffusion area above zero} for the pins of a LEF"""
     claims = {}
     pin = None
     for line in Path(path).read_text().splitlines():
@@ -95,8 +95,8 @@ def read_claims(path):
             claims[pin] = False
         elif words[:1] == ["END"] and len(words) > 1 and words[1] == pin:
             pin = None
-        elif pin and words[:1] == ["ANTENNADIFFAREA"]:
-            claims[pin] = True
+        elif pin and words[:1] == ["ANTENNADIFFAREA"] and len(words) > 1:
+            claims[pin] = claims[pin] or float(words[1]) > 0
     return claims
 
 

@@ -154,6 +154,9 @@ while {[gets $written line] >= 0} {
     if {$diff > 0} {
       puts $abstract [format "    ANTENNADIFFAREA %.4f ;" $diff]
       incr with_diff
+    } elseif {[lsearch -exact $unclaimed $pin] >= 0} {
+      # The net has diffusion, but not on the pin's layer: say so
+      puts $abstract "    ANTENNADIFFAREA 0.0000 ;"
     }
     if {$gate > 0} {
       puts $abstract "    ANTENNAMODEL OXIDE1 ;"
