@@ -22,7 +22,7 @@ help:
 	@echo "make slice-final slice to its routed database and GDS"
 	@echo "make chip-place  chip flow through placement"
 	@echo "make chip-final  chip to its routed database and GDS"
-	@echo "make checks      flat timing, clock trees, capture and lane skew, latency, utilization, GDS antennas, TM2.bR"
+	@echo "make checks      flat timing, clock trees, capture and lane skew, latency, utilization, GDS and pin antennas, TM2.bR"
 	@echo "make sim         scan shift and four-state reset simulations"
 	@echo "make handoff     hand-off views from the sign-off databases, read back and checked"
 	@echo "make signoff     every level to GDS, the sign-off runs and the own checks"

@@ -23,7 +23,10 @@ Views
      - Content
    * - ``dbf_slice.lef``
      - outline, signal pins with the antenna areas of the gates and diffusions
-       behind them, obstructions, supply pins ``VDD`` and ``VSS``
+       behind them, obstructions, supply pins ``VDD`` and ``VSS``; a pin
+       whose net's wires inside the slice climb above the pin's layer, or
+       are not routed, has a diffusion area of 0, since the chip's wire on
+       the pin's layer reaches no driver or diode there
    * - ``dbf_slice_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - functional Liberty model per corner, each written in its own session from the functional constraints without a driving cell, as tables over the clock and data transitions at the pins
    * - ``dbf_slice_shift_slow.lib``, ``_typ.lib``, ``_fast.lib``

@@ -21,16 +21,16 @@ slice,bench_beam_msps,7.68
 slice,bench_cycles,21669
 slice,bench_latency_cycles,44
 slice,bench_output_msps,61.44
-slice,cell_area_um2,197557
+slice,cell_area_um2,197051
 slice,core_area_um2,483773
 slice,die_area_um2,495767
-slice,excepted_endpoints,55
+slice,excepted_endpoints,51
 slice,exceptions,17
-slice,hold_slack_ns,0.022122
+slice,hold_slack_ns,0.028234
 slice,max_delays_ns,7.2338
 slice,period_ns,7.2338
-slice,power_mw,19.9256
-slice,setup_slack_ns,0.050189
+slice,power_mw,19.9436
+slice,setup_slack_ns,0.046739
 slice,synth_cells,12138
-slice,timed_endpoints,4569
-slice,wire_length_um,479586
+slice,timed_endpoints,4567
+slice,wire_length_um,477107
