@@ -620,3 +620,12 @@ Figures are at the slow corner unless a column says otherwise.
      - none (chip global routes)
      - slice 0 markers, antennas on its GDS 0 markers; chip TM2.bR 0 markers on the power grid stage's GDS
      - slice cell area 197,557 (sign-off)
+   * - `chip-route-20 <chip-route-20.rst>`_
+     - slice, chip
+     - clean build: slice with a diode against each gate of its input nets, placed before legalization and held, and an abstract that claims a pin's diffusion only where the net's wires stay on the pin's layer; slice signed off; `make antenna-pins-slice` fails on the slice of the earlier flow and passes on this one; a chip probe without the diodes at the slices' input gates and the memory inputs taken to detailed routing
+     - slice +0.047 at sign-off (a first build with a 0.05 ns repair margin: -0.065); chip probe -5.340 on the global routes
+     - not measured
+     - slice +0.151 / +0.028
+     - none (chip probe's global routes)
+     - slice DRC pass, antennas with the chip's wire on the pins passes
+     - slice cell area 197,051 (sign-off)

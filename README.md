@@ -22,28 +22,41 @@ recorded in [runs/](runs/README.rst), and the measured figures are in
 ## Status
 
 The slice of the present flow is signed off; the chip of the present flow is
-not. Run chip-route-19 built the slice at commit `38ab1e1` in a build
-folder started empty, and its sign-off says SIGNOFF PASS in both modes. The same run's
-chip reached detailed routing, which was stopped at iteration 22 of 40 (200
-violations), so no chip of the present flow is finished or signed off. A probe
-of that chip, its detailed routing stopped at iteration 8 and streamed to GDS
-without the repair and antenna stages, was used to judge the antenna diodes
-and the ring spacing ([runs/chip-route-19.rst](runs/chip-route-19.rst)).
+not built. Run chip-route-20 built the slice at commit `2a67871` in a build
+folder started empty, and its sign-off says SIGNOFF PASS in both modes
+([runs/chip-route-20.rst](runs/chip-route-20.rst)); its views and own
+checks ran at commit `d866bb0`. A probe of the chip took the present chip
+flow to detailed routing on the views of an earlier slice of the same run;
+no chip of the present flow has been routed to the end, streamed to GDS or
+signed off.
 
 The last chip that says SIGNOFF PASS is run chip-route-18, at commit
-`7b48be4`, built before the antenna diodes and the ring spacing below. Its
-GDS has the faults listed under Known issues, which its sign-off did not
-show.
+`7b48be4`. Its GDS carries both faults listed under Known issues, which its
+sign-off did not show.
 
-Since run chip-route-18 the flows put an antenna diode beside each input
-port of the slice, beside each gate on an input's net, and beside each memory
-input not held by a tie cell, in the slice and in the spine; the chip puts
-one beside each gate on any net that reaches a slice. The chip's two core
-rings stand 5.0 um apart instead of 3.0 um. Two own checks were added to
-`make checks`: `make antenna-gds` (antennas on the GDS, the macros' insides
-included, a driver or diode counted only from the metal that joins it) and
-`make tm2-wide-space` (TopMetal2 space beside wide lines, the kit's rule
-TM2.bR). Each is seen to fail on a bad input (`make negative`).
+What the present flow does about them:
+
+- The slice's placement stage keeps a diode's width free beside each gate
+  on an input port's net, puts a diode there and holds both in place
+  (FIRM); the clock tree stage keeps repair off those nets, and global
+  routing gives any later gate on an input net its own diode (99 gates,
+  each with a diode at most 1.92 um away, run chip-route-20).
+- The slice's abstract gives a pin diffusion area only where its net's
+  wires inside the slice stay on the pin's layer and below, and 0 where
+  they climb above it or the net is not routed (30 of 144 signal pins).
+- The chip puts a diode before detailed routing only beside each gate that
+  a slice drives; the memory inputs and the other gates are left to the
+  antenna stage, which reads the detailed routes. The chip's two core rings
+  stand 5.0 um apart.
+- Own checks in `make checks`: `make antenna-gds` (antennas on the GDS of
+  each level, the macros' insides included, a driver or diode counted only
+  from the metal that joins it), `make antenna-pins-slice` (the same on the
+  slice's GDS with the chip's wire drawn on each input pin, on its layer
+  and every layer above, and a chip gate where the abstract claims
+  diffusion) and `make tm2-wide-space` (the kit's rule TM2.bR). Each is seen
+  to fail on a bad input (`make negative`); `make antenna-pins-slice` also
+  fails on the slice of the flow of commit `7fc8bef` (14 gate polygons and
+  30 pins, run chip-route-20).
 
 ## Known issues
 
@@ -54,27 +67,30 @@ TM2.bR). Each is seen to fail on a bad input (`make negative`).
   466 on Metal4, `u_slice1/bcast_doppler[2]` 433 on Metal4,
   `u_slice0/bcast_doppler[3]` 338 on Metal4. The sign-off's antenna check
   and the router's see the slices through their abstracts and show none.
-  The present flow does not remove them. On run chip-route-19's probe GDS,
-  13 gates inside the slices are over, from Metal4 up: the hold buffers
-  placed directly on the input nets `bcast_doppler[2]`, `[3]`, `[7]` and
-  `ctrl_read_offset[1]`, `[5]`, at 256.7 to 832.4 (worst
-  `u_slice2/ctrl_read_offset[5]` 832.4, `u_slice0/bcast_doppler[2]` 556.4,
-  `u_slice2/bcast_doppler[3]` 524.1). For `bcast_doppler[3]`, the port
-  and gate diodes were legalized about 40 um from their targets, and the
-  slice's route joins them only through Metal5, while the pin reaches the
-  gate through Metal4. The slice's GDS on
-  its own passes `make antenna-gds-slice` (0 markers), since the chip's wire
-  is what takes these nets over. No marker lies inside a memory on the probe.
+  The signed-off slice of the present flow passes `make antenna-pins-slice`
+  and `make antenna-gds-slice` (run chip-route-20), but `make
+  antenna-gds-chip` has not run on a chip of the present flow, since none
+  is built, so the fault stays open at the chip.
 - chip:drc:rule/TM2.bR: 2 markers, 'Min. space beside a line wider than 5.0
   um, over a run of more than 50.0 um, is 5.0 um', at (1383.84, 343.38) and
   (1383.84, 2427.36) in dbf_chip, on the GDS of commit `cd7f39a`: the north
   and south core ring pairs, 16 um wide and 3.0 um apart. The sign-off's DRC
   shows none, and the kit's deck, run through its run_drc.py, gives no
-  marker on two such lines. The present flow's power grid, built on run
-  chip-route-19's macro placement, has the rings 5.0 um apart, and `make
-  tm2-wide-space` gives 0 markers on run chip-route-19's probe GDS (3,747
-  TopMetal2 polygons, 349 of them wide). The chip that says SIGNOFF PASS
-  (run chip-route-18) still has the two markers.
+  marker on two such lines. The present flow's power grid has the rings
+  5.0 um apart, and `make tm2-wide-space` gives 0 markers on run
+  chip-route-19's power grid stage and probe GDS. The chip that says
+  SIGNOFF PASS (run chip-route-18) still has the two markers.
+- No chip of the present flow is finished. The probe of run chip-route-20
+  (the present chip flow on the views of that run's first slice, eight
+  threads) had 251 router violations after iteration 9 of 40 of detailed
+  routing when the run was recorded, against 325 in run chip-route-19 and
+  238 in run chip-route-17's converged attempt at the same iteration; it
+  was not taken further in that run. Its later stages, its GDS, `make
+  antenna-gds-chip` and `make tm2-wide-space` on it, and its sign-off have
+  not run.
+- The chip probe's worst setup on the global routes is -5.340 ns at delay
+  line 0's address clock gate (run chip-route-20), against -2.957 ns in run
+  chip-route-19 and -2.681 ns in run chip-route-17; the path was not read.
 
 The present RTL's chip of run chip-route-18 is described below. It carries on run
 chip-route-17's build folder from its skew stage, which ran the chip's stages
@@ -170,10 +186,10 @@ core (run chip-route-2).
 
 ## Targets and results
 
-Figures come from the runs named. The slice's are those of run chip-route-19
-(the slice of commit `38ab1e1`, with its diodes, signed off), except where a
-row names run chip-route-15 (a clean `make signoff` of commit `f0f1da9`,
-before the diodes). The chip's are those of run
+Figures come from the runs named. The slice's are those of run chip-route-20
+(the slice of commit `2a67871`, with its views and own checks at commit
+`d866bb0`, signed off), except where a row names run chip-route-15 (a clean
+`make signoff` of commit `f0f1da9`, before the diodes). The chip's are those of run
 chip-route-18: run chip-route-17's build to its skew stage (the chip's stages
 to the eco stage at commit `6c44d8e`, the repair rounds and the skew stage at
 commit `de42a69`), the trim, hold, antenna and routing repair stages at commit
@@ -192,15 +208,16 @@ says otherwise. Sign-off limits are in `signoff/*.limits.toml`.
 | Mutants caught, chip (all, control) | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | `make mutants` |
 | Mutants caught, slice (all, control) | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 (28, 17 with the chip testbench alone) | `make mutants` |
 | Coverage, lines and branches | 90% | 99.0%, 98.7% | `make coverage` |
-| Slice sign-off | SIGNOFF PASS | PASS, both modes | runs/chip-route-19 |
-| Slice setup, hold (slow, fast) | 0 | +0.050 ns, +0.143 / +0.022 ns | runs/chip-route-19, sign-off |
-| Slice shift setup, hold | 0 | +0.722 ns, +0.062 ns | runs/chip-route-19, sign-off |
-| Slice DRC, LVS, antennas | clean | 0 markers, clean, clean | runs/chip-route-19, sign-off |
-| Slice antennas on the GDS, a diode counted from the metal that joins it | no gate over | 0 markers | runs/chip-route-19, `make antenna-gds-slice` |
+| Slice sign-off | SIGNOFF PASS | PASS, both modes | runs/chip-route-20 |
+| Slice setup, hold (slow, fast) | 0 | +0.047 ns, +0.151 / +0.028 ns | runs/chip-route-20, sign-off |
+| Slice shift setup, hold | 0 | +0.707 ns, +0.075 ns | runs/chip-route-20, sign-off |
+| Slice DRC, LVS, antennas | clean | pass, clean, clean | runs/chip-route-20, sign-off |
+| Slice antennas on the GDS, a diode counted from the metal that joins it | no gate over | 0 markers | runs/chip-route-20, `make antenna-gds-slice` |
+| Slice antennas with the chip's wire drawn on each input pin | no gate over, no pin with claimed diffusion over | 0 markers (92 pins drawn, 76 with diffusion in the abstract) | runs/chip-route-20, `make antenna-pins-slice` |
 | Slice metal density, Metal1 to Metal5 | chip windows over the slice pass | 35.6, 36.1, 36.6, 37.3, 35.6% | runs/slice-route-5 |
-| Slice IR drop | at most 1.0% (slice share) | 0.124% | runs/chip-route-19, sign-off |
+| Slice IR drop | at most 1.0% (slice share) | 0.108% | runs/chip-route-20, sign-off |
 | Slice starting, final utilization | 56% | 55.9%, 60.6% | runs/slice-place-1, runs/chip-route-15 |
-| Slice cells | plan 16,000, at most 32,000 | 14,182 placed with 241 diodes (11,326 logic) | runs/chip-route-19, sign-off |
+| Slice cells | plan 16,000, at most 32,000 | 14,093 placed with 156 antenna cells (11,326 logic) | runs/chip-route-20, sign-off |
 | Chip sign-off | SIGNOFF PASS | SIGNOFF PASS: 30 checks pass | runs/chip-route-18 |
 | Chip setup, `core_clk` | 0 | +0.016 ns; +0.857 ns at typical, +1.022 ns at fast | runs/chip-route-18, sign-off |
 | Chip hold (slow, fast; shift) | 0 | +0.138 ns / +0.053 ns; shift +0.071 ns / +0.009 ns | runs/chip-route-18, sign-off |
@@ -210,7 +227,7 @@ says otherwise. Sign-off limits are in `signoff/*.limits.toml`.
 | Chip global-route overflow | 0 | none | runs/chip-route-15 (to the eco stage) |
 | Chip routing, antennas | no violation | 0, 0 (antenna stage: 248 diodes in six rounds) | runs/chip-route-18, sign-off |
 | Chip DRC, LVS | clean | 0 markers, clean (the slice's inside passed by its own sign-off) | runs/chip-route-18, sign-off |
-| Chip antennas on the GDS, a diode counted from the metal that joins it | no gate over | 3 nets over, 338 to 466 on Metal4; present flow, probe without the antenna stage: 13 gates in the slices over, 256.7 to 832.4 (Known issues) | GDS of commit `cd7f39a`; runs/chip-route-19, `make antenna-gds-chip` on the probe |
+| Chip antennas on the GDS, a diode counted from the metal that joins it | no gate over | 3 nets over, 338 to 466 on Metal4 (Known issues); not run on the present flow, whose chip is not built | GDS of commit `cd7f39a` |
 | Chip TopMetal2 space beside wide lines (TM2.bR) | 5.0 um | 2 markers, rings 3.0 um apart (Known issues); present flow: 0 markers on the power grid stage's GDS and on the probe's GDS | GDS of commit `cd7f39a`; runs/chip-route-19, `make tm2-wide-space` |
 | Chip IR drop, power | at most 2.0% (chip share) | 1.729%; 213.6 mW at typical | runs/chip-route-18, sign-off |
 | Spine cells | plan 14,000, at most 28,000 | 20,798 at placement | runs/chip-place-1 |
@@ -253,7 +270,8 @@ through logic or an asynchronous clear, without passing a clock edge.
 This rebuilds both levels from a clean checkout to GDS, runs `signoff run` on
 the slice and then the chip, and then the project's own checks (`make checks`:
 flat timing, clock trees, capture skew, output lane skew, slice utilization,
-latency, antennas on both levels' GDS with the macros' insides, TopMetal2
+latency, antennas on both levels' GDS with the macros' insides, antennas
+at the slice's input pins with the chip's wire drawn on them, TopMetal2
 space beside wide lines on the chip's GDS), the routed slice's floorplan and scan check (`make
 slice-final-check`) and simulations (`make sim`: scan shift, four-state reset).
 It runs outside CI. In run chip-route-17, on eleven threads, the slice with
